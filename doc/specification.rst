@@ -1,0 +1,406 @@
+==========================================
+render_engine: block specification
+==========================================
+
+1 Design
+========
+
+render_engine is one volume rendering engine of the imaging accelerator. It is a
+slice-order ray caster with LANES parallel lanes (4 in this implementation, 2 also
+supported), hardened as one flat block on ASAP7 at 1.0 GHz. Voxel beams arrive from
+the memory fabric on the west edge. The engine samples a brick of rays slice by slice
+along the principal axis, classifies and shades every sample, and composites it front
+to back into the brick's ray accumulators. At brick changes the accumulators are
+swapped over two 128-bit streams on the east edge, with the neighbor engine and with
+the display block's warp. A four-phase register port on its own clock sets the view
+and queues brick descriptors.
+
+The compositing recurrence is that of "A Parallel Volume Rendering System implemented
+with High-Speed Link", section 2.1.1 (equations 2.2 and 2.3), evaluated front to back.
+Brick-order processing with parked ray accumulators follows section 3.3 of the same
+document. The skewed voxel storage over four memory channels follows the
+conflict-free memory organization of "The Super-high Speed Special-Purpose Computer
+Architecture Based on the Pixel Parallel Processing for Volume Rendering".
+
+The reference model in model/ implements this specification bit for bit. Where the
+model and this document disagree, the document is corrected first.
+
+2 Brick geometry
+================
+
+2.1 Rays and lanes
+------------------
+
+A brick is a grid of W x 16 rays, where W = 8 x LANES (32 for four lanes). Ray (u, v)
+has column u (0 to W - 1) and row v (0 to 15). Ray (u, v) belongs to lane u mod LANES,
+and its address in that lane's memories is 8v + (u div LANES). Every lane therefore
+holds 8 columns by 16 rows, or 128 rays.
+
+2.2 Slices, shear and weights
+-----------------------------
+
+A brick is cast through D composited sample slices (the descriptor's depth) and takes
+D + 3 voxel slices, numbered j = 0 to D + 2. The view's shear (s_u, s_v) is given in
+units of 1/256 voxel per slice, from 0 to 256. The descriptor gives the starting
+fractional phase (p_u, p_v) in units of 1/256. The sequencer keeps one accumulator per
+axis, shown here for u:
+
+=================  =====================================================
+Quantity           Value at voxel slice j
+=================  =====================================================
+acc_u(0)           p_u
+acc_u(j), j > 0    (acc_u(j-1) mod 256) + s_u
+step_u(j)          acc_u(j) div 256 (0 or 1), and 0 for j = 0
+weight_u(j)        acc_u(j) mod 256
+I_u(j)             sum of step_u up to j, which equals (p_u + j s_u) div 256
+=================  =====================================================
+
+The fabric sends voxel slice j of a brick whose origin is (X0, Y0, Z0) as the grid
+G_j(u, v) = V(X0 + u + I_u(j), Y0 + v + I_v(j), Z0 + j), for u from 0 to W - 1 and v
+from 0 to 15. The integer part of the shear is therefore applied by the fabric, and the
+engine sees only step_u(j), step_v(j) and the weights.
+
+2.3 Beams and channel rotation
+------------------------------
+
+A beam carries the four voxels of one row at u = 4c to 4c + 3. Beams of a slice arrive
+in raster order, c fastest, so a slice is 16 x W/4 beams (128 for four lanes). Voxel
+(x, y, z) lives in memory channel (x + y + z) mod 4, and container i of a beat
+(bits 16i + 11 to 16i) comes from channel i. The voxel of column 4c + m is therefore
+in container (m + r) mod 4, where the rotation of the beam is
+
+   r = (R0 + I_u(j) + I_v(j) + v + j) mod 4
+
+and R0 = (X0 + Y0 + Z0) mod 4 is given in the descriptor. Bits 15 to 12 of each
+container are ignored. voxel_tlast marks the last beam of every voxel slice.
+
+With LANES = 4 each beam is one lane step. With LANES = 2 each beam is two lane steps,
+columns 4c and 4c + 1 first and columns 4c + 2 and 4c + 3 one cycle later, so a beam
+is accepted at most every other cycle.
+
+3 Arithmetic
+============
+
+3.1 Conventions
+---------------
+
+Every quantity is an integer. Fractions are unsigned 8-bit values in units of 1/256.
+Every product that is scaled back rounds half up, which for a signed value x means
+(x + 128) >> 8 with an arithmetic shift. The linear interpolation of two values a and b
+with weight w is
+
+   lerp(a, b, w) = a + (((b - a) w + 128) >> 8)
+
+which equals (a (256 - w) + b w + 128) >> 8 and never leaves the range of a and b.
+
+3.2 Samples
+-----------
+
+The sample of ray (u, v) in slice j uses the 2 x 2 voxels of slice j behind the ray
+position and the 2 x 2 voxels of slice j - 1 at the same place in space. Because slice
+j - 1 was fetched before the shear step of slice j, its stencil lies step_u(j) columns
+and step_v(j) rows further on. With du = step_u(j), dv = step_v(j), fu = weight_u(j)
+and fv = weight_v(j):
+
+   Q = lerp(lerp(G_j(u-1, v-1), G_j(u, v-1), fu), lerp(G_j(u-1, v), G_j(u, v), fu), fv)
+
+   P = lerp(lerp(G_j-1(u-1+du, v-1+dv), G_j-1(u+du, v-1+dv), fu),
+            lerp(G_j-1(u-1+du, v+dv), G_j-1(u+du, v+dv), fu), fv)
+
+   s_j(u, v) = lerp(P, Q, w_z)
+
+where w_z is the view's slice weight. Samples are 12 bits. A sample is defined for
+1 <= u <= W - 2 and 1 <= v <= 14. Outside that range the engine computes a value that
+this specification does not define, and which never reaches a composited ray.
+
+3.3 Gradient
+------------
+
+When slice j arrives, the engine composites sample s_j-1 of every ray, because its
+gradient along the ray needs s_j. For j >= 3:
+
+=========  ======================================================  ==========
+Term       Definition                                              Range
+=========  ======================================================  ==========
+g_u        s_j-1(u+1, v) - s_j-1(u-1, v)                           13 bits
+g_v        s_j-1(u, v+1) - s_j-1(u, v-1)                           13 bits
+g_r        s_j(u, v) - s_j-2(u, v)                                 13 bits
+c_u        (s_u g_u + 128) >> 8                                    13 bits
+c_v        (s_v g_v + 128) >> 8                                    13 bits
+g_z        g_r - c_u - c_v, clamped to -4095 .. 4095               13 bits
+m          (g_u^2 + g_v^2 + g_z^2) >> 10                           16 bits
+=========  ======================================================  ==========
+
+g_r is a difference along the sheared ray. Subtracting the shear terms turns it into
+the difference along the slice axis, so that a linear ramp gives the same m at every
+view.
+
+3.4 Classification
+------------------
+
+The transfer function has 17 knots K_0 to K_16 of RGBA8. For a sample s, the segment is
+i = s >> 8 and the fraction is t = s mod 256. Each channel X of R, G, B and A is
+
+   X = lerp(K_i.X, K_i+1.X, t)
+
+The opacity is then scaled by a ramp on the squared gradient magnitude m, with the
+view's ramp_low and ramp_slope:
+
+   f = 0                                           if m <= ramp_low
+   f = min(((min(m - ramp_low, 4095) ramp_slope + 8) >> 4), 256)   otherwise
+
+   alpha = (A f + 128) >> 8
+
+alpha is 0 to 255 and stands for alpha / 256. The host corrects the knots' opacity for
+the sample spacing.
+
+3.5 Compositing
+---------------
+
+Each ray holds 12-bit colour R, G, B, 12-bit transmittance T (4095 stands for one) and
+a mask flag. A ray (u, v) is composited in slice j when j >= 3, u_lo <= u <= u_hi,
+v_lo <= v <= v_hi (the descriptor's window) and its mask flag is clear:
+
+   w  = (T alpha + 128) >> 8
+   R' = min(R + ((w R_c + 128) >> 8), 4095), and likewise G' and B'
+   T' = T - w
+   mask' = 1 when T' < threshold
+
+where R_c, G_c and B_c are the classified colour. A masked ray is never changed again
+within the brick, and keeps its flag when it is drained. A ray outside the window, or
+in slices 0 to 2, is not written. The window must lie within 2 <= u <= W - 3 and
+2 <= v <= 13, since only there are all samples and gradients defined.
+
+3.6 Ray words and fresh rays
+----------------------------
+
+A ray is carried as a 64-bit word.
+
+==========  ============
+Bits        Field
+==========  ============
+11:0        R
+23:12       G
+35:24       B
+47:36       T
+48          mask
+63:49       zero on output, ignored on input
+==========  ============
+
+A fresh ray is R = G = B = 0, T = 4095, mask = 0.
+
+4 Streams
+=========
+
+4.1 Voxel stream
+----------------
+
+The voxel stream takes the beams of the running brick in the order of section 2.3.
+voxel_tready is low while no brick is running, while the logic behind it is in reset,
+and while the engine waits for an accumulator swap (section 4.3). A beam with tlast on
+any beam but the last of a slice, or a last beam without tlast, is a framing error:
+
+- tlast early: the beam is used at its counted position, the error is flagged, and the
+  slice ends there. The rest of the slice's positions are not processed.
+- tlast missing: the beam is used, the slice ends as counted, the error is flagged, and
+  the input then discards beats up to and including the next one with tlast.
+
+The brick goes on to its end and is drained, but its rays are not defined.
+
+4.2 Accumulator streams
+-----------------------
+
+A brick's rays cross each accumulator stream as W x 16 / 2 beats (256 for four lanes).
+Beat n carries ray 2n in bits 63:0 and ray 2n + 1 in bits 127:64, where the ray
+index of ray (u, v) is W v + u. tlast marks the last beat of a brick. acc_out_tuser is the
+brick's final flag on every beat, and marks finished rays for the warp.
+
+A brick whose descriptor has load set takes its rays from acc_in. A brick without it
+starts from fresh rays and transfers nothing on acc_in. An acc_in brick whose tlast is
+early or missing is a framing error. With tlast early, the remaining rays of the brick
+keep whatever the ray RAM held. With tlast missing, the beat is loaded and the input
+then discards beats up to and including the next one with tlast.
+
+4.3 Accumulator swap
+--------------------
+
+Every brick is drained to acc_out after its last compositor write. The drain starts
+DRAIN_START = 4 cycles after the ray RAM write of the brick's last composited beam, so
+that the first acc_out transfer can take place at exactly that edge when acc_out_tready
+is high. The last composited beam is the beam of slice D + 2 that holds ray
+(u_hi, v_hi). A brick of depth 0 drains DRAIN_START cycles after the write slot of its
+final beam.
+
+The next brick's rays are loaded during its three priming slices, which do not use the
+ray RAM. The load of a ray address may take place only after the drain has read it.
+The first step of slice 3 waits until the load is complete, and voxel_tready falls
+while it waits. A neighbor that holds acc_out_tready low or withholds acc_in_tvalid
+therefore stalls the voxel stream, and nothing else does.
+
+5 Lane pipeline
+===============
+
+5.1 Memories
+------------
+
+Each lane has two fakeregfile_128x64 macros behind the ram_2p_128x64 wrapper, both
+clocked by clk with wmask tied to all ones. A read returns the word in the cycle after
+its address, and a read of an address written in the same cycle returns the old word.
+The design never reads and writes one address in one cycle, and an assertion in the
+lane checks that.
+
+==========  ============================================  =================================
+Memory      Word at the address of ray (u, v)             Access
+==========  ============================================  =================================
+slice RAM   G_j(u, v), s_j(u, v), s_j-1(u, v)             read one row and one step ahead,
+                                                          written once s_j(u, v) is ready
+ray RAM     ray word of section 3.6                       read-modify-write by compositing,
+                                                          read by drain, written by load
+==========  ============================================  =================================
+
+5.2 Read ahead and shear step
+-----------------------------
+
+The slice RAM is read READ_AHEAD = 9 steps ahead of the step that is being processed
+(one row and one step), so that when the step of ray (u, v) enters the lane, the
+words of rows v - 1 to v + 1 and of the neighbouring columns are already held in the
+lane's registers. Every field stays at its ray address. A shear step is taken on the
+read side: step_v selects the next held row, and step_u selects the next lane's held
+word, where the last lane takes lane 0's word of the next step. Nothing waits on the
+voxel stream, and any pattern of gaps gives the same result. A word is read for slice
+j + 1 at least 128 - READ_AHEAD - LATENCY steps after it was written for slice j.
+
+5.3 Stages
+----------
+
+A beam accepted at clock edge E enters the lanes at E (stage S0 is the input
+register) and the ray RAM write of the sample that it completes takes place at edge
+E + LATENCY, with LATENCY = 22. With LANES = 2 the second step of a beam writes one
+cycle later. The table gives the stage budget.
+
+==========  ======  ==============================================================
+Stages      Cycles  Work
+==========  ======  ==============================================================
+S0 to S1    2       input register, rotator, lane exchange, held word selection
+S2 to S7    6       trilinear (u, v and slice lerps, each a multiply and a round)
+S2 to S7    beside  classification of s_j-1, g_u, g_v and the shear correction
+S8 to S9    2       g_z from s_j - s_j-2 less the correction, clamped
+S10 to S12  3       g_z squared, sum of squares
+S13 to S16  4       ramp, then alpha times ramp
+S17 to S20  4       ray RAM read data, T alpha, colour products, mask and sums
+S21         1       ray RAM write
+==========  ======  ==============================================================
+
+An assertion in the lane checks that every ray RAM write by compositing takes place
+exactly LATENCY cycles after its step entered the lane.
+
+6 Registers
+===========
+
+6.1 Register map
+----------------
+
+The register file sits in the clk domain. Addresses are word addresses of 32-bit
+registers. Reads of unused addresses return zero, and writes to them are ignored.
+
+=======  ============  ======  ==============================================================
+Address  Name          Access  Fields
+=======  ============  ======  ==============================================================
+0x00     CTRL          RW      [0] run: the engine starts queued bricks while set
+0x01     STATUS        R/W1C   see 6.2
+0x02     IRQ_ENABLE    RW      [0] slot free, [1] voxel framing, [2] acc_in framing
+0x03     BRICK_COUNT   R       bricks drained since the core reset
+0x04     SHEAR         RW      [8:0] s_u, [24:16] s_v (0 to 256)
+0x05     SAMPLE        RW      [7:0] w_z, [27:16] threshold
+0x06     RAMP          RW      [15:0] ramp_low, [23:16] ramp_slope
+0x08     WINDOW        RW      [4:0] u_lo, [12:8] u_hi, [19:16] v_lo, [27:24] v_hi
+0x09     SLAB          RW      [7:0] depth D, [15:8] p_u, [23:16] p_v, [25:24] R0
+0x0A     PUSH          W       [7:0] sequence, [8] load, [9] final; reads zero
+0x10+i   KNOT_i        RW      knot i of 0 to 16: [7:0] R, [15:8] G, [23:16] B, [31:24] A
+=======  ============  ======  ==============================================================
+
+Every register resets to zero. SHEAR, SAMPLE, RAMP and the knots are view registers.
+They are read by the lanes continuously, and a write takes effect from the next
+cycle, also within a running brick, so the host changes them only between bricks.
+
+6.2 Status
+----------
+
+=======  =============  ======  ==========================================================
+Bits     Field          Access  Meaning
+=======  =============  ======  ==========================================================
+0        slot_free      R       the descriptor queue has a free entry
+1        busy           R       a brick is running or being drained
+3:2      queued         R       descriptors waiting in the queue (0 to 2)
+4        voxel_error    W1C     a voxel framing error was seen
+5        acc_in_error   W1C     an acc_in framing error was seen
+6        core_reset     W1C     set by every core reset
+7        push_full      W1C     a push found the queue full and was dropped
+8        push_repeat    W1C     a push repeated the last accepted sequence number
+23:16    last_sequence  R       sequence number of the last accepted push
+31:24    done_sequence  R       sequence number of the last drained brick
+=======  =============  ======  ==========================================================
+
+cfg_irq is the OR of the three IRQ_ENABLE bits with slot_free, voxel_error and
+acc_in_error. It is formed in the clk domain and reaches the port through a two-stage
+synchronizer on reg_clk.
+
+6.3 Descriptor queue
+--------------------
+
+A write to PUSH joins WINDOW, SLAB and the PUSH fields into one descriptor and appends
+it to a two-entry queue. The push is refused, and the matching status bit set, when
+the queue is full or when the sequence number equals that of the last accepted push.
+After a core reset no sequence number is held, so any first push is accepted. While
+CTRL.run is set, the sequencer takes the next descriptor as soon as the running brick
+has taken its last beam, so consecutive bricks follow with no gap.
+
+7 Register port
+===============
+
+The register port is a four-phase handshake synchronous to reg_clk. The host raises
+cfg_req with cfg_write, cfg_addr and cfg_wdata stable. The engine performs the access
+in the clk domain and raises cfg_ack, with cfg_rdata valid for a read. The host then
+drops cfg_req, and the engine drops cfg_ack. The request crosses to clk through a
+two-stage synchronizer, address and data cross as qualified data held by the
+handshake, and the acknowledge and read data return the same way.
+
+8 Resets and test
+=================
+
+8.1 Reset domains
+-----------------
+
+rst_n resets the clk domain and reg_rst_n the reg_clk domain. Each is asserted
+asynchronously and released through a two-stage reset synchronizer. The logic behind
+it uses a synchronous reset. The clock gate wrapper ORs its domain's reset into the
+enable, so that gated banks see the reset. Every tvalid and tready output, and cfg_ack,
+is ANDed with its domain's reset synchronizer output after its flop, so no port takes
+or offers a transfer from the moment the reset is asserted.
+
+8.2 Core reset alone
+--------------------
+
+A core reset clears the lanes, the sequencer, the stream interfaces and the register
+file, and sets STATUS.core_reset. Open bricks on all three streams are abandoned, so
+acc_out can stop without tlast. The memories keep their contents, which no later brick
+uses before writing. The core reset also enters the reg_clk domain through its own
+reset synchronizer, which holds cfg_ack low and clears the acknowledge synchronizer
+until two reg_clk cycles after the release. A request still raised then is served
+once, against reset values.
+
+8.3 Register-domain reset alone
+-------------------------------
+
+A reg_clk reset returns the register port front end to idle with cfg_ack low. A
+write whose request has already crossed to clk is performed but not acknowledged. The
+host retries it after the reset. A repeated descriptor push is then refused by its
+sequence number, so each brick is cast once.
+
+8.4 Test
+--------
+
+scan_en and test_mode are 0 in function. In test_mode the reset synchronizers are
+bypassed so that the resets are controllable, and scan_en is the clock gates' test
+enable. The scan chains (16 of them, 15 on clk and one on reg_clk) are inserted after
+synthesis. scan_out is tied low in the RTL.
