@@ -404,3 +404,90 @@ scan_en and test_mode are 0 in function. In test_mode the reset synchronizers ar
 bypassed so that the resets are controllable, and scan_en is the clock gates' test
 enable. The scan chains (16 of them, 15 on clk and one on reg_clk) are inserted after
 synthesis. scan_out is tied low in the RTL.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline is a rectangle whose core is 1.6 times as wide as it is high, sized for
+54% starting utilization. Starting utilization is taken at the floorplan, after the
+scan flop swap and before any buffering, as standard cell and macro area over core
+area. With A_cells the cell area of the scan netlist and A_macros = 8 x 8.36 x 33.6 um2
+= 2,247 um2, the core is
+
+   H = sqrt((A_cells + A_macros) / (0.54 x 1.6)),   W = 1.6 H
+
+snapped to the row height (0.27 um) and the site width (0.054 um). The plan's estimate
+of 8,800 um2 of cells gives a core of about 181 x 113 um. The figure from the first
+synthesis, and the outline frozen at RTL freeze, are given in section 12.
+
+9.2 Placement of units and memories
+-----------------------------------
+
+Data flows from west to east. The lanes are four horizontal bands of about a quarter
+of the core height, lane 0 in the north. Each lane's slice RAM sits at the west end of
+its band and its ray RAM at the east end. A macro is 33.6 um tall against a band of
+about 28 um, so each group of four sits in two columns of two, back to back. The outer
+column of each group is in orientation R0 with its pin edge facing west, and the inner
+column is mirrored (MY) with its pin edge facing east, so every pin edge faces logic,
+never the back of another macro. At least 10 um of rows lie in front of every pin
+edge, for pin escape and hold buffers. The voxel input and rotator sit at the middle of
+the west edge, the register file and configuration front end at the north middle, and
+the accumulator swap between the ray RAMs and the east edge.
+
+The chip's thermal monitor takes a 20 x 20 um keep-out at the southeast corner of the
+core, carried as a placement blockage and as routing blockages on M1 to M4. The ray RAM
+group starts above it.
+
+9.3 Pins
+--------
+
+Pins are placed by interface. The voxel stream (67 pins) is on the west edge around its
+middle. The accumulator streams (263 pins) are on the east edge above the keep-out,
+acc_out in the south half and acc_in in the north half, on M4 and M6. The register
+port, clocks, resets and scan pins are on the north edge, with clk and reg_clk near the
+middle.
+
+9.4 Power grid
+--------------
+
+Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9
+straps that carry power only and are the block's supply pins. Each SRAM gets M5 straps
+over its M4 supply pins. The static drop limit is 3% of the supply per rail. Sign-off
+adds 2 mW for each SRAM to its Liberty power, whose clock energy alone is about 5.4 mW
+at 1 GHz, so the grid is sized for about 7.5 mW a macro. SRAM-based figures are
+estimates, because the macro views are typical only.
+
+10 Clocks and timing budgets
+============================
+
+10.1 Clocks
+-----------
+
+The table gives the clocks of both modes.
+
+=========  ==============  ===========  ============  =====================
+Clock      Source          Func period  Shift period  Uncertainty setup/hold
+=========  ==============  ===========  ============  =====================
+clk        port clk        1.0 ns       10 ns         30 / 8 ps (shift 300 / 10)
+reg_clk    port reg_clk    10 ns        10 ns         300 / 10 ps
+=========  ==============  ===========  ============  =====================
+
+clk and reg_clk are asynchronous. clk enters at the north middle and is built as a
+balanced tree. The SRAM clock pins hang on the register tree and are clocked slightly
+early, which gives the SRAM inputs part of their 50 ps hold time and the read data
+more setup time. reg_clk has its own small tree.
+
+10.2 Budgets
+------------
+
+Setup is closed at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner,
+with 5% OCV on cells and nets and 10% on the SRAMs, whose view is typical only. The
+voxel stream has 550 ps of input and output delay and the accumulator streams 400 ps,
+so every such input lands in a register at the edge and every output leaves from one.
+That leaves 450 ps and 600 ps for the pin, buffer and wire. The register port has 4.0
+ns on reg_clk. Crossings between clk and reg_clk are bounded by set_max_delay of 1.0 ns
+that ignores clock latency, with hold relaxed. After cloning, no datapath register
+drives more than 24 sinks.

@@ -1,0 +1,55 @@
+========================================
+render_engine: design review of the plan
+========================================
+
+1 Findings
+==========
+
+The plan was reviewed by reading only, against the requirements, before any design
+work. Each finding below gives a failing case that was worked through, and the plan
+and the block specification were fixed as stated. No requirement was eased. The table
+lists the findings with the test or run that covers each.
+
+=====  ========  ===================================================  ===================================================  ===========================================
+ID     Severity  Failing case                                         Fix                                                  Covered by
+=====  ========  ===================================================  ===================================================  ===========================================
+R1     serious   reg_rst_n after a descriptor write has crossed but   The write is performed but not acknowledged.         Bench run reg_reset
+                 before cfg_ack: the host retries and the brick is    Pushes carry a sequence number, and a repeat is
+                 cast twice.                                          refused.
+R2     serious   rst_n while a read's acknowledge is in the reg_clk   The core reset enters reg_clk through its own        Bench run core_reset_cfg
+                 synchronizer: cfg_ack rises during the reset with    synchronizer, which holds cfg_ack low and clears
+                 torn data and the read is served twice.              the acknowledge synchronizer until two cycles
+                                                                      after release.
+R3     serious   A bank that is not loaded during a synchronous       The clock gate wrapper ORs the reset into the        Four-state reset simulation, bench run
+                 reset gets no clock edge, so the queue keeps its     enable.                                              core_reset (reset with a full queue)
+                 count after a reset.
+R4     serious   rst_n just after an edge in mid-brick: a registered  Every tvalid and tready output is forced low from    Bench runs core_reset and framing
+                 tready accepts one more beat, acc_out stops without  the asynchronous reset. Open bricks are abandoned
+                 tlast and both engines stay misframed.               and flagged. Framing errors are flagged and the
+                                                                      input realigns on tlast.
+R5     serious   A v shear step taken as a slice RAM address offset   Every field stays at its ray address, and the v      Bench run shear_gaps
+                 also moves the stored samples, so rays composite     step is taken on the read side.
+                 their neighbours' samples.
+R6     serious   A u step taken at write-back needs the next beam's   The u step is taken on the read side, and the        Bench run shear_gaps (random voxel gaps)
+                 voxel, so a gap in voxel_tvalid writes a wrong       read runs one row and one step ahead.
+                 voxel.
+R7     serious   An overlap of three positions misses column 32 of    Bricks overlap by four positions, and a brick        Bench run seam, model test of the seam
+                 the previous slice when the shear steps.             composites a 28 x 12 window.
+R8     serious   The difference along the sheared ray changes the     g_z = g_r - s_u g_u - s_v g_v before squaring, in    Model test of the ramp volume, bench run
+                 gradient magnitude as the view turns.                the RTL and in the model.                            gradient
+R9     minor     LANES = 3 gives beam-dependent entry offsets and no  The RTL supports LANES = 2 and 4.                    Synthesis and a short simulation at
+                 fixed latency.                                                                                            LANES = 2
+R10    minor     The swap starts while the finished brick still       The swap starts after the brick's last compositor    Lane assertion (no RAM port used twice),
+                 uses the ray RAM, so a port is used twice.           write.                                               brick-change runs
+R11    minor     The brick's last beam is overlap, so a latency       Latency is measured from the last composited beam.   Workload latency figure, lane assertion
+                 measured from it reads 8 cycles short.
+R12    minor     With all slice RAMs facing east, one column's pins   Each group of four sits in two columns back to       Floorplan check, placement congestion map
+                 face the other column's back.                        back, every pin edge facing logic.
+R13    minor     The stage table put dependent products in one        The table is recounted at 22 cycles.                 Placed timing at the slow corner, latency
+                 stage.                                                                                                    figure
+R14    minor     Cloning covered only registers shared across lanes.  Every datapath register is held to 24 sinks.         Cloning table
+R15    minor     The outline was sized from the unscanned netlist     Starting utilization is taken after the scan swap,   Floorplan check, hold buffer count in the
+                 and counted no SRAM hold buffers.                    and hold buffers are budgeted.                       run table
+R16    minor     Each SRAM draws about 7.5 mW (Liberty clock energy   The grid is sized for 7.5 mW a macro, and SRAM       Sign-off power and ir checks
+                 plus 2 mW), not 2 mW.                                figures are estimates.
+=====  ========  ===================================================  ===================================================  ===========================================

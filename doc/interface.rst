@@ -1,0 +1,129 @@
+====================================
+render_engine: interface description
+====================================
+
+1 Ports
+=======
+
+The block has the ports below. Widths are in bits. All streams are AXI4-Stream with
+registered outputs, and every input lands in a register before any logic.
+
+=================  =====  ===  ========  ===========================================
+Port               Width  Dir  Clock     Function
+=================  =====  ===  ========  ===========================================
+clk                1      in             core clock, 1.0 GHz
+reg_clk            1      in             register port clock, 100 MHz
+rst_n              1      in   async     core reset, active low
+reg_rst_n          1      in   async     register port reset, active low
+voxel_tdata        64     in   clk       four voxel containers, 12 bits used in each
+voxel_tvalid       1      in   clk       voxel beat valid
+voxel_tlast        1      in   clk       last beat of a voxel slice
+voxel_tready       1      out  clk       voxel beat accepted
+acc_in_tdata       128    in   clk       two ray words
+acc_in_tvalid      1      in   clk       acc_in beat valid
+acc_in_tlast       1      in   clk       last beat of a brick
+acc_in_tready      1      out  clk       acc_in beat accepted
+acc_out_tdata      128    out  clk       two ray words
+acc_out_tvalid     1      out  clk       acc_out beat valid
+acc_out_tlast      1      out  clk       last beat of a brick
+acc_out_tuser      1      out  clk       rays are finished (final brick)
+acc_out_tready     1      in   clk       acc_out beat accepted
+cfg_req            1      in   reg_clk   register request
+cfg_write          1      in   reg_clk   1 for a write
+cfg_addr           8      in   reg_clk   word address
+cfg_wdata          32     in   reg_clk   write data
+cfg_ack            1      out  reg_clk   register acknowledge
+cfg_rdata          32     out  reg_clk   read data, valid with cfg_ack
+cfg_irq            1      out  reg_clk   interrupt, level
+scan_en            1      in             scan shift enable, 0 in function
+test_mode          1      in             test mode, 0 in function
+scan_in            16     in             scan chain inputs
+scan_out           16     out            scan chain outputs
+=================  =====  ===  ========  ===========================================
+
+2 Handshakes
+============
+
+2.1 Streams
+-----------
+
+A beat transfers at a rising edge of clk where tvalid and tready are both high. Once
+the engine raises tvalid it holds tvalid, tdata, tlast and tuser until the transfer.
+The engine expects the same of its senders. Beat formats and order are given in
+sections 2.3, 3.6 and 4 of the block specification. voxel_tready, acc_in_tready and
+acc_out_tvalid are low while the core is in reset, from the assertion of rst_n onwards.
+
+2.2 Register port
+-----------------
+
+The register port is a four-phase handshake on reg_clk. The sequence of one access
+is as follows.
+
+1. The host raises cfg_req with cfg_write, cfg_addr and cfg_wdata, and holds all four
+   until it sees cfg_ack.
+2. The engine performs the access in the clk domain and raises cfg_ack. For a read,
+   cfg_rdata is valid while cfg_ack is high.
+3. The host drops cfg_req.
+4. The engine drops cfg_ack. The host may raise cfg_req again once cfg_ack is low.
+
+An access takes about four reg_clk cycles to acknowledge, since the request and the
+acknowledge each pass a two-stage synchronizer.
+
+3 Registers
+===========
+
+The register map and the status bits are those of section 6 of the block
+specification. Every register resets to zero on a core reset, and STATUS.core_reset is
+then set.
+
+4 Requests that meet
+====================
+
+The table gives the outcome wherever two requests can meet on one address or
+resource. The order of two events in one cycle is free only where the table says so.
+
+==========================================  ===================================================
+Case                                        Outcome
+==========================================  ===================================================
+Descriptor push to a full queue             The push is dropped and STATUS.push_full is set.
+                                            The queue is unchanged.
+Push that repeats the last accepted         The push is dropped and STATUS.push_repeat is set,
+sequence number                             also when a slot is free.
+Push in the cycle in which the sequencer    Both take place. A push to a queue that is full
+takes a descriptor                          before that cycle is dropped.
+Write to a view register while a brick      The new value is used from the next cycle on, also
+runs                                        by samples of the running brick. The model assumes
+                                            view registers are static within a brick.
+Write to WINDOW or SLAB while a brick       No effect on queued or running bricks. The values
+runs                                        are taken by the next push.
+CTRL.run cleared while a brick runs         The running brick completes and is drained. No
+                                            further descriptor is taken.
+W1C write to a STATUS bit in the cycle in   The bit stays set. The event wins over the clear.
+which its event sets it
+Read and write of one RAM address in one    Never occurs. The slice RAM is read at least 97
+cycle                                       steps after the word's last write, and the ray
+                                            RAM's compositing, drain and load are apart in
+                                            time. An assertion in each lane checks both RAMs.
+Drain against a neighbor that holds         The drain waits, the load of the next brick waits
+acc_out_tready low                          behind it, and the next brick's first step of
+                                            slice 3 waits for the load, with voxel_tready low.
+Load against a neighbor that withholds      As above. acc_in_tready is high only while the load
+acc_in_tvalid                               can take a beat.
+acc_in beats offered with no load pending   acc_in_tready stays low.
+Register request during a core reset        cfg_ack stays low while the core is in reset and
+                                            for two reg_clk cycles after. The request is then
+                                            served once, against reset values.
+Core reset during a register access         As above. If cfg_ack was already high, it falls,
+                                            and the still raised request is served again.
+Register-domain reset after a request has   A write is performed but not acknowledged. A read
+crossed                                     has no effect. The host retries.
+==========================================  ===================================================
+
+5 Interrupt
+===========
+
+cfg_irq is high while any enabled cause holds (section 6.2 of the block
+specification). It is a level that reaches reg_clk through a two-stage synchronizer,
+so it follows its causes two to three reg_clk cycles late. The host clears an error
+cause by writing 1 to its STATUS bit, and the slot-free cause clears itself when the
+queue fills.
