@@ -71,7 +71,8 @@ in container (m + r) mod 4, where the rotation of the beam is
 
    r = (R0 + I_u(j) + I_v(j) + v + j) mod 4
 
-and R0 = (X0 + Y0 + Z0) mod 4 is given in the descriptor. Bits 15 to 12 of each
+and R0 = (X0 + Y0 + Z0) mod 4 is given in the descriptor. Here mod is the
+non-negative remainder, also for a brick whose origin lies outside the volume. Bits 15 to 12 of each
 container are ignored. voxel_tlast marks the last beam of every voxel slice.
 
 With LANES = 4 each beam is one lane step. With LANES = 2 each beam is two lane steps,
@@ -122,13 +123,13 @@ gradient along the ray needs s_j. For j >= 3:
 =========  ======================================================  ==========
 Term       Definition                                              Range
 =========  ======================================================  ==========
-g_u        s_j-1(u+1, v) - s_j-1(u-1, v)                           13 bits
-g_v        s_j-1(u, v+1) - s_j-1(u, v-1)                           13 bits
-g_r        s_j(u, v) - s_j-2(u, v)                                 13 bits
-c_u        (s_u g_u + 128) >> 8                                    13 bits
-c_v        (s_v g_v + 128) >> 8                                    13 bits
-g_z        g_r - c_u - c_v, clamped to -4095 .. 4095               13 bits
-m          (g_u^2 + g_v^2 + g_z^2) >> 10                           16 bits
+g_u        s_j-1(u+1, v) - s_j-1(u-1, v)                           signed 13
+g_v        s_j-1(u, v+1) - s_j-1(u, v-1)                           signed 13
+g_r        s_j(u, v) - s_j-2(u, v)                                 signed 13
+c_u        (s_u g_u + 128) >> 8                                    signed 13
+c_v        (s_v g_v + 128) >> 8                                    signed 13
+g_z        g_r - c_u - c_v, clamped to -4095 .. 4095               signed 13
+m          (g_u^2 + g_v^2 + g_z^2) >> 10                           unsigned 16
 =========  ======================================================  ==========
 
 g_r is a difference along the sheared ray. Subtracting the shear terms turns it into
@@ -158,7 +159,7 @@ the sample spacing.
 ---------------
 
 Each ray holds 12-bit colour R, G, B, 12-bit transmittance T (4095 stands for one) and
-a mask flag. A ray (u, v) is composited in slice j when j >= 3, u_lo <= u <= u_hi,
+a mask flag. A ray (u, v) is composited in slice j when 3 <= j <= D + 2, u_lo <= u <= u_hi,
 v_lo <= v <= v_hi (the descriptor's window) and its mask flag is clear:
 
    w  = (T alpha + 128) >> 8
@@ -167,7 +168,9 @@ v_lo <= v <= v_hi (the descriptor's window) and its mask flag is clear:
    mask' = 1 when T' < threshold
 
 where R_c, G_c and B_c are the classified colour. A masked ray is never changed again
-within the brick, and keeps its flag when it is drained. A ray outside the window, or
+within the brick, and keeps its flag when it is drained. A loaded ray whose T is
+already below the threshold but whose mask is clear is composited once more and then
+masked. A ray outside the window, or
 in slices 0 to 2, is not written. The window must lie within 2 <= u <= W - 3 and
 2 <= v <= 13, since only there are all samples and gradients defined.
 

@@ -1,0 +1,352 @@
+# ---------------------------------------------------------------------------
+# make_cases.py  Testbench case files from the reference model
+# ---------------------------------------------------------------------------
+
+import argparse
+import textwrap
+from dataclasses import dataclass, field, replace
+from pathlib import Path
+
+import numpy as np
+
+import render_model as model
+from render_model import Brick, View
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+CASES      = REPOSITORY / "tests" / "cases"
+CUBE       = 64
+IRQ_ALL    = 0x7
+
+# ---------------------------------------------------------------------------
+# Volumes
+# ---------------------------------------------------------------------------
+def mix(*values, seed=0):
+    """Deterministic 64-bit hash of integer arrays, independent of any random generator."""
+    start = (seed * 0x9E3779B97F4A7C15) & ((1 << 64) - 1)
+    state = np.full(np.broadcast(*values).shape, start, dtype=np.uint64)
+    for value in values:
+        state ^= np.asarray(value).astype(np.uint64) + np.uint64(0x632BE59BD9B4E019)
+        state *= np.uint64(0xBF58476D1CE4E5B9)
+        state ^= state >> np.uint64(31)
+        state *= np.uint64(0x94D049BB133111EB)
+        state ^= state >> np.uint64(29)
+    return state
+
+
+def cube_coordinates():
+    return np.indices((CUBE, CUBE, CUBE), dtype=np.int64)
+
+
+def test_volume():
+    """Skin shell, soft organ, two bright blobs and a fine texture."""
+    z, y, x = cube_coordinates()
+
+    def blob(cx, cy, cz, radius, height):
+        inside = np.maximum(radius * radius - (x - cx) ** 2 - (y - cy) ** 2 - (z - cz) ** 2, 0)
+        return height * inside * inside // radius ** 4
+
+    def shell(radius, width, height):
+        span = 2 * radius * width
+        distance = (x - 32) ** 2 + (y - 32) ** 2 + (z - 32) ** 2 - radius * radius
+        return height * np.maximum(span * span - distance * distance, 0) // (span * span)
+
+    texture = (mix(x, y, z, seed=1) & np.uint64(63)).astype(np.int64)
+    value = (180 + texture + shell(27, 3, 1500) + blob(31, 30, 34, 17, 1100)
+             + blob(24, 38, 28, 8, 2900) + blob(42, 24, 38, 6, 3600))
+    return np.minimum(value, model.MAX_VALUE)
+
+
+def ramp_volume():
+    z, y, x = cube_coordinates()
+    return np.minimum(16 * x, model.MAX_VALUE)
+
+
+def dense_volume():
+    """High values with a strong texture, so that every sample is opaque."""
+    z, y, x = cube_coordinates()
+    texture = (mix(x, y, z, seed=2) & np.uint64(1023)).astype(np.int64)
+    return 2300 + texture
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+TISSUE_KNOTS = (
+    (0,   0,   0,   0),
+    (0,   0,   0,   0),
+    (20,  10,  10,  0),
+    (120, 40,  30,  8),
+    (200, 60,  40,  24),
+    (230, 90,  60,  40),
+    (240, 120, 80,  48),
+    (250, 150, 100, 56),
+    (250, 180, 120, 64),
+    (240, 200, 140, 80),
+    (220, 220, 160, 100),
+    (200, 230, 190, 128),
+    (230, 240, 220, 176),
+    (245, 245, 240, 216),
+    (255, 255, 250, 240),
+    (255, 255, 255, 250),
+    (255, 255, 255, 255),
+)
+
+GREY_KNOTS = tuple((16 * i - (i == 16), 200 - 8 * i, 40 + 4 * i, 255) for i in range(model.KNOTS))
+
+WORKLOAD_VIEW = View(shear_u=64, shear_v=32, weight_z=128, threshold=300,
+                     ramp_low=1, ramp_slope=24, knots=TISSUE_KNOTS)
+
+GRADIENT_VIEW = View(shear_u=0, shear_v=0, weight_z=128, threshold=0,
+                     ramp_low=0, ramp_slope=255, knots=GREY_KNOTS)
+
+# ---------------------------------------------------------------------------
+# Cases
+# ---------------------------------------------------------------------------
+@dataclass
+class Case:
+    name: str
+    description: str
+    volume: np.ndarray
+    view: View
+    bricks: list
+    sources: list
+    container_bits: bool = False
+
+
+@dataclass
+class Result:
+    registers: list
+    bricks: list
+    voxel_data: list = field(default_factory=list)
+    voxel_last: list = field(default_factory=list)
+    rays_in: list = field(default_factory=list)
+    rays_out: list = field(default_factory=list)
+    outputs: list = field(default_factory=list)
+    counts: model.Counts = field(default_factory=model.Counts)
+
+
+def workload_case():
+    view = WORKLOAD_VIEW
+    depth = 32
+    bricks = []
+    sources = []
+    for y0 in range(-10, 62, 12):
+        for x0 in range(-19, 65, 28):
+            front = Brick(origin=(x0, y0, -1), depth=depth, phase_u=40, phase_v=200,
+                          sequence=len(bricks) + 1, load=False, final=False)
+            back = model.continuation(front, view, sequence=len(bricks) + 2, final=True)
+            bricks += [front, back]
+            sources += [None, len(bricks) - 2]
+    return Case("workload", "The 64-cube test volume at s_u = 64 and s_v = 32, in 18 tiles of 28 x 12 rays "
+                "that cover the sheared base plane. Each tile is a front brick of 32 slices with fresh "
+                "rays, followed by the back brick of the next 32 slices, which loads the front brick's "
+                "rays and is final.", test_volume(), view, bricks, sources)
+
+
+def shear_case():
+    view = replace(WORKLOAD_VIEW, shear_u=200, shear_v=160, weight_z=77)
+    first = Brick(origin=(10, 20, 18), depth=6, phase_u=100, phase_v=30, sequence=1)
+    second = model.continuation(first, view, sequence=2, final=True)
+    return Case("shear", "Two bricks of depth 6 at s_u = 200 and s_v = 160 with nonzero phases, so that "
+                "step_u and step_v both take 0 and 1. The second brick continues the first along its "
+                "rays and loads its output. Bits 15:12 of every voxel container carry a pattern that "
+                "the engine must ignore.", test_volume(), view, [first, second], [None, 0],
+                container_bits=True)
+
+
+SEAM_VIEW = replace(WORKLOAD_VIEW, shear_u=96, shear_v=40)
+SEAM_BRICKS = [Brick(origin=(x0, 24, 20), depth=5, phase_u=17, phase_v=230, sequence=i + 1, final=True)
+               for i, x0 in enumerate((6, 34))]
+
+
+def seam_case():
+    return Case("seam", "Two bricks side by side, X0 = 6 and 34, at s_u = 96 and s_v = 40, depth 5. Their "
+                "windows meet at a seam, and the model's own test renders the same rays without bricks.",
+                test_volume(), SEAM_VIEW, SEAM_BRICKS, [None, None])
+
+
+GRADIENT_BRICK = Brick(origin=(8, 8, 8), depth=4, phase_u=64, phase_v=0, sequence=1, final=True)
+
+
+def gradient_case(name, shear_u):
+    view = replace(GRADIENT_VIEW, shear_u=shear_u)
+    return Case(name, f"The ramp volume f = 16 x at s_u = {shear_u}, depth 4. alpha depends on m through "
+                "the ramp, and m must be the same as in the other gradient case.",
+                ramp_volume(), view, [GRADIENT_BRICK], [None])
+
+
+def threshold_case():
+    view = replace(WORKLOAD_VIEW, shear_u=30, shear_v=100, threshold=1500, ramp_low=0, ramp_slope=32)
+    brick = Brick(origin=(12, 18, 22), depth=8, phase_u=5, phase_v=250, sequence=1, final=True)
+    return Case("threshold", "A dense, strongly textured volume with a threshold of 1500, so that most "
+                "rays are masked within a few of the 8 slices.", dense_volume(), view, [brick], [None])
+
+
+def small_case():
+    brick = Brick(origin=(16, 30, 26), depth=2, phase_u=90, phase_v=60, sequence=1)
+    return Case("small", "One brick of depth 2 with fresh rays, not final.",
+                test_volume(), WORKLOAD_VIEW, [brick], [None])
+
+
+def random_rays(seed):
+    """Ray words with random colour, T and masks, and junk in bits 63:49."""
+    index = np.arange(model.ROWS * model.WIDTH)
+    words = []
+    for value, junk in zip(mix(index, seed=seed).tolist(), mix(index, seed=seed + 1).tolist()):
+        red, green, blue, trans = [(value >> shift) & 0xFFF for shift in (0, 12, 24, 36)]
+        mask = int((value >> 48) & 0x7 == 0)
+        words.append(red | green << 12 | blue << 24 | trans << 36 | mask << 48 | (junk >> 49) << 49)
+    return words
+
+
+def small_load_case():
+    brick = Brick(origin=(16, 30, 26), depth=2, phase_u=90, phase_v=60, sequence=1, load=True, final=True)
+    return Case("small_load", "The brick of the small case with load set. Its acc_in rays have random "
+                "colour and T, about one in eight masked, and junk in bits 63:49 that the engine must "
+                "ignore.", test_volume(), WORKLOAD_VIEW, [brick], [random_rays(seed=3)])
+
+
+def all_cases():
+    return [workload_case(), shear_case(), seam_case(), gradient_case("gradient_flat", 0),
+            gradient_case("gradient_steep", 256), threshold_case(), small_case(), small_load_case()]
+
+# ---------------------------------------------------------------------------
+# Generation
+# ---------------------------------------------------------------------------
+def setup_writes(view):
+    return view.register_writes() + [(model.ADDR_IRQ_ENABLE, IRQ_ALL), (model.ADDR_CTRL, 1)]
+
+
+def generate(case):
+    result = Result(registers=setup_writes(case.view), bricks=[b.register_words() for b in case.bricks])
+    for brick, source in zip(case.bricks, case.sources):
+        bits = None
+        if case.container_bits:
+            bits = mix(*model.fabric_coordinates(brick, case.view), seed=4) & np.uint64(0xF)
+        data, last = model.voxel_beats(case.volume, brick, case.view, bits)
+        result.voxel_data += data.tolist()
+        result.voxel_last += last.tolist()
+
+        rays_in = None
+        if brick.load:
+            rays_in = result.outputs[source] if isinstance(source, int) else source
+            beats = model.pack_beats(rays_in)
+            result.rays_in += [(beat, n == len(beats) - 1) for n, beat in enumerate(beats)]
+
+        rays = model.render_brick(data, brick, case.view, rays_in, result.counts)
+        words = rays.words()
+        result.outputs.append(words)
+        beats = model.pack_beats(words)
+        result.rays_out += [(beat, n == len(beats) - 1, brick.final) for n, beat in enumerate(beats)]
+    return result
+
+
+def sizes(result):
+    return [len(result.registers), len(result.bricks), len(result.voxel_data),
+            len(result.rays_in), len(result.rays_out)]
+
+
+def write_lines(path, lines):
+    path.write_text("".join(line + "\n" for line in lines))
+
+
+def write_case(result, directory):
+    directory.mkdir(parents=True, exist_ok=True)
+    write_lines(directory / "sizes.hex", [f"{n:08x}" for n in sizes(result)])
+    write_lines(directory / "registers.hex", [f"{a:02x}{d:08x}" for a, d in result.registers])
+    write_lines(directory / "bricks.hex", [f"{w:08x}{s:08x}{p:08x}" for w, s, p in result.bricks])
+    write_lines(directory / "voxels.hex",
+                [f"{int(l):01x}{d:016x}" for d, l in zip(result.voxel_data, result.voxel_last)])
+    write_lines(directory / "rays_in.hex", [f"{int(l):01x}{d:032x}" for d, l in result.rays_in])
+    write_lines(directory / "rays_out.hex",
+                [f"{int(u) << 1 | int(l):01x}{d:032x}" for d, l, u in result.rays_out])
+
+
+README_HEAD = """\
+=====================
+render_engine: cases
+=====================
+
+Each folder holds one case of the testbench. The files are generated by
+model/make_cases.py from the reference model, and ``make cases`` regenerates them.
+They must not be edited by hand, and the model's own test fails when they differ from
+a fresh generation.
+
+Every file is read with $readmemh and holds one hex word of fixed width a line.
+
+=============  ====================================================================
+File           Line
+=============  ====================================================================
+sizes.hex      counts of register writes, bricks, voxel beats, acc_in beats and
+               acc_out beats, 32 bits each
+registers.hex  view register write {addr[7:0], data[31:0]}, CTRL last
+bricks.hex     brick {WINDOW, SLAB, PUSH} register values, in stream order
+voxels.hex     voxel beat {3'b0, tlast, tdata[63:0]} as the fabric sends it
+rays_in.hex    acc_in beat {3'b0, tlast, tdata[127:0]} of the bricks that load
+rays_out.hex   expected acc_out beat {2'b0, tuser, tlast, tdata[127:0]}
+=============  ====================================================================
+
+A case without a loading brick has an empty rays_in.hex. Volumes are integer
+functions of x, y and z defined in the generator, 12 bits and zero outside the 64-cube.
+Every brick composites the window 2 to 29 in u and 2 to 13 in v.
+
+The table gives the size of each case.
+
+"""
+
+
+def readme(cases, results):
+    header = ("Case", "Bricks", "Voxel beats", "acc_in beats", "acc_out beats")
+    rows = [(case.name, *[f"{n:,}" for n in sizes(result)[1:]]) for case, result in zip(cases, results)]
+    widths = [max(len(row[i]) for row in [header] + rows) for i in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(row):
+        return "  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip()
+
+    text = README_HEAD + "\n".join([rule, line(header), rule] + [line(row) for row in rows] + [rule])
+    text += "\n\nThe cases are as follows.\n\n"
+    for case in cases:
+        text += case.name + "\n" + textwrap.fill(case.description, 88, initial_indent="   ",
+                                                  subsequent_indent="   ") + "\n\n"
+    return text.rstrip() + "\n"
+
+
+def statistics(case, result):
+    rays = np.concatenate([np.asarray(words, dtype=np.uint64) for words in result.outputs])
+    final = np.concatenate([np.full(len(words), brick.final)
+                            for words, brick in zip(result.outputs, case.bricks)])
+    window = np.tile(model.window_mask(model.WINDOW).reshape(-1), len(case.bricks))
+    rays, final = rays[window], final[window]
+    colour = (rays & np.uint64((1 << 36) - 1)) != 0
+    masked = ((rays >> np.uint64(48)) & np.uint64(1)) == 1
+    positions = int(window.sum())
+    counts = result.counts
+    return (f"{case.name:15s} composited {counts.composited / (len(result.voxel_data) * model.BEAM):6.1%} "
+            f"of lane steps, visible {counts.visible / max(counts.composited, 1):6.1%}, "
+            f"ramp-scaled {counts.scaled / max(counts.composited, 1):6.1%}, "
+            f"masked rays {masked.sum() / positions:6.1%}, coloured rays {colour.sum() / positions:6.1%}, "
+            f"final rays masked {masked[final].sum()}/{final.sum()}")
+
+
+def write_all(output, report=None):
+    cases = all_cases()
+    results = []
+    for case in cases:
+        result = generate(case)
+        write_case(result, output / case.name)
+        results.append(result)
+        if report:
+            report(statistics(case, result))
+    (output / "README.rst").write_text(readme(cases, results))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases.")
+    parser.add_argument("--output", type=Path, default=CASES)
+    parser.add_argument("--quiet", action="store_true")
+    arguments = parser.parse_args()
+    write_all(arguments.output, None if arguments.quiet else print)
+
+
+if __name__ == "__main__":
+    main()

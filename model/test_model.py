@@ -1,0 +1,274 @@
+# ---------------------------------------------------------------------------
+# test_model.py  Tests of the reference model and its cases
+# ---------------------------------------------------------------------------
+
+import filecmp
+from dataclasses import replace
+
+import numpy as np
+import pytest
+
+import make_cases
+import render_model as model
+
+# ---------------------------------------------------------------------------
+# Arithmetic
+# ---------------------------------------------------------------------------
+def test_lerp_identities_and_range():
+    values = np.r_[0:4096:37, 4095]
+    a = values[:, None, None]
+    b = values[None, :, None]
+    w = np.arange(256)[None, None, :]
+    result = model.lerp(a, b, w)
+
+    assert (result == (a * (256 - w) + b * w + 128) >> 8).all()
+    assert (result >= np.minimum(a, b)).all()
+    assert (result <= np.maximum(a, b)).all()
+    assert (model.lerp(a, b, 0) == a).all()
+    assert (model.lerp(a, a, w) == a).all()
+
+
+def test_round_half_up_on_negative_values():
+    assert model.round_product(np.array([-384, -129, -128, -127, 0, 127, 128, 384])).tolist() == \
+        [-1, -1, 0, 0, 0, 0, 1, 2]
+    assert model.lerp(100, 99, 128) == 100
+    assert model.lerp(99, 100, 128) == 100
+
+
+def test_shear_schedule_offsets():
+    for phase, shear in ((0, 0), (40, 64), (100, 200), (255, 256), (17, 96)):
+        step, weight, offset = model.shear_schedule(phase, shear, 40)
+        j = np.arange(40)
+        assert (offset == (phase + j * shear) // 256).all()
+        assert (weight == (phase + j * shear) % 256).all()
+        assert set(step.tolist()) <= {0, 1}
+
+# ---------------------------------------------------------------------------
+# Channel rotation
+# ---------------------------------------------------------------------------
+@pytest.mark.parametrize("origin", [(0, 0, 0), (-19, -10, -1), (5, 2, 7), (34, 24, 20)])
+def test_rotation_restores_lane_order(origin):
+    view = replace(make_cases.WORKLOAD_VIEW, shear_u=200, shear_v=160)
+    brick = model.Brick(origin=origin, depth=4, phase_u=100, phase_v=30, sequence=1)
+    volume = make_cases.test_volume()
+    data, last = model.voxel_beats(volume, brick, view)
+
+    assert (model.beats_to_slices(data, brick, view) == model.fetch_slices(volume, brick, view)).all()
+    assert last.sum() == brick.slices and last[-1]
+
+# ---------------------------------------------------------------------------
+# Gradient invariance under shear
+# ---------------------------------------------------------------------------
+def window_magnitudes(case, shear=None):
+    brick = case.bricks[0]
+    view = case.view
+    shear_u, shear_v = shear if shear else (view.shear_u, view.shear_v)
+    data, _ = model.voxel_beats(case.volume, brick, view)
+    samples = model.brick_samples(model.beats_to_slices(data, brick, view), brick, view)
+    window = model.window_mask(brick.window)
+    return np.stack([model.gradient_magnitude(samples[j - 2], samples[j - 1], samples[j], shear_u, shear_v)[window]
+                     for j in range(model.PRIMING, brick.slices)])
+
+
+def test_gradient_is_invariant_under_shear():
+    flat = make_cases.gradient_case("gradient_flat", 0)
+    steep = make_cases.gradient_case("gradient_steep", 256)
+    m_flat = window_magnitudes(flat)
+    m_steep = window_magnitudes(steep)
+
+    assert (m_flat == m_steep).all()
+    assert (m_flat > flat.view.ramp_low).all()
+
+
+def test_gradient_without_shear_correction_differs():
+    flat = make_cases.gradient_case("gradient_flat", 0)
+    steep = make_cases.gradient_case("gradient_steep", 256)
+    m_flat = window_magnitudes(flat)
+    m_uncorrected = window_magnitudes(steep, shear=(0, 0))
+    view = flat.view
+
+    assert (m_uncorrected != m_flat).all()
+    assert (model.gradient_ramp(m_uncorrected, view.ramp_low, view.ramp_slope)
+            != model.gradient_ramp(m_flat, view.ramp_low, view.ramp_slope)).all()
+
+# ---------------------------------------------------------------------------
+# Seam between adjacent bricks
+# ---------------------------------------------------------------------------
+def seam_comparison(spacing, first_window):
+    """Bricked and direct rays over the windows of two bricks spaced in u."""
+    volume = make_cases.test_volume()
+    view = make_cases.SEAM_VIEW
+    first = replace(make_cases.SEAM_BRICKS[0], window=first_window)
+    x0, y0, z0 = first.origin
+    second = replace(make_cases.SEAM_BRICKS[1], origin=(x0 + spacing, y0, z0))
+    u_lo, u_hi, v_lo, v_hi = first.window
+    columns = (x0 + u_lo, second.origin[0] + second.window[1])
+    direct = model.render_direct(volume, view, first.origin, first.phase_u, first.phase_v, first.depth,
+                                 columns, (y0 + v_lo, y0 + v_hi))
+
+    equal = []
+    for brick in (first, second):
+        data, _ = model.voxel_beats(volume, brick, view)
+        bricked = model.render_brick(data, brick, view)
+        u_lo, u_hi, v_lo, v_hi = brick.window
+        start = brick.origin[0] + u_lo - columns[0]
+        expected = direct.crop(slice(None), slice(start, start + u_hi - u_lo + 1))
+        equal.append(bricked.crop(slice(v_lo, v_hi + 1), slice(u_lo, u_hi + 1)).equal(expected))
+    return np.concatenate(equal, axis=1), direct
+
+
+def test_seam_rays_equal_direct_render():
+    equal, direct = seam_comparison(28, model.WINDOW)
+    seam = direct.crop(slice(None), slice(26, 30))
+
+    assert equal.all()
+    assert (seam.red > 0).sum() >= 8 and (seam.trans < model.MAX_VALUE).sum() >= 8
+
+
+@pytest.mark.xfail(strict=True, raises=AssertionError,
+                   reason="an overlap of three positions needs samples of column 31, which are undefined")
+def test_seam_with_overlap_of_three_fails():
+    u_lo, _, v_lo, v_hi = model.WINDOW
+    equal, _ = seam_comparison(29, (u_lo, model.WIDTH - 2, v_lo, v_hi))
+    assert equal.all()
+
+
+def test_undefined_sample_stops_ray_words():
+    brick = replace(make_cases.SEAM_BRICKS[0], window=(2, model.WIDTH - 2, 2, 13))
+    view = make_cases.SEAM_VIEW
+    data, _ = model.voxel_beats(make_cases.test_volume(), brick, view)
+    rays = model.render_brick(data, brick, view)
+
+    assert rays.poisoned()[2:14, model.WIDTH - 2].all()
+    assert rays.poisoned().sum() == 12
+    with pytest.raises(ValueError, match="undefined sample"):
+        rays.words()
+
+# ---------------------------------------------------------------------------
+# Whole rays against a scalar reading of the formulas
+# ---------------------------------------------------------------------------
+def scalar_ray(volume, view, brick, u, v, word):
+    """One ray cast with plain integers straight from the volume, no arrays."""
+    x0, y0, z0 = brick.origin
+    size = volume.shape[0]
+
+    def schedule(phase, shear):
+        rows = [(0, phase % 256, 0)]
+        accumulator = phase
+        for _ in range(1, brick.slices):
+            accumulator = accumulator % 256 + shear
+            rows.append((accumulator // 256, accumulator % 256, rows[-1][2] + accumulator // 256))
+        return rows
+
+    along_u = schedule(brick.phase_u, view.shear_u)
+    along_v = schedule(brick.phase_v, view.shear_v)
+
+    def lerp(a, b, w):
+        return a + (((b - a) * w + 128) >> 8)
+
+    def fetched(j, column, row):
+        x, y, z = x0 + column + along_u[j][2], y0 + row + along_v[j][2], z0 + j
+        inside = 0 <= x < size and 0 <= y < size and 0 <= z < size
+        return int(volume[z, y, x]) if inside else 0
+
+    def sample(j, column, row):
+        du, fu, _ = along_u[j]
+        dv, fv, _ = along_v[j]
+        q = lerp(lerp(fetched(j, column - 1, row - 1), fetched(j, column, row - 1), fu),
+                 lerp(fetched(j, column - 1, row), fetched(j, column, row), fu), fv)
+        p = lerp(lerp(fetched(j - 1, column - 1 + du, row - 1 + dv), fetched(j - 1, column + du, row - 1 + dv), fu),
+                 lerp(fetched(j - 1, column - 1 + du, row + dv), fetched(j - 1, column + du, row + dv), fu), fv)
+        return lerp(p, q, view.weight_z)
+
+    red, green, blue, trans, mask = [(word >> shift) & 0xFFF for shift in (0, 12, 24, 36)] + [(word >> 48) & 1]
+    for j in range(3, brick.slices):
+        if mask:
+            break
+        g_u = sample(j - 1, u + 1, v) - sample(j - 1, u - 1, v)
+        g_v = sample(j - 1, u, v + 1) - sample(j - 1, u, v - 1)
+        g_r = sample(j, u, v) - sample(j - 2, u, v)
+        g_z = g_r - ((view.shear_u * g_u + 128) >> 8) - ((view.shear_v * g_v + 128) >> 8)
+        g_z = max(-4095, min(4095, g_z))
+        m = (g_u * g_u + g_v * g_v + g_z * g_z) >> 10
+
+        s = sample(j - 1, u, v)
+        low, high = view.knots[s >> 8], view.knots[(s >> 8) + 1]
+        r_c, g_c, b_c, a_c = [lerp(low[c], high[c], s & 0xFF) for c in range(4)]
+        scale = 0 if m <= view.ramp_low else min((min(m - view.ramp_low, 4095) * view.ramp_slope + 8) >> 4, 256)
+        alpha = (a_c * scale + 128) >> 8
+
+        w = (trans * alpha + 128) >> 8
+        red = min(red + ((w * r_c + 128) >> 8), 4095)
+        green = min(green + ((w * g_c + 128) >> 8), 4095)
+        blue = min(blue + ((w * b_c + 128) >> 8), 4095)
+        trans = trans - w
+        mask = int(trans < view.threshold)
+    return red | green << 12 | blue << 24 | trans << 36 | mask << 48
+
+
+@pytest.mark.parametrize("name", ["shear", "small_load", "threshold"])
+def test_rays_match_scalar_formulas(name):
+    case = next(case for case in make_cases.all_cases() if case.name == name)
+    result = make_cases.generate(case)
+    u_lo, u_hi, v_lo, v_hi = model.WINDOW
+    for index, (brick, source) in enumerate(zip(case.bricks, case.sources)):
+        fresh = model.Rays.fresh().words()
+        rays_in = fresh if not brick.load else result.outputs[source] if isinstance(source, int) else source
+        for v in range(v_lo, v_hi + 1):
+            for u in range(u_lo, u_hi + 1):
+                ray = model.WIDTH * v + u
+                expected = scalar_ray(case.volume, case.view, brick, u, v, rays_in[ray])
+                assert result.outputs[index][ray] == expected, (index, u, v)
+
+# ---------------------------------------------------------------------------
+# Accumulator beats
+# ---------------------------------------------------------------------------
+def test_beat_packing_round_trip():
+    words = make_cases.random_rays(seed=9)
+    beats = model.pack_beats(words)
+
+    assert len(beats) == model.ROWS * model.WIDTH // 2
+    assert all(beat & (1 << 64) - 1 == words[2 * n] and beat >> 64 == words[2 * n + 1]
+               for n, beat in enumerate(beats))
+    assert model.unpack_beats(beats) == words
+
+    cleared = [word & (1 << 49) - 1 for word in words]
+    assert model.Rays.from_words(model.unpack_beats(beats)).words() == cleared
+    assert cleared != words
+
+# ---------------------------------------------------------------------------
+# Cases on disk
+# ---------------------------------------------------------------------------
+def differing_files(reference, candidate):
+    names = sorted(path.relative_to(reference) for path in reference.rglob("*") if path.is_file())
+    others = sorted(path.relative_to(candidate) for path in candidate.rglob("*") if path.is_file())
+    if names != others:
+        return sorted(set(names) ^ set(others))
+    return [name for name in names if not filecmp.cmp(reference / name, candidate / name, shallow=False)]
+
+
+@pytest.fixture(scope="module")
+def fresh_cases(tmp_path_factory):
+    output = tmp_path_factory.mktemp("cases")
+    make_cases.write_all(output)
+    return output
+
+
+def test_cases_on_disk_match_fresh_generation(fresh_cases):
+    assert make_cases.CASES.is_dir()
+    assert differing_files(make_cases.CASES, fresh_cases) == []
+
+
+def test_stale_case_is_detected(fresh_cases, tmp_path):
+    stale = tmp_path / "cases"
+    stale.mkdir()
+    for path in fresh_cases.rglob("*"):
+        if path.is_file():
+            target = stale / path.relative_to(fresh_cases)
+            target.parent.mkdir(parents=True, exist_ok=True)
+            target.write_bytes(path.read_bytes())
+    lines = (stale / "small" / "rays_out.hex").read_text().splitlines()
+    lines[7] = lines[7][:-1] + ("0" if lines[7][-1] != "0" else "1")
+    (stale / "small" / "rays_out.hex").write_text("\n".join(lines) + "\n")
+
+    assert differing_files(stale, fresh_cases) == [stale.joinpath("small", "rays_out.hex").relative_to(stale)]
