@@ -13,7 +13,7 @@ package render_pkg;
   localparam int READ_AHEAD     = LANE_COLUMNS + 1;
   localparam int LATENCY        = 22;
   localparam int DRAIN_START    = 4;
-  localparam int EXCHANGE_WIDTH = 64;
+  localparam int EXCHANGE_WIDTH = 96;
 
   // ---------------------------------------------------------------------------
   // Register addresses
