@@ -205,9 +205,24 @@ def small_load_case():
                 "ignore.", test_volume(), WORKLOAD_VIEW, [brick], [random_rays(seed=3)])
 
 
+LANES2_WINDOW = (2, 13, 2, 13)
+
+
+def lanes2_small_case():
+    view = replace(WORKLOAD_VIEW, shear_u=200, shear_v=160, weight_z=77)
+    first = Brick(origin=(22, 26, 24), depth=3, phase_u=100, phase_v=30, sequence=1, window=LANES2_WINDOW, lanes=2)
+    second = model.continuation(first, view, sequence=2, final=True)
+    return Case("lanes2_small", "Two bricks of 16 x 16 rays for LANES = 2, depth 3, at s_u = 200 and s_v = 160, "
+                "composited over 2 to 13 in u and v. step_u and step_v both take 0 and 1. The second brick "
+                "continues the first along its rays and loads its output. Bits 15:12 of every voxel "
+                "container carry a pattern that the engine must ignore.", test_volume(), view,
+                [first, second], [None, 0], container_bits=True)
+
+
 def all_cases():
     return [workload_case(), shear_case(), seam_case(), gradient_case("gradient_flat", 0),
-            gradient_case("gradient_steep", 256), threshold_case(), small_case(), small_load_case()]
+            gradient_case("gradient_steep", 256), threshold_case(), small_case(), small_load_case(),
+            lanes2_small_case()]
 
 # ---------------------------------------------------------------------------
 # Generation
@@ -271,6 +286,10 @@ model/make_cases.py from the reference model, and ``make cases`` regenerates the
 They must not be edited by hand, and the model's own test fails when they differ from
 a fresh generation.
 
+Folders and files whose names end in _bad are written by hand and are not generated.
+Each holds a bad input that one of the project's checks must reject, and the script
+of that check describes it.
+
 Every file is read with $readmemh and holds one hex word of fixed width a line.
 
 =============  ====================================================================
@@ -287,7 +306,9 @@ rays_out.hex   expected acc_out beat {2'b0, tuser, tlast, tdata[127:0]}
 
 A case without a loading brick has an empty rays_in.hex. Volumes are integer
 functions of x, y and z defined in the generator, 12 bits and zero outside the 64-cube.
-Every brick composites the window 2 to 29 in u and 2 to 13 in v.
+Every brick is 32 rays wide for LANES = 4 and composites the window 2 to 29 in u and
+2 to 13 in v, except in lanes2_small, whose bricks are 16 rays wide for LANES = 2 and
+composite 2 to 13 in u and v.
 
 The table gives the size of each case.
 
@@ -315,7 +336,8 @@ def statistics(case, result):
     rays = np.concatenate([np.asarray(words, dtype=np.uint64) for words in result.outputs])
     final = np.concatenate([np.full(len(words), brick.final)
                             for words, brick in zip(result.outputs, case.bricks)])
-    window = np.tile(model.window_mask(model.WINDOW).reshape(-1), len(case.bricks))
+    window = np.concatenate([model.window_mask(brick.window, (model.ROWS, brick.width)).reshape(-1)
+                             for brick in case.bricks])
     rays, final = rays[window], final[window]
     colour = (rays & np.uint64((1 << 36) - 1)) != 0
     masked = ((rays >> np.uint64(48)) & np.uint64(1)) == 1

@@ -9,14 +9,13 @@ import numpy as np
 # ---------------------------------------------------------------------------
 # Geometry and ranges
 # ---------------------------------------------------------------------------
-LANES         = 4
-WIDTH         = 8 * LANES
-ROWS          = 16
-BEAM          = 4
-BEAMS_PER_ROW = WIDTH // BEAM
-PRIMING       = 3
-MAX_VALUE     = 4095
-WINDOW        = (2, WIDTH - 3, 2, ROWS - 3)
+LANES     = 4
+WIDTH     = 8 * LANES
+ROWS      = 16
+BEAM      = 4
+PRIMING   = 3
+MAX_VALUE = 4095
+WINDOW    = (2, WIDTH - 3, 2, ROWS - 3)
 
 # An undefined sample, or a ray that took one, holds this value so that a leak
 # shows in every comparison and stops the packing of ray words.
@@ -67,10 +66,15 @@ class Brick:
     load: bool = False
     final: bool = False
     window: tuple = WINDOW
+    lanes: int = LANES
 
     @property
     def slices(self):
         return self.depth + PRIMING
+
+    @property
+    def width(self):
+        return 8 * self.lanes
 
     @property
     def rotation(self):
@@ -91,7 +95,7 @@ def continuation(brick, view, sequence, load=True, final=False):
     advance_v = brick.phase_v + brick.depth * view.shear_v
     return Brick(origin=(x0 + advance_u // 256, y0 + advance_v // 256, z0 + brick.depth),
                  depth=brick.depth, phase_u=advance_u % 256, phase_v=advance_v % 256,
-                 sequence=sequence, load=load, final=final, window=brick.window)
+                 sequence=sequence, load=load, final=final, window=brick.window, lanes=brick.lanes)
 
 # ---------------------------------------------------------------------------
 # Shear accumulators
@@ -131,13 +135,13 @@ def voxel(volume, x, y, z):
 
 
 def fabric_coordinates(brick, view):
-    """Volume coordinates of G_j(u, v), each shaped (slices, ROWS, WIDTH)."""
+    """Volume coordinates of G_j(u, v), each shaped (slices, ROWS, W)."""
     x0, y0, z0 = brick.origin
     _, _, offset_u = shear_schedule(brick.phase_u, view.shear_u, brick.slices)
     _, _, offset_v = shear_schedule(brick.phase_v, view.shear_v, brick.slices)
     j = np.arange(brick.slices)[:, None, None]
     v = np.arange(ROWS)[None, :, None]
-    u = np.arange(WIDTH)[None, None, :]
+    u = np.arange(brick.width)[None, None, :]
     x = x0 + u + offset_u[j]
     y = y0 + v + offset_v[j]
     z = z0 + j
@@ -160,15 +164,30 @@ def voxel_beats(volume, brick, view, container_bits=None):
         values |= (np.asarray(container_bits, dtype=np.uint64) & np.uint64(0xF)) << np.uint64(12)
     channel = ((x + y + z) % 4).astype(np.uint64)
 
-    shape = (brick.slices, ROWS, BEAMS_PER_ROW, BEAM)
+    beams = brick.width // BEAM
+    shape = (brick.slices, ROWS, beams, BEAM)
     values = values.reshape(shape)
     channel = channel.reshape(shape)
     assert (np.sort(channel, axis=-1) == np.arange(BEAM)).all()
     data = np.bitwise_or.reduce(values << (np.uint64(16) * channel), axis=-1).reshape(-1)
 
-    last = np.zeros((brick.slices, ROWS, BEAMS_PER_ROW), dtype=bool)
-    last[:, ROWS - 1, BEAMS_PER_ROW - 1] = True
+    last = np.zeros((brick.slices, ROWS, beams), dtype=bool)
+    last[:, ROWS - 1, beams - 1] = True
     return data, last.reshape(-1)
+
+# ---------------------------------------------------------------------------
+# Lane steps
+# ---------------------------------------------------------------------------
+def lane_step(u, v, lanes=LANES):
+    """Step of slice, lane and memory address of ray (u, v).
+
+    A beam is 4 / lanes steps with its lower columns first, so the steps of a
+    slice run through the addresses in order.
+    """
+    beam, column = divmod(u, BEAM)
+    beams_per_row = 8 * lanes // BEAM
+    step = (v * beams_per_row + beam) * (BEAM // lanes) + column // lanes
+    return step, u % lanes, 8 * v + u // lanes
 
 # ---------------------------------------------------------------------------
 # Engine: channel rotation
@@ -181,21 +200,21 @@ def beats_to_slices(data, brick, view):
     v = np.arange(ROWS)[None, :]
     rotation = (brick.rotation + offset_u[j] + offset_v[j] + v + j) % 4
 
-    data = np.asarray(data, dtype=np.uint64).reshape(brick.slices, ROWS, BEAMS_PER_ROW, 1)
+    data = np.asarray(data, dtype=np.uint64).reshape(brick.slices, ROWS, brick.width // BEAM, 1)
     containers = (data >> (np.uint64(16) * np.arange(BEAM, dtype=np.uint64))) & np.uint64(0xFFF)
     column = np.arange(BEAM)[None, None, None, :]
     source = (column + rotation[:, :, None, None]) % 4
     source = np.broadcast_to(source, containers.shape)
     grid = np.take_along_axis(containers, source, axis=-1)
-    return grid.reshape(brick.slices, ROWS, WIDTH).astype(np.int64)
+    return grid.reshape(brick.slices, ROWS, brick.width).astype(np.int64)
 
 # ---------------------------------------------------------------------------
 # Samples
 # ---------------------------------------------------------------------------
 def bilinear(grid, du, dv, weight_u, weight_v):
     """Bilinear value behind every interior ray, stencil moved by (du, dv)."""
-    rows = ROWS - 2
-    columns = WIDTH - 2
+    rows = grid.shape[0] - 2
+    columns = grid.shape[1] - 2
     north_west = grid[dv:dv + rows, du:du + columns]
     north_east = grid[dv:dv + rows, du + 1:du + 1 + columns]
     south_west = grid[dv + 1:dv + 1 + rows, du:du + columns]
@@ -209,11 +228,11 @@ def brick_samples(grids, brick, view):
     """s_j(u, v) for every voxel slice j, POISON where the samples are undefined."""
     step_u, weight_u, _ = shear_schedule(brick.phase_u, view.shear_u, brick.slices)
     step_v, weight_v, _ = shear_schedule(brick.phase_v, view.shear_v, brick.slices)
-    samples = np.full((brick.slices, ROWS, WIDTH), POISON, dtype=np.int64)
+    samples = np.full((brick.slices, ROWS, brick.width), POISON, dtype=np.int64)
     for j in range(1, brick.slices):
         current = bilinear(grids[j], 0, 0, weight_u[j], weight_v[j])
         previous = bilinear(grids[j - 1], step_u[j], step_v[j], weight_u[j], weight_v[j])
-        samples[j, 1:ROWS - 1, 1:WIDTH - 1] = lerp(previous, current, view.weight_z)
+        samples[j, 1:ROWS - 1, 1:brick.width - 1] = lerp(previous, current, view.weight_z)
     return samples
 
 # ---------------------------------------------------------------------------
@@ -288,7 +307,7 @@ class Rays:
 
     @classmethod
     def from_words(cls, words):
-        words = np.asarray([int(word) for word in words], dtype=np.uint64).reshape(ROWS, WIDTH)
+        words = np.asarray([int(word) for word in words], dtype=np.uint64).reshape(ROWS, -1)
         fields = [(words >> np.uint64(shift)) & np.uint64(mask)
                   for shift, mask in ((0, 0xFFF), (12, 0xFFF), (24, 0xFFF), (36, 0xFFF), (48, 1))]
         return cls(*[field.astype(np.int64) for field in fields])
@@ -373,10 +392,11 @@ def cast(samples, view, rays, window, counts=None):
 # ---------------------------------------------------------------------------
 def render_brick(data, brick, view, rays_in=None, counts=None):
     """Rays of one brick from its voxel beats and, when it loads, its acc_in ray words."""
-    rays = Rays.from_words(rays_in) if brick.load else Rays.fresh()
+    shape = (ROWS, brick.width)
+    rays = Rays.from_words(rays_in) if brick.load else Rays.fresh(shape)
     grids = beats_to_slices(data, brick, view)
     samples = brick_samples(grids, brick, view)
-    return cast(samples, view, rays, window_mask(brick.window), counts)
+    return cast(samples, view, rays, window_mask(brick.window, shape), counts)
 
 
 def render_direct(volume, view, origin, phase_u, phase_v, depth, columns, rows):

@@ -4,6 +4,7 @@
 
 import filecmp
 from dataclasses import replace
+from pathlib import Path
 
 import numpy as np
 import pytest
@@ -46,15 +47,34 @@ def test_shear_schedule_offsets():
 # ---------------------------------------------------------------------------
 # Channel rotation
 # ---------------------------------------------------------------------------
+@pytest.mark.parametrize("lanes", [2, 4])
 @pytest.mark.parametrize("origin", [(0, 0, 0), (-19, -10, -1), (5, 2, 7), (34, 24, 20)])
-def test_rotation_restores_lane_order(origin):
+def test_rotation_restores_lane_order(origin, lanes):
     view = replace(make_cases.WORKLOAD_VIEW, shear_u=200, shear_v=160)
-    brick = model.Brick(origin=origin, depth=4, phase_u=100, phase_v=30, sequence=1)
+    brick = model.Brick(origin=origin, depth=4, phase_u=100, phase_v=30, sequence=1, lanes=lanes)
     volume = make_cases.test_volume()
     data, last = model.voxel_beats(volume, brick, view)
 
     assert (model.beats_to_slices(data, brick, view) == model.fetch_slices(volume, brick, view)).all()
     assert last.sum() == brick.slices and last[-1]
+    assert len(data) == brick.slices * model.ROWS * brick.width // model.BEAM
+
+
+@pytest.mark.parametrize("lanes", [2, 4])
+def test_lane_steps_run_through_addresses(lanes):
+    width = 8 * lanes
+    steps = {}
+    for v in range(model.ROWS):
+        for u in range(width):
+            step, lane, address = model.lane_step(u, v, lanes)
+            assert lane == u % lanes and address == step
+            steps.setdefault(step, []).append(u)
+
+    assert sorted(steps) == list(range(128))
+    for step, columns in steps.items():
+        first = columns[0]
+        assert columns == list(range(first, first + lanes))
+        assert first // model.BEAM == (first + lanes - 1) // model.BEAM
 
 # ---------------------------------------------------------------------------
 # Gradient invariance under shear
@@ -206,19 +226,44 @@ def scalar_ray(volume, view, brick, u, v, word):
     return red | green << 12 | blue << 24 | trans << 36 | mask << 48
 
 
-@pytest.mark.parametrize("name", ["shear", "small_load", "threshold"])
+@pytest.mark.parametrize("name", ["shear", "small_load", "threshold", "lanes2_small"])
 def test_rays_match_scalar_formulas(name):
     case = next(case for case in make_cases.all_cases() if case.name == name)
     result = make_cases.generate(case)
-    u_lo, u_hi, v_lo, v_hi = model.WINDOW
     for index, (brick, source) in enumerate(zip(case.bricks, case.sources)):
-        fresh = model.Rays.fresh().words()
+        u_lo, u_hi, v_lo, v_hi = brick.window
+        fresh = model.Rays.fresh((model.ROWS, brick.width)).words()
         rays_in = fresh if not brick.load else result.outputs[source] if isinstance(source, int) else source
         for v in range(v_lo, v_hi + 1):
             for u in range(u_lo, u_hi + 1):
-                ray = model.WIDTH * v + u
+                ray = brick.width * v + u
                 expected = scalar_ray(case.volume, case.view, brick, u, v, rays_in[ray])
                 assert result.outputs[index][ray] == expected, (index, u, v)
+
+# ---------------------------------------------------------------------------
+# Two lanes
+# ---------------------------------------------------------------------------
+def test_two_lane_rays_equal_four_lane_rays():
+    case = make_cases.lanes2_small_case()
+    result = make_cases.generate(case)
+    u_lo, u_hi, v_lo, v_hi = make_cases.LANES2_WINDOW
+    previous = None
+    for brick, words in zip(case.bricks, result.outputs):
+        wide = replace(brick, lanes=4)
+        data, _ = model.voxel_beats(case.volume, wide, case.view)
+        rays_in = None
+        if wide.load:
+            rows = [previous[brick.width * v:brick.width * (v + 1)] for v in range(model.ROWS)]
+            rays_in = [word for row in rows for word in row + [0] * (wide.width - brick.width)]
+        rays = model.render_brick(data, wide, case.view, rays_in)
+        narrow = model.Rays.from_words(words)
+        window = (slice(v_lo, v_hi + 1), slice(u_lo, u_hi + 1))
+
+        assert brick.lanes == 2 and len(words) == model.ROWS * 16
+        assert narrow.crop(*window).equal(rays.crop(*window)).all()
+        previous = words
+
+    assert (narrow.red > 0).sum() >= 16 and (narrow.trans < model.MAX_VALUE).sum() >= 16
 
 # ---------------------------------------------------------------------------
 # Accumulator beats
@@ -239,9 +284,19 @@ def test_beat_packing_round_trip():
 # ---------------------------------------------------------------------------
 # Cases on disk
 # ---------------------------------------------------------------------------
+def generated(root):
+    """Files under root, less the hand-written bad inputs whose top-level names end in _bad."""
+    names = []
+    for path in root.rglob("*"):
+        name = path.relative_to(root)
+        if path.is_file() and not Path(name.parts[0]).stem.endswith("_bad"):
+            names.append(name)
+    return sorted(names)
+
+
 def differing_files(reference, candidate):
-    names = sorted(path.relative_to(reference) for path in reference.rglob("*") if path.is_file())
-    others = sorted(path.relative_to(candidate) for path in candidate.rglob("*") if path.is_file())
+    names = generated(reference)
+    others = generated(candidate)
     if names != others:
         return sorted(set(names) ^ set(others))
     return [name for name in names if not filecmp.cmp(reference / name, candidate / name, shallow=False)]
@@ -272,3 +327,22 @@ def test_stale_case_is_detected(fresh_cases, tmp_path):
     (stale / "small" / "rays_out.hex").write_text("\n".join(lines) + "\n")
 
     assert differing_files(stale, fresh_cases) == [stale.joinpath("small", "rays_out.hex").relative_to(stale)]
+
+
+def test_stray_case_file_is_detected(fresh_cases, tmp_path):
+    stray = tmp_path / "cases"
+    stray.mkdir()
+    for path in fresh_cases.rglob("*"):
+        if path.is_file():
+            target = stray / path.relative_to(fresh_cases)
+            target.parent.mkdir(parents=True, exist_ok=True)
+            target.write_bytes(path.read_bytes())
+    (stray / "small_bad").mkdir()
+    (stray / "small_bad" / "rays_out.hex").write_text("0\n")
+    (stray / "floorplan_bad.mk").write_text("\n")
+    assert differing_files(stray, fresh_cases) == []
+
+    (stray / "small" / "extra.hex").write_text("0\n")
+    (stray / "smaller").mkdir()
+    (stray / "smaller" / "sizes.hex").write_text("0\n")
+    assert differing_files(stray, fresh_cases) == [Path("small", "extra.hex"), Path("smaller", "sizes.hex")]
