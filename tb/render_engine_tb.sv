@@ -1354,6 +1354,39 @@ module render_engine_tb;
     if (voxel_next != brick_voxel_first[2] || acc_out_next != brick_out_first[2])
       report_error("a third brick was cast");
     check_idle_status(1, 2);
+
+    test_mode_resets();
+  endtask
+
+  // In test_mode the reset synchronizers are bypassed, so each reset pin acts
+  // on its domain directly. A request raised under reg_rst_n gets no cfg_ack.
+  task automatic test_mode_resets();
+    int acks_before;
+
+    next_host_cycle();
+    test_mode = 1'b1;
+
+    // register-domain reset
+    reg_rst_n   = 1'b0;
+    acks_before = acknowledges;
+    raise_request(1'b0, STATUS, 32'h0);
+    repeat (3 * ack_edges_min) @(posedge reg_clk);
+    if (cfg_ack || acknowledges != acks_before)
+      report_error("a request was acknowledged under reg_rst_n in test_mode");
+    cfg_req = 1'b0;
+    next_host_cycle();
+    reg_rst_n = 1'b1;
+    check_idle_status(1, 2);
+
+    // core reset
+    assert_between_edges();
+    core_reset_pulse(4.3 * clk_period, brick_total);
+    check_reset_values(0, "first access after a core reset in test_mode");
+    write_register(STATUS, 32'h1 << CORE_RESET);
+
+    next_host_cycle();
+    test_mode = 1'b0;
+    expect_status(32'h0000_01ff, 32'h0000_0001, "idle after test_mode");
   endtask
 
   // A read of CTRL (set to 1) with a core reset that falls while its
@@ -1418,6 +1451,8 @@ module render_engine_tb;
       @(posedge reg_clk);
     if (!cfg_irq)
       report_error({what, ": cfg_irq stays low"});
+    write_register(IRQ_ENABLE, 32'(irq_override) | 32'h0000_01f0);
+    expect_status(32'h0000_0030, mask & 32'h0000_0030, {what, ", after a write to IRQ_ENABLE"});
     write_register(STATUS, mask);
     expect_status(32'h0000_0030, 32'h0, {what, ", flag cleared"});
     for (int k = 0; k < 8 && cfg_irq; k++)
@@ -1439,16 +1474,37 @@ module render_engine_tb;
       1: voxel_tlast_late(b, 2, 5);
       3: acc_in_tlast_early(b, 100);
       4: acc_in_tlast_late(b, 3);
+      6: voxel_tlast_early(b, 2, 60);
       default: ;
     endcase
   endfunction
 
+  // Slice 2 of brick 'b' ends early while its load is held back, so the first
+  // beams of slice 3 wait in the voxel input. The flag is cleared before the
+  // load goes on, and a second flag after it means that a waiting beam was lost.
+  task automatic hold_load_behind_early_slice(int b);
+    wait (voxel_next >= brick_slice3_first[b]);
+    repeat (50) @(posedge clk);
+    // The one beat already offered when the hold began may have been taken.
+    if (acc_in_next > brick_in_first[b] + 1)
+      report_error("the load of the brick went on while acc_in was held back");
+    expect_framing_flag(VOXEL_ERROR, "voxel tlast early in slice 2 with the load held back");
+    acc_in_enable = 1'b1;
+  endtask
+
   task automatic run_framing();
     irq_override = 6;
+
+    // Sequence numbers wrap past 255 here, so every bit of them changes
+    next_sequence = 251;
     start_streams();
 
     for (int b = 0; b < brick_total; b++) begin
+      if (b == 6)
+        acc_in_enable = 1'b0;
       push_bricks(b, b);
+      if (b == 6)
+        hold_load_behind_early_slice(b);
       wait_for_drain(b);
       wait_idle();
       case (b)
@@ -1456,8 +1512,11 @@ module render_engine_tb;
         1:       expect_framing_flag(VOXEL_ERROR, "voxel tlast late");
         3:       expect_framing_flag(ACC_IN_ERROR, "acc_in tlast early");
         4:       expect_framing_flag(ACC_IN_ERROR, "acc_in tlast late");
+        6:       expect_no_framing_flag("the slices after the early tlast");
         default: expect_no_framing_flag($sformatf("clean brick %0d", b));
       endcase
+      expect_status(32'hffff_0000, {8'(brick_sequence[b]), 8'(brick_sequence[b]), 16'h0},
+                    $sformatf("sequence numbers after brick %0d", b));
     end
     if (acc_in_next != ray_in_total)
       report_error("acc_in beats left untaken after the framing errors");
@@ -1506,6 +1565,12 @@ module render_engine_tb;
 
     power_on_reset();
     check_reset_values(-1, "after the power-on reset");
+
+    // writes elsewhere with ones at the W1C positions
+    write_register(8'h07, 32'hffff_ffff);
+    write_register(IRQ_ENABLE, 32'h0000_01f0);
+    expect_status(32'h0000_01ff, 32'h0000_0041, "STATUS after writes to other addresses");
+
     write_register(STATUS, 32'h1 << CORE_RESET);
     expect_status(32'h0000_01ff, 32'h0000_0001, "core_reset cleared");
     if (cfg_irq)
@@ -1520,7 +1585,11 @@ module render_engine_tb;
       "core_reset":     begin for (int k = 0; k < 5; k++) plan_case("small"); plan_case("small_load"); plan_case("small_load"); end
       "reg_reset":      for (int k = 0; k < 3; k++) plan_case("small");
       "core_reset_cfg": for (int k = 0; k < 2; k++) plan_case("small");
-      "framing":        begin for (int k = 0; k < 3; k++) plan_case("small"); for (int k = 0; k < 3; k++) plan_case("small_load"); end
+      "framing":        begin
+                          for (int k = 0; k < 3; k++) plan_case("small");
+                          for (int k = 0; k < 4; k++) plan_case("small_load");
+                          plan_case("small");
+                        end
       "backpressure":   for (int k = 0; k < 2; k++) plan_case("shear");
       default:          abort_run({"unknown test ", test_name});
     endcase
