@@ -1,0 +1,138 @@
+# ---------------------------------------------------------------------------
+# Makefile  Flow stages and checks of render_engine
+# ---------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_DIR     := build/flow
+ORFS_WORK    := $(CURDIR)/$(FLOW_DIR)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/render_engine/base
+THREADS      := 8
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on make's command
+# line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+
+# An own stage runs in ORFS's environment, which gives it the platform's files.
+STAGE = $(ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/flow/$(2)
+
+.PHONY: all synth scan floorplan pdn place early check-floorplan check-floorplan-bad clean-flow FORCE
+all: place
+
+# ---------------------------------------------------------------------------
+# Input stamps
+# ---------------------------------------------------------------------------
+# A stage runs again when the content of one of its inputs changes, and a
+# stamp holds the hashes of those inputs.
+INPUTS_synth     = $(sort $(wildcard rtl/*.sv)) flow/config.mk constraints/func.sdc
+INPUTS_scan      = flow/scan_swap.tcl $(FLOW_DIR)/1_synth.odb
+INPUTS_floorplan = flow/floorplan.tcl $(FLOW_DIR)/2_1_scan.odb
+INPUTS_pdn       = flow/pdn.tcl $(FLOW_DIR)/2_2_floorplan.odb
+INPUTS_place     = flow/place.tcl constraints/func.sdc $(FLOW_DIR)/2_3_pdn.odb
+
+$(FLOW_DIR)/scan.inputs:      $(FLOW_DIR)/1_synth.odb
+$(FLOW_DIR)/floorplan.inputs: $(FLOW_DIR)/2_1_scan.odb
+$(FLOW_DIR)/pdn.inputs:       $(FLOW_DIR)/2_2_floorplan.odb
+$(FLOW_DIR)/place.inputs:     $(FLOW_DIR)/2_3_pdn.odb
+
+$(FLOW_DIR)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+synth: $(FLOW_DIR)/1_synth.odb
+
+$(FLOW_DIR)/1_synth.odb: $(FLOW_DIR)/synth.inputs
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/1_synth.v
+
+# ---------------------------------------------------------------------------
+# Own stages
+# ---------------------------------------------------------------------------
+scan: $(FLOW_DIR)/2_1_scan.odb
+floorplan: $(FLOW_DIR)/2_2_floorplan.odb
+pdn: $(FLOW_DIR)/2_3_pdn.odb
+place: $(FLOW_DIR)/3_place.odb
+
+$(FLOW_DIR)/2_1_scan.odb: $(FLOW_DIR)/scan.inputs
+	$(call STAGE,2_1_scan,scan_swap.tcl)
+
+$(FLOW_DIR)/2_2_floorplan.odb: $(FLOW_DIR)/floorplan.inputs
+	$(call STAGE,2_2_floorplan,floorplan.tcl)
+
+$(FLOW_DIR)/2_3_pdn.odb: $(FLOW_DIR)/pdn.inputs
+	$(call STAGE,2_3_pdn,pdn.tcl)
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.inputs
+	$(call STAGE,3_place,place.tcl)
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+early: $(FLOW_DIR)/3_place.odb
+	signoff run signoff/render_engine.toml --early $(FLOW_DIR)/3_place.odb --out $(FLOW_DIR)/early
+
+CHECK_FLOORPLAN = PLACED_DB=$(FLOW_DIR)/3_place.odb FLOORPLAN_DB=$(FLOW_DIR)/2_2_floorplan.odb \
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(FLOW_DIR)/3_place.odb
+	FLOW_SETTINGS=flow/config.mk $(CHECK_FLOORPLAN)
+
+# The check must reject settings that route signals above M7.
+check-floorplan-bad: $(FLOW_DIR)/3_place.odb
+	mkdir -p $(FLOW_DIR)/reports
+	FLOW_SETTINGS=tests/cases/floorplan_bad.mk $(CHECK_FLOORPLAN) > $(FLOW_DIR)/reports/check_floorplan_bad.log 2>&1; \
+		test $$? -eq 1
+	grep "^FAIL  settings/max_routing_layer" $(FLOW_DIR)/reports/check_floorplan_bad.log
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+# ---------------------------------------------------------------------------
+# Function
+# ---------------------------------------------------------------------------
+.PHONY: test mutants cases model-test lanes2 xcheck ci
+
+# The project's test command: the locked limits, the design description and
+# every bench run on the RTL.
+test:
+	signoff run signoff/render_engine.toml --only lock,design,bench -j 4 --out build/signoff_test
+
+mutants:
+	signoff run signoff/render_engine.toml --only mutants -j 6 --out build/signoff_mutants
+
+cases:
+	python3 model/make_cases.py
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+
+lanes2:
+	scripts/lanes2.sh
+	scripts/lanes2.sh --bad
+
+xcheck:
+	scripts/xcheck.sh
+	scripts/xcheck.sh --bad
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+ci:
+	$(MAKE) test
+	$(MAKE) mutants
+	$(MAKE) model-test
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-bad

@@ -1,0 +1,215 @@
+# ---------------------------------------------------------------------------
+# cts.tcl  Clock trees, early SRAM clocks and timing repair
+# ---------------------------------------------------------------------------
+
+read_db build/flow/4_2_scan.odb
+
+# ---------------------------------------------------------------------------
+# Libraries, constraints and wire models
+# ---------------------------------------------------------------------------
+source $::env(PLATFORM_TCL)
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+
+read_sdc constraints/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The platform's clock wire model is 51 ohm/um, but the tree routes on M4 to
+# M7, and M5 is the middle of that stack.
+set_wire_rc -clock -layer M5
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ---------------------------------------------------------------------------
+# SRAM clock pins
+# ---------------------------------------------------------------------------
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well apart from the flops. Their clock pins leave the net now and hang on
+# the register tree once it is built.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+        lappend srams $inst
+    }
+}
+foreach sram $srams {
+    foreach pin {rclk wclk} {
+        set iterm [$sram findITerm $pin]
+        if {[[$iterm getNet] getName] ne "clk"} {
+            error "cts: [$sram getName]/$pin is not on clk"
+        }
+        $iterm disconnect
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Trees
+# ---------------------------------------------------------------------------
+# clk enters at the north middle and reg_clk beside it. Each gets its own tree.
+# The builder's dummy loads are off, since it finds no layout for the SLVT
+# inverter that it picks (CTS-0118).
+clock_tree_synthesis \
+    -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable \
+    -repair_clock_nets \
+    -dont_use_dummy_load
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Early SRAM clocks
+# ---------------------------------------------------------------------------
+# Each SRAM takes a buffer fed from the ungated clk tree at the point whose
+# arrival, with the buffer, is closest to the flops' mean latency less the
+# offset. Its inputs then gain the offset against their 50 ps hold time, and
+# its read data gains it in setup.
+set sram_offset 40.0
+set reach       [expr {round(60.0 * $dbu)}]
+
+set register_latency [mean_clock_arrival clk slow]
+set target           [expr {$register_latency - $sram_offset}]
+
+# Nets of the ungated clk tree, from the port down through the tree's buffers
+set tree_nets {}
+set pending   [list [$block findNet clk]]
+while {[llength $pending] > 0} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend tree_nets $net
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+            lappend pending [[$inst getFirstOutput] getNet]
+        }
+    }
+}
+
+proc net_driver_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc iterm_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A buffer on a short wire adds about this much at the slow corner.
+set buffer_delay 18.0
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+set index 0
+foreach sram $srams {
+    lassign [iterm_centre [$sram findITerm rclk]] read_x read_y
+    lassign [iterm_centre [$sram findITerm wclk]] write_x write_y
+    set pin_x [expr {($read_x + $write_x) / 2}]
+    set pin_y [expr {($read_y + $write_y) / 2}]
+
+    set best {}
+    set best_error inf
+    foreach net $tree_nets {
+        set driver [net_driver_pin $net]
+        if {$driver eq ""} continue
+        lassign [iterm_centre $driver] x y
+        if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} continue
+        set arrival [get_property [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+        set error [expr {abs($arrival + $buffer_delay - $target)}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best       $net
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no clk tree net within reach of [$sram getName]"
+    }
+
+    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer$index"]
+    set net    [odb::dbNet_create $block "sram_clock$index"]
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    [$sram findITerm rclk] connect $net
+    [$sram findITerm wclk] connect $net
+
+    # The buffer stands in the rows in front of the pin edge.
+    set box [$sram getBBox]
+    set gap [expr {round(0.54 * $dbu)}]
+    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+        set x [expr {[$box xMin] - $gap - [$buffer_master getWidth]}]
+    } else {
+        set x [expr {[$box xMax] + $gap}]
+    }
+    $buffer setLocation $x [expr {$pin_y - [$buffer_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    incr index
+}
+
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+puts [format "cts: clk mean register latency %.1f ps at slow, SRAM clocks set %.1f ps early" \
+    $register_latency $sram_offset]
+foreach sram $srams {
+    set arrival [get_property [sta::find_pin "[$sram getName]/rclk"] arrival_max_rise]
+    puts [format "cts: %-44s clock at %6.1f ps, %5.1f ps before the flops' mean" \
+        [$sram getName] $arrival [expr {$register_latency - $arrival}]]
+}
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+# The port budgets count from the mean register latency, so the SDC is read
+# again now that the tree is built.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+# scan_en is left free while the flow repairs, so that the shift paths from
+# QN to SI get hold repair. Sign-off holds it in each mode.
+unset_case_analysis [get_ports scan_en]
+
+estimate_parasitics -placement
+set cells_before [llength [$block getInsts]]
+
+repair_timing -setup -setup_margin 5 -skip_pin_swap
+repair_timing -hold -hold_margin 12
+set hold_buffers 0
+foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} { incr hold_buffers }
+}
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+file mkdir build/flow/reports
+set report build/flow/reports/4_3_cts.rpt
+report_clock_skew -setup -digits 1 > $report
+report_clock_skew -hold -digits 1 >> $report
+report_checks -corner slow -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $report
+report_checks -corner fast -path_delay min -group_path_count 10 -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+foreach corner {slow fast} {
+    puts [format "cts: clk mean register latency %.1f ps at %s" [mean_clock_arrival clk $corner] $corner]
+    puts [format "cts: reg_clk mean register latency %.1f ps at %s" [mean_clock_arrival reg_clk $corner] $corner]
+}
+puts "cts: $hold_buffers hold buffers, [expr {[llength [$block getInsts]] - $cells_before}] cells added by repair"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+
+write_db build/flow/4_3_cts.odb

@@ -1,0 +1,56 @@
+# ---------------------------------------------------------------------------
+# place.tcl  Timing-driven global placement and placed timing
+# ---------------------------------------------------------------------------
+
+read_db build/flow/2_3_pdn.odb
+
+set_thread_count 8
+
+# ---------------------------------------------------------------------------
+# Libraries, constraints and wire models
+# ---------------------------------------------------------------------------
+source $::env(PLATFORM_TCL)
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+
+read_sdc constraints/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+# Synthesis leaves one tie cell per module, which would pull its loads together.
+repair_tie_fanout -separation 0 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
+repair_tie_fanout -separation 0 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
+
+global_placement -timing_driven -density 0.60
+
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+file mkdir build/flow/reports
+estimate_parasitics -placement
+
+set report build/flow/reports/3_place_timing.rpt
+report_checks -corner slow -path_delay max -sort_by_slack -group_path_count 10 \
+    -fields {slew cap fanout} -digits 1 > $report
+report_checks -corner fast -path_delay min -sort_by_slack -group_path_count 5 -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# Setup binds at the slow corner and hold at the fast one.
+report_wns -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+puts "place: [llength [get_cells *]] instances, [llength [get_cells -filter {ref_name =~ BUF*}]] buffers"
+
+write_db build/flow/3_place.odb
+write_def build/flow/3_place.def
+exec $::env(PYTHON_EXE) flow/placement_image.py build/flow/3_place.def build/flow/reports/3_place.png

@@ -1,0 +1,238 @@
+# ---------------------------------------------------------------------------
+# scan_stitch.tcl  Scan chains stitched by placement
+# ---------------------------------------------------------------------------
+
+read_db build/flow/4_1_clone.odb
+
+# ---------------------------------------------------------------------------
+# Libraries, constraints and wire models
+# ---------------------------------------------------------------------------
+source $::env(PLATFORM_TCL)
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+
+read_sdc constraints/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ---------------------------------------------------------------------------
+# Scan flops by clock
+# ---------------------------------------------------------------------------
+# Synchronizer and reset synchronizer stages are plain flops and stay out of
+# the chains, so no chain can end on a first stage.
+proc scan_flops {clock} {
+    set flops {}
+    foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
+set core_flops     [scan_flops clk]
+set register_flops [scan_flops reg_clk]
+
+set scan_count 0
+foreach inst [$block getInsts] {
+    if {[regexp {^SDFH} [[$inst getMaster] getName]]} { incr scan_count }
+}
+if {[llength $core_flops] + [llength $register_flops] != $scan_count} {
+    error "scan_stitch: $scan_count scan flops, but [llength $core_flops] on clk and [llength $register_flops] on reg_clk"
+}
+
+# ---------------------------------------------------------------------------
+# Chain order
+# ---------------------------------------------------------------------------
+# The core flops are cut into 15 columns of equal count, west to east. Each
+# chain runs down the west half of its column and back up the east half, in
+# serpentine bands, so that it starts and ends near the north edge where the
+# scan pins are.
+set band_height [expr {round(2.16 * $dbu)}]
+
+proc location {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc serpentine {flops downward} {
+    global band_height
+    set points [lmap inst $flops { concat [location $inst] [list $inst] }]
+    set bands [dict create]
+    foreach point $points {
+        dict lappend bands [expr {[lindex $point 1] / $band_height}] $point
+    }
+    set order {}
+    set eastward 1
+    set keys [lsort -integer [dict keys $bands]]
+    if {$downward} { set keys [lreverse $keys] }
+    foreach key $keys {
+        set row [lsort -integer -index 0 [dict get $bands $key]]
+        if {!$eastward} { set row [lreverse $row] }
+        lappend order {*}[lmap point $row {lindex $point 2}]
+        set eastward [expr {!$eastward}]
+    }
+    return $order
+}
+
+proc column_order {flops} {
+    set sorted [lsort -integer -index 0 [lmap inst $flops { concat [location $inst] [list $inst] }]]
+    set half   [expr {[llength $sorted] / 2}]
+    set west   [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 2}]
+    set east   [lmap point [lrange $sorted $half end] {lindex $point 2}]
+    return [concat [serpentine $west 1] [serpentine $east 0]]
+}
+
+set core_chains 15
+set sorted [lmap point [lsort -integer -index 0 [lmap inst $core_flops { concat [location $inst] [list $inst] }]] {lindex $point 2}]
+set total  [llength $sorted]
+set chains {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * $total / $core_chains}]
+    set last  [expr {($chain + 1) * $total / $core_chains - 1}]
+    lappend chains [list $chain clk [column_order [lrange $sorted $first $last]]]
+}
+lappend chains [list $core_chains reg_clk [column_order $register_flops]]
+
+# ---------------------------------------------------------------------------
+# Stitching
+# ---------------------------------------------------------------------------
+# ASAP7 scan flops have QN only, so every flop inverts the shifted bit. Each
+# scan input gets a buffer at its pin. Each scan output already has one from
+# synthesis, which drove it from a tie cell; the buffer now takes the chain's
+# last QN and the tie cell goes.
+proc pin_point {bterm} {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc place_near {inst point} {
+    global block
+    set core [$block getCoreArea]
+    lassign $point x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set removed_ties  0
+
+foreach entry $chains {
+    lassign $entry chain clock flops
+
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    set in_net  [$in_port getNet]
+    if {$in_net eq "NULL"} {
+        set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $in_port connect $in_net
+    }
+    set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer$chain"]
+    set link      [odb::dbNet_create $block "scan_in_buffer${chain}_y"]
+    [$in_buffer findITerm A] connect $in_net
+    [$in_buffer findITerm Y] connect $link
+    place_near $in_buffer [pin_point $in_port]
+
+    foreach flop $flops {
+        set scan_input [$flop findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $link
+        set link [[$flop findITerm QN] getNet]
+    }
+
+    set out_net    [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set out_buffer [[lindex [$out_net getITerms] 0] getInst]
+    if {[llength [$out_net getITerms]] != 1 || ![regexp {^BUF} [[$out_buffer getMaster] getName]]} {
+        error "scan_stitch: scan_out\[$chain\] is not driven by a single buffer"
+    }
+    set buffer_input [$out_buffer findITerm A]
+    set tie_net      [$buffer_input getNet]
+    $buffer_input disconnect
+    $buffer_input connect $link
+    foreach iterm [$tie_net getITerms] {
+        set tie [$iterm getInst]
+        if {[regexp {^TIE} [[$tie getMaster] getName]] && [llength [$tie_net getITerms]] == 1} {
+            odb::dbInst_destroy $tie
+            incr removed_ties
+        }
+    }
+    if {[llength [$tie_net getITerms]] == 0} {
+        odb::dbNet_destroy $tie_net
+    }
+}
+
+global_connect
+
+# ---------------------------------------------------------------------------
+# Scan enable
+# ---------------------------------------------------------------------------
+# The functional SDC holds scan_en at 0, so the placement repair left its net
+# unbuffered. Without the case analysis the repair builds its tree.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# Every flop's SE and every clock gate's test enable must reach scan_en
+# through buffers only.
+proc source_port {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+
+set enables [dict create SDFH 0 ICG 0]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(SDFH|ICG)} $master -> kind]} continue
+    if {[source_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
+        error "scan_stitch: [$inst getName]/SE is not driven from scan_en"
+    }
+    dict incr enables $kind
+}
+puts "scan_stitch: [dict get $enables SDFH] scan flops and [dict get $enables ICG] clock gates take scan_en"
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+set table [open build/flow/scan_chains.tsv w]
+puts $table "# Generated by flow/scan_stitch.tcl: scan chains, each flop inverting (SI to QN)"
+puts $table "chain\tclock\tlength\tfirst\tlast"
+set order [open build/flow/scan_chain_flops.tsv w]
+puts $order "# Generated by flow/scan_stitch.tcl: scan flops in shift order from scan_in"
+puts $order "chain\tposition\tflop"
+foreach entry $chains {
+    lassign $entry chain clock flops
+    puts $table [format "%d\t%s\t%d\t%s\t%s" $chain $clock [llength $flops] \
+        [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+    set position 0
+    foreach flop $flops {
+        puts $order [format "%d\t%d\t%s" $chain $position [$flop getName]]
+        incr position
+    }
+    puts [format "scan_stitch: chain %2d  %-7s %5d flops" $chain $clock [llength $flops]]
+}
+close $table
+close $order
+puts "scan_stitch: $removed_ties tie cells removed from the scan outputs"
+
+estimate_parasitics -placement
+report_wns -digits 1
+report_tns -digits 1
+report_design_area
+
+write_db build/flow/4_2_scan.odb

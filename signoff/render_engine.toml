@@ -1,0 +1,115 @@
+# ---------------------------------------------------------------------------
+# render_engine.toml  Sign-off configuration of render_engine
+# ---------------------------------------------------------------------------
+
+include = "signoff/render_engine.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb   = "build/flow/6_final.odb"
+gds   = "build/flow/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ---------------------------------------------------------------------------
+# Scan ports keep half a period of their chain's clock in both modes.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func", "shift"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name       = "scan_out*"
+modes      = ["func", "shift"]
+output_pct = [0, 50]
+
+# The stream and register ports keep their functional budgets in shift.
+[[timing.port]]
+name      = "voxel_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name      = "acc_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+# The kit's own fakeregfile model has the wrong ports.
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after synthesis and the chains are stitched after placement"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+# In shift, test_mode bypasses the reset synchronizers, so the tester drives
+# both resets straight into the synchronous reset logic.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers and the tester holds the resets steady while it shifts"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, released through two-stage reset synchronizers in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_port/request_level$*"]
+reason = "four-phase request level from reg_clk to clk"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_config_port/acknowledge_level$*"]
+gated_by = ["u_reg_reset/second_stage$*", "u_core_reset_reg/second_stage$*"]
+reason   = "acknowledge level from clk to reg_clk, cleared by either domain's reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_file/irq$*"]
+reason = "registered interrupt level from clk to reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_port/held_*"]
+reason = "write flag, address and data are held by the handshake and captured on clk after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_file/read_data*"]
+reason = "read data is held until the acknowledge and captured on reg_clk after the synchronized acknowledge"
