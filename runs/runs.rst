@@ -1,0 +1,24 @@
+==================
+render_engine runs
+==================
+
+1 Run table
+===========
+
+The table lists every run of the flow that decided something. Setup slack is at the
+slow corner and hold slack at the fast corner, both with 5% OCV. Before the clock tree
+the clocks are ideal. Area is standard cell area without the SRAMs.
+
+===  ==========================  =============  ========  =======  =======  ========  =====  =========  =========
+Run  Stage reached               RTL commit     WNS (ps)  TNS      Hold     Overflow  DRC    Cells      Area um2
+===  ==========================  =============  ========  =======  =======  ========  =====  =========  =========
+01   synthesis, three settings   a86028d        n/a       n/a      n/a      n/a       n/a    93,306 to  10,581 to
+                                                                                             97,775     12,569
+02   global placement            a86028d        +40.4     0        -12.4    n/a       n/a    100,404    n/a
+===  ==========================  =============  ========  =======  =======  ========  =====  =========  =========
+
+2 Records
+=========
+
+- 01_synthesis.rst: the first synthesis, the cell count and the lane count.
+- 02_placement.rst: the first placement at 1.0 GHz.
