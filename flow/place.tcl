@@ -27,8 +27,13 @@ repair_tie_fanout -separation 0 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0
 
 global_placement -timing_driven -density 0.60
 
+# The functional SDC holds scan_en and test_mode constant, and repair_design
+# then leaves their nets unbuffered. Free them for the repair so that the
+# 13,000 scan enables get a buffer tree.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 detailed_placement
 check_placement -verbose
