@@ -7,9 +7,9 @@ render_engine: interface description
 
 The block has the ports below. Widths are in bits. All streams are AXI4-Stream with
 registered outputs. Every data input lands in a register before any logic. The
-handshake inputs acc_out_tready, acc_in_tvalid and acc_in_tlast also drive the enables
-of the flops that take them, through at most two gates, so that no beat is taken
-after a brick's last one.
+handshake inputs voxel_tvalid, voxel_tlast, acc_out_tready, acc_in_tvalid and
+acc_in_tlast also reach the flops that decide the next ready or valid, through a few
+gates, so that no beat is taken after a brick's last one.
 
 =================  =====  ===  ========  ===========================================
 Port               Width  Dir  Clock     Function

@@ -210,6 +210,12 @@ any beam but the last of a slice, or a last beam without tlast, is a framing err
 
 The brick goes on to its end and is drained, but its rays are not defined.
 
+With no successor queued, the beat that ends a brick is the one with tlast in its last
+slice, or else its last beam as counted. voxel_tready is low from the next clock edge
+after that beat is taken until a descriptor is queued, so no beat of a brick that is
+not yet queued is taken. Within a brick and across queued bricks the voxel input takes
+one beam a clock (every other clock with LANES = 2).
+
 4.2 Accumulator streams
 -----------------------
 

@@ -237,26 +237,47 @@ module brick_sequencer
   // Number of beams, counted from the one being issued and saturated at four,
   // that the voxel input may hold. It stops the stream before the load point
   // while the load is unfinished, and at the end of a brick with no successor.
+  // Below four the input also takes nothing after a tlast behind the head
+  // beam. Without a successor the limit is kept below four wherever the next
+  // such tlast ends the brick: in the last slice, and when the head beam ends
+  // the slice before it.
   logic [7:0] beam_index;
   logic [7:0] beams_to_end;
   logic [7:0] beams_to_load;
   logic       load_pending;
   logic       next_brick;
+  logic       head_ends;
+  logic       next_to_last;
+  logic [2:0] end_limit;
 
   assign beam_index    = 8'({row, column} >> (STEPS_PER_BEAM - 1));
   assign beams_to_end  = 8'(SLICE_BEAMS) - beam_index;
   assign beams_to_load = slice_three_start ? 8'd0 : beams_to_end - 8'(depth_zero);
   assign load_pending  = !load_ready && (depth_zero ? last_slice : slice == 9'd2 || slice_three_start);
   assign next_brick    = run && queue_count != 2'd0;
+  assign head_ends     = beam_valid && (beam_last || counted_last);
+  assign next_to_last  = slice + 9'd1 == final_slice;
+
+  always_comb begin
+    end_limit = 3'd4;
+    if (last_slice) begin
+      end_limit = head_ends ? 3'd1 : beams_to_end < 8'd3 ? 3'(beams_to_end) : 3'd3;
+    end else if (next_to_last && head_ends) begin
+      end_limit = 3'd3;
+    end
+  end
 
   always_comb begin
     accept_limit = 3'd4;
     if (!active) begin
       accept_limit = next_brick ? 3'd4 : 3'd0;
-    end else if (load_pending) begin
-      accept_limit = beams_to_load < 8'd4 ? 3'(beams_to_load) : 3'd4;
-    end else if (last_slice && !next_brick) begin
-      accept_limit = beams_to_end < 8'd4 ? 3'(beams_to_end) : 3'd4;
+    end else begin
+      if (load_pending && beams_to_load < 8'd4) begin
+        accept_limit = 3'(beams_to_load);
+      end
+      if (!next_brick && end_limit < accept_limit) begin
+        accept_limit = end_limit;
+      end
     end
   end
 

@@ -46,6 +46,11 @@ module voxel_input #(
   logic             window;
   logic [1:0]       held;
   logic             pace;
+  logic             capture;
+  logic [1:0]       head_beam;
+  logic             last_arriving;
+  logic             last_waiting;
+  logic             last_stop;
 
   // ---------------------------------------------------------------------------
   // Input registers
@@ -101,13 +106,23 @@ module voxel_input #(
   // ---------------------------------------------------------------------------
   // Entry state and ready
   // ---------------------------------------------------------------------------
-  // Ready for the next cycle looks only at registered state: the entry that
-  // the next capture will use must be empty or emptied in this cycle, and the
-  // held beams, a capture at this edge and one more must fit in the limit.
+  // Ready for the next cycle needs the entry that the next capture will use
+  // to be empty or emptied in this cycle, and the held beams, a beat taken at
+  // this edge and one more to fit in the limit.
   assign next_pointer = ready ? !write_pointer : write_pointer;
   assign next_busy    = entry_valid[next_pointer] && !(consume && read_pointer == next_pointer);
   assign occupancy    = 3'(entry_valid[0]) + 3'(entry_valid[1]);
-  assign window       = discarding || occupancy + 3'(ready) + 3'd1 <= accept_limit;
+  assign capture      = ready && voxel_tvalid;
+  assign window       = discarding || occupancy + 3'(capture) + 3'd1 <= accept_limit;
+
+  // Below a limit of four the next tlast behind the head beam can end the
+  // brick, so ready falls after it. voxel_tvalid and voxel_tlast reach the
+  // ready flop because an early tlast shows only in its own beat. The head
+  // beam's tlast is in the sequencer's limit, but a discarded head counts here.
+  assign head_beam     = beam_valid ? 2'(1 << read_pointer) : 2'b00;
+  assign last_arriving = capture && voxel_tlast;
+  assign last_waiting  = |(entry_valid & entry_last & ~head_beam);
+  assign last_stop     = accept_limit < 3'd4 && (last_arriving || last_waiting);
 
   // With two lanes a beam is taken only when the lanes are free for it in the
   // next cycle, so every beam enters them in the cycle after its acceptance.
@@ -129,7 +144,7 @@ module voxel_input #(
           entry_valid[e] <= 1'b0;
         end
       end
-      ready <= window && !next_busy && pace;
+      ready <= window && !next_busy && pace && !last_stop;
     end
   end
 

@@ -26,7 +26,7 @@ module render_engine_tb;
   localparam int     MAX_RAYS     = 1 << 14;
   localparam int     MAX_BRICKS   = 64;
   localparam int     MAX_WRITES   = 512;
-  localparam int     MAX_CASES    = 8;
+  localparam int     MAX_CASES    = 9;
   localparam longint NEVER        = 64'h3fff_ffff_ffff_ffff;
 
   localparam int     VOXEL_STREAM   = 0;
@@ -1475,6 +1475,7 @@ module render_engine_tb;
       3: acc_in_tlast_early(b, 100);
       4: acc_in_tlast_late(b, 3);
       6: voxel_tlast_early(b, 2, 60);
+      7: voxel_tlast_early(b, 4, 60);
       default: ;
     endcase
   endfunction
@@ -1513,6 +1514,7 @@ module render_engine_tb;
         3:       expect_framing_flag(ACC_IN_ERROR, "acc_in tlast early");
         4:       expect_framing_flag(ACC_IN_ERROR, "acc_in tlast late");
         6:       expect_no_framing_flag("the slices after the early tlast");
+        7:       expect_framing_flag(VOXEL_ERROR, "voxel tlast early in the last slice");
         default: expect_no_framing_flag($sformatf("clean brick %0d", b));
       endcase
       expect_status(32'hffff_0000, {8'(brick_sequence[b]), 8'(brick_sequence[b]), 16'h0},
@@ -1588,6 +1590,7 @@ module render_engine_tb;
       "framing":        begin
                           for (int k = 0; k < 3; k++) plan_case("small");
                           for (int k = 0; k < 4; k++) plan_case("small_load");
+                          plan_case("small");
                           plan_case("small");
                         end
       "backpressure":   for (int k = 0; k < 2; k++) plan_case("shear");
