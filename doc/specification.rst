@@ -500,3 +500,32 @@ That leaves 450 ps and 600 ps for the pin, buffer and wire. The register port ha
 ns on reg_clk. Crossings between clk and reg_clk are bounded by set_max_delay of 1.0 ns
 that ignores clock latency, with hold relaxed. After cloning, no datapath register
 drives more than 24 sinks.
+
+11 Verification
+===============
+
+The reference model (model/render_model.py) implements sections 2 to 4 bit for bit
+and writes the bench's cases. The top-level testbench checks every acc_out beat
+against the model, and its workload run measures throughput and latency. The
+figures are defined as follows.
+
+=================  ==============================================================
+Figure             Definition
+=================  ==============================================================
+throughput_pct     100 x 4 x beams accepted / (LANES x cycles), from the first beam
+                   accepted to the last acc_out beat of the 64-cube workload
+composited_pct     composited samples per lane per cycle, in percent
+latency_cycles     from the acceptance edge of a brick's last composited beam to its
+                   first acc_out transfer, less DRAIN_START, with acc_out_tready high
+=================  ==============================================================
+
+The lane asserts that no RAM sees a read and a write of one address in one cycle and
+that every compositor write comes exactly LATENCY cycles after its step.
+
+12 Implementation figures
+=========================
+
+The first synthesis of the four-lane design gives 98,236 cells (92,525 without
+buffers), with 13,429 flops and 142 clock gates, against the plan's estimate of
+50,000. The cell area after the scan swap is 13,593 um2, so the core of section 9.1 is
+216.432 x 135.270 um and the die 220.752 x 139.590 um.
