@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAGE = $(ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/flow/$(2)
 
 .PHONY: all synth scan floorplan pdn place early check-floorplan check-floorplan-bad clean-flow FORCE
-all: place
+all: finish
 
 # ---------------------------------------------------------------------------
 # Input stamps
@@ -77,6 +77,51 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.inputs
 	$(call STAGE,3_place,place.tcl)
 
 # ---------------------------------------------------------------------------
+# Back end
+# ---------------------------------------------------------------------------
+.PHONY: clone stitch cts groute droute finish
+
+INPUTS_clone  = flow/clone.tcl flow/supplies.tcl constraints/func.sdc $(FLOW_DIR)/3_place.odb
+INPUTS_stitch = flow/scan_stitch.tcl flow/supplies.tcl constraints/func.sdc $(FLOW_DIR)/4_1_clone.odb
+INPUTS_cts    = flow/cts.tcl flow/supplies.tcl constraints/func.sdc $(FLOW_DIR)/4_2_scan.odb
+INPUTS_groute = flow/groute.tcl flow/supplies.tcl constraints/func.sdc $(FLOW_DIR)/4_3_cts.odb
+INPUTS_droute = flow/droute.tcl $(FLOW_DIR)/5_1_grt.odb
+INPUTS_finish = flow/finish.tcl flow/supplies.tcl flow/layout_image.py $(FLOW_DIR)/5_2_route.odb
+
+$(FLOW_DIR)/clone.inputs:  $(FLOW_DIR)/3_place.odb
+$(FLOW_DIR)/stitch.inputs: $(FLOW_DIR)/4_1_clone.odb
+$(FLOW_DIR)/cts.inputs:    $(FLOW_DIR)/4_2_scan.odb
+$(FLOW_DIR)/groute.inputs: $(FLOW_DIR)/4_3_cts.odb
+$(FLOW_DIR)/droute.inputs: $(FLOW_DIR)/5_1_grt.odb
+$(FLOW_DIR)/finish.inputs: $(FLOW_DIR)/5_2_route.odb
+
+clone:  $(FLOW_DIR)/4_1_clone.odb
+stitch: $(FLOW_DIR)/4_2_scan.odb
+cts:    $(FLOW_DIR)/4_3_cts.odb
+groute: $(FLOW_DIR)/5_1_grt.odb
+droute: $(FLOW_DIR)/5_2_route.odb
+finish: $(FLOW_DIR)/6_final.gds
+
+$(FLOW_DIR)/4_1_clone.odb: $(FLOW_DIR)/clone.inputs
+	$(call STAGE,4_1_clone,clone.tcl)
+
+$(FLOW_DIR)/4_2_scan.odb: $(FLOW_DIR)/stitch.inputs
+	$(call STAGE,4_2_scan,scan_stitch.tcl)
+
+$(FLOW_DIR)/4_3_cts.odb: $(FLOW_DIR)/cts.inputs
+	$(call STAGE,4_3_cts,cts.tcl)
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/groute.inputs
+	$(call STAGE,5_1_grt,groute.tcl)
+
+# detailed_route sets its own 8 threads
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/droute.inputs
+	$(call STAGE,5_2_route,droute.tcl)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/finish.inputs
+	$(call STAGE,6_final,finish.tcl)
+
+# ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 early: $(FLOW_DIR)/3_place.odb
@@ -101,7 +146,7 @@ clean-flow:
 # ---------------------------------------------------------------------------
 # Function
 # ---------------------------------------------------------------------------
-.PHONY: test mutants cases model-test lanes2 xcheck ci
+.PHONY: test mutants coverage cases model-test lanes2 xcheck ci signoff scan-shift check-vt
 
 # The project's test command: the locked limits, the design description and
 # every bench run on the RTL.
@@ -110,6 +155,9 @@ test:
 
 mutants:
 	signoff run signoff/render_engine.toml --only mutants -j 6 --out build/signoff_mutants
+
+coverage:
+	signoff run signoff/render_engine.toml --only coverage -j 4 --out build/signoff_coverage
 
 cases:
 	python3 model/make_cases.py
@@ -131,8 +179,27 @@ xcheck:
 ci:
 	$(MAKE) test
 	$(MAKE) mutants
+	$(MAKE) coverage
 	$(MAKE) model-test
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+
+# Run the good scan shift before the bad one, which reuses its build.
+scan-shift: $(FLOW_DIR)/6_final.gds
+	scripts/scan_shift.sh $(FLOW_DIR)/6_final.odb
+	scripts/scan_shift.sh --bad $(FLOW_DIR)/6_final.odb
+
+check-vt: $(FLOW_DIR)/6_final.gds
+	scripts/check_vt.sh $(FLOW_DIR)/6_final.odb
+	scripts/check_vt.sh --bad
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+# The whole block from a clean checkout to GDS, the signoff command and the
+# project's own checks. It takes hours and runs outside continuous integration.
+signoff: finish
+	signoff run signoff/render_engine.toml -j 8
+	$(MAKE) check-floorplan check-floorplan-bad lanes2 xcheck scan-shift check-vt

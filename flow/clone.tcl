@@ -187,7 +187,7 @@ proc clone_register {register sinks} {
         }
         if {[llength $inverted] > 0} {
             set inverter [odb::dbInst_create $block [$db findMaster "INVx2_ASAP7_75t_$flavor"] "${name}_inverter$number"]
-            set true_net [odb::dbNet_create $block "${name}_inverter$number"]
+            set true_net [odb::dbNet_create $block "${name}_true$number"]
             [$inverter findITerm A] connect $output
             [$inverter findITerm Y] connect $true_net
             set inverter_master [$inverter getMaster]
@@ -259,7 +259,7 @@ for {set round 1} {$round <= 4} {incr round} {
     }
 }
 
-global_connect
+source flow/supplies.tcl
 
 # ---------------------------------------------------------------------------
 # Legalization and repair

@@ -65,12 +65,12 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------------------
 # Early SRAM clocks
 # ---------------------------------------------------------------------------
-# Each SRAM takes a buffer fed from the ungated clk tree at the point whose
-# arrival, with the buffer, is closest to the flops' mean latency less the
-# offset. Its inputs then gain the offset against their 50 ps hold time, and
-# its read data gains it in setup.
+# Each SRAM takes a buffer in front of its pin edge, fed from the ungated clk
+# tree at the point whose arrival, with the buffer, is closest to the flops'
+# mean latency less the offset. Its inputs then gain the offset against their
+# 50 ps hold time, and its read data gains it in setup.
 set sram_offset 40.0
-set reach       [expr {round(60.0 * $dbu)}]
+set reach       [expr {round(40.0 * $dbu)}]
 
 set register_latency [mean_clock_arrival clk slow]
 set target           [expr {$register_latency - $sram_offset}]
@@ -91,7 +91,7 @@ while {[llength $pending] > 0} {
     }
 }
 
-proc net_driver_pin {net} {
+proc driver_pin {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
     }
@@ -103,42 +103,44 @@ proc iterm_centre {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A buffer on a short wire adds about this much at the slow corner.
-set buffer_delay 18.0
-set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
-set index 0
-foreach sram $srams {
-    lassign [iterm_centre [$sram findITerm rclk]] read_x read_y
-    lassign [iterm_centre [$sram findITerm wclk]] write_x write_y
-    set pin_x [expr {($read_x + $write_x) / 2}]
-    set pin_y [expr {($read_y + $write_y) / 2}]
+proc arrival {inst pin} {
+    return [get_property [sta::find_pin "[$inst getName]/$pin"] arrival_max_rise]
+}
 
-    set best {}
-    set best_error inf
+proc candidates {sram} {
+    global tree_nets reach
+    lassign [iterm_centre [$sram findITerm rclk]] pin_x pin_y
+    set found {}
     foreach net $tree_nets {
-        set driver [net_driver_pin $net]
+        set driver [driver_pin $net]
         if {$driver eq ""} continue
         lassign [iterm_centre $driver] x y
-        if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} continue
-        set arrival [get_property [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
-        set error [expr {abs($arrival + $buffer_delay - $target)}]
-        if {$error < $best_error} {
-            set best_error $error
-            set best       $net
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance <= $reach} {
+            lappend found [list $net [arrival [$driver getInst] [[$driver getMTerm] getName]] $distance]
         }
     }
-    if {$best eq ""} {
+    if {[llength $found] == 0} {
         error "cts: no clk tree net within reach of [$sram getName]"
     }
+    return $found
+}
 
-    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer$index"]
-    set net    [odb::dbNet_create $block "sram_clock$index"]
-    [$buffer findITerm A] connect $best
+# First each buffer hangs on the nearest tree net, which gives its own delay
+# to the SRAM pins. Then it moves to the net that meets the target best.
+set buffer_master [$db findMaster BUFx12_ASAP7_75t_L]
+set buffers {}
+set index   0
+foreach sram $srams {
+    set nearest [lindex [lsort -real -index 2 [candidates $sram]] 0 0]
+    set buffer  [odb::dbInst_create $block $buffer_master "sram_clock_buffer$index"]
+    set net     [odb::dbNet_create $block "sram_clock$index"]
+    [$buffer findITerm A] connect $nearest
     [$buffer findITerm Y] connect $net
     [$sram findITerm rclk] connect $net
     [$sram findITerm wclk] connect $net
 
-    # The buffer stands in the rows in front of the pin edge.
+    lassign [iterm_centre [$sram findITerm rclk]] pin_x pin_y
     set box [$sram getBBox]
     set gap [expr {round(0.54 * $dbu)}]
     if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
@@ -148,19 +150,37 @@ foreach sram $srams {
     }
     $buffer setLocation $x [expr {$pin_y - [$buffer_master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
     incr index
 }
-
-global_connect
+source flow/supplies.tcl
 detailed_placement
+estimate_parasitics -placement
+
+foreach sram $srams buffer $buffers {
+    set own_delay [expr {[arrival $sram rclk] - [arrival $buffer A]}]
+    set best       {}
+    set best_error inf
+    foreach candidate [candidates $sram] {
+        lassign $candidate net driver_arrival distance
+        set error [expr {abs($driver_arrival + $own_delay - $target)}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best       $net
+        }
+    }
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $best
+}
 estimate_parasitics -placement
 
 puts [format "cts: clk mean register latency %.1f ps at slow, SRAM clocks set %.1f ps early" \
     $register_latency $sram_offset]
 foreach sram $srams {
-    set arrival [get_property [sta::find_pin "[$sram getName]/rclk"] arrival_max_rise]
+    set clock_arrival [arrival $sram rclk]
     puts [format "cts: %-44s clock at %6.1f ps, %5.1f ps before the flops' mean" \
-        [$sram getName] $arrival [expr {$register_latency - $arrival}]]
+        [$sram getName] $clock_arrival [expr {$register_latency - $clock_arrival}]]
 }
 
 # ---------------------------------------------------------------------------
@@ -179,7 +199,7 @@ estimate_parasitics -placement
 set cells_before [llength [$block getInsts]]
 
 repair_timing -setup -setup_margin 5 -skip_pin_swap
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin 5
 set hold_buffers 0
 foreach inst [$block getInsts] {
     if {[string match hold* [$inst getName]]} { incr hold_buffers }
@@ -212,4 +232,5 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 report_design_area
 
+source flow/supplies.tcl
 write_db build/flow/4_3_cts.odb

@@ -168,7 +168,7 @@ foreach entry $chains {
     }
 }
 
-global_connect
+source flow/supplies.tcl
 
 # ---------------------------------------------------------------------------
 # Scan enable

@@ -1,0 +1,37 @@
+# ---------------------------------------------------------------------------
+# droute.tcl  Detailed route
+# ---------------------------------------------------------------------------
+
+read_db build/flow/5_1_grt.odb
+
+set_thread_count 8
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+file mkdir build/flow/reports
+detailed_route \
+    -output_drc           build/flow/reports/5_2_route_drc.rpt \
+    -output_maze          build/flow/reports/5_2_route_maze.log \
+    -drc_report_iter_step 10 \
+    -verbose              1
+
+check_antennas
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+set violations 0
+if {[file exists build/flow/reports/5_2_route_drc.rpt]} {
+    set report [open build/flow/reports/5_2_route_drc.rpt]
+    foreach line [split [read $report] \n] {
+        if {[string match "violation type:*" $line]} { incr violations }
+    }
+    close $report
+}
+puts "droute: $violations violations left"
+report_design_area
+
+write_db build/flow/5_2_route.odb

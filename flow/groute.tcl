@@ -1,0 +1,89 @@
+# ---------------------------------------------------------------------------
+# groute.tcl  Global route, repair and timing on routed estimates
+# ---------------------------------------------------------------------------
+
+read_db build/flow/4_3_cts.odb
+
+# ---------------------------------------------------------------------------
+# Libraries, constraints and wire models
+# ---------------------------------------------------------------------------
+source $::env(PLATFORM_TCL)
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# scan_en stays free for the shift paths' hold repair, as in the clock tree
+# stage.
+unset_case_analysis [get_ports scan_en]
+
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+# Signals use M2 to M7. The clock stays on M4 to M7, above the pin layers and
+# the M2 rails, where the tree's wire model was set.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+file mkdir build/flow/reports
+global_route \
+    -congestion_iterations   50 \
+    -congestion_report_file  build/flow/reports/5_1_congestion.rpt \
+    -verbose
+
+# ---------------------------------------------------------------------------
+# Repair on routed parasitics
+# ---------------------------------------------------------------------------
+estimate_parasitics -global_routing
+puts "groute: before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -skip_pin_swap
+repair_timing -hold -hold_margin 8
+detailed_placement
+global_route -end_incremental -congestion_report_file build/flow/reports/5_1_congestion_repair.rpt
+
+# ASAP7's technology LEF has no antenna rules, so both commands find nothing
+# there. They run so that a kit update that adds rules is seen.
+repair_antennas
+check_antennas
+
+check_placement -verbose
+estimate_parasitics -global_routing
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+set hold_buffers 0
+foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} { incr hold_buffers }
+}
+
+save_image -width 960 \
+    -display_option [list {Layers/*} false] \
+    -display_option [list {Heat Maps/Routing Congestion} true] \
+    build/flow/reports/5_1_congestion.png
+
+set report build/flow/reports/5_1_grt.rpt
+report_checks -corner slow -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report
+report_checks -corner fast -path_delay min -group_path_count 10 -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+puts "groute: $hold_buffers hold buffers"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_design_area
+
+source flow/supplies.tcl
+write_db build/flow/5_1_grt.odb
