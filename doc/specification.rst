@@ -429,8 +429,8 @@ area. With A_cells the cell area of the scan netlist and A_macros = 8 x 8.36 x 3
    H = sqrt((A_cells + A_macros) / (0.54 x 1.6)),   W = 1.6 H
 
 snapped to the row height (0.27 um) and the site width (0.054 um). The plan's estimate
-of 8,800 um2 of cells gives a core of about 181 x 113 um. The figure from the first
-synthesis, and the outline frozen at RTL freeze, are given in section 12.
+of 8,800 um2 of cells gives a core of about 181 x 113 um. The outline frozen at RTL
+freeze is given in section 12.
 
 9.2 Placement of units and memories
 -----------------------------------
@@ -522,10 +522,26 @@ latency_cycles     from the acceptance edge of a brick's last composited beam to
 The lane asserts that no RAM sees a read and a write of one address in one cycle and
 that every compositor write comes exactly LATENCY cycles after its step.
 
-12 Implementation figures
-=========================
+12 Implementation figures and RTL freeze
+========================================
 
-The first synthesis of the four-lane design gives 98,236 cells (92,525 without
+The first synthesis of the four-lane design gave 98,236 cells (92,525 without
 buffers), with 13,429 flops and 142 clock gates, against the plan's estimate of
-50,000. The cell area after the scan swap is 13,593 um2, so the core of section 9.1 is
-216.432 x 135.270 um and the die 220.752 x 139.590 um.
+50,000. LANES stays 4, since the requirements call for a four-lane engine with eight
+SRAMs and the count lies within the size bar of 1.5 times 100,000 cells.
+
+The RTL is frozen at the state that synthesizes to 98,232 cells with 13,600.9 um2 of
+cells after the scan swap. The table gives the frozen values. A later RTL change
+needs a reason from a report, a review or a failing test, recorded with the change.
+
+=====================  ==============================================
+Item                   Frozen value
+=====================  ==============================================
+LANES                  4
+LATENCY                22 cycles (23 for the second step, LANES = 2)
+DRAIN_START            4 cycles
+Core                   216.864 x 135.540 um, at (2.160, 2.160) um
+Die                    221.184 x 139.860 um
+Starting utilization   53.92%
+=====================  ==============================================
+

@@ -32,9 +32,17 @@ set row_height   0.270
 # The margin holds the pins, and is a whole number of sites and rows.
 set margin 2.16
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width  [expr {round($aspect_ratio * $core_height / $site_width) * $site_width}]
+# The outline is frozen with the RTL. It was sized from 13,600.9 um2 of cells
+# and 2,247.2 um2 of SRAM at 54% and snapped to rows and sites, and the sizing
+# below is kept only to report a change of the netlist.
+set core_height 135.540
+set core_width  216.864
+set sized_area   [expr {($cell_area + $macro_area) / $utilization}]
+set sized_height [expr {round(sqrt($sized_area / $aspect_ratio) / $row_height) * $row_height}]
+set sized_width  [expr {round($aspect_ratio * $sized_height / $site_width) * $site_width}]
+if {abs($sized_width - $core_width) > 0.001 || abs($sized_height - $core_height) > 0.001} {
+    puts [format "floorplan: the netlist sizes a core of %.3f x %.3f um, not the frozen one" $sized_width $sized_height]
+}
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 
