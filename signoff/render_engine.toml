@@ -113,3 +113,34 @@ reason = "write flag, address and data are held by the handshake and captured on
 scheme = "qualified"
 from   = ["u_register_file/read_data*"]
 reason = "read data is held until the acknowledge and captured on reg_clk after the synchronized acknowledge"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["voxel_tdata[15]", "voxel_tdata[14]", "voxel_tdata[13]", "voxel_tdata[12]",
+          "voxel_tdata[31]", "voxel_tdata[30]", "voxel_tdata[29]", "voxel_tdata[28]",
+          "voxel_tdata[47]", "voxel_tdata[46]", "voxel_tdata[45]", "voxel_tdata[44]",
+          "voxel_tdata[63]", "voxel_tdata[62]", "voxel_tdata[61]", "voxel_tdata[60]"]
+reason = "voxels are 12 bits in 16-bit containers, and bits 15 to 12 of each container are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["acc_in_tdata[63]", "acc_in_tdata[62]", "acc_in_tdata[61]", "acc_in_tdata[60]", "acc_in_tdata[59]",
+          "acc_in_tdata[58]", "acc_in_tdata[57]", "acc_in_tdata[56]", "acc_in_tdata[55]", "acc_in_tdata[54]",
+          "acc_in_tdata[53]", "acc_in_tdata[52]", "acc_in_tdata[51]", "acc_in_tdata[50]", "acc_in_tdata[49]",
+          "acc_in_tdata[127]", "acc_in_tdata[126]", "acc_in_tdata[125]", "acc_in_tdata[124]", "acc_in_tdata[123]",
+          "acc_in_tdata[122]", "acc_in_tdata[121]", "acc_in_tdata[120]", "acc_in_tdata[119]", "acc_in_tdata[118]",
+          "acc_in_tdata[117]", "acc_in_tdata[116]", "acc_in_tdata[115]", "acc_in_tdata[114]", "acc_in_tdata[113]"]
+reason = "bits 63 to 49 of each ray word are ignored on input"
+
+[[allow]]
+what   = "constant_output"
+names  = ["acc_out_tdata[63]", "acc_out_tdata[62]", "acc_out_tdata[61]", "acc_out_tdata[60]", "acc_out_tdata[59]",
+          "acc_out_tdata[58]", "acc_out_tdata[57]", "acc_out_tdata[56]", "acc_out_tdata[55]", "acc_out_tdata[54]",
+          "acc_out_tdata[53]", "acc_out_tdata[52]", "acc_out_tdata[51]", "acc_out_tdata[50]", "acc_out_tdata[49]",
+          "acc_out_tdata[127]", "acc_out_tdata[126]", "acc_out_tdata[125]", "acc_out_tdata[124]", "acc_out_tdata[123]",
+          "acc_out_tdata[122]", "acc_out_tdata[121]", "acc_out_tdata[120]", "acc_out_tdata[119]", "acc_out_tdata[118]",
+          "acc_out_tdata[117]", "acc_out_tdata[116]", "acc_out_tdata[115]", "acc_out_tdata[114]", "acc_out_tdata[113]"]
+reason = "bits 63 to 49 of each ray word are zero on output"
