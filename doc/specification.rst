@@ -436,7 +436,7 @@ freeze is given in section 12.
 -----------------------------------
 
 Data flows from west to east. The lanes are four horizontal bands of about a quarter
-of the core height, lane 0 in the north. Each lane's slice RAM sits at the west end of
+of the core height, lane 0 in the south. Each lane's slice RAM sits at the west end of
 its band and its ray RAM at the east end. A macro is 33.6 um tall against a band of
 about 28 um, so each group of four sits in two columns of two, back to back. The outer
 column of each group is in orientation R0 with its pin edge facing west, and the inner
