@@ -146,7 +146,7 @@ clean-flow:
 # ---------------------------------------------------------------------------
 # Function
 # ---------------------------------------------------------------------------
-.PHONY: test mutants coverage cases model-test lanes2 xcheck ci signoff scan-shift check-vt
+.PHONY: test mutants coverage cases model-test lanes2 xcheck ci signoff scan-shift check-vt check-fanout
 
 # The project's test command: the locked limits, the design description and
 # every bench run on the RTL.
@@ -195,6 +195,12 @@ check-vt: $(FLOW_DIR)/6_final.gds
 	scripts/check_vt.sh $(FLOW_DIR)/6_final.odb
 	scripts/check_vt.sh --bad
 
+# The placement before cloning is the bad input: its registers drive up to
+# hundreds of sinks.
+check-fanout: $(FLOW_DIR)/6_final.gds
+	FANOUT_DB=$(FLOW_DIR)/6_final.odb openroad -exit -no_splash -no_init -threads 1 scripts/check_fanout.tcl
+	! FANOUT_DB=$(FLOW_DIR)/3_place.odb openroad -exit -no_splash -no_init -threads 1 scripts/check_fanout.tcl
+
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
@@ -202,4 +208,4 @@ check-vt: $(FLOW_DIR)/6_final.gds
 # project's own checks. It takes hours and runs outside continuous integration.
 signoff: finish
 	signoff run signoff/render_engine.toml -j 8
-	$(MAKE) check-floorplan check-floorplan-bad lanes2 xcheck scan-shift check-vt
+	$(MAKE) check-floorplan check-floorplan-bad lanes2 xcheck scan-shift check-vt check-fanout
