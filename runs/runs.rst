@@ -15,6 +15,10 @@ Run  Stage reached               RTL commit     WNS (ps)  TNS      Hold     Over
 01   synthesis, three settings   a86028d        n/a       n/a      n/a      n/a       n/a    93,306 to  10,581 to
                                                                                              97,775     12,569
 02   global placement            a86028d        +40.4     0        -12.4    n/a       n/a    100,404    n/a
+03   global route, route         a86028d        +4.9      0        +4.1     0         n/a    114,083    17,618
+     stopped
+04   global placement, frozen    a50f8ce        +33.9     0        -12.7    n/a       n/a    101,517    n/a
+     RTL
 ===  ==========================  =============  ========  =======  =======  ========  =====  =========  =========
 
 2 Records
@@ -22,3 +26,5 @@ Run  Stage reached               RTL commit     WNS (ps)  TNS      Hold     Over
 
 - 01_synthesis.rst: the first synthesis, the cell count and the lane count.
 - 02_placement.rst: the first placement at 1.0 GHz.
+- 03_first_backend.rst: the first back-end pass, stopped in detailed route.
+- 04_frozen_rtl.rst: the pass of the frozen RTL to GDS.
