@@ -61,9 +61,8 @@ proc location {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc serpentine {flops downward} {
+proc serpentine {points downward} {
     global band_height
-    set points [lmap inst $flops { concat [location $inst] [list $inst] }]
     set bands [dict create]
     foreach point $points {
         dict lappend bands [expr {[lindex $point 1] / $band_height}] $point
@@ -81,12 +80,37 @@ proc serpentine {flops downward} {
     return $order
 }
 
+# Flops behind one clock gate share a branch of the tree, and a scan link from
+# one branch to another needs hold buffers for their skew. A column therefore
+# takes its flops gate by gate, with the groups in serpentine order of their
+# centres and each group in serpentine order of its own.
 proc column_order {flops} {
-    set sorted [lsort -integer -index 0 [lmap inst $flops { concat [location $inst] [list $inst] }]]
-    set half   [expr {[llength $sorted] / 2}]
-    set west   [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 2}]
-    set east   [lmap point [lrange $sorted $half end] {lindex $point 2}]
-    return [concat [serpentine $west 1] [serpentine $east 0]]
+    set groups [dict create]
+    foreach inst $flops {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set centres {}
+    dict for {net members} $groups {
+        set x 0
+        set y 0
+        foreach inst $members {
+            lassign [location $inst] inst_x inst_y
+            incr x $inst_x
+            incr y $inst_y
+        }
+        set count [llength $members]
+        lappend centres [list [expr {$x / $count}] [expr {$y / $count}] $net]
+    }
+    set centres [lsort -integer -index 0 $centres]
+    set half    [expr {[llength $centres] / 2}]
+    set nets    [concat [serpentine [lrange $centres 0 [expr {$half - 1}]] 1] \
+                        [serpentine [lrange $centres $half end] 0]]
+    set order {}
+    foreach net $nets {
+        set points [lmap inst [dict get $groups $net] { concat [location $inst] [list $inst] }]
+        lappend order {*}[serpentine $points 1]
+    }
+    return $order
 }
 
 set core_chains 15
