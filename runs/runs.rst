@@ -9,17 +9,18 @@ The table lists every run of the flow that decided something. Setup slack is at 
 slow corner and hold slack at the fast corner, both with 5% OCV. Before the clock tree
 the clocks are ideal. Area is standard cell area without the SRAMs.
 
-===  ==========================  =============  ========  =======  =======  ========  =====  =========  =========
-Run  Stage reached               RTL commit     WNS (ps)  TNS      Hold     Overflow  DRC    Cells      Area um2
-===  ==========================  =============  ========  =======  =======  ========  =====  =========  =========
-01   synthesis, three settings   a86028d        n/a       n/a      n/a      n/a       n/a    93,306 to  10,581 to
-                                                                                             97,775     12,569
-02   global placement            a86028d        +40.4     0        -12.4    n/a       n/a    100,404    n/a
-03   global route, route         a86028d        +4.9      0        +4.1     0         n/a    114,083    17,618
+===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
+Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow  DRC       Cells      Area um2
+===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
+01   synthesis, three settings   a86028d     n/a       n/a    n/a       n/a       n/a       93,306 to  10,581 to
+                                                                                            97,775     12,569
+02   global placement            a86028d     +40.4     0      -12.4     n/a       n/a       100,404    n/a
+03   global route, route         a86028d     +4.9      0      +4.1      0         n/a       114,083    17,618
      stopped
-04   global placement, frozen    a50f8ce        +33.9     0        -12.7    n/a       n/a    101,517    n/a
-     RTL
-===  ==========================  =============  ========  =======  =======  ========  =====  =========  =========
+04   global route, route         a50f8ce     +6.4      0      +7.6      0         26,035    about      17,635
+     stopped                                                                      (pass 0)  110,000
+05   clock tree, grouped scan    a50f8ce     +6.0      0      +5.0      n/a       n/a       n/a        17,083
+===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
 
 2 Records
 =========
@@ -27,4 +28,5 @@ Run  Stage reached               RTL commit     WNS (ps)  TNS      Hold     Over
 - 01_synthesis.rst: the first synthesis, the cell count and the lane count.
 - 02_placement.rst: the first placement at 1.0 GHz.
 - 03_first_backend.rst: the first back-end pass, stopped in detailed route.
-- 04_frozen_rtl.rst: the pass of the frozen RTL to GDS.
+- 04_frozen_rtl.rst: the pass of the frozen RTL, stopped in detailed route.
+- 05_grouped_scan.rst: scan chains grouped by clock gate, and the hold buffers.
