@@ -26,7 +26,19 @@ Stage        Setup WNS / TNS   Hold WNS    Cell area       Hold buffers
 ===========  ================  ==========  ==============  ====================
 cts, run 04  +7.1 / 0 ps       +4.7 ps     17,455 um2      7,041
 cts, run 05  +6.0 / 0 ps       +5.0 ps     17,083 um2      1,334
+grt, run 04  +6.4 / 0 ps       +7.6 ps     17,635 um2      8,919
+grt, run 05  +6.9 / 0 ps       +7.7 ps     17,161 um2      1,710
 ===========  ================  ==========  ==============  ====================
+
+Global route of run 05 has no overflow on any layer, with 20.6% of the capacity used
+in all and 44.2% on M2::
+
+   M2              695228        307236           44.19%             0 /  0 /  0
+   M3              975375        329017           33.73%             0 /  0 /  0
+   Total          4192568        865123           20.63%             0 /  0 /  0
+
+Its detailed route was started with the same settings as run 04 and had not ended
+when this record was written.
 
 On the clock-tree database of run 05 the project's own checks pass::
 

@@ -19,7 +19,7 @@ Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow
      stopped
 04   global route, route         a50f8ce     +6.4      0      +7.6      0         26,035    about      17,635
      stopped                                                                      (pass 0)  110,000
-05   clock tree, grouped scan    a50f8ce     +6.0      0      +5.0      n/a       n/a       n/a        17,083
+05   global route, grouped scan  a50f8ce     +6.9      0      +7.7      0         n/a       103,463    17,161
 ===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
 
 2 Records
