@@ -16,6 +16,9 @@ stay on one branch (commit fbeb5a5).
 2 Result
 ========
 
+.. image:: 05_placement.png
+   :width: 600
+
 Run 05 is the flow of the frozen RTL (commit a50f8ce) with that stitching. Synthesis
 and the scan swap are those of run 04, and the placement came out the same
 (101,517 instances, 3,771 buffers, hold -12.7 ps). Setup is at the slow corner and
