@@ -40,8 +40,15 @@ in all and 44.2% on M2::
    M3              975375        329017           33.73%             0 /  0 /  0
    Total          4192568        865123           20.63%             0 /  0 /  0
 
-Its detailed route was started with the same settings as run 04 and had not ended
-when this record was written.
+Its detailed route was started with the same settings as run 04. About 28 minutes
+in, the first pass stood at 40% with 5,696 violations, against 5,196 at the same point
+of run 04::
+
+       Completing 40% with 5696 violations.
+
+The grouped chains therefore leave the route about as hard as before, and the load on
+M2 and M3 remains the thing to change before the next detailed route. The route had
+not ended when this record was written.
 
 On the clock-tree database of run 05 the project's own checks pass::
 
