@@ -33,7 +33,7 @@ INPUTS_synth     = $(sort $(wildcard rtl/*.sv)) flow/config.mk constraints/func.
 INPUTS_scan      = flow/scan_swap.tcl $(FLOW_DIR)/1_synth.odb
 INPUTS_floorplan = flow/floorplan.tcl $(FLOW_DIR)/2_1_scan.odb
 INPUTS_pdn       = flow/pdn.tcl $(FLOW_DIR)/2_2_floorplan.odb
-INPUTS_place     = flow/place.tcl constraints/func.sdc $(FLOW_DIR)/2_3_pdn.odb
+INPUTS_place     = flow/place.tcl flow/padding.tcl constraints/func.sdc $(FLOW_DIR)/2_3_pdn.odb
 
 $(FLOW_DIR)/scan.inputs:      $(FLOW_DIR)/1_synth.odb
 $(FLOW_DIR)/floorplan.inputs: $(FLOW_DIR)/2_1_scan.odb
@@ -81,10 +81,10 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.inputs
 # ---------------------------------------------------------------------------
 .PHONY: clone stitch cts groute droute finish
 
-INPUTS_clone  = flow/clone.tcl flow/supplies.tcl constraints/func.sdc $(FLOW_DIR)/3_place.odb
-INPUTS_stitch = flow/scan_stitch.tcl flow/supplies.tcl constraints/func.sdc $(FLOW_DIR)/4_1_clone.odb
-INPUTS_cts    = flow/cts.tcl flow/supplies.tcl constraints/func.sdc $(FLOW_DIR)/4_2_scan.odb
-INPUTS_groute = flow/groute.tcl flow/supplies.tcl constraints/func.sdc $(FLOW_DIR)/4_3_cts.odb
+INPUTS_clone  = flow/clone.tcl flow/padding.tcl flow/supplies.tcl constraints/func.sdc $(FLOW_DIR)/3_place.odb
+INPUTS_stitch = flow/scan_stitch.tcl flow/padding.tcl flow/supplies.tcl constraints/func.sdc $(FLOW_DIR)/4_1_clone.odb
+INPUTS_cts    = flow/cts.tcl flow/padding.tcl flow/supplies.tcl constraints/func.sdc $(FLOW_DIR)/4_2_scan.odb
+INPUTS_groute = flow/groute.tcl flow/padding.tcl flow/supplies.tcl constraints/func.sdc $(FLOW_DIR)/4_3_cts.odb
 INPUTS_droute = flow/droute.tcl $(FLOW_DIR)/5_1_grt.odb
 INPUTS_finish = flow/finish.tcl flow/supplies.tcl flow/layout_image.py $(FLOW_DIR)/5_2_route.odb
 

@@ -15,6 +15,7 @@ foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
 read_sdc constraints/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+source flow/padding.tcl
 
 estimate_parasitics -placement
 

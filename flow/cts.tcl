@@ -15,6 +15,7 @@ foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
 read_sdc constraints/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+source flow/padding.tcl
 
 # The platform's clock wire model is 51 ohm/um, but the tree routes on M4 to
 # M7, and M5 is the middle of that stack.

@@ -16,6 +16,7 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+source flow/padding.tcl
 
 # scan_en stays free for the shift paths' hold repair, as in the clock tree
 # stage.
@@ -29,7 +30,13 @@ set block [ord::get_db_block]
 # Signals use M2 to M7. The clock stays on M4 to M7, above the pin layers and
 # the M2 rails, where the tree's wire model was set.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# Runs 04 and 05 left M2 and M3 with 336,000 of 476,000 um of wire at a flat
+# adjustment of 0.25, and most detailed-route violations on M2. Less capacity
+# on M2 and M3 moves the longer wires up to M4 to M7, and leaves M2 to the pin
+# accesses.
+set_global_routing_layer_adjustment M2 0.60
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4-M7 0.15
 
 file mkdir build/flow/reports
 global_route \

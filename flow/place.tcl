@@ -25,7 +25,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_tie_fanout -separation 0 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
 repair_tie_fanout -separation 0 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
 
-global_placement -timing_driven -density 0.60
+# The global placer plans for the padding that legalization applies.
+source flow/padding.tcl
+global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
 # The functional SDC holds scan_en and test_mode constant, and repair_design
 # then leaves their nets unbuffered. Free them for the repair so that the
