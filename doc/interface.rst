@@ -54,7 +54,9 @@ A beat transfers at a rising edge of clk where tvalid and tready are both high. 
 the engine raises tvalid it holds tvalid, tdata, tlast and tuser until the transfer.
 The engine expects the same of its senders. Beat formats and order are given in
 sections 2.3, 3.6 and 4 of the block specification. voxel_tready, acc_in_tready and
-acc_out_tvalid are low while the core is in reset, from the assertion of rst_n onwards.
+acc_out_tvalid fall just after the second or third clk edge that follows the
+assertion of rst_n, never between edges, and stay low while the core is in reset.
+cfg_ack behaves alike on reg_clk.
 
 2.2 Register port
 -----------------
@@ -112,9 +114,16 @@ acc_out_tready low                          behind it, and the next brick's firs
                                             slice 3 waits for the load, with voxel_tready low.
 Load against a neighbor that withholds      As above. acc_in_tready is high only while the load
 acc_in_tvalid                               can take a beat.
-acc_in beats offered with no load pending   acc_in_tready stays low.
+acc_in beats offered with no load pending   acc_in_tready stays low, except in discard.
+Beats on either input in discard            acc_in_tready and voxel_tready are high, and
+                                            every beat is dropped (specification 4.4).
+Framing error while the previous brick      The drain completes with tlast. The running
+drains                                      brick and the queue are abandoned.
+Push while the inputs discard               Queued as usual. No brick starts before
+                                            CTRL.resume.
+CTRL.resume written outside discard         No effect.
 Register request during a core reset        cfg_ack stays low while the core is in reset and
-                                            for two reg_clk cycles after. The request is then
+                                            for four reg_clk edges after. The request is then
                                             served once, against reset values.
 Core reset during a register access         As above. If cfg_ack was already high, it falls,
                                             and the still raised request is served again.

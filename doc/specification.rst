@@ -41,16 +41,17 @@ holds 8 columns by 16 rows, or 128 rays.
 
 A brick is cast through D composited sample slices (the descriptor's depth) and takes
 D + 3 voxel slices, numbered j = 0 to D + 2. The view's shear (s_u, s_v) is given in
-units of 1/256 voxel per slice, from 0 to 256. The descriptor gives the starting
-fractional phase (p_u, p_v) in units of 1/256. The sequencer keeps one accumulator per
-axis, shown here for u:
+units of 1/256 voxel per slice, from -256 to 256, so every view within 45 degrees of
+the principal axis can be cast. The descriptor gives the starting fractional phase
+(p_u, p_v) in units of 1/256. The sequencer keeps one accumulator per axis, shown here
+for u. Here div rounds towards minus infinity and mod is the non-negative remainder.
 
 =================  =====================================================
 Quantity           Value at voxel slice j
 =================  =====================================================
 acc_u(0)           p_u
-acc_u(j), j > 0    (acc_u(j-1) mod 256) + s_u
-step_u(j)          acc_u(j) div 256 (0 or 1), and 0 for j = 0
+acc_u(j), j > 0    (acc_u(j-1) mod 256) + s_u, from -256 to 511
+step_u(j)          acc_u(j) div 256 (-1, 0 or 1), and 0 for j = 0
 weight_u(j)        acc_u(j) mod 256
 I_u(j)             sum of step_u up to j, which equals (p_u + j s_u) div 256
 =================  =====================================================
@@ -111,8 +112,9 @@ and fv = weight_v(j):
    s_j(u, v) = lerp(P, Q, w_z)
 
 where w_z is the view's slice weight. Samples are 12 bits. A sample is defined for
-1 <= u <= W - 2 and 1 <= v <= 14. Outside that range the engine computes a value that
-this specification does not define, and which never reaches a composited ray.
+1 <= u <= W - 2 when s_u >= 0 and for 2 <= u <= W - 1 when s_u < 0, and likewise for v
+with 15 in place of W - 1. Outside that range the engine computes a value that this
+specification does not define, and which never reaches a composited ray.
 
 3.3 Gradient
 ------------
@@ -171,8 +173,10 @@ where R_c, G_c and B_c are the classified colour. A masked ray is never changed 
 within the brick, and keeps its flag when it is drained. A loaded ray whose T is
 already below the threshold but whose mask is clear is composited once more and then
 masked. A ray outside the window, or
-in slices 0 to 2, is not written. The window must lie within 2 <= u <= W - 3 and
-2 <= v <= 13, since only there are all samples and gradients defined.
+in slices 0 to 2, is not written. Only where all samples and gradients are defined can
+a ray be composited, so the window must lie within 2 <= u <= W - 3 when s_u >= 0 and
+within 3 <= u <= W - 2 when s_u < 0. Likewise v must lie within 2 to 13 when s_v >= 0
+and within 3 to 14 when s_v < 0. The window is 28 x 12 rays for either sign.
 
 3.6 Ray words and fresh rays
 ----------------------------
@@ -200,15 +204,10 @@ A fresh ray is R = G = B = 0, T = 4095, mask = 0.
 
 The voxel stream takes the beams of the running brick in the order of section 2.3.
 voxel_tready is low while no brick is running, while the logic behind it is in reset,
-and while the engine waits for an accumulator swap (section 4.3). A beam with tlast on
-any beam but the last of a slice, or a last beam without tlast, is a framing error:
-
-- tlast early: the beam is used at its counted position, the error is flagged, and the
-  slice ends there. The rest of the slice's positions are not processed.
-- tlast missing: the beam is used, the slice ends as counted, the error is flagged, and
-  the input then discards beats up to and including the next one with tlast.
-
-The brick goes on to its end and is drained, but its rays are not defined.
+and while the engine waits for an accumulator swap (section 4.3). It is high while
+the inputs discard (section 4.4). A beam with tlast on any beam but the last of a
+slice, or a last beam without tlast, is a framing error. The beat with the error is
+dropped, STATUS.voxel_error is set, and the engine starts a recovery (section 4.4).
 
 With no successor queued, the beat that ends a brick is the one with tlast in its last
 slice, or else its last beam as counted. voxel_tready is low from the next clock edge
@@ -225,10 +224,10 @@ index of ray (u, v) is W v + u. tlast marks the last beat of a brick. acc_out_tu
 brick's final flag on every beat, and marks finished rays for the warp.
 
 A brick whose descriptor has load set takes its rays from acc_in. A brick without it
-starts from fresh rays and transfers nothing on acc_in. An acc_in brick whose tlast is
-early or missing is a framing error. With tlast early, the remaining rays of the brick
-keep whatever the ray RAM held. With tlast missing, the beat is loaded and the input
-then discards beats up to and including the next one with tlast.
+starts from fresh rays and transfers nothing on acc_in, so the first engine of a chain
+creates its rays with load clear and may hold acc_in_tvalid low. An acc_in brick
+whose tlast is early or missing is a framing error, which starts a recovery
+(section 4.4).
 
 4.3 Accumulator swap
 --------------------
@@ -245,6 +244,23 @@ ray RAM. The load of a ray address may take place only after the drain has read 
 The first step of slice 3 waits until the load is complete, and voxel_tready falls
 while it waits. A neighbor that holds acc_out_tready low or withholds acc_in_tvalid
 therefore stalls the voxel stream, and nothing else does.
+
+4.4 Recovery
+------------
+
+A framing error on either input, and every core reset, put the engine in discard.
+On entry the running brick is abandoned, along with its load and every queued
+descriptor. A drain that has already started completes with its tlast, so the
+neighbor downstream always sees whole bricks, and a brick whose drain has not started
+is not drained and not counted. In discard, voxel_tready and acc_in_tready are high
+and every beat on either input is dropped, and STATUS.discard is set. Pushes are
+queued as usual, but no brick starts.
+
+The host stops the memory fabric and the neighbor upstream, waits until both have
+sent their last beat, and then writes CTRL.resume. The engine leaves discard at that
+write, and the next beat on each input is the first beat of the next brick. After a
+core reset the sources are expected to be idle, and the host writes CTRL.resume as
+part of its set-up.
 
 5 Lane pipeline
 ===============
@@ -273,10 +289,13 @@ ray RAM     ray word of section 3.6                       read-modify-write by c
 The slice RAM is read READ_AHEAD = 9 steps ahead of the step that is being processed
 (one row and one step), so that when the step of ray (u, v) enters the lane, the
 words of rows v - 1 to v + 1 and of the neighbouring columns are already held in the
-lane's registers. Every field stays at its ray address. A shear step is taken on the
-read side: step_v selects the next held row, and step_u selects the next lane's held
-word, where the last lane takes lane 0's word of the next step. Nothing waits on the
-voxel stream, and any pattern of gaps gives the same result. A word is read for slice
+lane's registers. The lane holds the words of rows v - 2 to v + 1 and columns u - 2 to
+u + 1. Every field stays at its ray address. A shear step is taken on the read side.
+A step_v of 1 selects the next held row and -1 the previous one. A step_u of 1
+selects the next lane's held word, where the last lane takes lane 0's word of the next
+step, and -1 selects the previous lane's word, where lane 0 takes the last lane's word
+of the previous step. Nothing waits on the voxel stream, and any pattern of gaps gives
+the same result. A word is read for slice
 j + 1 at least 128 - READ_AHEAD - LATENCY steps after it was written for slice j.
 
 5.3 Stages
@@ -315,11 +334,12 @@ registers. Reads of unused addresses return zero, and writes to them are ignored
 =======  ============  ======  ==============================================================
 Address  Name          Access  Fields
 =======  ============  ======  ==============================================================
-0x00     CTRL          RW      [0] run: the engine starts queued bricks while set
+0x00     CTRL          RW      [0] run: the engine starts queued bricks while set,
+                               [1] resume: write 1 to leave discard, reads zero
 0x01     STATUS        R/W1C   see 6.2
 0x02     IRQ_ENABLE    RW      [0] slot free, [1] voxel framing, [2] acc_in framing
 0x03     BRICK_COUNT   R       bricks drained since the core reset
-0x04     SHEAR         RW      [8:0] s_u, [24:16] s_v (0 to 256)
+0x04     SHEAR         RW      [9:0] s_u, [25:16] s_v (two's complement, -256 to 256)
 0x05     SAMPLE        RW      [7:0] w_z, [27:16] threshold
 0x06     RAMP          RW      [15:0] ramp_low, [23:16] ramp_slope
 0x08     WINDOW        RW      [4:0] u_lo, [12:8] u_hi, [19:16] v_lo, [27:24] v_hi
@@ -346,6 +366,7 @@ Bits     Field          Access  Meaning
 6        core_reset     W1C     set by every core reset
 7        push_full      W1C     a push found the queue full and was dropped
 8        push_repeat    W1C     a push repeated the last accepted sequence number
+9        discard        R       the inputs discard until CTRL.resume (section 4.4)
 23:16    last_sequence  R       sequence number of the last accepted push
 31:24    done_sequence  R       sequence number of the last drained brick
 =======  =============  ======  ==========================================================
@@ -381,11 +402,15 @@ handshake, and the acknowledge and read data return the same way.
 -----------------
 
 rst_n resets the clk domain and reg_rst_n the reg_clk domain. Each is asserted
-asynchronously and released through a two-stage reset synchronizer. The logic behind
-it uses a synchronous reset. The clock gate wrapper ORs its domain's reset into the
-enable, so that gated banks see the reset. Every tvalid and tready output, and cfg_ack,
-is ANDed with its domain's reset synchronizer output after its flop, so no port takes
-or offers a transfer from the moment the reset is asserted.
+asynchronously into a two-stage reset synchronizer, which releases it on the second
+edge. Two more flops of the same clock without asynchronous clear retime the
+synchronizer's output, and the last of them is the domain's reset. It resets the logic
+synchronously and gates every tvalid and tready output of the domain, and cfg_ack,
+after its flop. A port output therefore changes only just after an edge of its own
+clock, and its neighbors never see it fall between edges. After the assertion, the
+outputs fall after the second or third edge, and the logic is reset from the edge
+after that. After the release, the domain leaves reset at the fourth edge. The clock
+gate wrapper ORs the domain's reset into the enable, so that gated banks see it.
 
 8.2 Core reset alone
 --------------------
@@ -394,9 +419,10 @@ A core reset clears the lanes, the sequencer, the stream interfaces and the regi
 file, and sets STATUS.core_reset. Open bricks on all three streams are abandoned, so
 acc_out can stop without tlast. The memories keep their contents, which no later brick
 uses before writing. The core reset also enters the reg_clk domain through its own
-reset synchronizer, which holds cfg_ack low and clears the acknowledge synchronizer
-until two reg_clk cycles after the release. A request still raised then is served
-once, against reset values.
+reset synchronizer and two retiming flops, which hold cfg_ack low and clear the
+acknowledge synchronizer until four reg_clk edges after the release. A request still
+raised then is served once, against reset values. The engine is then in discard
+(section 4.4).
 
 8.3 Register-domain reset alone
 -------------------------------
