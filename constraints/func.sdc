@@ -104,7 +104,7 @@ set_output_delay {*}$register -min 0    [get_ports {scan_out[15]}]
 # ---------------------------------------------------------------------------
 # rst_n and reg_rst_n are asserted at any time and released through reset
 # synchronizers. Bound them, and their path through the synchronizer's clear to
-# the tvalid, tready and cfg_ack gates, to 1 ns without regard to clock latency.
+# the first retiming flop, to 1 ns without regard to clock latency.
 set resets [get_ports {rst_n reg_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $resets
 # Their assertion has no hold relation to either clock.

@@ -93,9 +93,9 @@ set_output_delay {*}$register -min 0    $cfg_outputs
 # ---------------------------------------------------------------------------
 # Asynchronous resets
 # ---------------------------------------------------------------------------
-# With the synchronizers bypassed, rst_n and reg_rst_n reach the synchronous
-# resets directly. They still change with no relation to either clock, so
-# bound every path from them to 1 ns without regard to clock latency.
+# With the synchronizers bypassed, rst_n and reg_rst_n reach the first
+# retiming flops directly. They still change with no relation to either clock,
+# so bound every path from them to 1 ns without regard to clock latency.
 set resets [get_ports {rst_n reg_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $resets
 # Their changes have no hold relation to either clock.

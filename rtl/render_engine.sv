@@ -48,6 +48,12 @@ module render_engine
   // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------
+  logic core_synchronized_n;
+  logic reg_synchronized_n;
+  logic core_reg_synchronized_n;
+  logic core_retimed_n;
+  logic reg_retimed_n;
+  logic core_reg_retimed_n;
   logic core_reset_n;
   logic reg_reset_n;
   logic core_reset_reg_n;
@@ -57,22 +63,37 @@ module render_engine
     .clk         (clk),
     .async_rst_n (rst_n),
     .test_mode   (test_mode),
-    .sync_rst_n  (core_reset_n)
+    .sync_rst_n  (core_synchronized_n)
   );
 
   reset_synchronizer u_reg_reset (
     .clk         (reg_clk),
     .async_rst_n (reg_rst_n),
     .test_mode   (test_mode),
-    .sync_rst_n  (reg_reset_n)
+    .sync_rst_n  (reg_synchronized_n)
   );
 
   reset_synchronizer u_core_reset_reg (
     .clk         (reg_clk),
     .async_rst_n (rst_n),
     .test_mode   (test_mode),
-    .sync_rst_n  (core_reset_reg_n)
+    .sync_rst_n  (core_reg_synchronized_n)
   );
+
+  // Two retiming flops follow each synchronizer, so the port gates change
+  // only just after an edge of their own clock. An asserting reset can catch
+  // the first flop in its setup window, and the second resolves it.
+  always_ff @(posedge clk) begin
+    core_retimed_n <= core_synchronized_n;
+    core_reset_n   <= core_retimed_n;
+  end
+
+  always_ff @(posedge reg_clk) begin
+    reg_retimed_n      <= reg_synchronized_n;
+    reg_reset_n        <= reg_retimed_n;
+    core_reg_retimed_n <= core_reg_synchronized_n;
+    core_reset_reg_n   <= core_reg_retimed_n;
+  end
 
   assign rst = !core_reset_n;
 

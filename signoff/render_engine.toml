@@ -86,7 +86,7 @@ reason = "test_mode bypasses the reset synchronizers and the tester holds the re
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
-reason = "asynchronous reset pins, released through two-stage reset synchronizers in each domain"
+reason = "asynchronous reset pins, released through two-stage reset synchronizers in each domain, each followed by two retiming flops"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -96,7 +96,7 @@ reason = "four-phase request level from reg_clk to clk"
 [[crossing]]
 scheme   = "synchroniser"
 from     = ["u_config_port/acknowledge_level$*"]
-gated_by = ["u_reg_reset/second_stage$*", "u_core_reset_reg/second_stage$*"]
+gated_by = ["reg_reset_n$*", "core_reset_reg_n$*"]
 reason   = "acknowledge level from clk to reg_clk, cleared by either domain's reset"
 
 [[crossing]]
