@@ -37,6 +37,11 @@ module accumulator_swap
   output logic [7:0]             drain_done_sequence,
   output logic                   framing_error,
 
+  // Recovery
+  input  logic                   discard,
+  input  logic                   resume,
+  output logic                   load_framing,
+
   // Lanes
   input  logic [LANES-1:0]       last_composite_written,
   output logic [LANES-1:0]       swap_read,
@@ -60,7 +65,8 @@ module accumulator_swap
   // ---------------------------------------------------------------------------
   // The first read comes DRAIN_START - 3 cycles after the edge of the
   // compositor's last write, so that the first beat can transfer on acc_out
-  // exactly DRAIN_START cycles after that edge.
+  // exactly DRAIN_START cycles after that edge. A brick whose last write comes
+  // after the entry to discard is not drained.
   logic [TRIGGER_DELAY-1:0] trigger;
   logic                     reading;
   logic [7:0]               read_beat;
@@ -83,7 +89,7 @@ module accumulator_swap
     if (rst) begin
       trigger <= '0;
     end else begin
-      trigger <= TRIGGER_DELAY'({trigger, |last_composite_written});
+      trigger <= TRIGGER_DELAY'({trigger, |last_composite_written && !discard});
     end
   end
 
@@ -294,7 +300,8 @@ module accumulator_swap
   // after a beat with tlast, so that no beat of a later brick is taken. That
   // takes acc_in_tvalid and acc_in_tlast through two gates into the ready flop,
   // because a brick that ends early by tlast is known only from the beat
-  // itself.
+  // itself. In discard every beat is dropped, and ready stays high up to the
+  // cycle of the resume.
   logic                 in_ready;
   logic                 in_pointer;
   logic [1:0]           in_valid;
@@ -302,7 +309,6 @@ module accumulator_swap
   logic [BEAT_BITS-1:0] in_data [2];
   logic                 in_head;
   logic                 in_present;
-  logic                 discarding;
   logic                 in_pop;
   logic                 in_next_pointer;
   logic                 in_next_busy;
@@ -317,9 +323,9 @@ module accumulator_swap
   logic [7:0]           load_beat;
   logic [1:0]           undrained;
   logic                 gate_open;
+  logic                 load_slot;
+  logic                 misframed;
   logic                 load_write;
-  logic                 early_last;
-  logic                 missing_last;
 
   for (genvar e = 0; e < 2; e++) begin : g_input
     logic                 entry_clk;
@@ -345,7 +351,7 @@ module accumulator_swap
 
   assign in_head    = in_valid[in_pointer] ? in_pointer : !in_pointer;
   assign in_present = |in_valid;
-  assign in_pop     = (load_write && load_stream) || (discarding && in_present);
+  assign in_pop     = load_write && load_stream;
 
   assign in_next_pointer = in_ready ? !in_pointer : in_pointer;
   assign in_next_busy    = in_valid[in_next_pointer] && !(in_pop && in_head == in_next_pointer);
@@ -360,18 +366,18 @@ module accumulator_swap
       in_pointer <= 1'b0;
       in_valid   <= 2'b00;
       in_ready   <= 1'b0;
-      discarding <= 1'b0;
     end else begin
       in_pointer <= in_next_pointer;
       for (int e = 0; e < 2; e++) begin
-        if (in_ready && in_pointer == 1'(e)) begin
+        if (discard) begin
+          in_valid[e] <= 1'b0;
+        end else if (in_ready && in_pointer == 1'(e)) begin
           in_valid[e] <= acc_in_tvalid;
         end else if (in_pop && in_head == 1'(e)) begin
           in_valid[e] <= 1'b0;
         end
       end
-      in_ready   <= (in_window || discarding) && !in_next_busy && !last_held && !last_arriving;
-      discarding <= missing_last || (discarding && !(in_present && in_last[in_head]));
+      in_ready   <= (discard && !resume) || (in_window && !in_next_busy && !last_held && !last_arriving);
     end
   end
 
@@ -382,13 +388,16 @@ module accumulator_swap
   // ---------------------------------------------------------------------------
   // undrained counts bricks whose rays are in the ray RAM and not yet read by
   // their drain. While the previous brick's drain is behind, a beat is written
-  // only after the drain has read its address.
+  // only after the drain has read its address. A beat whose tlast does not
+  // match its count is a framing error and is not written.
   assign gate_open    = undrained < 2'd2 || (reading && load_beat < read_beat);
-  assign load_write   = load_active && !load_finished && gate_open
-                     && (!load_stream || (in_present && !discarding));
-  assign early_last   = load_write && load_stream && in_last[in_head] && load_beat != LAST_BEAT;
-  assign missing_last = load_write && load_stream && !in_last[in_head] && load_beat == LAST_BEAT;
+  assign load_slot    = load_active && !load_finished && gate_open && !discard;
+  assign misframed    = in_last[in_head] != (load_beat == LAST_BEAT);
+  assign load_write   = load_slot && (!load_stream || (in_present && !misframed));
+  assign load_framing = load_slot && load_stream && in_present && misframed;
 
+  // Discard drops the load, and undrained keeps only a drain that has
+  // started.
   always_ff @(posedge clk) begin
     if (rst) begin
       load_active   <= 1'b0;
@@ -397,6 +406,12 @@ module accumulator_swap
       load_beat     <= 8'd0;
       load_done     <= 1'b0;
       undrained     <= 2'd0;
+      framing_error <= 1'b0;
+    end else if (discard) begin
+      load_active   <= 1'b0;
+      load_finished <= 1'b0;
+      load_done     <= 1'b0;
+      undrained     <= 2'(|trigger || (reading && !reads_complete));
       framing_error <= 1'b0;
     end else begin
       if (load_request) begin
@@ -413,7 +428,7 @@ module accumulator_swap
       end
       load_done     <= load_active && load_finished && undrained < 2'd2;
       undrained     <= undrained + 2'(load_request) - 2'(reads_complete);
-      framing_error <= early_last || missing_last;
+      framing_error <= load_framing;
     end
   end
 

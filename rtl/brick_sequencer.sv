@@ -32,7 +32,6 @@ module brick_sequencer
   output logic [2:0]  accept_limit,
   output logic        step_half,
   output logic [1:0]  rotation,
-  output logic        counted_last,
 
   // Lanes
   output logic        step_valid,
@@ -45,7 +44,13 @@ module brick_sequencer
   output logic        drain_final,
   output logic [7:0]  drain_sequence,
   input  logic        drain_started,
-  input  logic        swap_busy
+  input  logic        swap_busy,
+
+  // Recovery
+  input  logic        load_framing,
+  input  logic        resume,
+  output logic        voxel_error,
+  output logic        discard
 );
 
   localparam int         WIDTH          = LANE_COLUMNS * LANES;
@@ -110,6 +115,11 @@ module brick_sequencer
 
   logic                    beam_first;
   logic                    beam_done;
+  logic                    counted_last;
+  logic                    misframed;
+  logic                    issue;
+  logic                    voxel_framing;
+  logic                    enter;
   logic                    final_beam;
   logic                    load_point;
   logic                    last_composite;
@@ -187,8 +197,13 @@ module brick_sequencer
       push_full     <= 1'b0;
       push_repeat   <= 1'b0;
     end else begin
-      queue_head  <= queue_head ^ take;
-      queue_count <= queue_count + 2'(push_accept) - 2'(take);
+      if (enter) begin
+        queue_head  <= queue_tail;
+        queue_count <= 2'(push_accept);
+      end else begin
+        queue_head  <= queue_head ^ take;
+        queue_count <= queue_count + 2'(push_accept) - 2'(take);
+      end
       if (push_accept) begin
         sequence_held <= 1'b1;
         last_sequence <= push_control[7:0];
@@ -211,14 +226,15 @@ module brick_sequencer
   assign counted_last = row == 4'd15 && (column | BEAM_COLUMNS) == 3'd7;
   assign final_beam   = last_slice && (beam_last || counted_last);
   assign load_point   = slice_three_start || (depth_zero && final_beam && beam_first);
-  assign step_valid   = active && beam_valid && !(load_point && !load_ready);
+  assign issue        = active && beam_valid && !(load_point && !load_ready);
+  assign step_valid   = issue && !misframed;
   assign slice_end    = step_valid && beam_done && (beam_last || counted_last);
   assign brick_end    = slice_end && last_slice;
   assign row_end      = step_valid && column == 3'd7;
-  assign take         = run && queue_count != 2'd0 && (!active || brick_end);
+  assign take         = run && queue_count != 2'd0 && (!active || brick_end) && !discard;
 
-  // A slice that ends early by tlast can skip the ray (u_high, v_high), so the
-  // final step of the brick carries the mark when it has not been issued.
+  // A brick of depth 0, or a window that reaches past the brick, never issues
+  // the ray (u_high, v_high), so the final step carries the mark instead.
   assign last_composite = high_ray || (final_beam && beam_done && !marked);
 
   assign step.addr           = {row, column};
@@ -230,6 +246,27 @@ module brick_sequencer
   assign step.last_composite = last_composite;
 
   assign step_half = STEPS_PER_BEAM == 2 && column[0];
+
+  // ---------------------------------------------------------------------------
+  // Framing and discard
+  // ---------------------------------------------------------------------------
+  // A beam whose tlast does not match its counted position is a framing error
+  // and is not issued. Neither it nor an acc_in framing error can meet a take,
+  // so the queue is emptied at the entry to discard without a race. A push in
+  // that cycle is kept.
+  assign misframed     = beam_last != counted_last;
+  assign voxel_framing = issue && misframed;
+  assign enter         = voxel_framing || load_framing;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      discard     <= 1'b1;
+      voxel_error <= 1'b0;
+    end else begin
+      discard     <= enter || (discard && !resume);
+      voxel_error <= voxel_framing;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Acceptance limit
@@ -322,7 +359,7 @@ module brick_sequencer
   // Brick state
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || discard) begin
       active            <= 1'b0;
       slice             <= 9'd0;
       row               <= 4'd0;
@@ -435,7 +472,7 @@ module brick_sequencer
   logic drain_clk;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || discard) begin
       load_request     <= 1'b0;
       load_from_stream <= 1'b0;
       load_ready       <= 1'b0;

@@ -11,6 +11,7 @@ module lane
   input  logic                      clk,
   input  logic                      rst,
   input  logic                      scan_en,
+  input  logic                      flush,
   input  logic                      step_valid,
   input  step_t                     step,
   input  logic [11:0]               step_voxel,
@@ -60,13 +61,15 @@ module lane
   // ---------------------------------------------------------------------------
   // Stage valid bits
   // ---------------------------------------------------------------------------
-  // valid marks any step, live a step composited by this lane.
+  // valid marks any step, live a step composited by this lane. A flush
+  // drops the steps of an abandoned brick, so that none of them writes a RAM
+  // or starts a drain after the next brick has begun.
   logic [SLICE_WRITE_STAGE:1] valid;
   logic [LATENCY-2:1]         live;
   logic [LATENCY-1:1]         last;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || flush) begin
       valid <= '0;
       live  <= '0;
       last  <= '0;

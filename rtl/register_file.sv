@@ -20,6 +20,7 @@ module register_file
   // Lanes and sequencer
   output view_t       view,
   output logic        run,
+  output logic        resume,
   output logic        push,
   output logic [31:0] push_window,
   output logic [31:0] push_slab,
@@ -35,7 +36,8 @@ module register_file
   input  logic        voxel_error,
   input  logic        acc_in_error,
   input  logic        drain_done,
-  input  logic [7:0]  drain_done_sequence
+  input  logic [7:0]  drain_done_sequence,
+  input  logic        discard
 );
 
   logic        write_access;
@@ -76,6 +78,7 @@ module register_file
       push_full_flag    <= 1'b0;
       push_repeat_flag  <= 1'b0;
       irq               <= 1'b0;
+      resume            <= 1'b0;
     end else begin
       if (write_access && access_address == ADDR_CTRL) begin
         run <= access_data[0];
@@ -88,13 +91,14 @@ module register_file
       core_reset_flag   <= core_reset_flag && !(clear && access_data[6]);
       push_full_flag    <= push_full    || (push_full_flag    && !(clear && access_data[7]));
       push_repeat_flag  <= push_repeat  || (push_repeat_flag  && !(clear && access_data[8]));
+      resume            <= write_access && access_address == ADDR_CTRL && access_data[1];
       irq               <= (irq_enable[0] && slot_free)
                         || (irq_enable[1] && voxel_error_flag)
                         || (irq_enable[2] && acc_in_error_flag);
     end
   end
 
-  assign status = {done_sequence, last_sequence, 7'd0, push_repeat_flag, push_full_flag,
+  assign status = {done_sequence, last_sequence, 6'd0, discard, push_repeat_flag, push_full_flag,
                    core_reset_flag, acc_in_error_flag, voxel_error_flag, queued, busy, slot_free};
 
   // Drained bricks

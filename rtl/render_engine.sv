@@ -111,6 +111,7 @@ module render_engine
   logic        irq;
   view_t       view;
   logic        run;
+  logic        resume;
   logic        push;
   logic [31:0] push_window;
   logic [31:0] push_slab;
@@ -125,6 +126,7 @@ module render_engine
   logic        acc_in_error;
   logic        drain_done;
   logic [7:0]  drain_done_sequence;
+  logic        discard;
 
   config_port u_config_port (
     .reg_clk          (reg_clk),
@@ -160,6 +162,7 @@ module render_engine
     .irq                 (irq),
     .view                (view),
     .run                 (run),
+    .resume              (resume),
     .push                (push),
     .push_window         (push_window),
     .push_slab           (push_slab),
@@ -173,7 +176,8 @@ module render_engine
     .voxel_error         (voxel_error),
     .acc_in_error        (acc_in_error),
     .drain_done          (drain_done),
-    .drain_done_sequence (drain_done_sequence)
+    .drain_done_sequence (drain_done_sequence),
+    .discard             (discard)
   );
 
   // ---------------------------------------------------------------------------
@@ -184,7 +188,6 @@ module render_engine
   logic [2:0]             accept_limit;
   logic                   step_half;
   logic [1:0]             rotation;
-  logic                   counted_last;
   logic                   step_valid;
   step_t                  step;
   logic [LANES-1:0][11:0] step_voxel;
@@ -195,6 +198,7 @@ module render_engine
   logic [7:0]             drain_sequence;
   logic                   drain_started;
   logic                   swap_busy;
+  logic                   load_framing;
 
   brick_sequencer #(
     .LANES (LANES)
@@ -220,7 +224,6 @@ module render_engine
     .accept_limit     (accept_limit),
     .step_half        (step_half),
     .rotation         (rotation),
-    .counted_last     (counted_last),
     .step_valid       (step_valid),
     .step             (step),
     .load_request     (load_request),
@@ -229,7 +232,11 @@ module render_engine
     .drain_final      (drain_final),
     .drain_sequence   (drain_sequence),
     .drain_started    (drain_started),
-    .swap_busy        (swap_busy)
+    .swap_busy        (swap_busy),
+    .load_framing     (load_framing),
+    .resume           (resume),
+    .voxel_error      (voxel_error),
+    .discard          (discard)
   );
 
   voxel_input #(
@@ -247,11 +254,11 @@ module render_engine
     .step_valid    (step_valid),
     .step_half     (step_half),
     .rotation      (rotation),
-    .counted_last  (counted_last),
     .beam_valid    (beam_valid),
     .beam_last     (beam_last),
     .step_voxel    (step_voxel),
-    .framing_error (voxel_error)
+    .discard       (discard),
+    .resume        (resume)
   );
 
   // ---------------------------------------------------------------------------
@@ -276,6 +283,7 @@ module render_engine
       .clk                    (clk),
       .rst                    (rst),
       .scan_en                (scan_en),
+      .flush                  (discard),
       .step_valid             (step_valid),
       .step                   (step),
       .step_voxel             (step_voxel[l]),
@@ -333,6 +341,9 @@ module render_engine
     .drain_done             (drain_done),
     .drain_done_sequence    (drain_done_sequence),
     .framing_error          (acc_in_error),
+    .discard                (discard),
+    .resume                 (resume),
+    .load_framing           (load_framing),
     .last_composite_written (last_composite_written),
     .swap_read              (swap_read),
     .swap_read_addr         (swap_read_addr),

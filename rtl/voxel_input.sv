@@ -19,11 +19,12 @@ module voxel_input #(
   input  logic                   step_valid,
   input  logic                   step_half,
   input  logic [1:0]             rotation,
-  input  logic                   counted_last,
   output logic                   beam_valid,
   output logic                   beam_last,
   output logic [LANES-1:0][11:0] step_voxel,
-  output logic                   framing_error
+
+  input  logic                   discard,
+  input  logic                   resume
 );
 
   localparam int STEPS_PER_BEAM = 4 / LANES;
@@ -35,11 +36,8 @@ module voxel_input #(
   logic [1:0][63:0] entry_data;
   logic             read_pointer;
   logic             present;
-  logic             discarding;
   logic             beam_done;
   logic             consume;
-  logic             missing_last;
-  logic             early_last;
   logic             next_pointer;
   logic             next_busy;
   logic [2:0]       occupancy;
@@ -82,26 +80,14 @@ module voxel_input #(
   // Oldest entry first
   assign read_pointer = entry_valid[write_pointer] ? write_pointer : !write_pointer;
   assign present      = |entry_valid;
-  assign beam_valid   = present && !discarding;
+  assign beam_valid   = present && !discard;
   assign beam_last    = entry_last[read_pointer];
 
   // ---------------------------------------------------------------------------
-  // Beam consumption and framing
+  // Beam consumption
   // ---------------------------------------------------------------------------
-  assign beam_done    = STEPS_PER_BEAM == 1 || step_half;
-  assign consume      = (step_valid && beam_done) || (discarding && present);
-  assign missing_last = step_valid && beam_done && counted_last && !beam_last;
-  assign early_last   = step_valid && beam_done && !counted_last && beam_last;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      discarding    <= 1'b0;
-      framing_error <= 1'b0;
-    end else begin
-      discarding    <= missing_last || (discarding && !(present && beam_last));
-      framing_error <= missing_last || early_last;
-    end
-  end
+  assign beam_done = STEPS_PER_BEAM == 1 || step_half;
+  assign consume   = step_valid && beam_done;
 
   // ---------------------------------------------------------------------------
   // Entry state and ready
@@ -113,12 +99,12 @@ module voxel_input #(
   assign next_busy    = entry_valid[next_pointer] && !(consume && read_pointer == next_pointer);
   assign occupancy    = 3'(entry_valid[0]) + 3'(entry_valid[1]);
   assign capture      = ready && voxel_tvalid;
-  assign window       = discarding || occupancy + 3'(capture) + 3'd1 <= accept_limit;
+  assign window       = occupancy + 3'(capture) + 3'd1 <= accept_limit;
 
   // Below a limit of four the next tlast behind the head beam can end the
   // brick, so ready falls after it. voxel_tvalid and voxel_tlast reach the
   // ready flop because an early tlast shows only in its own beat. The head
-  // beam's tlast is in the sequencer's limit, but a discarded head counts here.
+  // beam's tlast is in the sequencer's limit.
   assign head_beam     = beam_valid ? 2'(1 << read_pointer) : 2'b00;
   assign last_arriving = capture && voxel_tlast;
   assign last_waiting  = |(entry_valid & entry_last & ~head_beam);
@@ -130,6 +116,8 @@ module voxel_input #(
   assign pace = STEPS_PER_BEAM == 1
              || (!ready && (held == 2'd0 || (held == 2'd1 && step_valid && !step_half)));
 
+  // In discard every beat is dropped, and ready stays high up to the cycle
+  // of the resume, so that the first beat taken after it starts a brick.
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= 1'b0;
@@ -138,13 +126,15 @@ module voxel_input #(
     end else begin
       write_pointer <= next_pointer;
       for (int e = 0; e < 2; e++) begin
-        if (ready && write_pointer == 1'(e)) begin
+        if (discard) begin
+          entry_valid[e] <= 1'b0;
+        end else if (ready && write_pointer == 1'(e)) begin
           entry_valid[e] <= voxel_tvalid;
         end else if (consume && read_pointer == 1'(e)) begin
           entry_valid[e] <= 1'b0;
         end
       end
-      ready <= window && !next_busy && pace && !last_stop;
+      ready <= (discard && !resume) || (window && !next_busy && pace && !last_stop);
     end
   end
 
