@@ -119,6 +119,12 @@ Beats on either input in discard            acc_in_tready and voxel_tready are h
                                             every beat is dropped (specification 4.4).
 Framing error while the previous brick      The drain completes with tlast. The running
 drains                                      brick and the queue are abandoned.
+Framing error before the previous brick's   That brick is abandoned as well, and is neither
+last composited beam is written             drained nor counted (specification 4.4).
+Push in the cycle in which the engine       The push is queued after the queue is emptied,
+enters discard                              unless the queue was full before that cycle.
+Framing error in the cycle of a             The engine stays in discard.
+CTRL.resume write
 Push while the inputs discard               Queued as usual. No brick starts before
                                             CTRL.resume.
 CTRL.resume written outside discard         No effect.

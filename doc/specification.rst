@@ -249,17 +249,27 @@ therefore stalls the voxel stream, and nothing else does.
 ------------
 
 A framing error on either input, and every core reset, put the engine in discard.
-On entry the running brick is abandoned, along with its load and every queued
-descriptor. A drain that has already started completes with its tlast, so the
-neighbor downstream always sees whole bricks, and a brick whose drain has not started
-is not drained and not counted. In discard, voxel_tready and acc_in_tready are high
-and every beat on either input is dropped, and STATUS.discard is set. Pushes are
-queued as usual, but no brick starts.
+The beat with a framing error is not used, and the engine enters discard at the
+clock edge after the one that takes it. It enters later when that beat waits, a voxel
+beam at slice 3 for the swap or an acc_in beat behind the previous brick's drain. On
+entry the running brick is abandoned, along with its load and every queued
+descriptor. A push in the cycle of the entry is kept.
+
+A brick whose last composited beam (section 4.3) is written to the ray RAM at or
+before the edge at which the engine enters discard is drained in full with its tlast,
+so the neighbor downstream always sees whole bricks. Every later brick is neither
+drained nor counted in BRICK_COUNT or done_sequence. A core reset abandons a drain as
+well (section 8.2).
+
+In discard, STATUS.discard is set and every beat on either input is dropped.
+voxel_tready and acc_in_tready are high from the clock edge after the entry until
+the engine leaves discard. Pushes are queued as usual, but no brick starts.
 
 The host stops the memory fabric and the neighbor upstream, waits until both have
 sent their last beat, and then writes CTRL.resume. The engine leaves discard at that
-write, and the next beat on each input is the first beat of the next brick. After a
-core reset the sources are expected to be idle, and the host writes CTRL.resume as
+write, and the next beat on each input is the first beat of the next brick. A
+framing error in the cycle of that write wins, and the engine stays in discard. After
+a core reset the sources are expected to be idle, and the host writes CTRL.resume as
 part of its set-up.
 
 5 Lane pipeline
