@@ -128,7 +128,7 @@ module lane
   end
 
   // The read address runs FETCH_LEAD or FETCH_LEAD + 1 ahead of the next step.
-  // Any other distance, after a reset or a slice cut short by a framing error,
+  // Any other distance, after a reset or a brick abandoned in discard,
   // restarts the read ahead, and the words skipped then only reach slice 0.
   // A read that would meet the write of its own address waits a cycle. Neither
   // case arises in a continuous step stream.
