@@ -13,8 +13,8 @@ module brick_sequencer
 
   // Registers
   input  logic        run,
-  input  logic [8:0]  shear_u,
-  input  logic [8:0]  shear_v,
+  input  logic [9:0]  shear_u,
+  input  logic [9:0]  shear_v,
   input  logic        push,
   input  logic [31:0] push_window,
   input  logic [31:0] push_slab,
@@ -98,8 +98,8 @@ module brick_sequencer
   logic                    depth_zero;
   logic [7:0]              weight_u;
   logic [7:0]              weight_v;
-  logic                    shift_u;
-  logic                    shift_v;
+  logic [1:0]              shift_u;
+  logic [1:0]              shift_v;
   logic [1:0]              slice_rotation;
   logic [LANES-1:0]        composite;
   logic                    last_slice;
@@ -117,10 +117,10 @@ module brick_sequencer
   logic                    brick_end;
   logic                    row_end;
 
-  logic [8:0]              sum_u;
-  logic [8:0]              sum_v;
-  logic                    next_shift_u;
-  logic                    next_shift_v;
+  logic [9:0]              sum_u;
+  logic [9:0]              sum_v;
+  logic [1:0]              next_shift_u;
+  logic [1:0]              next_shift_v;
   logic [8:0]              next_slice;
   logic [3:0]              next_row;
   logic [2:0]              next_column;
@@ -284,10 +284,12 @@ module brick_sequencer
   // ---------------------------------------------------------------------------
   // Next position
   // ---------------------------------------------------------------------------
-  assign sum_u        = {1'b0, weight_u} + shear_u;
-  assign sum_v        = {1'b0, weight_v} + shear_v;
-  assign next_shift_u = sum_u[8];
-  assign next_shift_v = sum_v[8];
+  // The sum runs from -256 to 511, so its top two bits are the step rounded
+  // towards minus infinity and its low byte the non-negative weight.
+  assign sum_u        = {2'b00, weight_u} + shear_u;
+  assign sum_v        = {2'b00, weight_v} + shear_v;
+  assign next_shift_u = sum_u[9:8];
+  assign next_shift_v = sum_v[9:8];
 
   always_comb begin
     next_slice  = slice;
@@ -405,15 +407,15 @@ module brick_sequencer
     if (rst) begin
       weight_u       <= 8'd0;
       weight_v       <= 8'd0;
-      shift_u        <= 1'b0;
-      shift_v        <= 1'b0;
+      shift_u        <= 2'd0;
+      shift_v        <= 2'd0;
       slice_rotation <= 2'd0;
       rotation       <= 2'd0;
     end else if (take) begin
       weight_u       <= queue_head_entry.phase_u;
       weight_v       <= queue_head_entry.phase_v;
-      shift_u        <= 1'b0;
-      shift_v        <= 1'b0;
+      shift_u        <= 2'd0;
+      shift_v        <= 2'd0;
       slice_rotation <= queue_head_entry.rotation;
       rotation       <= queue_head_entry.rotation;
     end else if (slice_end) begin
@@ -421,8 +423,8 @@ module brick_sequencer
       weight_v       <= sum_v[7:0];
       shift_u        <= next_shift_u;
       shift_v        <= next_shift_v;
-      slice_rotation <= slice_rotation + 2'(next_shift_u) + 2'(next_shift_v) + 2'd1;
-      rotation       <= slice_rotation + 2'(next_shift_u) + 2'(next_shift_v) + 2'd1;
+      slice_rotation <= slice_rotation + next_shift_u + next_shift_v + 2'd1;
+      rotation       <= slice_rotation + next_shift_u + next_shift_v + 2'd1;
     end else begin
       rotation       <= rotation + 2'd1;
     end

@@ -4,8 +4,8 @@
 
 module gradient_unit (
   input  logic [12:2] stage_clock,
-  input  logic [8:0]  shear_u,
-  input  logic [8:0]  shear_v,
+  input  logic [9:0]  shear_u,
+  input  logic [9:0]  shear_v,
   input  logic [11:0] sample_left,
   input  logic [11:0] sample_right,
   input  logic [11:0] sample_above,
@@ -48,7 +48,7 @@ module gradient_unit (
   // ---------------------------------------------------------------------------
   // S2  shear products, square parts
   // ---------------------------------------------------------------------------
-  logic        [8:0]  shear [2];
+  logic signed [9:0]  shear [2];
   logic signed [6:0]  high  [2];
   logic        [5:0]  low   [2];
 
@@ -70,7 +70,7 @@ module gradient_unit (
 
   always_ff @(posedge stage_clock[3]) begin
     for (int i = 0; i < 2; i++) begin
-      s3_shear_product[i] <= s2_gradient[i] * signed'({1'b0, shear[i]});
+      s3_shear_product[i] <= s2_gradient[i] * shear[i];
       s3_high_square[i]   <= 13'(14'(high[i]) * 14'(high[i]));
       s3_middle[i]        <= high[i] * signed'({1'b0, low[i]});
       s3_low_square[i]    <= low[i] * low[i];

@@ -32,10 +32,13 @@ module lane
   // ---------------------------------------------------------------------------
   // Held word k is the slice RAM word of address a + READ_AHEAD - k while the
   // step of address a is in S0. Word a + READ_AHEAD is still in its fetch slot.
-  localparam int HELD_LAST   = READ_AHEAD + LANE_COLUMNS;
-  localparam int HELD_CENTER = READ_AHEAD;
-  localparam int HELD_ABOVE  = READ_AHEAD + LANE_COLUMNS;
-  localparam int HELD_BELOW  = READ_AHEAD - LANE_COLUMNS;
+  // Voxels are held back to row v - 2, and one word further in the last lane,
+  // which passes lane 0 the words of its previous step.
+  localparam int HELD_CENTER     = READ_AHEAD;
+  localparam int HELD_ABOVE      = READ_AHEAD + LANE_COLUMNS;
+  localparam int HELD_TWO_ABOVE  = READ_AHEAD + 2 * LANE_COLUMNS;
+  localparam int HELD_BELOW      = READ_AHEAD - LANE_COLUMNS;
+  localparam int HELD_VOXEL_LAST = HELD_TWO_ABOVE + (LANE == LANES - 1 ? 1 : 0);
 
   // Reads run ahead into four slots. The step of address a shifts in the slot
   // of a + READ_AHEAD, and a read is issued while it is 3 addresses ahead of that.
@@ -47,7 +50,8 @@ module lane
   localparam int RAY_READ_STAGE    = 15;
 
   // Exchange bundle: the fields up to FIELD_RIGHT_TOP are read by the lane to
-  // the right, the rest by the lane to the left.
+  // the right in S1, the RIGHT fields by the lane to the left in S1, and the
+  // COLUMN fields by the lane to the right in S0.
   localparam int FIELD_VOXEL           = 0;
   localparam int FIELD_VOXEL_ABOVE     = 12;
   localparam int FIELD_PREVIOUS_TOP    = 24;
@@ -56,6 +60,18 @@ module lane
   localparam int FIELD_RIGHT_TOP       = 60;
   localparam int FIELD_RIGHT_BOTTOM    = 72;
   localparam int FIELD_RIGHT_SAMPLE    = 84;
+  localparam int FIELD_COLUMN_TOP      = 96;
+  localparam int FIELD_COLUMN_BOTTOM   = 108;
+
+  // Word of the step -1, 0 or 1 in two's complement
+  function automatic logic [11:0] by_step(
+    input logic [1:0]  shift,
+    input logic [11:0] back,
+    input logic [11:0] stay,
+    input logic [11:0] ahead
+  );
+    by_step = shift[1] ? back : (shift[0] ? ahead : stay);
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Stage valid bits
@@ -175,8 +191,8 @@ module lane
   // S0  held words and row delay
   // ---------------------------------------------------------------------------
   logic [35:0] fetched;
-  logic [11:0] held_voxel  [1:HELD_LAST];
-  logic [11:0] held_sample [1:HELD_LAST];
+  logic [11:0] held_voxel  [1:HELD_VOXEL_LAST];
+  logic [11:0] held_sample [1:HELD_ABOVE];
   logic [11:0] held_older  [1:HELD_CENTER];
   logic [11:0] row_voxel   [LANE_COLUMNS];
 
@@ -186,8 +202,10 @@ module lane
     held_voxel[1]  <= fetched[11:0];
     held_sample[1] <= fetched[23:12];
     held_older[1]  <= fetched[35:24];
-    for (int k = 2; k <= HELD_LAST; k++) begin
-      held_voxel[k]  <= held_voxel[k-1];
+    for (int k = 2; k <= HELD_VOXEL_LAST; k++) begin
+      held_voxel[k] <= held_voxel[k-1];
+    end
+    for (int k = 2; k <= HELD_ABOVE; k++) begin
       held_sample[k] <= held_sample[k-1];
     end
     for (int k = 2; k <= HELD_CENTER; k++) begin
@@ -203,8 +221,36 @@ module lane
   end
 
   // ---------------------------------------------------------------------------
-  // S0  step registers and v shear step
+  // S0  v shear step
   // ---------------------------------------------------------------------------
+  logic [11:0] column_top;
+  logic [11:0] column_bottom;
+  logic [11:0] passed_top;
+  logic [11:0] passed_bottom;
+  logic [11:0] left_column_top;
+  logic [11:0] left_column_bottom;
+
+  assign column_top    = by_step(step.shift_v, held_voxel[HELD_TWO_ABOVE], held_voxel[HELD_ABOVE], held_voxel[HELD_CENTER]);
+  assign column_bottom = by_step(step.shift_v, held_voxel[HELD_ABOVE], held_voxel[HELD_CENTER], held_voxel[HELD_BELOW]);
+
+  // The left neighbour of lane 0 is the last lane of the previous step.
+  if (LANE == LANES - 1) begin : g_previous_column
+    assign passed_top    = by_step(step.shift_v, held_voxel[HELD_TWO_ABOVE+1], held_voxel[HELD_ABOVE+1], held_voxel[HELD_CENTER+1]);
+    assign passed_bottom = by_step(step.shift_v, held_voxel[HELD_ABOVE+1], held_voxel[HELD_CENTER+1], held_voxel[HELD_BELOW+1]);
+  end else begin : g_this_column
+    assign passed_top    = column_top;
+    assign passed_bottom = column_bottom;
+  end
+
+  assign left_column_top    = exchange_left[FIELD_COLUMN_TOP    +: 12];
+  assign left_column_bottom = exchange_left[FIELD_COLUMN_BOTTOM +: 12];
+
+  // ---------------------------------------------------------------------------
+  // S0  step registers and u shear step of -1
+  // ---------------------------------------------------------------------------
+  // A u step of -1 moves the lane's previous-slice column to its left
+  // neighbour's here, so that S1 treats it as a step of 0 and keeps one 2:1
+  // selection behind the exchange.
   logic [6:0]  s1_address;
   logic [7:0]  s1_weight_u;
   logic [7:0]  s1_weight_v;
@@ -222,11 +268,11 @@ module lane
     s1_address         <= step.addr;
     s1_weight_u        <= step.weight_u;
     s1_weight_v        <= step.weight_v;
-    s1_shift_u         <= step.shift_u;
+    s1_shift_u         <= step.shift_u == 2'd1;
     s1_voxel           <= step_voxel;
     s1_voxel_above     <= row_voxel[LANE_COLUMNS-1];
-    s1_previous_top    <= step.shift_v ? held_voxel[HELD_CENTER] : held_voxel[HELD_ABOVE];
-    s1_previous_bottom <= step.shift_v ? held_voxel[HELD_BELOW] : held_voxel[HELD_CENTER];
+    s1_previous_top    <= step.shift_u[1] ? left_column_top : column_top;
+    s1_previous_bottom <= step.shift_u[1] ? left_column_bottom : column_bottom;
     s1_sample          <= held_sample[HELD_CENTER];
     s1_sample_above    <= held_sample[HELD_ABOVE];
     s1_sample_below    <= held_sample[HELD_BELOW];
@@ -244,8 +290,8 @@ module lane
     logic [11:0] next_sample;
 
     always_ff @(posedge stage_clock[1]) begin
-      next_top    <= step.shift_v ? held_voxel[HELD_CENTER-1] : held_voxel[HELD_ABOVE-1];
-      next_bottom <= step.shift_v ? fetched[11:0] : held_voxel[HELD_CENTER-1];
+      next_top    <= by_step(step.shift_v, held_voxel[HELD_TWO_ABOVE-1], held_voxel[HELD_ABOVE-1], held_voxel[HELD_CENTER-1]);
+      next_bottom <= by_step(step.shift_v, held_voxel[HELD_ABOVE-1], held_voxel[HELD_CENTER-1], fetched[11:0]);
       next_sample <= held_sample[HELD_CENTER-1];
     end
 
@@ -269,6 +315,8 @@ module lane
   assign exchange_out[FIELD_RIGHT_TOP       +: 12] = right_facing_top;
   assign exchange_out[FIELD_RIGHT_BOTTOM    +: 12] = right_facing_bottom;
   assign exchange_out[FIELD_RIGHT_SAMPLE    +: 12] = right_facing_sample;
+  assign exchange_out[FIELD_COLUMN_TOP      +: 12] = passed_top;
+  assign exchange_out[FIELD_COLUMN_BOTTOM   +: 12] = passed_bottom;
 
   // Lane 0 keeps the last lane's bundle of the previous step, which is its
   // left neighbour column.
@@ -305,7 +353,7 @@ module lane
   assign right_sample          = exchange_right[FIELD_RIGHT_SAMPLE +: 12];
 
   // ---------------------------------------------------------------------------
-  // S1  u shear step
+  // S1  u shear step of 1
   // ---------------------------------------------------------------------------
   logic [11:0] previous_top_left;
   logic [11:0] previous_top_right;

@@ -130,7 +130,7 @@ module register_file
     32'h0f0f_1f1f,
     32'h00ff_ffff,
     32'h0fff_00ff,
-    32'h01ff_01ff
+    32'h03ff_03ff
   };
 
   logic [BANKS-1:0][31:0] bank;
@@ -191,8 +191,8 @@ module register_file
   end
 
   assign view.knots      = knots;
-  assign view.shear_u    = shear[8:0];
-  assign view.shear_v    = shear[24:16];
+  assign view.shear_u    = shear[9:0];
+  assign view.shear_v    = shear[25:16];
   assign view.weight_z   = sample[7:0];
   assign view.threshold  = sample[27:16];
   assign view.ramp_low   = ramp[15:0];

@@ -13,7 +13,7 @@ package render_pkg;
   localparam int READ_AHEAD     = LANE_COLUMNS + 1;
   localparam int LATENCY        = 22;
   localparam int DRAIN_START    = 4;
-  localparam int EXCHANGE_WIDTH = 96;
+  localparam int EXCHANGE_WIDTH = 120;
 
   // ---------------------------------------------------------------------------
   // Register addresses
@@ -36,8 +36,8 @@ package render_pkg;
   // ---------------------------------------------------------------------------
   typedef struct packed {
     logic [16:0][31:0] knots;
-    logic [8:0]        shear_u;
-    logic [8:0]        shear_v;
+    logic [9:0]        shear_u;
+    logic [9:0]        shear_v;
     logic [7:0]        weight_z;
     logic [11:0]       threshold;
     logic [15:0]       ramp_low;
@@ -47,12 +47,13 @@ package render_pkg;
   // ---------------------------------------------------------------------------
   // One lane step, as issued by the brick sequencer
   // ---------------------------------------------------------------------------
+  // shift_u and shift_v are the shear steps -1, 0 or 1 in two's complement.
   typedef struct packed {
     logic [6:0] addr;
     logic [7:0] weight_u;
     logic [7:0] weight_v;
-    logic       shift_u;
-    logic       shift_v;
+    logic [1:0] shift_u;
+    logic [1:0] shift_v;
     logic [3:0] composite;
     logic       last_composite;
   } step_t;
