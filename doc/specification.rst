@@ -42,9 +42,11 @@ holds 8 columns by 16 rows, or 128 rays.
 A brick is cast through D composited sample slices (the descriptor's depth) and takes
 D + 3 voxel slices, numbered j = 0 to D + 2. The view's shear (s_u, s_v) is given in
 units of 1/256 voxel per slice, from -256 to 256, so every view within 45 degrees of
-the principal axis can be cast. The descriptor gives the starting fractional phase
-(p_u, p_v) in units of 1/256. The sequencer keeps one accumulator per axis, shown here
-for u. Here div rounds towards minus infinity and mod is the non-negative remainder.
+the principal axis can be cast. Other values of the register fields give undefined
+rays, and the streams and their framing are not affected. The descriptor gives the
+starting fractional phase (p_u, p_v) in units of 1/256. The sequencer keeps one
+accumulator per axis, shown here for u. Here div rounds towards minus infinity and mod
+is the non-negative remainder.
 
 =================  =====================================================
 Quantity           Value at voxel slice j
@@ -289,13 +291,14 @@ ray RAM     ray word of section 3.6                       read-modify-write by c
 The slice RAM is read READ_AHEAD = 9 steps ahead of the step that is being processed
 (one row and one step), so that when the step of ray (u, v) enters the lane, the
 words of rows v - 1 to v + 1 and of the neighbouring columns are already held in the
-lane's registers. The lane holds the words of rows v - 2 to v + 1 and columns u - 2 to
+lane's registers. The lane holds the voxels of its own column from row v - 2 to v + 1
+and the samples from row v - 1 to v + 1, and its neighbours supply columns u - 2 to
 u + 1. Every field stays at its ray address. A shear step is taken on the read side.
 A step_v of 1 selects the next held row and -1 the previous one. A step_u of 1
-selects the next lane's held word, where the last lane takes lane 0's word of the next
-step, and -1 selects the previous lane's word, where lane 0 takes the last lane's word
-of the previous step. Nothing waits on the voxel stream, and any pattern of gaps gives
-the same result. A word is read for slice
+selects the next lane's held word in S1, where the last lane takes lane 0's word of the
+next step. A step_u of -1 selects the previous lane's word in S0, before the exchange,
+where lane 0 takes the last lane's word of the previous step. Nothing waits on the
+voxel stream, and any pattern of gaps gives the same result. A word is read for slice
 j + 1 at least 128 - READ_AHEAD - LATENCY steps after it was written for slice j.
 
 5.3 Stages
