@@ -97,7 +97,7 @@ module xcheck_tb;
   // Checks
   // ---------------------------------------------------------------------------
   // Outputs are sampled at both edges of clk and at every reg_clk edge, from
-  // one reg_clk cycle after the first reset on. Each output is reported once
+  // three reg_clk cycles after the first reset on. Each output is reported once
   // a phase.
   string phase   = "power-on reset";
   bit    armed   = 1'b0;
@@ -139,7 +139,10 @@ module xcheck_tb;
     enter("power-on reset");
     rst_n     = 1'b0;
     reg_rst_n = 1'b0;
-    @(posedge reg_clk);
+    // The retiming flops behind the synchronizers have no asynchronous clear,
+    // so the port gates are known after the second edge of their clock and the
+    // logic after the third. Checking starts once both domains are there.
+    repeat (3) @(posedge reg_clk);
     #0.1;
     armed = 1'b1;
     repeat (3) @(posedge reg_clk);
