@@ -219,10 +219,100 @@ def lanes2_small_case():
                 [first, second], [None, 0], container_bits=True)
 
 
+# ---------------------------------------------------------------------------
+# Signed shear
+# ---------------------------------------------------------------------------
+def signed_brick(view, origin, depth, phase_u, phase_v, sequence=1, final=True):
+    window = model.widest_window(view.shear_u, view.shear_v)
+    return Brick(origin=origin, depth=depth, phase_u=phase_u, phase_v=phase_v, sequence=sequence,
+                 final=final, window=window)
+
+
+def shear_negative_case():
+    view = replace(WORKLOAD_VIEW, shear_u=-200, shear_v=-160, weight_z=77)
+    first = signed_brick(view, (30, 36, 18), 6, 100, 30, final=False)
+    second = model.continuation(first, view, sequence=2, final=True)
+    return Case("shear_negative", "Two bricks of depth 6 at s_u = -200 and s_v = -160 with nonzero phases, so "
+                "that step_u and step_v both take -1 and 0. Both composite the window 3 to 30 in u and 3 to 14 "
+                "in v. The second brick continues the first along its rays and loads its output. Bits 15:12 "
+                "of every voxel container carry a pattern that the engine must ignore.", test_volume(), view,
+                [first, second], [None, 0], container_bits=True)
+
+
+def shear_extreme_case():
+    view = replace(WORKLOAD_VIEW, shear_u=-256, shear_v=256, weight_z=200)
+    brick = signed_brick(view, (34, 10, 16), 5, 77, 140)
+    return Case("shear_extreme", "One brick of depth 5 at s_u = -256 and s_v = 256, so that every slice "
+                "steps -1 in u and 1 in v, composited over 3 to 30 in u and 2 to 13 in v.", test_volume(),
+                view, [brick], [None])
+
+
+def shear_near_zero_case():
+    view = replace(WORKLOAD_VIEW, shear_u=1, shear_v=-1, weight_z=128)
+    brick = signed_brick(view, (16, 26, 24), 5, 254, 1)
+    return Case("shear_near_zero", "One brick of depth 5 at s_u = 1 and s_v = -1 with phases 254 and 1, so "
+                "that u steps 1 and v steps -1 in slice 2 alone, composited over 2 to 29 in u and 3 to 14 "
+                "in v.", test_volume(), view, [brick], [None])
+
+
+def shear_mixed_case():
+    view = replace(WORKLOAD_VIEW, shear_u=-3, shear_v=160, weight_z=40)
+    brick = signed_brick(view, (12, 20, 30), 6, 1, 200)
+    return Case("shear_mixed", "One brick of depth 6 at s_u = -3 and s_v = 160 with phases 1 and 200, so "
+                "that u steps -1 in slice 1 alone and v steps 0 and 1, composited over 3 to 30 in u and 2 to "
+                "13 in v.", test_volume(), view, [brick], [None])
+
+# ---------------------------------------------------------------------------
+# Colour saturation
+# ---------------------------------------------------------------------------
+# Knots of colour 255 and opacity 128 over a ramp of slope 128 per voxel,
+# whose gradient scales every alpha to exactly 128.
+SATURATION_VIEW = View(shear_u=0, shear_v=0, weight_z=128, threshold=0, ramp_low=0, ramp_slope=255,
+                       knots=tuple((255, 255, 255, 128) for _ in range(model.KNOTS)))
+
+# Loaded red values around the ones that land exactly on 4095 after one, two
+# or twelve slices of fresh transmittance (gains 2040, 1020 and 4080 in all).
+SATURATION_RED = (0, 14, 15, 16, 2054, 2055, 2056, 1034, 1035, 1036, 4094, 4095, 3000, 500, 1500, 2500)
+
+
+def steep_ramp_volume():
+    z, y, x = cube_coordinates()
+    return np.minimum(128 * x, model.MAX_VALUE)
+
+
+def saturation_rays():
+    """Loaded rays whose colour plus transmittance exceeds 4095, with some masked ones."""
+    index = np.arange(model.ROWS * model.WIDTH)
+    noise = mix(index, seed=5).tolist()
+    junk = mix(index, seed=6).tolist()
+    words = []
+    for ray, (value, high) in enumerate(zip(noise, junk)):
+        u, v = ray % model.WIDTH, ray // model.WIDTH
+        red = SATURATION_RED[u % len(SATURATION_RED)] if v < 8 else value & 0xFFF
+        green = model.MAX_VALUE - 37 * u - 113 * v
+        blue = (value >> 12) & 0xFFF
+        trans = model.MAX_VALUE if v % 2 == 0 else (value >> 24) & 0xFFF
+        mask = int((u + v) % 11 == 0)
+        words.append(red | green << 12 | blue << 24 | trans << 36 | mask << 48 | (high >> 49) << 49)
+    return words
+
+
+def saturation_case():
+    brick = Brick(origin=(0, 20, 10), depth=14, phase_u=0, phase_v=0, sequence=1, load=True, final=True)
+    return Case("saturation", "One brick of depth 14 on a ramp of 128 per voxel in x, with knots of colour "
+                "255 and opacity 128 and a threshold of 0, so that every composited alpha is 128 and no ray "
+                "is masked by compositing. The loaded rays already carry colour, so that the sums pass "
+                "4095 and saturate, some of them exactly at 4095 and at different slices. About one ray "
+                "in eleven is loaded masked. Fresh rays cannot saturate, since no composited step adds "
+                "more colour than it takes transmittance.", steep_ramp_volume(), SATURATION_VIEW, [brick],
+                [saturation_rays()])
+
+
 def all_cases():
     return [workload_case(), shear_case(), seam_case(), gradient_case("gradient_flat", 0),
             gradient_case("gradient_steep", 256), threshold_case(), small_case(), small_load_case(),
-            lanes2_small_case()]
+            lanes2_small_case(), shear_negative_case(), shear_extreme_case(), shear_near_zero_case(),
+            shear_mixed_case(), saturation_case()]
 
 # ---------------------------------------------------------------------------
 # Generation
@@ -308,7 +398,8 @@ A case without a loading brick has an empty rays_in.hex. Volumes are integer
 functions of x, y and z defined in the generator, 12 bits and zero outside the 64-cube.
 Every brick is 32 rays wide for LANES = 4 and composites the window 2 to 29 in u and
 2 to 13 in v, except in lanes2_small, whose bricks are 16 rays wide for LANES = 2 and
-composite 2 to 13 in u and v.
+composite 2 to 13 in u and v. Along an axis whose shear is negative the window moves
+by one, to 3 to 30 in u or 3 to 14 in v.
 
 The table gives the size of each case.
 

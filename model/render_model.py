@@ -15,6 +15,7 @@ ROWS      = 16
 BEAM      = 4
 PRIMING   = 3
 MAX_VALUE = 4095
+SHEAR_MAX = 256
 WINDOW    = (2, WIDTH - 3, 2, ROWS - 3)
 
 # An undefined sample, or a ray that took one, holds this value so that a leak
@@ -47,7 +48,7 @@ class View:
 
     def register_writes(self):
         writes = [
-            (ADDR_SHEAR,  self.shear_u | self.shear_v << 16),
+            (ADDR_SHEAR,  (self.shear_u & 0x3FF) | (self.shear_v & 0x3FF) << 16),
             (ADDR_SAMPLE, self.weight_z | self.threshold << 16),
             (ADDR_RAMP,   self.ramp_low | self.ramp_slope << 16),
         ]
@@ -211,28 +212,48 @@ def beats_to_slices(data, brick, view):
 # ---------------------------------------------------------------------------
 # Samples
 # ---------------------------------------------------------------------------
-def bilinear(grid, du, dv, weight_u, weight_v):
-    """Bilinear value behind every interior ray, stencil moved by (du, dv)."""
-    rows = grid.shape[0] - 2
-    columns = grid.shape[1] - 2
-    north_west = grid[dv:dv + rows, du:du + columns]
-    north_east = grid[dv:dv + rows, du + 1:du + 1 + columns]
-    south_west = grid[dv + 1:dv + 1 + rows, du:du + columns]
-    south_east = grid[dv + 1:dv + 1 + rows, du + 1:du + 1 + columns]
+def bilinear(grid, row, column, rows, columns, weight_u, weight_v):
+    """Bilinear value over rows x columns rays whose north-west voxel starts at (row, column)."""
+    north_west = grid[row:row + rows, column:column + columns]
+    north_east = grid[row:row + rows, column + 1:column + 1 + columns]
+    south_west = grid[row + 1:row + 1 + rows, column:column + columns]
+    south_east = grid[row + 1:row + 1 + rows, column + 1:column + 1 + columns]
     north = lerp(north_west, north_east, weight_u)
     south = lerp(south_west, south_east, weight_u)
     return lerp(north, south, weight_v)
 
 
+def first_defined(shear):
+    """Lowest ray index with a defined sample along an axis of this shear."""
+    return 1 if shear >= 0 else 2
+
+
+def widest_window(shear_u, shear_v, lanes=LANES):
+    """The largest composited window for the signs of the shear."""
+    width = 8 * lanes
+    u_lo = first_defined(shear_u) + 1
+    v_lo = first_defined(shear_v) + 1
+    return (u_lo, u_lo + width - 5, v_lo, v_lo + ROWS - 5)
+
+
 def brick_samples(grids, brick, view):
-    """s_j(u, v) for every voxel slice j, POISON where the samples are undefined."""
+    """s_j(u, v) for every voxel slice j, POISON where the samples are undefined.
+
+    The stencil of slice j - 1 moves by (step_u, step_v), so a negative step
+    needs one more column or row behind the ray and a positive one ahead of it.
+    """
     step_u, weight_u, _ = shear_schedule(brick.phase_u, view.shear_u, brick.slices)
     step_v, weight_v, _ = shear_schedule(brick.phase_v, view.shear_v, brick.slices)
+    u_first = first_defined(view.shear_u)
+    v_first = first_defined(view.shear_v)
+    rows = ROWS - 2
+    columns = brick.width - 2
     samples = np.full((brick.slices, ROWS, brick.width), POISON, dtype=np.int64)
     for j in range(1, brick.slices):
-        current = bilinear(grids[j], 0, 0, weight_u[j], weight_v[j])
-        previous = bilinear(grids[j - 1], step_u[j], step_v[j], weight_u[j], weight_v[j])
-        samples[j, 1:ROWS - 1, 1:brick.width - 1] = lerp(previous, current, view.weight_z)
+        current = bilinear(grids[j], v_first - 1, u_first - 1, rows, columns, weight_u[j], weight_v[j])
+        previous = bilinear(grids[j - 1], v_first - 1 + step_v[j], u_first - 1 + step_u[j], rows, columns,
+                            weight_u[j], weight_v[j])
+        samples[j, v_first:v_first + rows, u_first:u_first + columns] = lerp(previous, current, view.weight_z)
     return samples
 
 # ---------------------------------------------------------------------------

@@ -36,21 +36,49 @@ def test_round_half_up_on_negative_values():
     assert model.lerp(99, 100, 128) == 100
 
 
-def test_shear_schedule_offsets():
-    for phase, shear in ((0, 0), (40, 64), (100, 200), (255, 256), (17, 96)):
-        step, weight, offset = model.shear_schedule(phase, shear, 40)
-        j = np.arange(40)
-        assert (offset == (phase + j * shear) // 256).all()
-        assert (weight == (phase + j * shear) % 256).all()
-        assert set(step.tolist()) <= {0, 1}
+@pytest.mark.parametrize("phase, shear", [(0, 0), (40, 64), (100, 200), (255, 256), (17, 96), (0, -1), (1, -3),
+                                          (100, -200), (0, -256), (255, -256), (254, 1)])
+def test_shear_schedule_offsets(phase, shear):
+    step, weight, offset = model.shear_schedule(phase, shear, 40)
+    j = np.arange(40)
+    assert (offset == (phase + j * shear) // 256).all()
+    assert (weight == (phase + j * shear) % 256).all()
+    assert (weight >= 0).all() and (weight < 256).all()
+    assert step[0] == 0
+    assert set(step.tolist()) <= ({-1, 0} if shear < 0 else {0, 1})
+
+
+def test_shear_schedule_by_hand():
+    step, weight, offset = model.shear_schedule(1, -3, 4)
+    assert step.tolist() == [0, -1, 0, 0]
+    assert weight.tolist() == [1, 254, 251, 248]
+    assert offset.tolist() == [0, -1, -1, -1]
+
+    step, weight, _ = model.shear_schedule(77, -256, 3)
+    assert step.tolist() == [0, -1, -1] and weight.tolist() == [77, 77, 77]
+
+
+def test_shear_register_is_twos_complement():
+    view = replace(make_cases.WORKLOAD_VIEW, shear_u=-256, shear_v=-1)
+    assert view.register_writes()[0] == (model.ADDR_SHEAR, 0x3FF << 16 | 0x300)
+    view = replace(make_cases.WORKLOAD_VIEW, shear_u=256, shear_v=1)
+    assert view.register_writes()[0] == (model.ADDR_SHEAR, 0x1 << 16 | 0x100)
+
+
+def test_widest_window_by_sign():
+    assert model.widest_window(0, 0) == model.WINDOW == (2, 29, 2, 13)
+    assert model.widest_window(-1, 256) == (3, 30, 2, 13)
+    assert model.widest_window(256, -256) == (2, 29, 3, 14)
+    assert model.widest_window(-256, -1, lanes=2) == (3, 14, 3, 14)
 
 # ---------------------------------------------------------------------------
 # Channel rotation
 # ---------------------------------------------------------------------------
 @pytest.mark.parametrize("lanes", [2, 4])
 @pytest.mark.parametrize("origin", [(0, 0, 0), (-19, -10, -1), (5, 2, 7), (34, 24, 20)])
-def test_rotation_restores_lane_order(origin, lanes):
-    view = replace(make_cases.WORKLOAD_VIEW, shear_u=200, shear_v=160)
+@pytest.mark.parametrize("shear", [(200, 160), (-200, -160), (-256, 256)])
+def test_rotation_restores_lane_order(origin, lanes, shear):
+    view = replace(make_cases.WORKLOAD_VIEW, shear_u=shear[0], shear_v=shear[1])
     brick = model.Brick(origin=origin, depth=4, phase_u=100, phase_v=30, sequence=1, lanes=lanes)
     volume = make_cases.test_volume()
     data, last = model.voxel_beats(volume, brick, view)
@@ -98,6 +126,17 @@ def test_gradient_is_invariant_under_shear():
 
     assert (m_flat == m_steep).all()
     assert (m_flat > flat.view.ramp_low).all()
+
+
+def test_gradient_is_invariant_under_negative_shear():
+    window = (3, model.WIDTH - 3, 3, 13)
+    flat = make_cases.gradient_case("gradient_flat", 0)
+    flat.bricks[0] = replace(flat.bricks[0], window=window)
+    m_flat = window_magnitudes(flat)
+    for shear in (-256, -100, -1):
+        steep = make_cases.gradient_case("gradient_steep", shear)
+        steep.bricks[0] = replace(steep.bricks[0], window=window)
+        assert (window_magnitudes(steep) == m_flat).all()
 
 
 def test_gradient_without_shear_correction_differs():
@@ -164,6 +203,38 @@ def test_undefined_sample_stops_ray_words():
     with pytest.raises(ValueError, match="undefined sample"):
         rays.words()
 
+@pytest.mark.parametrize("shear_u, shear_v", [(-200, -160), (-256, 256), (1, -1), (-3, 160)])
+def test_signed_shear_window_edge_is_undefined(shear_u, shear_v):
+    """One ray beyond the widest window on the side that the shear leaves undefined."""
+    view = replace(make_cases.WORKLOAD_VIEW, shear_u=shear_u, shear_v=shear_v)
+    u_lo, u_hi, v_lo, v_hi = model.widest_window(shear_u, shear_v)
+    brick = model.Brick(origin=(20, 24, 20), depth=3, phase_u=9, phase_v=250, sequence=1,
+                        window=(u_lo, u_hi, v_lo, v_hi))
+    data, _ = model.voxel_beats(make_cases.test_volume(), brick, view)
+    assert not model.render_brick(data, brick, view).poisoned().any()
+
+    wider_u = (u_lo - 1, u_hi, v_lo, v_hi) if shear_u < 0 else (u_lo, u_hi + 1, v_lo, v_hi)
+    wider_v = (u_lo, u_hi, v_lo - 1, v_hi) if shear_v < 0 else (u_lo, u_hi, v_lo, v_hi + 1)
+    for wider, count in ((wider_u, v_hi - v_lo + 1), (wider_v, u_hi - u_lo + 1)):
+        rays = model.render_brick(data, replace(brick, window=wider), view)
+        assert rays.poisoned().sum() == count
+
+
+@pytest.mark.parametrize("name", ["shear_negative", "shear_extreme", "shear_near_zero", "shear_mixed"])
+def test_signed_shear_rays_equal_direct_render(name):
+    case = next(case for case in make_cases.all_cases() if case.name == name)
+    brick = case.bricks[0]
+    x0, y0, _ = brick.origin
+    u_lo, u_hi, v_lo, v_hi = brick.window
+    data, _ = model.voxel_beats(case.volume, brick, case.view)
+    bricked = model.render_brick(data, brick, case.view)
+    direct = model.render_direct(case.volume, case.view, brick.origin, brick.phase_u, brick.phase_v, brick.depth,
+                                 (x0 + u_lo, x0 + u_hi), (y0 + v_lo, y0 + v_hi))
+    window = (slice(v_lo, v_hi + 1), slice(u_lo, u_hi + 1))
+
+    assert bricked.crop(*window).equal(direct).all()
+    assert (direct.red > 0).sum() >= 100
+
 # ---------------------------------------------------------------------------
 # Whole rays against a scalar reading of the formulas
 # ---------------------------------------------------------------------------
@@ -226,7 +297,8 @@ def scalar_ray(volume, view, brick, u, v, word):
     return red | green << 12 | blue << 24 | trans << 36 | mask << 48
 
 
-@pytest.mark.parametrize("name", ["shear", "small_load", "threshold", "lanes2_small"])
+@pytest.mark.parametrize("name", ["shear", "small_load", "threshold", "lanes2_small", "shear_negative",
+                                  "shear_extreme", "shear_near_zero", "shear_mixed", "saturation"])
 def test_rays_match_scalar_formulas(name):
     case = next(case for case in make_cases.all_cases() if case.name == name)
     result = make_cases.generate(case)
@@ -239,6 +311,75 @@ def test_rays_match_scalar_formulas(name):
                 ray = brick.width * v + u
                 expected = scalar_ray(case.volume, case.view, brick, u, v, rays_in[ray])
                 assert result.outputs[index][ray] == expected, (index, u, v)
+
+# ---------------------------------------------------------------------------
+# Colour saturation
+# ---------------------------------------------------------------------------
+def wrapping_composite(rays, colour, alpha, window, undefined, threshold):
+    """Compositing whose colour sums wrap at 12 bits instead of saturating."""
+    active = window & (rays.mask == 0)
+    weight = model.round_product(rays.trans * alpha)
+    result = model.Rays(
+        red=(rays.red + model.round_product(weight * colour[..., 0])) & model.MAX_VALUE,
+        green=(rays.green + model.round_product(weight * colour[..., 1])) & model.MAX_VALUE,
+        blue=(rays.blue + model.round_product(weight * colour[..., 2])) & model.MAX_VALUE,
+        trans=rays.trans - weight,
+        mask=(rays.trans - weight < threshold).astype(np.int64))
+    for name in model.FIELDS:
+        setattr(result, name, np.where(active, getattr(result, name), getattr(rays, name)))
+    return result, active
+
+
+def saturation_result(monkeypatch=None):
+    case = make_cases.saturation_case()
+    brick = case.bricks[0]
+    data, _ = model.voxel_beats(case.volume, brick, case.view)
+    if monkeypatch:
+        monkeypatch.setattr(model, "composite", wrapping_composite)
+    return case, model.render_brick(data, brick, case.view, case.sources[0])
+
+
+def test_saturation_case_reaches_4095():
+    case, rays = saturation_result()
+    loaded = model.Rays.from_words(case.sources[0])
+    active = model.window_mask(case.bricks[0].window) & (loaded.mask == 0)
+
+    for name in ("red", "green", "blue"):
+        assert (getattr(rays, name)[active] == model.MAX_VALUE).sum() >= 200
+    assert (loaded.red[active] == model.MAX_VALUE).sum() < 20
+
+    # one alpha of 128 for every step: the loaded red 15 gains 4080 in all and
+    # lands on 4095, while 14 stays one below and 16 saturates
+    fresh_trans = active & (loaded.trans == model.MAX_VALUE)
+    assert (rays.trans[fresh_trans] == 0).all()
+    for red_in, red_out in ((0, 4080), (14, 4094), (15, 4095), (16, 4095), (2055, 4095)):
+        chosen = fresh_trans & (loaded.red == red_in)
+        assert chosen.any() and (rays.red[chosen] == red_out).all()
+
+    masked = model.window_mask(case.bricks[0].window) & (loaded.mask == 1)
+    assert masked.sum() >= 20 and rays.equal(loaded)[masked].all()
+
+
+def test_wrapping_colour_differs_on_the_saturation_case(monkeypatch):
+    _, saturated = saturation_result()
+    _, wrapped = saturation_result(monkeypatch)
+    differing = ~saturated.equal(wrapped)
+
+    assert differing.sum() >= 200
+    assert (wrapped.red[differing] < saturated.red[differing]).any()
+
+
+def test_fresh_rays_cannot_saturate():
+    """A step adds at most w to each colour and takes w from T, so R + T stays at most 4095."""
+    view = make_cases.SATURATION_VIEW
+    brick = model.Brick(origin=(0, 20, 0), depth=61, phase_u=0, phase_v=0, sequence=1, final=True)
+    data, _ = model.voxel_beats(make_cases.steep_ramp_volume(), brick, view)
+    rays = model.render_brick(data, brick, view)
+    window = model.window_mask(brick.window)
+
+    assert (rays.red[window] == 4080).all() and (rays.trans[window] == 0).all()
+    weight = np.arange(model.MAX_VALUE + 1)
+    assert (model.round_product(weight * 255) <= weight).all()
 
 # ---------------------------------------------------------------------------
 # Two lanes
