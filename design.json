@@ -50,6 +50,7 @@
     "files": [
       "tb/axis_protocol_checker.sv",
       "tb/register_port_checker.sv",
+      "tb/reset_port_checker.sv",
       "tb/render_engine_tb.sv"
     ],
     "inc": [],
@@ -67,7 +68,9 @@
       "+test=reg_reset",
       "+test=core_reset_cfg",
       "+test=framing",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=signed_shear",
+      "+test=reset_phases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,6 +8,7 @@ module register_port_checker (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
   input  logic        rst_n,
+  input  logic        reset_window,
   input  logic        armed,
   input  logic        cfg_req,
   input  logic        cfg_write,
@@ -41,10 +42,11 @@ module register_port_checker (
   always @(negedge rst_n) core_resets++;
 
   // Handshake rules, judged at every reg_clk edge
-  // A core reset forces cfg_ack low under a raised request, so the edge that
-  // follows one restarts the history instead of calling that a protocol error.
+  // A reset forces cfg_ack low under a raised request, so no rule is judged
+  // from its assertion until the port leaves reset four edges after the
+  // release, and the history restarts there.
   always @(posedge reg_clk) begin
-    if (!armed || !reg_rst_n || !rst_n || core_resets != resets_seen) begin
+    if (!armed || !reg_rst_n || !rst_n || reset_window || core_resets != resets_seen) begin
       resets_seen <= core_resets;
     end else begin
       if (cfg_ack && !last_ack) begin

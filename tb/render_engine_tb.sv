@@ -26,7 +26,7 @@ module render_engine_tb;
   localparam int     MAX_RAYS     = 1 << 14;
   localparam int     MAX_BRICKS   = 64;
   localparam int     MAX_WRITES   = 512;
-  localparam int     MAX_CASES    = 9;
+  localparam int     MAX_CASES    = 16;
   localparam longint NEVER        = 64'h3fff_ffff_ffff_ffff;
 
   localparam int     VOXEL_STREAM   = 0;
@@ -55,6 +55,11 @@ module render_engine_tb;
   localparam int CORE_RESET   = 6;
   localparam int PUSH_FULL    = 7;
   localparam int PUSH_REPEAT  = 8;
+  localparam int DISCARD      = 9;
+
+  // CTRL fields
+  localparam logic [31:0] CTRL_RUN    = 32'h1;
+  localparam logic [31:0] CTRL_RESUME = 32'h2;
 
   // ---------------------------------------------------------------------------
   // Device under test
@@ -153,6 +158,7 @@ module render_engine_tb;
   // Run state and error reporting
   // ---------------------------------------------------------------------------
   string  test_name       = "workload";
+  bit     recovery_checks = 1'b0;
   string  cases_root      = "tests/cases";
   int     bench_errors    = 0;
   longint beats_compared  = 0;
@@ -164,10 +170,15 @@ module render_engine_tb;
   int     acc_out_protocol_errors;
   int     register_protocol_errors;
   int     acknowledges;
+  int     reset_timing_errors [5];
+
+  logic   core_window;
+  logic   reg_window;
+  logic   core_reg_window;
 
   function automatic int error_total();
     return bench_errors + voxel_protocol_errors + acc_in_protocol_errors + acc_out_protocol_errors
-           + register_protocol_errors;
+           + register_protocol_errors + reset_timing_errors.sum();
   endfunction
 
   function automatic void finish_run();
@@ -176,6 +187,8 @@ module render_engine_tb;
     finished = 1'b1;
     $display("RUN %s: %0d bricks, %0d acc_out beats checked, %0d compared bit for bit, %0d errors, %0d cycles",
              test_name, brick_total, beats_checked, beats_compared, error_total(), cycle - run_start);
+    if (abandoned_beats > 0)
+      $display("%0d acc_out beats of abandoned bricks", abandoned_beats);
     $display("FIGURE cycles %0d", cycle - run_start);
     if (error_total() == 0)
       $display("BENCH PASS");
@@ -210,9 +223,11 @@ module render_engine_tb;
   // ---------------------------------------------------------------------------
   // Random gaps
   // ---------------------------------------------------------------------------
-  int unsigned random_state [3];
-  int unsigned gap_percent  [3];
-  int unsigned gap_left     [3];
+  localparam int RESET_DRAW = 3;
+
+  int unsigned random_state [4];
+  int unsigned gap_percent  [4];
+  int unsigned gap_left     [4];
 
   function automatic int unsigned draw(int stream);
     int unsigned x;
@@ -249,6 +264,8 @@ module render_engine_tb;
   string        case_name        [MAX_CASES];
   int           case_write_first [MAX_CASES];
   int           case_write_count [MAX_CASES];
+  bit           case_negative_u  [MAX_CASES];
+  bit           case_negative_v  [MAX_CASES];
 
   logic [67:0]  voxel_beat       [MAX_VOXELS];
   int           voxel_brick      [MAX_VOXELS];
@@ -258,7 +275,6 @@ module render_engine_tb;
   int           ray_in_total     = 0;
   logic [131:0] ray_out_beat     [MAX_RAYS];
   int           ray_out_brick    [MAX_RAYS];
-  bit           ray_out_exact    [MAX_RAYS];
   int           ray_out_total    = 0;
 
   logic [95:0]  brick_descriptor     [MAX_BRICKS];
@@ -267,7 +283,9 @@ module render_engine_tb;
   int           brick_depth          [MAX_BRICKS];
   bit           brick_load           [MAX_BRICKS];
   bit           brick_final          [MAX_BRICKS];
-  bit           brick_framing        [MAX_BRICKS];
+  bit           brick_abandoned      [MAX_BRICKS];
+  int           brick_error_voxel    [MAX_BRICKS];
+  int           brick_error_acc_in   [MAX_BRICKS];
   int           brick_voxel_first    [MAX_BRICKS];
   int           brick_voxel_count    [MAX_BRICKS];
   int           brick_slice3_first   [MAX_BRICKS];
@@ -334,6 +352,8 @@ module render_engine_tb;
     int u_hi;
     int v_lo;
     int v_hi;
+    int u_first;
+    int v_first;
 
     if (case_total == MAX_CASES) begin
       abort_run("too many cases in one run");
@@ -384,6 +404,13 @@ module render_engine_tb;
       abort_run({"registers.hex of case ", name, " does not end with CTRL.run set"});
     case_write_first[c] = write_total;
     case_write_count[c] = writes;
+    case_negative_u[c]  = 1'b0;
+    case_negative_v[c]  = 1'b0;
+    for (int i = write_total; i < write_total + writes; i++)
+      if (register_write[i][39:32] == SHEAR) begin
+        case_negative_u[c] = register_write[i][9];
+        case_negative_v[c] = register_write[i][25];
+      end
     write_total += writes;
 
     // bricks
@@ -438,10 +465,13 @@ module render_engine_tb;
       return;
 
     // brick bookkeeping and framing of the files
+    // A negative shear moves the composited window by one along its axis.
     brick_first = brick_total;
     voxel_at    = voxel_total;
     in_at       = ray_in_total;
     out_at      = ray_out_total;
+    u_first     = case_negative_u[c] ? 3 : 2;
+    v_first     = case_negative_v[c] ? 3 : 2;
     for (int b = brick_first; b < brick_first + bricks; b++) begin
       window = brick_descriptor[b][95:64];
       slab   = brick_descriptor[b][63:32];
@@ -450,7 +480,8 @@ module render_engine_tb;
       u_hi   = int'(window[12:8]);
       v_lo   = int'(window[19:16]);
       v_hi   = int'(window[27:24]);
-      if (u_lo < 2 || u_hi > RAY_COLUMNS - 3 || u_lo > u_hi || v_lo < 2 || v_hi > 13 || v_lo > v_hi)
+      if (u_lo < u_first || u_hi > RAY_COLUMNS - 5 + u_first || u_lo > u_hi || v_lo < v_first || v_hi > 11 + v_first
+          || v_lo > v_hi)
       begin
         abort_run($sformatf("case %s brick %0d has an illegal window 0x%08h", name, b - brick_first, window));
         return;
@@ -460,7 +491,9 @@ module render_engine_tb;
       brick_depth[b]        = int'(slab[7:0]);
       brick_load[b]         = push[8];
       brick_final[b]        = push[9];
-      brick_framing[b]      = 1'b0;
+      brick_abandoned[b]    = 1'b0;
+      brick_error_voxel[b]  = -1;
+      brick_error_acc_in[b] = -1;
       brick_voxel_first[b]  = voxel_at;
       brick_voxel_count[b]  = (brick_depth[b] + 3) * SLICE_BEAMS;
       brick_slice3_first[b] = brick_depth[b] > 0 ? voxel_at + 3 * SLICE_BEAMS : -1;
@@ -508,7 +541,6 @@ module render_engine_tb;
       brick_out_first[b] = out_at;
       for (int k = 0; k < BRICK_BEATS; k++) begin
         ray_out_brick[out_at + k] = b;
-        ray_out_exact[out_at + k] = 1'b1;
         if (ray_out_beat[out_at + k][128] != (k == BRICK_BEATS - 1) || ray_out_beat[out_at + k][129] != brick_final[b]) begin
           abort_run($sformatf("rays_out.hex of case %s: tlast or tuser wrong at beat %0d", name, out_at + k - ray_out_total));
           return;
@@ -539,68 +571,36 @@ module render_engine_tb;
   // ---------------------------------------------------------------------------
   // Framing errors written into the streams of the last brick
   // ---------------------------------------------------------------------------
-  function automatic void expect_undefined_rays(int b);
-    for (int k = 0; k < BRICK_BEATS; k++)
-      ray_out_exact[brick_out_first[b] + k] = 1'b0;
-  endfunction
+  // The sources go on sending the rest of the faulty brick, which the engine
+  // must drop in discard.
 
-  // tlast on beam 'beam' of slice 'slice', and the rest of that slice never sent
+  // tlast on beam 'beam' of slice 'slice'
   function automatic void voxel_tlast_early(int b, int slice, int beam);
     int at;
-    int removed;
-    at      = brick_voxel_first[b] + slice * SLICE_BEAMS + beam;
-    removed = SLICE_BEAMS - 1 - beam;
-    voxel_beat[at][64] = 1'b1;
-    for (int i = at + 1; i < voxel_total - removed; i++)
-      voxel_beat[i] = voxel_beat[i + removed];
-    voxel_total          -= removed;
-    brick_voxel_count[b] -= removed;
-    if (slice < 3)
-      brick_slice3_first[b] -= removed;
-    brick_framing[b] = 1'b1;
-    expect_undefined_rays(b);
+    at = brick_voxel_first[b] + slice * SLICE_BEAMS + beam;
+    voxel_beat[at][64]   = 1'b1;
+    brick_error_voxel[b] = at;
   endfunction
 
-  // no tlast on the last beam of slice 'slice', then 'junk' beats that the
-  // engine must discard, the last of them with tlast
-  function automatic void voxel_tlast_late(int b, int slice, int junk);
+  // no tlast on the last beam of slice 'slice'
+  function automatic void voxel_tlast_missing(int b, int slice);
     int at;
     at = brick_voxel_first[b] + slice * SLICE_BEAMS + SLICE_BEAMS - 1;
-    voxel_beat[at][64] = 1'b0;
-    for (int i = voxel_total - 1; i > at; i--)
-      voxel_beat[i + junk] = voxel_beat[i];
-    for (int k = 1; k <= junk; k++) begin
-      voxel_beat[at + k]  = {3'b000, k == junk, 16'h0bad, 16'h0fff, 16'h0000, 16'(k)};
-      voxel_brick[at + k] = b;
-    end
-    for (int i = voxel_total; i < voxel_total + junk; i++)
-      voxel_brick[i] = b;
-    voxel_total          += junk;
-    brick_voxel_count[b] += junk;
-    if (slice < 3)
-      brick_slice3_first[b] += junk;
-    brick_framing[b] = 1'b1;
-    expect_undefined_rays(b);
+    voxel_beat[at][64]   = 1'b0;
+    brick_error_voxel[b] = at;
   endfunction
 
-  // acc_in brick cut short: tlast on beat 'beat', and the rest never sent
+  // acc_in brick with tlast on beat 'beat'
   function automatic void acc_in_tlast_early(int b, int beat);
     int at;
-    int removed;
-    at      = brick_in_first[b] + beat;
-    removed = BRICK_BEATS - 1 - beat;
-    ray_in_beat[at][128] = 1'b1;
-    for (int i = at + 1; i < ray_in_total - removed; i++)
-      ray_in_beat[i] = ray_in_beat[i + removed];
-    ray_in_total      -= removed;
-    brick_in_count[b]  = beat + 1;
-    brick_framing[b]   = 1'b1;
-    expect_undefined_rays(b);
+    at = brick_in_first[b] + beat;
+    ray_in_beat[at][128]  = 1'b1;
+    brick_error_acc_in[b] = at;
   endfunction
 
-  // acc_in brick without tlast, then 'junk' beats to be discarded; every ray
-  // of the brick was loaded, so its result stays defined
-  function automatic void acc_in_tlast_late(int b, int junk);
+  // acc_in brick without tlast, then 'junk' beats from the neighbor, the last
+  // of them with tlast
+  function automatic void acc_in_tlast_missing(int b, int junk);
     int at;
     at = brick_in_first[b] + BRICK_BEATS - 1;
     ray_in_beat[at][128] = 1'b0;
@@ -608,8 +608,8 @@ module render_engine_tb;
       ray_in_beat[at + k]  = {3'b000, k == junk, 64'h0bad_0bad_0bad_0bad, 64'(k)};
       ray_in_brick[at + k] = b;
     end
-    ray_in_total     += junk;
-    brick_framing[b]  = 1'b1;
+    ray_in_total         += junk;
+    brick_error_acc_in[b] = at;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -618,6 +618,9 @@ module render_engine_tb;
   int     voxel_next         = 0;
   int     voxel_stop         = MAX_VOXELS;
   bit     voxel_enable       = 1'b0;
+  bit     sources_hold_beats = 1'b0;
+  bit     discard_expected   = 1'b0;
+  bit     discard_confirmed  = 1'b0;
   longint voxel_accepted     = 0;
   longint first_accept_cycle = NEVER;
   longint last_out_cycle     = NEVER;
@@ -634,13 +637,17 @@ module render_engine_tb;
       brick_last_accept[b] = cycle;
     if (i == brick_latency_beat[b])
       brick_latency_accept[b] = cycle;
+    if (i == brick_error_voxel[b])
+      discard_expected = 1'b1;
     if (first_accept_cycle == NEVER)
       first_accept_cycle = cycle;
     voxel_accepted++;
   endfunction
 
+  // The fabric drops its beat at a core reset, unless it is told to hold it
+  // and go on with the brick.
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if ((!rst_n || core_window) && !sources_hold_beats) begin
       voxel_tvalid <= 1'b0;
     end else begin
       if (voxel_tvalid && voxel_tready) begin
@@ -663,6 +670,7 @@ module render_engine_tb;
   // Accumulator input stream
   // ---------------------------------------------------------------------------
   int acc_in_next   = 0;
+  int acc_in_stop   = MAX_RAYS;
   bit acc_in_enable = 1'b0;
 
   function automatic void note_acc_in_accept(int i);
@@ -673,16 +681,24 @@ module render_engine_tb;
                              i - brick_in_first[b], b));
     if (i == brick_in_first[b] + brick_in_count[b] - 1)
       brick_in_done[b] = cycle;
+    if (i == brick_error_acc_in[b])
+      discard_expected = 1'b1;
   endfunction
 
-  // acc_in_tready stays low while no pushed brick waits for a load
+  // acc_in_tready stays low while no pushed brick waits for a load, except in discard
+  bit acc_in_valid_seen = 1'b0;
+
   always @(posedge clk)
-    if (armed && rst_n && acc_in_tready
+    if (armed && rst_n && !core_window && !discard_expected && acc_in_tready
         && (acc_in_next >= ray_in_total || brick_push_start[ray_in_brick[acc_in_next]] == NEVER))
       report_error("acc_in_tready high with no load pending");
 
+  always @(posedge clk)
+    if (armed && acc_in_tvalid)
+      acc_in_valid_seen = 1'b1;
+
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if ((!rst_n || core_window) && !sources_hold_beats) begin
       acc_in_tvalid <= 1'b0;
     end else begin
       if (acc_in_tvalid && acc_in_tready) begin
@@ -690,7 +706,7 @@ module render_engine_tb;
         acc_in_next = acc_in_next + 1;
       end
       if (!acc_in_tvalid || acc_in_tready) begin
-        if (acc_in_enable && acc_in_next < ray_in_total && !gap_now(ACC_IN_STREAM)) begin
+        if (acc_in_enable && acc_in_next < ray_in_total && acc_in_next < acc_in_stop && !gap_now(ACC_IN_STREAM)) begin
           acc_in_tvalid <= 1'b1;
           acc_in_tdata  <= ray_in_beat[acc_in_next][127:0];
           acc_in_tlast  <= ray_in_beat[acc_in_next][128];
@@ -706,6 +722,7 @@ module render_engine_tb;
   // ---------------------------------------------------------------------------
   int acc_out_next     = 0;
   int acc_out_in_brick = 0;
+  int abandoned_beats  = 0;
 
   always @(posedge clk)
     acc_out_tready <= !gap_now(ACC_OUT_STREAM);
@@ -734,16 +751,21 @@ module render_engine_tb;
     expected = ray_out_beat[acc_out_next];
     if (brick_push_start[b] == NEVER)
       report_error($sformatf("acc_out beat %0d of brick %0d, which was never pushed", beat, b));
+    if (brick_abandoned[b]) begin
+      if (beat == 0)
+        report_error($sformatf("acc_out carries brick %0d, which was abandoned", b));
+      abandoned_beats++;
+      acc_out_next++;
+      return;
+    end
     if (acc_out_tlast != expected[128] || acc_out_tuser != expected[129])
       report_error($sformatf("brick %0d beat %0d: tlast %0b tuser %0b, expected %0b %0b",
                              b, beat, acc_out_tlast, acc_out_tuser, expected[128], expected[129]));
-    if (ray_out_exact[acc_out_next]) begin
-      for (int half = 0; half < 2; half++)
-        if (acc_out_tdata[64 * half +: 64] != expected[64 * half +: 64])
-          report_error($sformatf("brick %0d beat %0d %s: 0x%013h, expected 0x%013h", b, beat, ray_name(beat, half),
-                                 acc_out_tdata[64 * half +: 64], expected[64 * half +: 64]));
-      beats_compared++;
-    end
+    for (int half = 0; half < 2; half++)
+      if (acc_out_tdata[64 * half +: 64] != expected[64 * half +: 64])
+        report_error($sformatf("brick %0d beat %0d %s: 0x%013h, expected 0x%013h", b, beat, ray_name(beat, half),
+                               acc_out_tdata[64 * half +: 64], expected[64 * half +: 64]));
+    beats_compared++;
     beats_checked++;
 
     if (beat == 0)
@@ -756,8 +778,9 @@ module render_engine_tb;
     acc_out_next++;
   endfunction
 
+  // Beats that a reset cuts short are not judged
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n || core_window)
       acc_out_in_brick = 0;
     else if (armed && acc_out_tvalid && acc_out_tready)
       note_acc_out_beat();
@@ -795,7 +818,7 @@ module render_engine_tb;
       return;
     b        = voxel_brick[voxel_next];
     position = voxel_next - brick_voxel_first[b];
-    if (brick_framing[b] || (position == 0 && b > 0 && brick_framing[b - 1]))
+    if (brick_abandoned[b])
       return;
     if (position == 0) begin
       if (b != epoch_first_brick && brick_push_ack[b] < brick_last_accept[b - 1])
@@ -811,47 +834,112 @@ module render_engine_tb;
   endfunction
 
   always @(posedge clk)
-    if (armed && check_stalls && rst_n && !voxel_tready)
+    if (armed && check_stalls && rst_n && !core_window && !voxel_tready)
       check_voxel_stall();
+
+  // ---------------------------------------------------------------------------
+  // Discard
+  // ---------------------------------------------------------------------------
+  // Once STATUS.discard has been read as set, both readies stay high until the
+  // host writes CTRL.resume. Only the first miss of each discard is reported.
+  bit discard_reported = 1'b0;
+
+  always @(posedge clk)
+    if (armed && discard_confirmed && !core_window && !discard_reported && (!voxel_tready || !acc_in_tready)) begin
+      report_error($sformatf("in discard: voxel_tready %0b acc_in_tready %0b, expected both high",
+                             voxel_tready, acc_in_tready));
+      discard_reported = 1'b1;
+    end
 
   // ---------------------------------------------------------------------------
   // Ports during reset
   // ---------------------------------------------------------------------------
-  function automatic void check_core_ports_quiet(string when);
-    if (voxel_tready || acc_in_tready || acc_out_tvalid)
-      report_error($sformatf("%s: voxel_tready %0b acc_in_tready %0b acc_out_tvalid %0b, expected all low",
-                             when, voxel_tready, acc_in_tready, acc_out_tvalid));
+  // Each checker holds its window from the assertion to the fourth edge after
+  // the release. The core window also stands for a core reset wherever the
+  // bench's own streams and monitors must not act.
+  int   voxel_fell;
+  int   acc_in_fell;
+  int   acc_out_fell;
+  int   ack_fell;
+  int   ack_core_fell;
+
+  reset_port_checker #(.NAME("voxel_tready")) voxel_reset_checker (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .armed      (armed),
+    .bypass     (test_mode),
+    .port       (voxel_tready),
+    .errors     (reset_timing_errors[0]),
+    .window     (core_window),
+    .fell_after (voxel_fell)
+  );
+
+  reset_port_checker #(.NAME("acc_in_tready")) acc_in_reset_checker (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .armed      (armed),
+    .bypass     (test_mode),
+    .port       (acc_in_tready),
+    .errors     (reset_timing_errors[1]),
+    .window     (),
+    .fell_after (acc_in_fell)
+  );
+
+  reset_port_checker #(.NAME("acc_out_tvalid")) acc_out_reset_checker (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .armed      (armed),
+    .bypass     (test_mode),
+    .port       (acc_out_tvalid),
+    .errors     (reset_timing_errors[2]),
+    .window     (),
+    .fell_after (acc_out_fell)
+  );
+
+  reset_port_checker #(.NAME("cfg_ack")) ack_reset_checker (
+    .clk        (reg_clk),
+    .rst_n      (reg_rst_n),
+    .armed      (armed),
+    .bypass     (test_mode),
+    .port       (cfg_ack),
+    .errors     (reset_timing_errors[3]),
+    .window     (reg_window),
+    .fell_after (ack_fell)
+  );
+
+  // cfg_ack under the core reset, which reaches reg_clk through its own
+  // synchronizer. The check of changes at edges is made once, above.
+  reset_port_checker #(.NAME("cfg_ack under rst_n"), .EDGES(1'b0)) ack_core_reset_checker (
+    .clk        (reg_clk),
+    .rst_n      (rst_n),
+    .armed      (armed),
+    .bypass     (test_mode),
+    .port       (cfg_ack),
+    .errors     (reset_timing_errors[4]),
+    .window     (core_reg_window),
+    .fell_after (ack_core_fell)
+  );
+
+  function automatic string fall_text(int edges);
+    if (edges == -1)
+      return "low at the assertion";
+    if (edges == -2)
+      return "still high";
+    return $sformatf("fell after edge %0d", edges);
   endfunction
 
-  always @(negedge rst_n)
-    if (armed) begin
-      #0.001;
-      check_core_ports_quiet("at the core reset");
-      if (cfg_ack)
-        report_error("cfg_ack high at the core reset");
-    end
-
-  always @(posedge clk)
-    if (armed && !rst_n)
-      check_core_ports_quiet("during the core reset");
-
-  always @(negedge reg_rst_n)
-    if (armed) begin
-      #0.001;
-      if (cfg_ack)
-        report_error("cfg_ack high at the register-domain reset");
-    end
-
-  always @(posedge reg_clk)
-    if (armed && (!rst_n || !reg_rst_n) && cfg_ack)
-      report_error("cfg_ack high during a reset");
+  // The edges at which the port outputs fell, printed for every reset
+  task automatic report_core_fall();
+    $display("core reset: voxel_tready %s, acc_in_tready %s, acc_out_tvalid %s, cfg_ack %s",
+             fall_text(voxel_fell), fall_text(acc_in_fell), fall_text(acc_out_fell), fall_text(ack_core_fell));
+  endtask
 
   // ---------------------------------------------------------------------------
   // Protocol checkers
   // ---------------------------------------------------------------------------
   axis_protocol_checker #(.WIDTH(65), .NAME("voxel")) voxel_checker (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (rst_n && !core_window),
     .armed   (armed),
     .tvalid  (voxel_tvalid),
     .tready  (voxel_tready),
@@ -861,7 +949,7 @@ module render_engine_tb;
 
   axis_protocol_checker #(.WIDTH(129), .NAME("acc_in")) acc_in_checker (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (rst_n && !core_window),
     .armed   (armed),
     .tvalid  (acc_in_tvalid),
     .tready  (acc_in_tready),
@@ -871,7 +959,7 @@ module render_engine_tb;
 
   axis_protocol_checker #(.WIDTH(130), .NAME("acc_out")) acc_out_checker (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (rst_n && !core_window),
     .armed   (armed),
     .tvalid  (acc_out_tvalid),
     .tready  (acc_out_tready),
@@ -883,6 +971,7 @@ module render_engine_tb;
     .reg_clk      (reg_clk),
     .reg_rst_n    (reg_rst_n),
     .rst_n        (rst_n),
+    .reset_window (reg_window || core_reg_window),
     .armed        (armed),
     .cfg_req      (cfg_req),
     .cfg_write    (cfg_write),
@@ -1010,7 +1099,7 @@ module render_engine_tb;
     case (address)
       CTRL:       return 32'h0000_0001;
       IRQ_ENABLE: return 32'h0000_0007;
-      SHEAR:      return 32'h01ff_01ff;
+      SHEAR:      return 32'h03ff_03ff;
       SAMPLE:     return 32'h0fff_00ff;
       RAMP:       return 32'h00ff_ffff;
       WINDOW:     return 32'h0f0f_1f1f;
@@ -1125,7 +1214,7 @@ module render_engine_tb;
     logic [31:0] value;
     wait_idle();
     value = 32'h0000_0001 | (last_accepted << 16) | (brick_sequence[last_brick] << 24);
-    expect_status(32'hffff_01ff, value, "STATUS after the last brick");
+    expect_status(32'hffff_03ff, value, "STATUS after the last brick");
     expect_register(BRICK_COUNT, 32'hffff_ffff, drained, "BRICK_COUNT after the last brick");
   endtask
 
@@ -1138,8 +1227,8 @@ module render_engine_tb;
   // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------
-  // Streams restart at brick 'restart', whose first beats are offered in the
-  // first cycle after the reset.
+  // Streams restart at brick 'restart'. The sources stay idle until the
+  // set-up after the reset releases them.
   function automatic void point_streams_at(int restart);
     voxel_next   = restart < brick_total ? brick_voxel_first[restart] : voxel_total;
     acc_out_next = restart < brick_total ? brick_out_first[restart] : ray_out_total;
@@ -1147,13 +1236,20 @@ module render_engine_tb;
     for (int b = brick_total - 1; b >= restart; b--)
       if (brick_load[b])
         acc_in_next = brick_in_first[b];
-    voxel_stop        = MAX_VOXELS;
+    voxel_stop        = voxel_next;
+    acc_in_stop       = acc_in_next;
     epoch_first_brick = restart;
-    bricks_drained    = 0;
+  endfunction
+
+  function automatic void release_sources();
+    voxel_stop  = MAX_VOXELS;
+    acc_in_stop = MAX_RAYS;
   endfunction
 
   task automatic core_reset_pulse(real low_ns, int restart);
-    rst_n = 1'b0;
+    rst_n            = 1'b0;
+    discard_expected = 1'b1;
+    bricks_drained   = 0;
     point_streams_at(restart);
     #(low_ns);
     rst_n = 1'b1;
@@ -1175,16 +1271,27 @@ module render_engine_tb;
     #2.9;
     rst_n     = 1'b1;
     repeat (6) @(posedge reg_clk);
-    run_start = cycle;
-    armed     = 1'b1;
+    run_start        = cycle;
+    discard_expected = 1'b1;
+    armed            = 1'b1;
   endtask
 
   // ---------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------
-  // Every register of case 'c' reads zero after a core reset
-  task automatic check_reset_values(int c, string what);
-    expect_status(32'h0000_01ff, 32'h0000_0041, what);
+  // Every register of case 'c' reads zero after a core reset, and the engine
+  // discards until CTRL.resume. Runs that do not test recovery leave
+  // STATUS.discard unjudged, so that they pass before and after it exists.
+  task automatic check_reset_values(int c, bit judge_discard, string what);
+    logic [31:0] status;
+    logic [31:0] mask;
+    mask = judge_discard ? 32'h0000_03ff : 32'h0000_01ff;
+    read_register(STATUS, status);
+    if ((status & mask) != (32'h0000_0241 & mask))
+      report_error($sformatf("%s: STATUS reads 0x%08h, expected 0x%08h under mask 0x%08h", what, status,
+                             32'h0000_0241 & mask, mask));
+    if (judge_discard && status[DISCARD])
+      discard_confirmed = 1'b1;
     expect_register(BRICK_COUNT, 32'hffff_ffff, 32'h0, what);
     expect_register(CTRL, 32'hffff_ffff, 32'h0, what);
     if (c >= 0)
@@ -1192,11 +1299,71 @@ module render_engine_tb;
         expect_register(register_write[case_write_first[c] + k][39:32], 32'hffff_ffff, 32'h0, what);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Discard and resume
+  // ---------------------------------------------------------------------------
+  task automatic resume_inputs(bit run, string what);
+    discard_confirmed = 1'b0;
+    discard_reported  = 1'b0;
+    write_register(CTRL, run ? CTRL_RUN | CTRL_RESUME : CTRL_RESUME);
+    discard_expected = 1'b0;
+    expect_register(CTRL, 32'hffff_ffff, run ? CTRL_RUN : 32'h0, {what, ": CTRL after CTRL.resume"});
+    expect_status(32'h1 << DISCARD, 32'h0, {what, ": STATUS.discard after CTRL.resume"});
+  endtask
+
+  // The first accesses after a core reset, then CTRL.resume and the sources
+  task automatic set_up_after_core_reset(int c, string what);
+    check_reset_values(c, 1'b1, what);
+    write_register(STATUS, 32'h1 << CORE_RESET);
+    resume_inputs(1'b0, what);
+    release_sources();
+  endtask
+
+  task automatic wait_for_discard(string what);
+    logic [31:0] status;
+    for (int k = 0; k < 40; k++) begin
+      read_register(STATUS, status);
+      if (status[DISCARD]) begin
+        discard_confirmed = 1'b1;
+        return;
+      end
+    end
+    abort_run($sformatf("%s: STATUS.discard stays clear, STATUS 0x%08h", what, status));
+  endtask
+
+  // The sources send what they hold, up to their stops, and go idle
+  task automatic wait_for_sources(string what);
+    for (int k = 0; k < 4 * SLICE_BEAMS * 8; k++) begin
+      if (voxel_next >= voxel_stop && acc_in_next >= acc_in_stop && !voxel_tvalid && !acc_in_tvalid)
+        return;
+      @(posedge clk);
+    end
+    abort_run($sformatf("%s: %0d voxel beats and %0d acc_in beats of the abandoned bricks were not taken", what,
+                        voxel_stop - voxel_next, acc_in_stop - acc_in_next));
+  endtask
+
+  // Streams restart at brick 'next' after the abandoned ones. The sources stay
+  // idle until the caller sets their stops after CTRL.resume.
+  task automatic resume_at(int next, bit run, string what);
+    point_streams_at(next);
+    resume_inputs(run, what);
+  endtask
+
   task automatic run_cases();
+    bit fresh;
+
+    // With no brick to load, the neighbor upstream stays idle
+    fresh = ray_in_total == 0;
     start_streams();
+    acc_in_enable = !fresh;
     push_bricks(0, brick_total - 1);
     wait_for_drain(brick_total - 1);
     check_idle_status(brick_total - 1, brick_total);
+    if (fresh) begin
+      if (acc_in_valid_seen)
+        report_error("acc_in_tvalid rose in a run without a loading brick");
+      $display("fresh rays: %0d bricks with load clear, acc_in_tvalid low for the whole run", brick_total);
+    end
   endtask
 
   task automatic run_workload();
@@ -1242,7 +1409,8 @@ module render_engine_tb;
         report_error($sformatf("brick %0d: the slowed swap never held the voxel stream", b));
   endtask
 
-  // Core reset during a drain with a full queue, then during a load
+  // Core reset during a drain with a full queue, then during a load, then in
+  // mid-brick while both sources go on sending the old brick
   task automatic run_core_reset();
     logic [31:0] data;
 
@@ -1272,15 +1440,15 @@ module render_engine_tb;
     // reset in mid-drain, then accesses in the first cycle after it
     assert_between_edges();
     $display("core reset in the drain of brick 0 after %0d of its beats, %0d bricks queued", acc_out_next, 2);
-    core_reset_pulse(10.63 * clk_period, 4);
+    core_reset_pulse(10.71 * clk_period, 4);
+    report_core_fall();
     gap_percent[ACC_OUT_STREAM] = 0;
-    check_reset_values(0, "first access after the core reset");
-    write_register(STATUS, 32'h1 << CORE_RESET);
+    set_up_after_core_reset(0, "first access after the core reset");
     write_case_registers(4);
     repeat (1000) @(posedge clk);
     if (voxel_next != brick_voxel_first[4] || acc_out_next != brick_out_first[4])
       report_error("the engine moved after a core reset with no brick pushed");
-    expect_status(32'h0000_01ff, 32'h0000_0001, "idle after the core reset");
+    expect_status(32'h0000_03ff, 32'h0000_0001, "idle after the core reset");
     push_brick(4);
     wait_for_drain(4);
 
@@ -1290,8 +1458,8 @@ module render_engine_tb;
     assert_between_edges();
     $display("core reset in the load of brick 5 after %0d of its acc_in beats", acc_in_next - brick_in_first[5]);
     core_reset_pulse(7.41 * clk_period, 6);
-    check_reset_values(5, "first access after the second core reset");
-    write_register(STATUS, 32'h1 << CORE_RESET);
+    report_core_fall();
+    set_up_after_core_reset(5, "first access after the second core reset");
     view_case = -1;
     write_case_registers(6);
     repeat (1000) @(posedge clk);
@@ -1299,7 +1467,43 @@ module render_engine_tb;
       report_error("a stream moved after a core reset with no brick pushed");
     push_brick(6);
     wait_for_drain(6);
-    check_idle_status(6, 1);
+
+    hold_sources_through_core_reset(7);
+    release_sources();
+    push_bricks(8, 9);
+    wait_for_drain(9);
+    check_idle_status(9, 2);
+  endtask
+
+  // Brick 'b' loads and streams when the core reset falls, and the fabric and
+  // the neighbor upstream go on with its beats across the reset. The engine
+  // takes and drops them in discard, and the host writes CTRL.resume after
+  // their last beat.
+  task automatic hold_sources_through_core_reset(int b);
+    push_bricks(b, b);
+    wait (acc_in_next >= brick_in_first[b] + 100 && voxel_next >= brick_voxel_first[b] + 100);
+    voxel_stop         = brick_voxel_first[b] + brick_voxel_count[b];
+    acc_in_stop        = brick_in_first[b] + BRICK_BEATS;
+    sources_hold_beats = 1'b1;
+    assert_between_edges();
+    brick_abandoned[b] = 1'b1;
+    $display("core reset in brick %0d after %0d voxel and %0d acc_in beats, with both sources holding the rest",
+             b, voxel_next - brick_voxel_first[b], acc_in_next - brick_in_first[b]);
+    rst_n            = 1'b0;
+    discard_expected = 1'b1;
+    bricks_drained   = 0;
+    #(5.37 * clk_period);
+    rst_n = 1'b1;
+    report_core_fall();
+
+    check_reset_values(brick_case[b], 1'b1, "first access after the core reset with both sources busy");
+    write_register(STATUS, 32'h1 << CORE_RESET);
+    wait_for_sources("core reset with both sources busy");
+    sources_hold_beats = 1'b0;
+    expect_status(32'h0000_020e, 32'h0000_0200, "discard after the old brick's beats");
+    expect_register(BRICK_COUNT, 32'hffff_ffff, 32'h0, "BRICK_COUNT after the old brick's beats");
+    view_case = -1;
+    resume_at(b + 1, 1'b0, "resume after the core reset with both sources busy");
   endtask
 
   // Register-domain reset after a push has crossed and before its acknowledge
@@ -1381,12 +1585,11 @@ module render_engine_tb;
     // core reset
     assert_between_edges();
     core_reset_pulse(4.3 * clk_period, brick_total);
-    check_reset_values(0, "first access after a core reset in test_mode");
-    write_register(STATUS, 32'h1 << CORE_RESET);
+    set_up_after_core_reset(0, "first access after a core reset in test_mode");
 
     next_host_cycle();
     test_mode = 1'b0;
-    expect_status(32'h0000_01ff, 32'h0000_0001, "idle after test_mode");
+    expect_status(32'h0000_03ff, 32'h0000_0001, "idle after test_mode");
   endtask
 
   // A read of CTRL (set to 1) with a core reset that falls while its
@@ -1427,14 +1630,14 @@ module render_engine_tb;
 
     // reset before the acknowledge reaches the port, in mid-brick
     read_across_core_reset(1'b0, 1);
-    expect_status(32'h0000_01ff, 32'h0000_0041, "STATUS after the core reset");
-    write_register(STATUS, 32'h1 << CORE_RESET);
+    report_core_fall();
+    set_up_after_core_reset(-1, "STATUS after the core reset");
 
     // reset with cfg_ack high
     write_register(CTRL, 32'h0000_0001);
     read_across_core_reset(1'b1, 1);
-    expect_status(32'h0000_01ff, 32'h0000_0041, "STATUS after the second core reset");
-    write_register(STATUS, 32'h1 << CORE_RESET);
+    report_core_fall();
+    set_up_after_core_reset(-1, "STATUS after the second core reset");
 
     write_case_registers(1);
     push_brick(1);
@@ -1467,62 +1670,211 @@ module render_engine_tb;
       report_error({what, ": cfg_irq high"});
   endtask
 
-  // Framing errors go into the bricks as they are loaded
+  // Framing errors go into the bricks as they are loaded. Each faulty brick
+  // follows a clean one whose drain is slowed, so that the error meets a
+  // drain under way.
   function automatic void add_framing_error(int b);
     case (b)
-      0: voxel_tlast_early(b, 1, 60);
-      1: voxel_tlast_late(b, 2, 5);
-      3: acc_in_tlast_early(b, 100);
-      4: acc_in_tlast_late(b, 3);
-      6: voxel_tlast_early(b, 2, 60);
-      7: voxel_tlast_early(b, 4, 60);
+      1: voxel_tlast_early(b, 1, 60);
+      4: voxel_tlast_missing(b, 2);
+      6: acc_in_tlast_early(b, 100);
+      8: acc_in_tlast_missing(b, 3);
       default: ;
     endcase
   endfunction
 
-  // Slice 2 of brick 'b' ends early while its load is held back, so the first
-  // beams of slice 3 wait in the voxel input. The flag is cleared before the
-  // load goes on, and a second flag after it means that a waiting beam was lost.
-  task automatic hold_load_behind_early_slice(int b);
-    wait (voxel_next >= brick_slice3_first[b]);
-    repeat (50) @(posedge clk);
-    // The one beat already offered when the hold began may have been taken.
-    if (acc_in_next > brick_in_first[b] + 1)
-      report_error("the load of the brick went on while acc_in was held back");
-    expect_framing_flag(VOXEL_ERROR, "voxel tlast early in slice 2 with the load held back");
-    acc_in_enable = 1'b1;
+  // After a framing error in brick 'faulty': discard, the drain of brick
+  // 'clean' completed, bricks up to 'last' abandoned with the queue, and
+  // nothing counted for them
+  task automatic recover(int clean, int faulty, int last, int flag, string what);
+    wait_for_discard(what);
+    expect_status(32'h0000_000c | 32'h1 << flag, 32'h1 << flag, {what, ": flag set and queue emptied"});
+    wait_for_drain(clean);
+    wait_for_sources(what);
+    repeat (64) @(posedge clk);
+    expect_status(32'hff00_020f, {8'(brick_sequence[clean]), 24'h000201},
+                  {what, ": discard with the engine idle after the drain"});
+    expect_register(BRICK_COUNT, 32'hffff_ffff, bricks_drained, {what, ": BRICK_COUNT"});
+    expect_framing_flag(flag, what);
+    resume_at(last + 1, 1'b1, what);
   endtask
 
   task automatic run_framing();
     irq_override = 6;
+    for (int b = 0; b < brick_total; b++)
+      brick_abandoned[b] = b inside {1, 2, 4, 6, 8};
 
-    // Sequence numbers wrap past 255 here, so every bit of them changes
+    // Sequence numbers wrap past 255 here, so every bit of them changes.
+    // The sources stop at the end of each faulty brick, so that no beat of a
+    // later brick is offered while the inputs discard.
     next_sequence = 251;
+    gap_percent[ACC_OUT_STREAM] = 50;
+    voxel_stop  = voxel_next;
+    acc_in_stop = acc_in_next;
     start_streams();
+    expect_no_framing_flag("before the first brick");
 
-    for (int b = 0; b < brick_total; b++) begin
-      if (b == 6)
-        acc_in_enable = 1'b0;
-      push_bricks(b, b);
-      if (b == 6)
-        hold_load_behind_early_slice(b);
-      wait_for_drain(b);
-      wait_idle();
-      case (b)
-        0:       expect_framing_flag(VOXEL_ERROR, "voxel tlast early");
-        1:       expect_framing_flag(VOXEL_ERROR, "voxel tlast late");
-        3:       expect_framing_flag(ACC_IN_ERROR, "acc_in tlast early");
-        4:       expect_framing_flag(ACC_IN_ERROR, "acc_in tlast late");
-        6:       expect_no_framing_flag("the slices after the early tlast");
-        7:       expect_framing_flag(VOXEL_ERROR, "voxel tlast early in the last slice");
-        default: expect_no_framing_flag($sformatf("clean brick %0d", b));
-      endcase
-      expect_status(32'hffff_0000, {8'(brick_sequence[b]), 8'(brick_sequence[b]), 16'h0},
-                    $sformatf("sequence numbers after brick %0d", b));
-    end
+    // voxel tlast early, with brick 2 queued and the fabric sending part of it
+    push_bricks(0, 2);
+    expect_status(32'h0000_000f, 32'h0000_000a, "voxel tlast early: two bricks queued behind a running one");
+    voxel_stop = brick_voxel_first[2] + 100;
+    recover(0, 1, 2, VOXEL_ERROR, "voxel tlast early");
+
+    // voxel tlast missing, and a push while the inputs discard
+    push_bricks(3, 4);
+    voxel_stop = brick_voxel_first[5];
+    wait_for_discard("voxel tlast missing");
+    wait_for_drain(3);
+    wait_for_sources("voxel tlast missing");
+    push_brick(5);
+    repeat (200) @(posedge clk);
+    expect_status(32'h0000_020f, 32'h0000_0205, "voxel tlast missing: a push queued in discard, no brick started");
+    expect_register(BRICK_COUNT, 32'hffff_ffff, bricks_drained, "voxel tlast missing: BRICK_COUNT");
+    expect_framing_flag(VOXEL_ERROR, "voxel tlast missing");
+    resume_at(5, 1'b1, "voxel tlast missing");
+
+    // acc_in tlast early
+    voxel_stop  = brick_voxel_first[7];
+    acc_in_stop = brick_in_first[7];
+    push_bricks(6, 6);
+    recover(5, 6, 6, ACC_IN_ERROR, "acc_in tlast early");
+
+    // acc_in tlast missing, followed by junk from the neighbor
+    push_bricks(7, 8);
+    voxel_stop  = brick_voxel_first[9];
+    acc_in_stop = brick_in_first[9];
+    recover(7, 8, 8, ACC_IN_ERROR, "acc_in tlast missing");
+
+    // two clean bricks back to back
+    gap_percent[ACC_OUT_STREAM] = 0;
+    release_sources();
+    push_bricks(9, 10);
+    wait_for_drain(10);
     if (acc_in_next != ray_in_total)
       report_error("acc_in beats left untaken after the framing errors");
-    check_idle_status(brick_total - 1, brick_total);
+    check_idle_status(10, 6);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets at random phases
+  // ---------------------------------------------------------------------------
+  // Each reset falls a random fraction of a period after an edge of its own
+  // clock and lasts up to 'periods' more whole periods.
+  function automatic real random_fraction();
+    return 0.02 + 0.96 * real'(draw(RESET_DRAW) % 1000) / 1000.0;
+  endfunction
+
+  // The release also falls clear of an edge, at a random phase of its own
+  function automatic real random_length(real period, real phase, int periods);
+    real release_phase;
+    real length;
+    release_phase = random_fraction();
+    length = real'(draw(RESET_DRAW) % (periods + 1)) + release_phase - phase;
+    if (length < 0.2)
+      length += 1.0;
+    return period * length;
+  endfunction
+
+  // A core reset while brick 'b' streams its voxels ('part' 0), loads ('part'
+  // 1) or drains ('part' 2). Every brick up to 'b' is abandoned, and the
+  // streams restart at 'b' + 1.
+  task automatic core_reset_at_random(int b, int part, int periods);
+    real   phase;
+    real   length;
+    int    beat;
+    string where;
+
+    beat = int'(draw(RESET_DRAW) % 200);
+    case (part)
+      0: begin
+        beat += brick_voxel_first[b] + 130;
+        wait (voxel_next >= beat);
+        where = $sformatf("at voxel beat %0d", voxel_next - brick_voxel_first[b]);
+      end
+      1: begin
+        beat += brick_in_first[b] + 10;
+        wait (acc_in_next >= beat);
+        where = $sformatf("at acc_in beat %0d", acc_in_next - brick_in_first[b]);
+      end
+      default: begin
+        beat += brick_out_first[b] + 10;
+        wait (acc_out_next >= beat);
+        where = $sformatf("at acc_out beat %0d", acc_out_next - brick_out_first[b]);
+      end
+    endcase
+    phase  = random_fraction();
+    length = random_length(clk_period, phase, periods);
+    @(posedge clk);
+    #(phase * clk_period);
+    for (int k = epoch_first_brick; k <= b; k++)
+      if (brick_out_done[k] == NEVER)
+        brick_abandoned[k] = 1'b1;
+    $display("core reset in brick %0d %s, %0.2f of a period after an edge, for %0.2f ns", b, where, phase, length);
+    core_reset_pulse(length, b + 1);
+
+    // the readies of discard follow the fourth edge after the release
+    repeat (6) @(posedge clk);
+    @(negedge clk);
+    report_core_fall();
+    if (part == 0 && voxel_fell >= 0 && voxel_fell < 2)
+      report_error($sformatf("voxel_tready fell after edge %0d of a core reset in mid-slice, expected edge 2 or 3",
+                             voxel_fell));
+    if (!voxel_tready || !acc_in_tready)
+      report_error($sformatf("%s: voxel_tready %0b acc_in_tready %0b, expected both high in discard",
+                             "six edges after the core reset's release", voxel_tready, acc_in_tready));
+    set_up_after_core_reset(brick_case[b], "first access after a core reset at a random phase");
+    view_case = -1;
+  endtask
+
+  // A register-domain reset at a random phase of a STATUS read, while brick
+  // 'b' streams. The brick is not disturbed.
+  task automatic register_reset_at_random(int b, int periods);
+    real phase;
+    real length;
+    int  edges;
+
+    wait (voxel_next >= brick_voxel_first[b] + 100);
+    edges  = int'(draw(RESET_DRAW) % (ack_edges_min + 2));
+    phase  = random_fraction();
+    length = random_length(2.0 * REG_HALF_NS, phase, periods);
+    raise_request(1'b0, STATUS, 32'h0);
+    repeat (edges) @(posedge reg_clk);
+    #(phase * 2.0 * REG_HALF_NS);
+    $display("register-domain reset %0d reg_clk edges into a read with cfg_ack %0b, %0.2f of a period %s, for %0.2f ns",
+             edges, cfg_ack, phase, "after an edge", length);
+    reg_rst_n = 1'b0;
+    cfg_req   = 1'b0;
+    #(length);
+    reg_rst_n = 1'b1;
+    $display("register-domain reset: cfg_ack %s", fall_text(ack_fell));
+
+    expect_status(32'h0000_03f0, 32'h0, "first access after a register-domain reset");
+    wait_for_drain(b);
+  endtask
+
+  // The last core reset and the first register-domain reset last less than
+  // two periods.
+  task automatic run_reset_phases();
+    int parts   [4] = '{0, 1, 2, 0};
+    int periods [4] = '{20, 20, 20, 1};
+
+    gap_percent[ACC_OUT_STREAM] = 30;
+    start_streams();
+    write_case_registers(0);
+    calibrate_acknowledge();
+
+    // core resets, each after a clean brick
+    for (int k = 0; k < 4; k++) begin
+      push_bricks(2 * k, 2 * k + 1);
+      core_reset_at_random(2 * k + 1, parts[k], periods[k]);
+    end
+
+    // register-domain resets
+    for (int b = 8; b < 11; b++) begin
+      push_bricks(b, b);
+      register_reset_at_random(b, b == 8 ? 1 : 20);
+    end
+    check_idle_status(10, 3);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1559,22 +1911,31 @@ module render_engine_tb;
     // must end in BENCH FAIL.
     if (!$value$plusargs("cases=%s", cases_root))
       cases_root = "tests/cases";
-    for (int s = 0; s < 3; s++) begin
+    recovery_checks = test_name inside {"core_reset", "reg_reset", "core_reset_cfg", "framing", "reset_phases"};
+    for (int s = 0; s < 4; s++) begin
       random_state[s] = 32'h9e37_79b9 * (seed + 1) + 32'h7f4a_7c15 * (s + 1);
       gap_percent[s]  = 0;
       gap_left[s]     = 0;
     end
 
+    // Every set-up leaves the discard of the reset with CTRL.resume. Runs that
+    // test recovery also check that the discard was there.
     power_on_reset();
-    check_reset_values(-1, "after the power-on reset");
+    check_reset_values(-1, recovery_checks, "after the power-on reset");
+    if (recovery_checks) begin
+      resume_inputs(1'b0, "set-up after the power-on reset");
+    end else begin
+      write_register(CTRL, CTRL_RESUME);
+      discard_expected = 1'b0;
+    end
 
     // writes elsewhere with ones at the W1C positions
     write_register(8'h07, 32'hffff_ffff);
     write_register(IRQ_ENABLE, 32'h0000_01f0);
-    expect_status(32'h0000_01ff, 32'h0000_0041, "STATUS after writes to other addresses");
+    expect_status(32'h0000_03ff, 32'h0000_0041, "STATUS after writes to other addresses");
 
     write_register(STATUS, 32'h1 << CORE_RESET);
-    expect_status(32'h0000_01ff, 32'h0000_0001, "core_reset cleared");
+    expect_status(32'h0000_03ff, 32'h0000_0001, "core_reset cleared");
     if (cfg_irq)
       report_error("cfg_irq high with IRQ_ENABLE clear");
 
@@ -1583,14 +1944,24 @@ module render_engine_tb;
       "shear_gaps":     plan_case("shear");
       "seam":           plan_case("seam");
       "gradient":       begin plan_case("gradient_flat"); plan_case("gradient_steep"); end
-      "threshold":      plan_case("threshold");
-      "core_reset":     begin for (int k = 0; k < 5; k++) plan_case("small"); plan_case("small_load"); plan_case("small_load"); end
+      "threshold":      begin plan_case("threshold"); plan_case("saturation"); end
+      "signed_shear":   begin
+                          plan_case("shear_negative");
+                          plan_case("shear_extreme");
+                          plan_case("shear_near_zero");
+                          plan_case("shear_mixed");
+                        end
+      "core_reset":     begin
+                          for (int k = 0; k < 5; k++) plan_case("small");
+                          for (int k = 0; k < 4; k++) plan_case("small_load");
+                          plan_case("small");
+                        end
+      "reset_phases":   for (int k = 0; k < 11; k++) plan_case("small_load");
       "reg_reset":      for (int k = 0; k < 3; k++) plan_case("small");
       "core_reset_cfg": for (int k = 0; k < 2; k++) plan_case("small");
       "framing":        begin
-                          for (int k = 0; k < 3; k++) plan_case("small");
-                          for (int k = 0; k < 4; k++) plan_case("small_load");
-                          plan_case("small");
+                          for (int k = 0; k < 5; k++) plan_case("small");
+                          for (int k = 0; k < 5; k++) plan_case("small_load");
                           plan_case("small");
                         end
       "backpressure":   for (int k = 0; k < 2; k++) plan_case("shear");
@@ -1605,6 +1976,8 @@ module render_engine_tb;
     case (test_name)
       "workload":       run_workload();
       "shear_gaps":     run_shear_gaps();
+      "signed_shear":   run_shear_gaps();
+      "reset_phases":   run_reset_phases();
       "core_reset":     run_core_reset();
       "reg_reset":      run_register_reset();
       "core_reset_cfg": run_core_reset_register();
