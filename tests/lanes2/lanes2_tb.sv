@@ -28,6 +28,7 @@ module lanes2_tb;
   localparam int     MAX_RAYS    = 2048;
   localparam longint NEVER       = 64'h3fff_ffff_ffff_ffff;
 
+  localparam logic [7:0] CTRL        = 8'h00;
   localparam logic [7:0] STATUS      = 8'h01;
   localparam logic [7:0] BRICK_COUNT = 8'h03;
   localparam logic [7:0] WINDOW      = 8'h08;
@@ -439,6 +440,8 @@ module lanes2_tb;
     rst_n     = 1'b1;
     repeat (6) @(posedge reg_clk);
 
+    // the set-up leaves the discard of the reset
+    write_register(CTRL, 32'h2);
     for (int k = 0; k < writes; k++)
       write_register(register_write[k][39:32], register_write[k][31:0]);
     streams_on = 1'b1;
@@ -462,7 +465,7 @@ module lanes2_tb;
     end
     read_register(STATUS, status);
     read_register(BRICK_COUNT, count);
-    if (status[8:4] != 5'b00100 || status[3:0] != 4'b0001 || status[31:24] != brick_word[bricks - 1][7:0])
+    if (status[9:4] != 6'b000100 || status[3:0] != 4'b0001 || status[31:24] != brick_word[bricks - 1][7:0])
       report_error($sformatf("STATUS 0x%08h at the end, expected idle, no error flags and the last sequence", status));
     if (count != bricks)
       report_error($sformatf("BRICK_COUNT %0d, expected %0d", count, bricks));
