@@ -8,7 +8,9 @@ render_engine: design review of the plan
 The plan was reviewed by reading only, against the requirements, before any design
 work. Each finding below gives a failing case that was worked through, and the plan
 and the block specification were fixed as stated. No requirement was eased. The table
-lists the findings with the test or run that covers each.
+lists the findings with the test or run that covers each. Findings R17 to R21 come from
+a second review of the plan, also by reading, after the RTL freeze. R17 and R21 were
+already met by the specification, and R18 to R20 changed the RTL.
 
 =====  ========  ===================================================  ===================================================  ===========================================
 ID     Severity  Failing case                                         Fix                                                  Covered by
@@ -18,15 +20,14 @@ R1     serious   reg_rst_n after a descriptor write has crossed but   The write 
                  cast twice.                                          refused.
 R2     serious   rst_n while a read's acknowledge is in the reg_clk   The core reset enters reg_clk through its own        Bench run core_reset_cfg
                  synchronizer: cfg_ack rises during the reset with    synchronizer, which holds cfg_ack low and clears
-                 torn data and the read is served twice.              the acknowledge synchronizer until two cycles
+                 torn data and the read is served twice.              the acknowledge synchronizer until four edges
                                                                       after release.
 R3     serious   A bank that is not loaded during a synchronous       The clock gate wrapper ORs the reset into the        Four-state reset simulation, bench run
                  reset gets no clock edge, so the queue keeps its     enable.                                              core_reset (reset with a full queue)
                  count after a reset.
-R4     serious   rst_n just after an edge in mid-brick: a registered  Every tvalid and tready output is forced low from    Bench runs core_reset and framing
-                 tready accepts one more beat, acc_out stops without  the asynchronous reset. Open bricks are abandoned
-                 tlast and both engines stay misframed.               and flagged. Framing errors are flagged and the
-                                                                      input realigns on tlast.
+R4     serious   rst_n just after an edge in mid-brick: a registered  Every tvalid and tready output is gated by the       Bench runs core_reset and framing
+                 tready accepts one more beat, acc_out stops without  domain's reset, retimed as in R18. Open bricks are
+                 tlast and both engines stay misframed.               abandoned and flagged, and recovery follows R20.
 R5     serious   A v shear step taken as a slice RAM address offset   Every field stays at its ray address, and the v      Bench run shear_gaps
                  also moves the stored samples, so rays composite     step is taken on the read side.
                  their neighbours' samples.
@@ -52,4 +53,25 @@ R15    minor     The outline was sized from the unscanned netlist     Starting u
                  and counted no SRAM hold buffers.                    and hold buffers are budgeted.                       run table
 R16    minor     Each SRAM draws about 7.5 mW (Liberty clock energy   The grid is sized for 7.5 mW a macro, and SRAM       Sign-off power and ir checks
                  plus 2 mW), not 2 mW.                                figures are estimates.
+R17    serious   Rays loaded with colour near full scale, alpha 128   Every colour addition saturates at 4095, in the      Bench run threshold (saturation case),
+                 and no masking: T settles at 1 after rounding half   compositor and in the model. Fresh rays cannot       model tests of saturation
+                 up and the colour gains 1 a slice, so a 12-bit sum   reach it, since R + T never exceeds 4095.
+                 wraps to 0 within a brick. A model that wraps alike
+                 passes bit-exact.
+R18    serious   rst_n falls between edges in mid-traffic: the port   Two flops without asynchronous clear retime each     Bench run reset_phases and the port
+                 gates pull voxel_tready, acc_in_tready,              synchronizer's output. Their output resets the       checker, four-state reset simulation
+                 acc_out_tvalid and cfg_ack low at once, inside the   logic and gates the ports, which change only after
+                 setup window of neighbours that keep running.        an edge of their own clock.
+R19    serious   s_u = -0.5: the slice start moves back one voxel,    Shear runs from -256 to 256 with steps of -1, 0 and  Bench run signed_shear, model tests of
+                 so the stencil needs columns u - 2 and rows v - 2,   1. The lane holds row v - 2, a step of -1 selects    signed shear
+                 while steps of only 0 and 1 select the next word or  the previous word or row, and the composited window
+                 row. Views tilted the other way render wrongly.      depends on the sign.
+R20    serious   An early or missing voxel_tlast realigns the input   A framing error or core reset abandons the running   Bench runs framing and core_reset
+                 to a slice only, so the brick takes a slice of the   brick and the queue, and both inputs discard until
+                 next brick and every later brick is shifted without  CTRL.resume, after which the next beat starts a
+                 another error. A core reset in mid-brick does the    brick.
+                 same with the fabric's leftover beats.
+R21    serious   The first engine of a chain has no upstream engine,  A descriptor with load clear starts from fresh rays  Bench runs seam and gradient (acc_in_tvalid
+                 and a plan that fills the ray RAM only from acc_in   and takes nothing from acc_in.                       low throughout)
+                 leaves it waiting for a load that never comes.
 =====  ========  ===================================================  ===================================================  ===========================================

@@ -425,6 +425,11 @@ outputs fall after the second or third edge, and the logic is reset from the edg
 after that. After the release, the domain leaves reset at the fourth edge. The clock
 gate wrapper ORs the domain's reset into the enable, so that gated banks see it.
 
+The retiming flops have no asynchronous clear, so at power-up the port outputs are
+undefined until the second edge of their clock with the reset asserted, and the logic
+until the third. Each reset must therefore be held for at least three edges of its
+clock with the clock running.
+
 8.2 Core reset alone
 --------------------
 
@@ -449,7 +454,8 @@ sequence number, so each brick is cast once.
 --------
 
 scan_en and test_mode are 0 in function. In test_mode the reset synchronizers are
-bypassed so that the resets are controllable, and scan_en is the clock gates' test
+bypassed so that the resets are controllable, while the retiming flops behind them
+stay in place and are scanned like any other flop, and scan_en is the clock gates' test
 enable. The scan chains (16 of them, 15 on clk and one on reg_clk) are inserted after
 synthesis. scan_out is tied low in the RTL.
 
