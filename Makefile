@@ -114,7 +114,7 @@ $(FLOW_DIR)/4_3_cts.odb: $(FLOW_DIR)/cts.inputs
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/groute.inputs
 	$(call STAGE,5_1_grt,groute.tcl)
 
-# detailed_route sets its own 8 threads
+# Every stage runs on THREADS threads (NUM_CORES in the flow's environment).
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/droute.inputs
 	$(call STAGE,5_2_route,droute.tcl)
 

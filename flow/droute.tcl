@@ -4,7 +4,7 @@
 
 read_db build/flow/5_1_grt.odb
 
-set_thread_count 8
+set_thread_count $::env(NUM_CORES)
 
 # ---------------------------------------------------------------------------
 # Detailed route

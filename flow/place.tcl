@@ -4,7 +4,7 @@
 
 read_db build/flow/2_3_pdn.odb
 
-set_thread_count 8
+set_thread_count $::env(NUM_CORES)
 
 # ---------------------------------------------------------------------------
 # Libraries, constraints and wire models
