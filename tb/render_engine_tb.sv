@@ -627,6 +627,23 @@ module render_engine_tb;
   int     epoch_first_brick  = 0;
   int     bricks_drained     = 0;
 
+  // Faulty voxel beat
+  // The first beam of slice 3 may wait for the swap, which moves the entry to
+  // discard by an unknown number of cycles, so a faulty beat there is not
+  // timed. Every other faulty beat is issued in the cycle after it is taken.
+  longint framing_accept = NEVER;
+  bit     framing_ends   = 1'b0;
+  int     framing_brick  = 0;
+
+  function automatic void note_voxel_framing(int i, int b);
+    if (i == brick_slice3_first[b])
+      return;
+    framing_accept = cycle;
+    framing_brick  = b;
+    framing_ends   = i >= brick_voxel_first[b] + (brick_depth[b] + 2) * SLICE_BEAMS
+                  && (b + 1 >= brick_total || brick_push_start[b + 1] == NEVER);
+  endfunction
+
   function automatic void note_voxel_accept(int i);
     int b;
     b = voxel_brick[i];
@@ -637,8 +654,10 @@ module render_engine_tb;
       brick_last_accept[b] = cycle;
     if (i == brick_latency_beat[b])
       brick_latency_accept[b] = cycle;
-    if (i == brick_error_voxel[b])
+    if (i == brick_error_voxel[b]) begin
       discard_expected = 1'b1;
+      note_voxel_framing(i, b);
+    end
     if (first_accept_cycle == NEVER)
       first_accept_cycle = cycle;
     voxel_accepted++;
@@ -849,6 +868,28 @@ module render_engine_tb;
       report_error($sformatf("in discard: voxel_tready %0b acc_in_tready %0b, expected both high",
                              voxel_tready, acc_in_tready));
       discard_reported = 1'b1;
+    end
+
+  // Readies around a voxel framing error
+  // The faulty beat is taken at edge E and the engine enters discard at E + 1.
+  // No brick runs from E + 1, so voxel_tready is low until E + 2, after which
+  // both readies are high. A faulty beat in the last slice with no successor
+  // queued also ends its brick, so voxel_tready is low from E on.
+  always @(posedge clk)
+    if (armed && rst_n && !core_window && framing_accept != NEVER) begin
+      if (cycle == framing_accept + 1 && framing_ends && voxel_tready)
+        report_error($sformatf("voxel_tready high after the beat that ended brick %0d with no successor queued",
+                               framing_brick));
+      if (cycle == framing_accept + 2 && voxel_tready)
+        report_error($sformatf("voxel_tready high in the cycle of the entry to discard, framing error in brick %0d",
+                               framing_brick));
+      if (cycle == framing_accept + 3) begin
+        if (!voxel_tready || !acc_in_tready)
+          report_error($sformatf("%s %0d: voxel_tready %0b acc_in_tready %0b, expected both high",
+                                 "edge after the entry to discard, framing error in brick", framing_brick,
+                                 voxel_tready, acc_in_tready));
+        framing_accept = NEVER;
+      end
     end
 
   // ---------------------------------------------------------------------------
