@@ -1720,6 +1720,9 @@ module render_engine_tb;
       4: voxel_tlast_missing(b, 2);
       6: acc_in_tlast_early(b, 100);
       8: acc_in_tlast_missing(b, 3);
+      11: voxel_tlast_early(b, brick_depth[b] + 2, 0);
+      12: voxel_tlast_early(b, brick_depth[b] + 2, 60);
+      13: voxel_tlast_early(b, brick_depth[b] + 2, 126);
       default: ;
     endcase
   endfunction
@@ -1743,7 +1746,7 @@ module render_engine_tb;
   task automatic run_framing();
     irq_override = 6;
     for (int b = 0; b < brick_total; b++)
-      brick_abandoned[b] = b inside {1, 2, 4, 6, 8};
+      brick_abandoned[b] = b inside {1, 2, 4, 6, 8, 11, 12, 13};
 
     // Sequence numbers wrap past 255 here, so every bit of them changes.
     // The sources stop at the end of each faulty brick, so that no beat of a
@@ -1794,6 +1797,24 @@ module render_engine_tb;
     if (acc_in_next != ray_in_total)
       report_error("acc_in beats left untaken after the framing errors");
     check_idle_status(10, 6);
+
+    // voxel tlast early in the last slice of a lone brick, whose beats the
+    // fabric offers before the push: at the first beam of the slice, in
+    // mid-slice with voxel gaps, and at the next to last beam
+    acc_in_stop = ray_in_total;
+    for (int b = 11; b <= 13; b++) begin
+      gap_percent[VOXEL_STREAM] = b == 12 ? 30 : 0;
+      voxel_stop = brick_voxel_first[b + 1];
+      push_bricks(b, b);
+      recover(10, b, b, VOXEL_ERROR, $sformatf("voxel tlast early in the last slice of brick %0d", b));
+    end
+
+    // clean brick after them
+    gap_percent[VOXEL_STREAM] = 0;
+    release_sources();
+    push_bricks(14, 14);
+    wait_for_drain(14);
+    check_idle_status(14, 7);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2003,7 +2024,7 @@ module render_engine_tb;
       "framing":        begin
                           for (int k = 0; k < 5; k++) plan_case("small");
                           for (int k = 0; k < 5; k++) plan_case("small_load");
-                          plan_case("small");
+                          for (int k = 0; k < 5; k++) plan_case("small");
                         end
       "backpressure":   for (int k = 0; k < 2; k++) plan_case("shear");
       default:          abort_run({"unknown test ", test_name});
