@@ -627,6 +627,23 @@ module render_engine_tb;
   int     epoch_first_brick  = 0;
   int     bricks_drained     = 0;
 
+  // Faulty voxel beat
+  // The first beam of slice 3 may wait for the swap, which moves the entry to
+  // discard by an unknown number of cycles, so a faulty beat there is not
+  // timed. Every other faulty beat is issued in the cycle after it is taken.
+  longint framing_accept = NEVER;
+  bit     framing_ends   = 1'b0;
+  int     framing_brick  = 0;
+
+  function automatic void note_voxel_framing(int i, int b);
+    if (i == brick_slice3_first[b])
+      return;
+    framing_accept = cycle;
+    framing_brick  = b;
+    framing_ends   = i >= brick_voxel_first[b] + (brick_depth[b] + 2) * SLICE_BEAMS
+                  && (b + 1 >= brick_total || brick_push_start[b + 1] == NEVER);
+  endfunction
+
   function automatic void note_voxel_accept(int i);
     int b;
     b = voxel_brick[i];
@@ -637,8 +654,10 @@ module render_engine_tb;
       brick_last_accept[b] = cycle;
     if (i == brick_latency_beat[b])
       brick_latency_accept[b] = cycle;
-    if (i == brick_error_voxel[b])
+    if (i == brick_error_voxel[b]) begin
       discard_expected = 1'b1;
+      note_voxel_framing(i, b);
+    end
     if (first_accept_cycle == NEVER)
       first_accept_cycle = cycle;
     voxel_accepted++;
@@ -849,6 +868,28 @@ module render_engine_tb;
       report_error($sformatf("in discard: voxel_tready %0b acc_in_tready %0b, expected both high",
                              voxel_tready, acc_in_tready));
       discard_reported = 1'b1;
+    end
+
+  // Readies around a voxel framing error
+  // The faulty beat is taken at edge E and the engine enters discard at E + 1.
+  // No brick runs from E + 1, so voxel_tready is low until E + 2, after which
+  // both readies are high. A faulty beat in the last slice with no successor
+  // queued also ends its brick, so voxel_tready is low from E on.
+  always @(posedge clk)
+    if (armed && rst_n && !core_window && framing_accept != NEVER) begin
+      if (cycle == framing_accept + 1 && framing_ends && voxel_tready)
+        report_error($sformatf("voxel_tready high after the beat that ended brick %0d with no successor queued",
+                               framing_brick));
+      if (cycle == framing_accept + 2 && voxel_tready)
+        report_error($sformatf("voxel_tready high in the cycle of the entry to discard, framing error in brick %0d",
+                               framing_brick));
+      if (cycle == framing_accept + 3) begin
+        if (!voxel_tready || !acc_in_tready)
+          report_error($sformatf("%s %0d: voxel_tready %0b acc_in_tready %0b, expected both high",
+                                 "edge after the entry to discard, framing error in brick", framing_brick,
+                                 voxel_tready, acc_in_tready));
+        framing_accept = NEVER;
+      end
     end
 
   // ---------------------------------------------------------------------------
@@ -1679,6 +1720,9 @@ module render_engine_tb;
       4: voxel_tlast_missing(b, 2);
       6: acc_in_tlast_early(b, 100);
       8: acc_in_tlast_missing(b, 3);
+      11: voxel_tlast_early(b, brick_depth[b] + 2, 0);
+      12: voxel_tlast_early(b, brick_depth[b] + 2, 60);
+      13: voxel_tlast_early(b, brick_depth[b] + 2, 126);
       default: ;
     endcase
   endfunction
@@ -1702,7 +1746,7 @@ module render_engine_tb;
   task automatic run_framing();
     irq_override = 6;
     for (int b = 0; b < brick_total; b++)
-      brick_abandoned[b] = b inside {1, 2, 4, 6, 8};
+      brick_abandoned[b] = b inside {1, 2, 4, 6, 8, 11, 12, 13};
 
     // Sequence numbers wrap past 255 here, so every bit of them changes.
     // The sources stop at the end of each faulty brick, so that no beat of a
@@ -1753,6 +1797,24 @@ module render_engine_tb;
     if (acc_in_next != ray_in_total)
       report_error("acc_in beats left untaken after the framing errors");
     check_idle_status(10, 6);
+
+    // voxel tlast early in the last slice of a lone brick, whose beats the
+    // fabric offers before the push: at the first beam of the slice, in
+    // mid-slice with voxel gaps, and at the next to last beam
+    acc_in_stop = ray_in_total;
+    for (int b = 11; b <= 13; b++) begin
+      gap_percent[VOXEL_STREAM] = b == 12 ? 30 : 0;
+      voxel_stop = brick_voxel_first[b + 1];
+      push_bricks(b, b);
+      recover(10, b, b, VOXEL_ERROR, $sformatf("voxel tlast early in the last slice of brick %0d", b));
+    end
+
+    // clean brick after them
+    gap_percent[VOXEL_STREAM] = 0;
+    release_sources();
+    push_bricks(14, 14);
+    wait_for_drain(14);
+    check_idle_status(14, 7);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1962,7 +2024,7 @@ module render_engine_tb;
       "framing":        begin
                           for (int k = 0; k < 5; k++) plan_case("small");
                           for (int k = 0; k < 5; k++) plan_case("small_load");
-                          plan_case("small");
+                          for (int k = 0; k < 5; k++) plan_case("small");
                         end
       "backpressure":   for (int k = 0; k < 2; k++) plan_case("shear");
       default:          abort_run({"unknown test ", test_name});
