@@ -265,7 +265,8 @@ well (section 8.2).
 
 In discard, STATUS.discard is set and every beat on either input is dropped.
 voxel_tready and acc_in_tready are high from the clock edge after the entry until
-the engine leaves discard. Pushes are queued as usual, but no brick starts.
+the engine leaves discard. In the cycle between the entry and that edge voxel_tready
+is low, since no brick runs. Pushes are queued as usual, but no brick starts.
 
 The host stops the memory fabric and the neighbor upstream, waits until both have
 sent their last beat, and then writes CTRL.resume. The engine leaves discard at that
