@@ -20,6 +20,10 @@ Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow
 04   global route, route         a50f8ce     +6.4      0      +7.6      0         26,035    about      17,635
      stopped                                                                      (pass 0)  110,000
 05   global route, grouped scan  a50f8ce     +6.9      0      +7.7      0         n/a       103,463    17,161
+06   detailed route, padding     a50f8ce     +5.6      0      +7.7      0         21,129    103,426    17,164
+     and layer adjustments                                                        (pass 0)
+07   global route, RTL after     4e20b15     +5.1      0      +2.9      0         n/a       104,390    17,383
+     review R17 to R21
 ===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
 
 2 Records
@@ -30,3 +34,5 @@ Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow
 - 03_first_backend.rst: the first back-end pass, stopped in detailed route.
 - 04_frozen_rtl.rst: the pass of the frozen RTL, stopped in detailed route.
 - 05_grouped_scan.rst: scan chains grouped by clock gate, and the hold buffers.
+- 06_padded_route.rst: placement padding and layer adjustments for the detailed route.
+- 07_review_rtl.rst: the RTL after review findings R17 to R21, to global route.
