@@ -121,6 +121,13 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/droute.inputs
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/finish.inputs
 	$(call STAGE,6_final,finish.tcl)
 
+# Hand-off views: GDS, LEF, netlist, SPEF, SDC, and Liberty at each corner.
+.PHONY: views
+views: $(FLOW_DIR)/6_final.gds
+	VIEW_CORNER=slow    $(call STAGE,6_views_slow,views.tcl)
+	VIEW_CORNER=typical $(call STAGE,6_views_typical,views.tcl)
+	VIEW_CORNER=fast    $(call STAGE,6_views_fast,views.tcl)
+
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
