@@ -7,7 +7,9 @@ render_engine runs
 
 The table lists every run of the flow that decided something. Setup slack is at the
 slow corner and hold slack at the fast corner, both with 5% OCV. Before the clock tree
-the clocks are ideal. Area is standard cell area without the SRAMs.
+the clocks are ideal. Area is standard cell area without the SRAMs for run 01, and
+OpenROAD's design area with the 2,247 um2 of SRAMs from run 03 on. Run 06's figures
+are those of the whole sign-off run.
 
 ===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
 Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow  DRC       Cells      Area um2
@@ -20,8 +22,9 @@ Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow
 04   global route, route         a50f8ce     +6.4      0      +7.6      0         26,035    about      17,635
      stopped                                                                      (pass 0)  110,000
 05   global route, grouped scan  a50f8ce     +6.9      0      +7.7      0         n/a       103,463    17,161
-06   detailed route, padding     a50f8ce     +5.6      0      +7.7      0         21,129    103,426    17,164
-     and layer adjustments                                                        (pass 0)
+06   GDS and whole sign-off,     a50f8ce     +33.1     0      -3.1      0         0         103,418    17,035
+     padding and layer                                                            (1 at
+     adjustments                                                                  sign-off)
 07   global route, RTL after     4e20b15     +5.1      0      +2.9      0         n/a       104,390    17,383
      review R17 to R21
 ===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
