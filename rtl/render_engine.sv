@@ -5,7 +5,7 @@
 module render_engine
   import render_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         reg_clk,
