@@ -6,14 +6,20 @@ render_engine: block specification
 ========
 
 render_engine is one volume rendering engine of the imaging accelerator. It is a
-slice-order ray caster with LANES parallel lanes (4 in this implementation, 2 also
-supported), hardened as one flat block on ASAP7 at 1.0 GHz. Voxel beams arrive from
-the memory fabric on the west edge. The engine samples a brick of rays slice by slice
-along the principal axis, classifies and shades every sample, and composites it front
-to back into the brick's ray accumulators. At brick changes the accumulators are
-swapped over two 128-bit streams on the east edge, with the neighbor engine and with
-the display block's warp. A four-phase register port on its own clock sets the view
-and queues brick descriptors.
+slice-order ray caster with two parallel lanes (LANES = 2), hardened as one flat block
+on ASAP7 at 1.0 GHz, with about 52,000 standard cells and four fakeregfile_128x64
+SRAMs, a slice RAM and a ray RAM in each lane. Voxel beams arrive from the memory
+fabric on the west edge. The engine samples a brick of rays slice by slice along the
+principal axis, classifies and shades every sample, and composites it front to back
+into the brick's ray accumulators. At brick changes the accumulators are swapped over
+two 128-bit streams on the east edge, with the neighbor engine and with the display
+block's warp. A four-phase register port on its own clock sets the view and queues
+brick descriptors.
+
+The RTL is parameterized by LANES, and also supports LANES = 4, with eight SRAMs, which
+a short simulation checks. LANES = 3 is not supported, because a four-voxel beam must
+divide evenly over the lanes for the latency to be fixed. Section 12 gives the reason
+for two lanes.
 
 The compositing recurrence is that of "A Parallel Volume Rendering System implemented
 with High-Speed Link", section 2.1.1 (equations 2.2 and 2.3), evaluated front to back.
@@ -31,10 +37,27 @@ model and this document disagree, the document is corrected first.
 2.1 Rays and lanes
 ------------------
 
-A brick is a grid of W x 16 rays, where W = 8 x LANES (32 for four lanes). Ray (u, v)
-has column u (0 to W - 1) and row v (0 to 15). Ray (u, v) belongs to lane u mod LANES,
-and its address in that lane's memories is 8v + (u div LANES). Every lane therefore
-holds 8 columns by 16 rows, or 128 rays.
+A brick is a grid of W x 16 rays, where W = 8 x LANES, so 16 x 16 rays with two
+lanes. Ray (u, v) has column u (0 to W - 1) and row v (0 to 15). Ray (u, v) belongs to
+lane u mod LANES, and its address in that lane's memories is 8v + (u div LANES). Every
+lane therefore holds 8 columns by 16 rows, or 128 rays, whatever the lane count.
+
+The figures that depend on the lane count are listed below. The block is built with
+two lanes, and the four-lane column holds for the parameter value that the RTL also
+supports.
+
+==============================  ================  ================
+Figure                          LANES = 2         LANES = 4
+==============================  ================  ================
+Brick                           16 x 16 rays      32 x 16 rays
+SRAMs                           4                 8
+Lane steps per beam             2                 1
+Beams per slice                 64                128
+Cycles per slice, no gaps       128               128
+Largest composited window       12 x 12 rays      28 x 12 rays
+Beats per accumulator brick     128               256
+Ray RAM write after acceptance  22 and 23 cycles  22 cycles
+==============================  ================  ================
 
 2.2 Slices, shear and weights
 -----------------------------
@@ -67,7 +90,7 @@ engine sees only step_u(j), step_v(j) and the weights.
 ------------------------------
 
 A beam carries the four voxels of one row at u = 4c to 4c + 3. Beams of a slice arrive
-in raster order, c fastest, so a slice is 16 x W/4 beams (128 for four lanes). Voxel
+in raster order, c fastest, so a slice is 16 x W/4 = 64 beams. Voxel
 (x, y, z) lives in memory channel (x + y + z) mod 4, and container i of a beat
 (bits 16i + 11 to 16i) comes from channel i. The voxel of column 4c + m is therefore
 in container (m + r) mod 4, where the rotation of the beam is
@@ -78,9 +101,11 @@ and R0 = (X0 + Y0 + Z0) mod 4 is given in the descriptor. Here mod is the
 non-negative remainder, also for a brick whose origin lies outside the volume. Bits 15 to 12 of each
 container are ignored. voxel_tlast marks the last beam of every voxel slice.
 
-With LANES = 4 each beam is one lane step. With LANES = 2 each beam is two lane steps,
-columns 4c and 4c + 1 first and columns 4c + 2 and 4c + 3 one cycle later, so a beam
-is accepted at most every other cycle.
+Each beam is two lane steps. The first step takes columns 4c and 4c + 1 to lanes 0
+and 1, and the second step takes columns 4c + 2 and 4c + 3 one cycle later. The voxel
+stream therefore accepts a beam at most every other clock, while each lane still takes
+one sample a clock, and a slice of 64 beams takes 128 cycles. With LANES = 4 each beam
+is one lane step and a beam is accepted every clock.
 
 3 Arithmetic
 ============
@@ -174,11 +199,12 @@ v_lo <= v <= v_hi (the descriptor's window) and its mask flag is clear:
 where R_c, G_c and B_c are the classified colour. A masked ray is never changed again
 within the brick, and keeps its flag when it is drained. A loaded ray whose T is
 already below the threshold but whose mask is clear is composited once more and then
-masked. A ray outside the window, or
-in slices 0 to 2, is not written. Only where all samples and gradients are defined can
+masked. A ray outside the window, or in slices 0 to 2, is not written. Only where all samples and gradients are defined can
 a ray be composited, so the window must lie within 2 <= u <= W - 3 when s_u >= 0 and
 within 3 <= u <= W - 2 when s_u < 0. Likewise v must lie within 2 to 13 when s_v >= 0
-and within 3 to 14 when s_v < 0. The window is 28 x 12 rays for either sign.
+and within 3 to 14 when s_v < 0. With W = 16 the largest window is therefore 12 x 12
+rays for either sign, 2 to 13 in u and v, moved by one to 3 to 14 along an axis whose
+shear is negative.
 
 3.6 Ray words and fresh rays
 ----------------------------
@@ -215,37 +241,46 @@ With no successor queued, the beat that ends a brick is the one with tlast in it
 slice, or else its last beam as counted. voxel_tready is low from the next clock edge
 after that beat is taken until a descriptor is queued, so no beat of a brick that is
 not yet queued is taken. Within a brick and across queued bricks the voxel input takes
-one beam a clock (every other clock with LANES = 2).
+one beam every other clock. Outside discard voxel_tready is never high in two
+consecutive cycles, and a beam is taken only when the lanes are free for its first
+step in the next cycle (section 5.3). With LANES = 4 the input takes one beam a clock.
 
 4.2 Accumulator streams
 -----------------------
 
-A brick's rays cross each accumulator stream as W x 16 / 2 beats (256 for four lanes).
-Beat n carries ray 2n in bits 63:0 and ray 2n + 1 in bits 127:64, where the ray
-index of ray (u, v) is W v + u. tlast marks the last beat of a brick. acc_out_tuser is the
-brick's final flag on every beat, and marks finished rays for the warp.
+A brick's rays cross each accumulator stream as W x 16 / 2 = 128 beats. Beat n
+carries ray 2n in bits 63:0 and ray 2n + 1 in bits 127:64, where the ray index of ray
+(u, v) is W v + u. With two lanes beat n therefore holds the two rays at address n of
+lanes 0 and 1. tlast marks the last beat of a brick, which is beat 127. acc_out_tuser
+is the brick's final flag on every beat, and marks finished rays for the warp.
 
 A brick whose descriptor has load set takes its rays from acc_in. A brick without it
 starts from fresh rays and transfers nothing on acc_in, so the first engine of a chain
-creates its rays with load clear and may hold acc_in_tvalid low. An acc_in brick
-whose tlast is early or missing is a framing error, which starts a recovery
-(section 4.4).
+creates its rays with load clear and may hold acc_in_tvalid low. An acc_in brick of
+any length other than 128 beats is a framing error, which starts a recovery (section
+4.4). A shorter brick is detected at its beat with tlast, and a longer one at beat 127,
+which arrives without tlast. In either case the beat is not written.
 
 4.3 Accumulator swap
 --------------------
 
 Every brick is drained to acc_out after its last compositor write. The drain starts
-DRAIN_START = 4 cycles after the ray RAM write of the brick's last composited beam, so
+DRAIN_START = 4 cycles after the ray RAM write of the brick's last composited step, so
 that the first acc_out transfer can take place at exactly that edge when acc_out_tready
-is high. The last composited beam is the beam of slice D + 2 that holds ray
-(u_hi, v_hi). A brick of depth 0 drains DRAIN_START cycles after the write slot of its
-final beam.
+is high. The last composited step is the step of slice D + 2 that holds ray
+(u_hi, v_hi). It is the second step of its beam when u_hi mod 4 is 2 or 3, and its
+write then comes one cycle later than that of a first step (section 5.3). A brick of
+depth 0 drains DRAIN_START cycles after the write slot of the second step of its final
+beam.
 
 The next brick's rays are loaded during its three priming slices, which do not use the
 ray RAM. The load of a ray address may take place only after the drain has read it.
 The first step of slice 3 waits until the load is complete, and voxel_tready falls
-while it waits. A neighbor that holds acc_out_tready low or withholds acc_in_tvalid
-therefore stalls the voxel stream, and nothing else does.
+while it waits. The priming slices take 384 cycles, and the first acc_out transfer
+can take place within the first 25 of them, so about 360 cycles remain for the 128
+beats of each stream, which the drain and the load each move at up to one beat a
+clock. A neighbor that holds acc_out_tready low or withholds acc_in_tvalid for most of
+that time therefore stalls the voxel stream, and nothing else does.
 
 4.4 Recovery
 ------------
@@ -257,7 +292,7 @@ beam at slice 3 for the swap or an acc_in beat behind the previous brick's drain
 entry the running brick is abandoned, along with its load and every queued
 descriptor. A push in the cycle of the entry is kept.
 
-A brick whose last composited beam (section 4.3) is written to the ray RAM at or
+A brick whose last composited step (section 4.3) is written to the ray RAM at or
 before the edge at which the engine enters discard is drained in full with its tlast,
 so the neighbor downstream always sees whole bricks. Every later brick is neither
 drained nor counted in BRICK_COUNT or done_sequence. A core reset abandons a drain as
@@ -281,8 +316,8 @@ part of its set-up.
 5.1 Memories
 ------------
 
-Each lane has two fakeregfile_128x64 macros behind the ram_2p_128x64 wrapper, both
-clocked by clk with wmask tied to all ones. A read returns the word in the cycle after
+Each lane has two fakeregfile_128x64 macros behind the ram_2p_128x64 wrapper, four in
+the block, all clocked by clk with wmask tied to all ones. A read returns the word in the cycle after
 its address, and a read of an address written in the same cycle returns the old word.
 The design never reads and writes one address in one cycle, and an assertion in the
 lane checks that.
@@ -315,10 +350,21 @@ j + 1 at least 128 - READ_AHEAD - LATENCY steps after it was written for slice j
 5.3 Stages
 ----------
 
-A beam accepted at clock edge E enters the lanes at E (stage S0 is the input
-register) and the ray RAM write of the sample that it completes takes place at edge
-E + LATENCY, with LATENCY = 22. With LANES = 2 the second step of a beam writes one
-cycle later. The table gives the stage budget.
+A beam accepted at clock edge E is held in the voxel input register, which is stage
+S0, from E on. Its first step (columns 4c and 4c + 1) is in S0 in the cycle that
+follows E, and the ray RAM write of the samples that it completes takes place at edge
+E + LATENCY, with LATENCY = 22. The second step (columns 4c + 2 and 4c + 3) enters S0
+one cycle later, while the beam is still held, and its ray RAM write takes place at
+edge E + LATENCY + 1 = E + 23. The entry offset of a beam's steps is therefore 0 and
+1 cycle, and the ray RAM write comes 22 or 23 cycles after the acceptance, within the
+requirements' 24. The offsets hold for every beam, because the voxel input raises
+voxel_tready only when the lanes can take the first step of the next beam in the cycle
+after its acceptance. Where the first step of slice 3 waits for the load (section
+4.3), the beam that carries it is not accepted before the load completes. With
+LANES = 4 a beam is one step, which is in S0 in the cycle after E and writes at
+E + 22.
+
+The table gives the stage budget of one step.
 
 ==========  ======  ==============================================================
 Stages      Cycles  Work
@@ -457,8 +503,10 @@ sequence number, so each brick is cast once.
 scan_en and test_mode are 0 in function. In test_mode the reset synchronizers are
 bypassed so that the resets are controllable, while the retiming flops behind them
 stay in place and are scanned like any other flop, and scan_en is the clock gates' test
-enable. The scan chains (16 of them, 15 on clk and one on reg_clk) are inserted after
-synthesis. scan_out is tied low in the RTL.
+enable. The 16 scan chains are inserted after synthesis, so that no chain crosses a
+clock. One chain holds the few flops of the reg_clk domain and is short, and the other
+15 are balanced over the clk domain, with lengths taken from the scan netlist.
+scan_out is tied low in the RTL.
 
 9 Floorplan
 ===========
@@ -469,41 +517,52 @@ synthesis. scan_out is tied low in the RTL.
 The outline is a rectangle whose core is 1.6 times as wide as it is high, sized for
 54% starting utilization. Starting utilization is taken at the floorplan, after the
 scan flop swap and before any buffering, as standard cell and macro area over core
-area. With A_cells the cell area of the scan netlist and A_macros = 8 x 8.36 x 33.6 um2
-= 2,247 um2, the core is
+area. With A_cells the cell area of the scan netlist and A_macros = 4 x 8.36 x 33.6 um2
+= 1,124 um2, the core is
 
    H = sqrt((A_cells + A_macros) / (0.54 x 1.6)),   W = 1.6 H
 
 snapped to the row height (0.27 um) and the site width (0.054 um). The plan's estimate
-of 8,800 um2 of cells gives a core of about 181 x 113 um. The outline frozen at RTL
-freeze is given in section 12.
+of about 7,500 um2 of cells after the scan swap gives a core of about 160 x 100 um.
+The outline frozen with the two-lane RTL is given in section 12.3.
 
 9.2 Placement of units and memories
 -----------------------------------
 
-Data flows from west to east. The lanes are four horizontal bands of about a quarter
-of the core height, lane 0 in the south. Each lane's slice RAM sits at the west end of
-its band and its ray RAM at the east end. A macro is 33.6 um tall against a band of
-about 28 um, so each group of four sits in two columns of two, back to back. The outer
-column of each group is in orientation R0 with its pin edge facing west, and the inner
-column is mirrored (MY) with its pin edge facing east, so every pin edge faces logic,
-never the back of another macro. At least 10 um of rows lie in front of every pin
-edge, for pin escape and hold buffers. The voxel input and rotator sit at the middle of
-the west edge, the register file and configuration front end at the north middle, and
-the accumulator swap between the ray RAMs and the east edge.
+Data flows from west to east. The two lanes are horizontal bands of half the core
+height, about 50 um, with lane 0 in the south. A macro is 33.6 um tall, so each end of
+a band holds one macro, centred in its band, which leaves about 8 um of rows above
+and below it at H = 100 um. No two macros stand back to back.
 
-The chip's thermal monitor takes a 20 x 20 um keep-out at the southeast corner of the
-core, carried as a placement blockage and as routing blockages on M1 to M4. The ray RAM
-group starts above it.
+Both slice RAMs stand in one column at the west end of the core. They are mirrored
+(MY), so that their pin edges face east into their lanes. The gap between them, H/2 -
+33.6 um or about 16 um, lies at the middle of the west edge and holds the voxel input
+and rotator, next to the voxel pins. Both ray RAMs stand in one column in orientation
+R0, with their pin edges facing west toward the compositors. At least 10 um of rows
+lie in front of every pin edge, for pin escape and hold buffers.
+
+The chip's thermal monitor takes a 20 x 20 um keep-out at the southeast corner, carried
+as a placement blockage and as routing blockages on M1 to M4. Lane 0's ray RAM,
+centred in its band, spans the height of the keep-out, so the ray RAM column stands
+west of it, with at least 22 um between the column's east side and the core's east
+edge. A ray RAM stacked above the keep-out instead would cross into lane 1's band.
+
+The accumulator swap sits in the strip between the ray RAM column and the east edge,
+above the keep-out, next to its pins. It reaches the ray RAMs' pin edges around or
+over the macros on M5 to M7. The clk-domain register file sits at the middle of the
+block on the boundary between the two bands, because its transfer function knots,
+weights and shear fan out to both lanes. The reg_clk front end sits at the north
+middle beside its pins.
 
 9.3 Pins
 --------
 
-Pins are placed by interface. The voxel stream (67 pins) is on the west edge around its
-middle. The accumulator streams (263 pins) are on the east edge above the keep-out,
-acc_out in the south half and acc_in in the north half, on M4 and M6. The register
-port, clocks, resets and scan pins are on the north edge, with clk and reg_clk near the
-middle.
+Pins are placed by interface. The voxel stream (67 pins) is on the west edge around
+its middle. The accumulator streams (263 pins) are on the east edge above the
+keep-out, acc_out (132 pins) in the south half and acc_in (131 pins) in the north
+half, on M4 and M6. At H = 100 um the edge above the keep-out is about 78 um long, so
+each layer carries a pin about every 0.59 um. The register port, clocks, resets and
+scan pins (114 pins) are on the north edge, with clk and reg_clk near the middle.
 
 9.4 Power grid
 --------------
@@ -551,9 +610,9 @@ drives more than 24 sinks.
 ===============
 
 The reference model (model/render_model.py) implements sections 2 to 4 bit for bit
-and writes the bench's cases. The top-level testbench checks every acc_out beat
-against the model, and its workload run measures throughput and latency. The
-figures are defined as follows.
+and writes the bench's cases. The top-level testbench runs at LANES = 2, checks every
+acc_out beat against the model, and its workload run measures throughput and latency.
+The figures are defined as follows.
 
 =================  ==============================================================
 Figure             Definition
@@ -565,29 +624,52 @@ latency_cycles     from the acceptance edge of a brick's last composited beam to
                    first acc_out transfer, less DRAIN_START, with acc_out_tready high
 =================  ==============================================================
 
+The goal for throughput_pct is 85 or more. Halo and priming beams count as work, and
+with a beam every other clock a brick runs at 100% within itself. composited_pct is
+for information. The largest window holds 144 of a brick's 256 rays (56%), and a brick
+of D slices composites in D of its D + 3 voxel slices, so composited_pct is about 56%
+x D / (D + 3) of throughput_pct for bricks of depth D. latency_cycles is LATENCY = 22
+when ray (u_hi, v_hi) is in the first step of its beam and 23 when it is in the second
+(section 5.3), against the requirements' 24.
+
 The lane asserts that no RAM sees a read and a write of one address in one cycle and
-that every compositor write comes exactly LATENCY cycles after its step.
+that every compositor write comes exactly LATENCY cycles after its step. A short
+simulation at LANES = 4 (make lanes4) runs small four-lane cases from the model, and
+synthesis at LANES = 4 must give eight macros, so that the parameter stays supported.
 
-12 Implementation figures and RTL freeze
-========================================
+12 Size, lane count and RTL freeze
+==================================
 
-The first synthesis of the four-lane design gave 98,236 cells (92,525 without
-buffers), with 13,429 flops and 142 clock gates, against the plan's estimate of
-50,000. LANES stays 4, since the requirements call for a four-lane engine with eight
-SRAMs and the count lies within the size bar of 1.5 times 100,000 cells.
+12.1 Lane count
+---------------
 
-The RTL is frozen at the state that synthesizes to 98,232 cells with 13,600.9 um2 of
-cells after the scan swap. The table gives the frozen values. A later RTL change
-needs a reason from a report, a review or a failing test, recorded with the change.
+The requirements plan a four-lane block of about 50,000 standard cells with eight
+SRAMs, and accept 2 to 4 lanes after trial synthesis, with the SRAM count scaling. The
+first synthesis of the four-lane RTL counted 98,236 cells (92,525 without buffers),
+with 13,429 flops and 142 clock gates. One lane maps to about 23,000 cells, against the
+10,500 estimated, because it carries 22 multipliers and its adders map to XOR and XNOR
+cells, and the shared logic maps to about 6,000. Two lanes give the count nearest
+50,000, so LANES = 2, with four SRAMs, and the planned size is corrected to about
+52,000 cells (two lanes of about 23,000 and about 6,000 shared). The throughput target
+is one sample per lane per clock, which two lanes meet as four would.
 
-=====================  ==============================================
-Item                   Frozen value
-=====================  ==============================================
-LANES                  4
-LATENCY                22 cycles (23 for the second step, LANES = 2)
-DRAIN_START            4 cycles
-Core                   216.864 x 135.540 um, at (2.160, 2.160) um
-Die                    221.184 x 139.860 um
-Starting utilization   53.92%
-=====================  ==============================================
+12.2 RTL freeze
+---------------
+
+The RTL was first frozen with four lanes, at the state that synthesizes to 98,232
+cells with 13,600.9 um2 of cells after the scan swap, in a core of 216.864 x 135.540
+um at 53.92% starting utilization, with LATENCY = 22 and DRAIN_START = 4. Two changes
+followed the freeze, each for a recorded reason. Review findings R18 to R20 changed
+the reset retiming, the recovery and the range of the shear ("render_engine: design
+review of the plan", section 1). The lane count was then changed from 4 to 2, as the top's default value of LANES,
+because the synthesis count of section 12.1 was nearly twice the block size that the
+requirements give. The outline, LATENCY and DRAIN_START were frozen again with the
+two-lane RTL, from its first synthesis. A later RTL change needs a reason from a
+report, a review or a failing test, recorded with the change.
+
+12.3 Frozen values at two lanes
+-------------------------------
+
+The table gives the values frozen with the two-lane RTL: LANES, LATENCY, DRAIN_START,
+the core and die sizes, the die area and the starting utilization.
 
