@@ -20,15 +20,15 @@ rst_n              1      in   async     core reset, active low
 reg_rst_n          1      in   async     register port reset, active low
 voxel_tdata        64     in   clk       four voxel containers, 12 bits used in each
 voxel_tvalid       1      in   clk       voxel beat valid
-voxel_tlast        1      in   clk       last beat of a voxel slice
+voxel_tlast        1      in   clk       last beat of a voxel slice (beat 63)
 voxel_tready       1      out  clk       voxel beat accepted
 acc_in_tdata       128    in   clk       two ray words
 acc_in_tvalid      1      in   clk       acc_in beat valid
-acc_in_tlast       1      in   clk       last beat of a brick
+acc_in_tlast       1      in   clk       last beat of a brick (beat 127)
 acc_in_tready      1      out  clk       acc_in beat accepted
 acc_out_tdata      128    out  clk       two ray words
 acc_out_tvalid     1      out  clk       acc_out beat valid
-acc_out_tlast      1      out  clk       last beat of a brick
+acc_out_tlast      1      out  clk       last beat of a brick (beat 127)
 acc_out_tuser      1      out  clk       rays are finished (final brick)
 acc_out_tready     1      in   clk       acc_out beat accepted
 cfg_req            1      in   reg_clk   register request
@@ -58,7 +58,43 @@ acc_out_tvalid fall just after the second or third clk edge that follows the
 assertion of rst_n, never between edges, and stay low while the core is in reset.
 cfg_ack behaves alike on reg_clk.
 
-2.2 Register port
+2.2 Beats, rates and latency
+----------------------------
+
+The block is built with two lanes, and the figures below are those of LANES = 2. A
+beam of four voxels is taken by the lanes in two steps, one a cycle, so the voxel
+stream runs at half the clock rate while each lane takes one sample a clock. The
+table gives the beats and rates of each stream.
+
+=========  ===============================  ==================  ==============================
+Stream     Beats                            Rate                tlast
+=========  ===============================  ==================  ==============================
+voxel      64 a slice, (D + 3) x 64 a       one beat every      on beat 63 of every slice
+           brick of depth D                 other clock at most
+acc_in     128 a brick whose descriptor     one beat a clock    on beat 127
+           has load set, none otherwise     at most
+acc_out    128 every brick                  one beat a clock    on beat 127
+                                            at most
+=========  ===============================  ==================  ==============================
+
+Outside discard voxel_tready is never high in two consecutive cycles, so a slice of
+64 beats takes at least 128 cycles. A voxel tlast on any other beat, or a last beat of
+a slice without it, is a voxel framing error. An acc_in brick of any length other than
+128 beats is an acc_in framing error. A shorter brick is detected at its beat with
+tlast and a longer one at beat 127, which arrives without tlast. acc_in_tready is low
+from the edge that takes beat 127 or a beat with tlast, so no beat of a later brick is
+taken with the current one.
+
+A brick's latency at the ports is counted from the edge at which the voxel stream
+accepts its last composited beam, the beam of slice D + 2 that holds ray
+(u_hi, v_hi). acc_out_tvalid rises with the brick's first beat 25 cycles after that
+edge, so that the beat transfers exactly 26 cycles after it (LATENCY + DRAIN_START =
+22 + 4) when acc_out_tready is high. When u_hi mod 4 is 2 or 3 the ray is in the
+second step of its beam, and every one of these times is one cycle later. The first
+beam of a brick's slice 3 is accepted only after the brick's load is complete, and
+voxel_tready stays low while it waits.
+
+2.3 Register port
 -----------------
 
 The register port is a four-phase handshake on reg_clk. The sequence of one access
@@ -120,7 +156,7 @@ Beats on either input in discard            acc_in_tready and voxel_tready are h
 Framing error while the previous brick      The drain completes with tlast. The running
 drains                                      brick and the queue are abandoned.
 Framing error before the previous brick's   That brick is abandoned as well, and is neither
-last composited beam is written             drained nor counted (specification 4.4).
+last composited step is written             drained nor counted (specification 4.4).
 Push in the cycle in which the engine       The push is queued after the queue is emptied,
 enters discard                              unless the queue was full before that cycle.
 Framing error in the cycle of a             The engine stays in discard.
