@@ -66,16 +66,15 @@ beam of four voxels is taken by the lanes in two steps, one a cycle, so the voxe
 stream runs at half the clock rate while each lane takes one sample a clock. The
 table gives the beats and rates of each stream.
 
-=========  ===============================  ==================  ==============================
-Stream     Beats                            Rate                tlast
-=========  ===============================  ==================  ==============================
-voxel      64 a slice, (D + 3) x 64 a       one beat every      on beat 63 of every slice
-           brick of depth D                 other clock at most
-acc_in     128 a brick whose descriptor     one beat a clock    on beat 127
-           has load set, none otherwise     at most
-acc_out    128 every brick                  one beat a clock    on beat 127
-                                            at most
-=========  ===============================  ==================  ==============================
+=========  ===============================  ==========================  ===========================
+Stream     Beats                            Highest rate                tlast
+=========  ===============================  ==========================  ===========================
+voxel      64 a slice, (D + 3) x 64 a       one beat every other clock  on beat 63 of every slice
+           brick of depth D
+acc_in     128 a brick whose descriptor     one beat a clock            on beat 127
+           has load set, none otherwise
+acc_out    128 every brick                  one beat a clock            on beat 127
+=========  ===============================  ==========================  ===========================
 
 Outside discard voxel_tready is never high in two consecutive cycles, so a slice of
 64 beats takes at least 128 cycles. A voxel tlast on any other beat, or a last beat of
