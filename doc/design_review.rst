@@ -12,6 +12,13 @@ lists the findings with the test or run that covers each. Findings R17 to R21 co
 a second review of the plan, also by reading, after the RTL freeze. R17 and R21 were
 already met by the specification, and R18 to R20 changed the RTL.
 
+Row L1 records the lane count, which was changed after the freeze because of the first
+synthesis count. The plan for two lanes was then reviewed by reading, against the requirements, and
+findings T1 to T4 come from that review. The slice timing, the slice RAM read-to-write
+spacing, the swap window, throughput, latency, the outline and the east-edge pin pitch
+were worked through at two lanes and hold. Every bench run named in the table runs at
+LANES = 2.
+
 =====  ========  ===================================================  ===================================================  ===========================================
 ID     Severity  Failing case                                         Fix                                                  Covered by
 =====  ========  ===================================================  ===================================================  ===========================================
@@ -34,18 +41,22 @@ R5     serious   A v shear step taken as a slice RAM address offset   Every fiel
 R6     serious   A u step taken at write-back needs the next beam's   The u step is taken on the read side, and the        Bench run shear_gaps (random voxel gaps)
                  voxel, so a gap in voxel_tvalid writes a wrong       read runs one row and one step ahead.
                  voxel.
-R7     serious   An overlap of three positions misses column 32 of    Bricks overlap by four positions, and a brick        Bench run seam, model test of the seam
-                 the previous slice when the shear steps.             composites a 28 x 12 window.
+R7     serious   An overlap of three positions misses column 32 of    Bricks overlap by four positions, so a brick of      Bench run seam, model test of the seam
+                 the previous slice when the shear steps.             16 x 16 rays composites a 12 x 12 window (28 x 12
+                                                                      at four lanes).
 R8     serious   The difference along the sheared ray changes the     g_z = g_r - s_u g_u - s_v g_v before squaring, in    Model test of the ramp volume, bench run
                  gradient magnitude as the view turns.                the RTL and in the model.                            gradient
-R9     minor     LANES = 3 gives beam-dependent entry offsets and no  The RTL supports LANES = 2 and 4.                    Synthesis and a short simulation at
-                 fixed latency.                                                                                            LANES = 2
+R9     minor     LANES = 3 gives beam-dependent entry offsets and no  The RTL supports LANES = 2 and 4. The entry          Every bench run at LANES = 2, synthesis and
+                 fixed latency.                                       offsets of a beam's two steps at LANES = 2 are       a short simulation at LANES = 4 (make
+                                                                      stated in the specification.                         lanes4)
 R10    minor     The swap starts while the finished brick still       The swap starts after the brick's last compositor    Lane assertion (no RAM port used twice),
                  uses the ray RAM, so a port is used twice.           write.                                               brick-change runs
 R11    minor     The brick's last beam is overlap, so a latency       Latency is measured from the last composited beam.   Workload latency figure, lane assertion
                  measured from it reads 8 cycles short.
-R12    minor     With all slice RAMs facing east, one column's pins   Each group of four sits in two columns back to       Floorplan check, placement congestion map
-                 face the other column's back.                        back, every pin edge facing logic.
+R12    minor     With all slice RAMs facing east, one column's pins   Every pin edge faces logic. At two lanes the slice   Floorplan check, placement congestion map
+                 face the other column's back.                        RAMs stand in one column facing east and the ray
+                                                                      RAMs in one column facing west, and no macros
+                                                                      stand back to back.
 R13    minor     The stage table put dependent products in one        The table is recounted at 22 cycles.                 Placed timing at the slow corner, latency
                  stage.                                                                                                    figure
 R14    minor     Cloning covered only registers shared across lanes.  Every datapath register is held to 24 sinks.         Cloning table
@@ -74,4 +85,24 @@ R20    serious   An early or missing voxel_tlast realigns the input   A framing 
 R21    serious   The first engine of a chain has no upstream engine,  A descriptor with load clear starts from fresh rays  Bench runs seam and gradient (acc_in_tvalid
                  and a plan that fills the ray RAM only from acc_in   and takes nothing from acc_in.                       low throughout)
                  leaves it waiting for a load that never comes.
+L1     serious   The first synthesis of the four-lane RTL counts      LANES = 2 with four SRAMs, which the requirements    Synthesis record of the first two-lane run
+                 98,236 cells against the requirements' block of      accept after trial synthesis. The planned size is    and its cell count
+                 about 50,000. A lane maps to about 23,000 cells      about 52,000 cells, two lanes of about 23,000 and
+                 with its 22 multipliers.                             about 6,000 shared.
+T1     minor     Lane 0's ray RAM, started above the 20 um keep-out,  The ray RAM column stands west of the keep-out,      Floorplan check of macro positions,
+                 spans 20.0 to 53.6 um and reaches 4.6 um into lane   with at least 22 um to the core's east edge, and     orientation and pin-edge clearance,
+                 1's band of 49 um, so lane 1's ray RAM sits off its  each ray RAM is centred in its band.                 placement picture
+                 band and lane 0's pin escape faces lane 1's rows.
+T2     minor     The register file was placed both at the north       The clk-domain register file sits at the middle of   Placed timing, cloning table for the knot
+                 middle and between the bands, which differ by about  the block on the band boundary, and the reg_clk      and weight registers
+                 49 um of distance to lane 0 for the fan-out of       front end at the north middle by its pins.
+                 knots and weights.
+T3     minor     16 chains of about 450 flops imply 7,200 scan flops  The outline and the chain lengths are taken from     Floorplan check of starting utilization,
+                 and about 7,500 um2 of cells, not 7,200 um2, and     the two-lane netlist. The reg_clk chain is short,    scan shift simulation through every chain
+                 the reg_clk domain holds far fewer than 450 flops.   and the 15 clk chains are balanced over the rest.
+T4     minor     The plan's four-lane figures (256-beat swap, 28 x    The two-lane figures replace them in the plan and    Bench runs at LANES = 2 (framing with a
+                 12 window, composited_pct about 60%, eight SRAMs,    in the specification: 128-beat swap and acc_in       128-beat acc_in brick), the
+                 four bands, a 181 x 113 um core) stayed beside the   brick, 12 x 12 window, four SRAMs and two bands.     specification's figures, floorplan check
+                 two-lane ones, and verification reads several of
+                 them.
 =====  ========  ===================================================  ===================================================  ===========================================
