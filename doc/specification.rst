@@ -503,10 +503,8 @@ sequence number, so each brick is cast once.
 scan_en and test_mode are 0 in function. In test_mode the reset synchronizers are
 bypassed so that the resets are controllable, while the retiming flops behind them
 stay in place and are scanned like any other flop, and scan_en is the clock gates' test
-enable. The 16 scan chains are inserted after synthesis, so that no chain crosses a
-clock. One chain holds the few flops of the reg_clk domain and is short, and the other
-15 are balanced over the clk domain, with lengths taken from the scan netlist.
-scan_out is tied low in the RTL.
+enable. Scan flops are swapped in after synthesis and stitched into 16 chains after
+placement (section 9.5). scan_out is tied low in the RTL.
 
 9 Floorplan
 ===========
@@ -573,6 +571,17 @@ over its M4 supply pins. The static drop limit is 3% of the supply per rail. Sig
 adds 2 mW for each SRAM to its Liberty power, whose clock energy alone is about 5.4 mW
 at 1 GHz, so the grid is sized for about 7.5 mW a macro. SRAM-based figures are
 estimates, because the macro views are typical only.
+
+9.5 Scan chains
+---------------
+
+The 16 scan chains are stitched by placement, so that no chain crosses a clock. One
+chain holds the few flops of the reg_clk domain and is short. The other 15 are
+balanced over the clk domain, with lengths taken from the scan netlist. They cut the
+core's flops into 15 columns of equal count, west to east, and take each column's
+flops clock gate by clock gate, so that neighbouring flops of a chain mostly hang on
+one branch of the clock tree and need few hold buffers. Each chain starts and ends
+near the north edge, where the scan pins are.
 
 10 Clocks and timing budgets
 ============================
