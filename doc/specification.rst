@@ -199,12 +199,12 @@ v_lo <= v <= v_hi (the descriptor's window) and its mask flag is clear:
 where R_c, G_c and B_c are the classified colour. A masked ray is never changed again
 within the brick, and keeps its flag when it is drained. A loaded ray whose T is
 already below the threshold but whose mask is clear is composited once more and then
-masked. A ray outside the window, or in slices 0 to 2, is not written. Only where all samples and gradients are defined can
-a ray be composited, so the window must lie within 2 <= u <= W - 3 when s_u >= 0 and
-within 3 <= u <= W - 2 when s_u < 0. Likewise v must lie within 2 to 13 when s_v >= 0
-and within 3 to 14 when s_v < 0. With W = 16 the largest window is therefore 12 x 12
-rays for either sign, 2 to 13 in u and v, moved by one to 3 to 14 along an axis whose
-shear is negative.
+masked. A ray outside the window, or in slices 0 to 2, is not written. Only where all
+samples and gradients are defined can a ray be composited, so the window must lie
+within 2 <= u <= W - 3 when s_u >= 0 and within 3 <= u <= W - 2 when s_u < 0.
+Likewise v must lie within 2 to 13 when s_v >= 0 and within 3 to 14 when s_v < 0. With
+W = 16 the largest window is therefore 12 x 12 rays for either sign, 2 to 13 in u and
+v, moved by one to 3 to 14 along an axis whose shear is negative.
 
 3.6 Ray words and fresh rays
 ----------------------------
@@ -317,10 +317,10 @@ part of its set-up.
 ------------
 
 Each lane has two fakeregfile_128x64 macros behind the ram_2p_128x64 wrapper, four in
-the block, all clocked by clk with wmask tied to all ones. A read returns the word in the cycle after
-its address, and a read of an address written in the same cycle returns the old word.
-The design never reads and writes one address in one cycle, and an assertion in the
-lane checks that.
+the block, all clocked by clk with wmask tied to all ones. A read returns the word in
+the cycle after its address, and a read of an address written in the same cycle
+returns the old word. The design never reads and writes one address in one cycle, and
+an assertion in the lane checks that.
 
 ==========  ============================================  =================================
 Memory      Word at the address of ray (u, v)             Access
@@ -670,11 +670,11 @@ cells with 13,600.9 um2 of cells after the scan swap, in a core of 216.864 x 135
 um at 53.92% starting utilization, with LATENCY = 22 and DRAIN_START = 4. Two changes
 followed the freeze, each for a recorded reason. Review findings R18 to R20 changed
 the reset retiming, the recovery and the range of the shear ("render_engine: design
-review of the plan", section 1). The lane count was then changed from 4 to 2, as the top's default value of LANES,
-because the synthesis count of section 12.1 was nearly twice the block size that the
-requirements give. The outline, LATENCY and DRAIN_START were frozen again with the
-two-lane RTL, from its first synthesis. A later RTL change needs a reason from a
-report, a review or a failing test, recorded with the change.
+review of the plan", section 1). The lane count was then changed from 4 to 2, as the
+top's default value of LANES, because the synthesis count of section 12.1 was nearly
+twice the block size that the requirements give. The outline, LATENCY and DRAIN_START
+were frozen again with the two-lane RTL, from its first synthesis. A later RTL change
+needs a reason from a report, a review or a failing test, recorded with the change.
 
 12.3 Frozen values at two lanes
 -------------------------------
