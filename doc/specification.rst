@@ -516,51 +516,60 @@ The outline is a rectangle whose core is 1.6 times as wide as it is high, sized 
 54% starting utilization. Starting utilization is taken at the floorplan, after the
 scan flop swap and before any buffering, as standard cell and macro area over core
 area. With A_cells the cell area of the scan netlist and A_macros = 4 x 8.36 x 33.6 um2
-= 1,124 um2, the core is
+= 1,123.6 um2, the core is
 
    H = sqrt((A_cells + A_macros) / (0.54 x 1.6)),   W = 1.6 H
 
-snapped to the row height (0.27 um) and the site width (0.054 um). The plan's estimate
-of about 7,500 um2 of cells after the scan swap gives a core of about 160 x 100 um.
-The outline frozen with the two-lane RTL is given in section 12.3.
+snapped to the row height (0.27 um) and the site width (0.054 um). The first two-lane
+synthesis gives 6,862.1 um2 of cells, and A_cells = 7,434.3 um2 after the scan swap.
+H is then 99.52 um, which snaps to 369 rows or 99.630 um, and W is 159.408 um. The
+core of 15,881.8 um2 starts at 53.88% utilization. A margin of 2.16 um on every side
+holds the pins, which gives a die of 163.728 x 103.950 um. The frozen outline is given
+in section 12.3.
 
 9.2 Placement of units and memories
 -----------------------------------
 
 Data flows from west to east. The two lanes are horizontal bands of half the core
-height, about 50 um, with lane 0 in the south. A macro is 33.6 um tall, so each end of
-a band holds one macro, centred in its band, which leaves about 8 um of rows above
-and below it at H = 100 um. No two macros stand back to back.
+height, 49.815 um, with lane 0 in the south. A macro is 33.6 um tall, so each end of a
+band holds one macro, centred in its band with about 8 um of rows above and below
+it. No two macros stand back to back.
 
-Both slice RAMs stand in one column at the west end of the core. They are mirrored
-(MY), so that their pin edges face east into their lanes. The gap between them, H/2 -
-33.6 um or about 16 um, lies at the middle of the west edge and holds the voxel input
-and rotator, next to the voxel pins. Both ray RAMs stand in one column in orientation
-R0, with their pin edges facing west toward the compositors. At least 10 um of rows
-lie in front of every pin edge, for pin escape and hold buffers.
+Both slice RAMs stand in one column at the core's west edge. They are mirrored (MY),
+so that their pin edges face east into their lanes. The gap between them, about 16 um
+(H/2 less a macro's height), lies at the middle of the west edge and holds the voxel
+input and rotator, next to the voxel pins. Both ray RAMs stand in one column in orientation R0,
+with their pin edges facing west toward the compositors. The lanes' datapaths fill the
+120 um between the two columns, and at least 10 um of rows lie in front of every pin
+edge, for pin escape and hold buffers.
 
-The chip's thermal monitor takes a 20 x 20 um keep-out at the southeast corner, carried
-as a placement blockage and as routing blockages on M1 to M4. Lane 0's ray RAM,
-centred in its band, spans the height of the keep-out, so the ray RAM column stands
-west of it, with at least 22 um between the column's east side and the core's east
-edge. A ray RAM stacked above the keep-out instead would cross into lane 1's band.
+The chip's thermal monitor takes a 20 x 20 um keep-out at the southeast corner of the
+die, carried as a placement blockage and as routing blockages on M1 to M4. Lane 0's
+ray RAM, centred in its band, spans the height of the keep-out, so the ray RAM column
+stands west of it, with at least 22 um between the column's east side and the core's
+east edge. At 22.04 um the column stands 4.2 um clear of the keep-out. A ray RAM
+stacked above the keep-out instead would cross into lane 1's band.
 
 The accumulator swap sits in the strip between the ray RAM column and the east edge,
 above the keep-out, next to its pins. It reaches the ray RAMs' pin edges around or
 over the macros on M5 to M7. The clk-domain register file sits at the middle of the
 block on the boundary between the two bands, because its transfer function knots,
-weights and shear fan out to both lanes. The reg_clk front end sits at the north
-middle beside its pins.
+weights and shear fan out to both lanes. A region of four times its cell area, about
+60.6 x 30.3 um at the centre of the core, holds it there. The reg_clk front end sits
+at the north middle beside its pins.
 
 9.3 Pins
 --------
 
-Pins are placed by interface. The voxel stream (67 pins) is on the west edge around
-its middle. The accumulator streams (263 pins) are on the east edge above the
-keep-out, acc_out (132 pins) in the south half and acc_in (131 pins) in the north
-half, on M4 and M6. At H = 100 um the edge above the keep-out is about 78 um long, so
-each layer carries a pin about every 0.59 um. The register port, clocks, resets and
-scan pins (114 pins) are on the north edge, with clk and reg_clk near the middle.
+Pins are placed by interface. The voxel stream (67 pins) is on the west edge between
+the two slice RAMs, from about 43.9 to 59.9 um above the die's south edge. The
+accumulator streams (263 pins) are on the east edge above the keep-out, acc_out (132
+pins) in the south half and acc_in (131 pins) in the north half, on M4 and M6. The
+edge above the keep-out is about 81 um long, so each layer carries a pin about every
+0.61 um. The register port, clocks, resets and scan pins (114 pins) are on the north
+edge. clk enters at its middle on M5. The register port, reg_clk and the resets lie
+within 30% to 70% of the width, the scan inputs within 10% to 30% and the scan outputs
+within 70% to 90%.
 
 9.4 Power grid
 --------------
@@ -662,6 +671,11 @@ cells, and the shared logic maps to about 6,000. Two lanes give the count neares
 52,000 cells (two lanes of about 23,000 and about 6,000 shared). The throughput target
 is one sample per lane per clock, which two lanes meet as four would.
 
+The first synthesis of the two-lane RTL counts 52,804 cells (49,729 without buffers),
+with 7,860 flops and 92 clock gates, and four SRAMs. All flops but the 12 of the
+synchronizers and reset synchronizers are swapped to scan flops, which raises the
+cell area from 6,862.1 um2 to 7,434.3 um2 (section 9.1).
+
 12.2 RTL freeze
 ---------------
 
@@ -673,8 +687,9 @@ the reset retiming, the recovery and the range of the shear ("render_engine: des
 review of the plan", section 1). The lane count was then changed from 4 to 2, as the
 top's default value of LANES, because the synthesis count of section 12.1 was nearly
 twice the block size that the requirements give. The outline, LATENCY and DRAIN_START
-were frozen again with the two-lane RTL, from its first synthesis. A later RTL change
-needs a reason from a report, a review or a failing test, recorded with the change.
+are frozen again with the two-lane RTL, from its first synthesis (section 9.1), once
+its placement and global route are judged. A later RTL change needs a reason from a
+report, a review or a failing test, recorded with the change.
 
 12.3 Frozen values at two lanes
 -------------------------------
