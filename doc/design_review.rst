@@ -85,8 +85,8 @@ R20    serious   An early or missing voxel_tlast realigns the input   A framing 
 R21    serious   The first engine of a chain has no upstream engine,  A descriptor with load clear starts from fresh rays  Bench runs seam and gradient (acc_in_tvalid
                  and a plan that fills the ray RAM only from acc_in   and takes nothing from acc_in.                       low throughout)
                  leaves it waiting for a load that never comes.
-L1     serious   The first synthesis of the four-lane RTL counts      LANES = 2 with four SRAMs, which the requirements    Synthesis record of the first two-lane run
-                 98,236 cells against the requirements' block of      accept after trial synthesis. The planned size is    and its cell count
+L1     serious   The first synthesis of the four-lane RTL counts      LANES = 2 with four SRAMs, which the requirements    Run 08, the first two-lane synthesis, and
+                 98,236 cells against the requirements' block of      accept after trial synthesis. The planned size is    its cell count (52,804)
                  about 50,000. A lane maps to about 23,000 cells      about 52,000 cells, two lanes of about 23,000 and
                  with its 22 multipliers.                             about 6,000 shared.
 T1     minor     Lane 0's ray RAM, started above the 20 um keep-out,  The ray RAM column stands west of the keep-out,      Floorplan check of macro positions,
