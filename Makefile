@@ -140,12 +140,17 @@ CHECK_FLOORPLAN = PLACED_DB=$(FLOW_DIR)/3_place.odb FLOORPLAN_DB=$(FLOW_DIR)/2_2
 check-floorplan: $(FLOW_DIR)/3_place.odb
 	FLOW_SETTINGS=flow/config.mk $(CHECK_FLOORPLAN)
 
-# The check must reject settings that route signals above M7.
+# The check must reject settings that route signals above M7, and a ray RAM
+# that is turned and moved into the east strip.
 check-floorplan-bad: $(FLOW_DIR)/3_place.odb
 	mkdir -p $(FLOW_DIR)/reports
 	FLOW_SETTINGS=tests/cases/floorplan_bad.mk $(CHECK_FLOORPLAN) > $(FLOW_DIR)/reports/check_floorplan_bad.log 2>&1; \
 		test $$? -eq 1
 	grep "^FAIL  settings/max_routing_layer" $(FLOW_DIR)/reports/check_floorplan_bad.log
+	FLOW_SETTINGS=flow/config.mk FLOORPLAN_CHANGE=tests/cases/floorplan_bad.tcl $(CHECK_FLOORPLAN) \
+		> $(FLOW_DIR)/reports/check_floorplan_bad_ram.log 2>&1; test $$? -eq 1
+	grep "^FAIL  srams/ray0/orientation" $(FLOW_DIR)/reports/check_floorplan_bad_ram.log
+	grep "^FAIL  srams/ray0/column" $(FLOW_DIR)/reports/check_floorplan_bad_ram.log
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

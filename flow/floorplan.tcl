@@ -32,11 +32,11 @@ set row_height   0.270
 # The margin holds the pins, and is a whole number of sites and rows.
 set margin 2.16
 
-# The outline is frozen with the RTL. It was sized from 13,600.9 um2 of cells
-# and 2,247.2 um2 of SRAM at 54% and snapped to rows and sites, and the sizing
+# The outline is frozen with the RTL. It was sized from 7,434.3 um2 of cells
+# and 1,123.6 um2 of SRAM at 54% and snapped to rows and sites, and the sizing
 # below is kept only to report a change of the netlist.
-set core_height 135.540
-set core_width  216.864
+set core_height 99.630
+set core_width  159.408
 set sized_area   [expr {($cell_area + $macro_area) / $utilization}]
 set sized_height [expr {round(sqrt($sized_area / $aspect_ratio) / $row_height) * $row_height}]
 set sized_width  [expr {round($aspect_ratio * $sized_height / $site_width) * $site_width}]
@@ -94,38 +94,24 @@ foreach row [$block getRows] {
 # ---------------------------------------------------------------------------
 # SRAM columns
 # ---------------------------------------------------------------------------
-# Each lane owns a horizontal band, with its slice RAM at the west end and its
-# ray RAM at the east end. Each group of four stands in two columns back to
-# back. Lanes 0 and 2 share one column and lanes 1 and 3 the other, so that
-# every macro stays near the middle of its band.
+# Each lane owns a horizontal band, lane 0 in the south, with its slice RAM at
+# the west end and its ray RAM at the east end, each centred in its band. The
+# slice RAMs stand flush with the west edge, mirrored so that their pins face
+# east into the lanes. The ray RAMs face west towards the compositors and
+# stand west of the keep-out, so that lane 0's ray RAM can be centred in its
+# band and the accumulator swap keeps a strip along the east edge.
 set sram_width  8.36
 set sram_height 33.6
-set band        [expr {($core_y1 - $core_y0) / 4}]
+set lanes       2
+set band        [expr {($core_y1 - $core_y0) / $lanes}]
+set east_strip  22.0
 
-# Rows in front of every pin edge take the pin escape and the hold buffers.
-set pin_front 12.96
-
-# The southern ray RAM stands clear of the keep-out and of its routing blockage.
-set keepout_clearance 2.16
-
-set west_r0_x [expr {$core_x0 + $pin_front}]
-set west_my_x [expr {$west_r0_x + $sram_width}]
-set east_my_x [expr {$core_x1 - $pin_front - $sram_width}]
-set east_r0_x [expr {$east_my_x - $sram_width}]
-
-set columns [dict create \
-    slice,0 [list $west_r0_x R0] \
-    slice,2 [list $west_r0_x R0] \
-    slice,1 [list $west_my_x MY] \
-    slice,3 [list $west_my_x MY] \
-    ray,0   [list $east_my_x MY] \
-    ray,2   [list $east_my_x MY] \
-    ray,1   [list $east_r0_x R0] \
-    ray,3   [list $east_r0_x R0]]
-
-proc snap {value grid origin} {
-    return [expr {$origin + round(($value - $origin) / $grid) * $grid}]
+proc snap_down {value grid origin} {
+    return [expr {$origin + floor(($value - $origin) / $grid + 1e-6) * $grid}]
 }
+
+set slice_x $core_x0
+set ray_x   [snap_down [expr {$core_x1 - $east_strip - $sram_width}] $site_width $core_x0]
 
 set srams {}
 foreach inst [$block getInsts] {
@@ -135,33 +121,17 @@ foreach inst [$block getInsts] {
     }
     dict set srams $memory,$lane $inst
 }
-if {[dict size $srams] != 8} {
-    error "floorplan: found [dict size $srams] SRAMs, expected 8"
+if {[dict size $srams] != 2 * $lanes} {
+    error "floorplan: found [dict size $srams] SRAMs, expected [expr {2 * $lanes}]"
 }
 
-foreach memory {slice ray} {
-    set floor $core_y0
-    if {$memory eq "ray"} {
-        set floor [expr {$keepout_size + $keepout_clearance}]
-    }
-    set column_top [dict create $west_r0_x $core_y0 $west_my_x $core_y0 \
-                                $east_my_x $floor   $east_r0_x $core_y0]
-    foreach lane {0 1 2 3} {
-        lassign [dict get $columns $memory,$lane] x orientation
-        set lowest [dict get $column_top $x]
-        set centre [expr {$core_y0 + ($lane + 0.5) * $band}]
-        set y [expr {min(max($centre - $sram_height / 2, $lowest), $core_y1 - $sram_height)}]
-        set y [expr {$core_y0 + floor(($y - $core_y0) / $row_height + 1e-6) * $row_height}]
-        if {$y < $lowest - 1e-6} {
-            set y [expr {$y + $row_height}]
-        }
-        if {$y + $sram_height > $core_y1 + 1e-6} {
-            error "floorplan: the $memory RAM of lane $lane does not fit in its column"
-        }
-        dict set column_top $x [expr {$y + $sram_height + $row_height}]
-        place_macro -macro_name [[dict get $srams $memory,$lane] getName] \
-            -location [list [snap $x $site_width $core_x0] $y] -orientation $orientation
-    }
+foreach lane {0 1} {
+    set centre [expr {$core_y0 + ($lane + 0.5) * $band}]
+    set y [snap_down [expr {$centre - $sram_height / 2}] $row_height $core_y0]
+    place_macro -macro_name [[dict get $srams slice,$lane] getName] \
+        -location [list $slice_x $y] -orientation MY
+    place_macro -macro_name [[dict get $srams ray,$lane] getName] \
+        -location [list $ray_x $y] -orientation R0
 }
 
 foreach inst [dict values $srams] {
@@ -169,6 +139,43 @@ foreach inst [dict values $srams] {
     puts [format "floorplan: %-36s %-3s at %8.3f %8.3f" [$inst getName] [$inst getOrient] \
         [expr {double([lindex [$inst getLocation] 0]) / $dbu}] [expr {double([lindex [$inst getLocation] 1]) / $dbu}]]
 }
+
+# The rows between lane 0's ray RAM and the keep-out would be a sliver of a
+# few sites with no tap of their own, so they take no cells.
+set ray_box [[dict get $srams ray,0] getBBox]
+odb::dbBlockage_create $block [$ray_box xMax] [$ray_box yMin] $keepout_x0 $keepout_y1
+
+# ---------------------------------------------------------------------------
+# Register file region
+# ---------------------------------------------------------------------------
+# The transfer function knots and the weights fan out to both lanes, so the
+# clk-domain register file is held to a region at the middle of the block, on
+# the boundary between the bands. The region is twice the module's cell area,
+# twice as wide as it is high. Clones made later join no group and move to
+# their sinks.
+set register_area 0.0
+set register_cells {}
+foreach inst [$block getInsts] {
+    if {![string match u_register_file/* [$inst getName]]} continue
+    set master [$inst getMaster]
+    set register_area [expr {$register_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    lappend register_cells $inst
+}
+set region_height [expr {sqrt(2 * $register_area)}]
+set region_width  [expr {2 * $region_height}]
+set centre_x [expr {($core_x0 + $core_x1) / 2}]
+set centre_y [expr {($core_y0 + $core_y1) / 2}]
+
+set region [odb::dbRegion_create $block register_file]
+odb::dbBox_create $region \
+    [expr {round(($centre_x - $region_width / 2) * $dbu)}] [expr {round(($centre_y - $region_height / 2) * $dbu)}] \
+    [expr {round(($centre_x + $region_width / 2) * $dbu)}] [expr {round(($centre_y + $region_height / 2) * $dbu)}]
+set group [odb::dbGroup_create $region register_file]
+foreach inst $register_cells {
+    $group addInst $inst
+}
+puts [format "floorplan: register file of %d cells, %.1f um2, in a region of %.1f x %.1f um" \
+    [llength $register_cells] $register_area $region_width $region_height]
 
 # ---------------------------------------------------------------------------
 # Rows and taps
@@ -197,13 +204,15 @@ proc span {low high} {
     return [format "%.3f-%.3f" $low $high]
 }
 
-# Voxel stream at the middle of the west edge
+# Voxel stream at the middle of the west edge, in the gap between the slice
+# RAMs, whose backs face the edge
+set gap_low  [expr {double([[[dict get $srams slice,0] getBBox] yMax]) / $dbu}]
+set gap_high [expr {double([[[dict get $srams slice,1] getBBox] yMin]) / $dbu}]
 set voxel_pins [port_names {voxel_*}]
-set_io_pin_constraint -pin_names $voxel_pins \
-    -region left:[span [expr {0.30 * $die_height}] [expr {0.70 * $die_height}]]
+set_io_pin_constraint -pin_names $voxel_pins -region left:[span $gap_low $gap_high]
 
 # Accumulator streams on the east edge above the keep-out, acc_out south of acc_in
-set east_low  [expr {$keepout_size + $keepout_clearance}]
+set east_low  [expr {$keepout_size + 1.0}]
 set east_high [expr {$die_height - $margin}]
 set east_mid  [expr {($east_low + $east_high) / 2}]
 set_io_pin_constraint -pin_names [port_names {acc_out_*}] -region right:[span $east_low $east_mid]

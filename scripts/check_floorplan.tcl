@@ -71,6 +71,11 @@ judge outline/aspect [expr {abs($width / $height - 1.6) <= 0.005}] \
 # Placed design
 # ---------------------------------------------------------------------------
 read_db $::env(PLACED_DB)
+
+# A bad input may change the placed design in memory before it is judged.
+if {[info exists ::env(FLOORPLAN_CHANGE)]} {
+    source $::env(FLOORPLAN_CHANGE)
+}
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set die   [corners [$block getDieArea]]
@@ -178,33 +183,55 @@ foreach bterm [$block getBTerms] {
 judge pins/layers [expr {[llength $high] == 0}] "signal pins up to M7, supply pins on M8 and M9; wrong: [lrange $high 0 4]"
 
 # ---------------------------------------------------------------------------
-# SRAM orientation and pin-edge clearance
+# SRAM columns, orientation and pin-edge clearance
 # ---------------------------------------------------------------------------
+lassign $core core_x0 core_y0 core_x1 core_y1
+set lanes 2
+set band  [expr {($core_y1 - $core_y0) / $lanes}]
+
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
-judge srams/count [expr {[llength $macros] == 8}] "[llength $macros] macros, target 8"
+judge srams/count [expr {[llength $macros] == 2 * $lanes}] "[llength $macros] macros, target [expr {2 * $lanes}]"
 
-set clearance 10.0
-set halo      1.08
-set orientations [dict create slice {} ray {}]
+# Slice RAMs face east from the west edge, ray RAMs face west and leave a
+# strip of at least 22 um to the east edge.
+set clearance  10.0
+set halo       1.08
+set east_strip 22.0
 foreach inst $macros {
     set name [$inst getName]
     set orient [$inst getOrient]
-    regexp {u_(slice|ray)_ram} $name -> memory
-    dict lappend orientations $memory $orient
+    if {![regexp {g_lane\[(\d+)\]\.u_lane/u_(slice|ray)_ram} $name -> lane memory]} {
+        judge srams/$name/name 0 "no lane's slice or ray RAM"
+        continue
+    }
     lassign [corners [$inst getBBox]] x0 y0 x1 y1
+
+    set target [expr {$memory eq "slice" ? "MY" : "R0"}]
+    judge srams/$memory$lane/orientation [expr {$orient eq $target}] "$orient, target $target"
+
+    set centre      [expr {($y0 + $y1) / 2}]
+    set band_centre [expr {$core_y0 + ($lane + 0.5) * $band}]
+    judge srams/$memory$lane/band [expr {abs($centre - $band_centre) <= 0.27}] \
+        [format "centre at %.2f um, band centre %.2f um" $centre $band_centre]
+
+    if {$memory eq "slice"} {
+        judge srams/$memory$lane/column [expr {abs($x0 - $core_x0) < 0.001}] \
+            [format "west side at %.3f um, core edge at %.3f um" $x0 $core_x0]
+    } else {
+        judge srams/$memory$lane/column [expr {$core_x1 - $x1 >= $east_strip - 1e-6}] \
+            [format "%.2f um to the core's east edge, at least %.0f" [expr {$core_x1 - $x1}] $east_strip]
+        judge srams/$memory$lane/keepout [expr {$x1 < [lindex $keepout 0]}] \
+            [format "east side at %.2f um, keep-out from %.2f um" $x1 [lindex $keepout 0]]
+    }
 
     if {$orient eq "R0"} {
         set front [list [expr {$x0 - $halo - $clearance}] $y0 [expr {$x0 - $halo}] $y1]
-    } elseif {$orient eq "MY"} {
-        set front [list [expr {$x1 + $halo}] $y0 [expr {$x1 + $halo + $clearance}] $y1]
     } else {
-        judge srams/$name/orientation 0 "$orient, target R0 or MY"
-        continue
+        set front [list [expr {$x1 + $halo}] $y0 [expr {$x1 + $halo + $clearance}] $y1]
     }
-
     set rows 0.0
     foreach row [$block getRows] {
         set rows [expr {$rows + [overlap [corners [$row getBBox]] $front]}]
@@ -214,14 +241,52 @@ foreach inst $macros {
         if {$other ne $inst} { set blocked [expr {$blocked + [overlap [corners [$other getBBox]] $front]}] }
     }
     set share [expr {$rows / [overlap $front $front]}]
-    judge srams/$name/clearance [expr {$share >= 0.95 && $blocked == 0.0}] \
-        [format "%s, rows cover %.0f%% of the %.0f um in front of the pin edge" $orient [expr {100 * $share}] $clearance]
+    judge srams/$memory$lane/clearance [expr {$share >= 0.95 && $blocked == 0.0}] \
+        [format "rows cover %.0f%% of the %.0f um in front of the pin edge" [expr {100 * $share}] $clearance]
 }
 
-foreach memory {slice ray} {
-    set sorted [lsort [dict get $orientations $memory]]
-    judge srams/$memory/columns [expr {$sorted eq {MY MY R0 R0}}] "orientations $sorted, target two R0 and two MY"
+# ---------------------------------------------------------------------------
+# Register file and voxel pins
+# ---------------------------------------------------------------------------
+# The clk-domain register file sits at the middle of the block on the band
+# boundary. Its cells' centroid must lie within a tenth of the core's height.
+set sum_x 0.0
+set sum_y 0.0
+set count 0
+foreach inst [$block getInsts] {
+    if {![string match u_register_file/* [$inst getName]]} continue
+    lassign [corners [$inst getBBox]] x0 y0 x1 y1
+    set sum_x [expr {$sum_x + ($x0 + $x1) / 2}]
+    set sum_y [expr {$sum_y + ($y0 + $y1) / 2}]
+    incr count
 }
+if {$count > 0} {
+    set offset_x [expr {$sum_x / $count - ($core_x0 + $core_x1) / 2}]
+    set offset_y [expr {$sum_y / $count - ($core_y0 + $core_y1) / 2}]
+    set reach    [expr {0.1 * ($core_y1 - $core_y0)}]
+    judge placed/register_file [expr {abs($offset_x) <= $reach && abs($offset_y) <= $reach}] \
+        [format "%d cells, centroid %.1f um east and %.1f um north of the core's centre, within %.1f" \
+            $count $offset_x $offset_y $reach]
+} else {
+    judge placed/register_file 0 "no cell of u_register_file found"
+}
+
+set gap_low  1e9
+set gap_high -1e9
+foreach inst $macros {
+    if {![string match *u_slice_ram* [$inst getName]]} continue
+    lassign [corners [$inst getBBox]] x0 y0 x1 y1
+    set gap_low  [expr {min($gap_low, $y1)}]
+    set gap_high [expr {max($gap_high, $y0)}]
+}
+set outside {}
+foreach bterm [$block getBTerms] {
+    if {![string match voxel_* [$bterm getName]] || ![llength [$bterm getBPins]]} continue
+    lassign [pin_edge $bterm] side y
+    if {$y < $gap_low || $y > $gap_high} { lappend outside [$bterm getName] }
+}
+judge pins/voxel_gap [expr {$gap_low < $gap_high && [llength $outside] == 0}] \
+    [format "gap between the slice RAMs %.2f to %.2f um; outside: %s" $gap_low $gap_high [lrange $outside 0 4]]
 
 # ---------------------------------------------------------------------------
 # Result
