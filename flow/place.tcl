@@ -29,6 +29,56 @@ repair_tie_fanout -separation 0 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0
 source flow/padding.tcl
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
+# ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+# Every switching port meets one buffer of its own, so that the port's driver
+# and load see a single known cell. Synthesis and repair leave some ports
+# wired straight to logic (acc_in_tready, cfg_ack and reg_rst_n among them).
+# The scan ports get theirs when the chains are stitched, the clock ports
+# get the tree's root buffers, and unread inputs and tied outputs never switch. The buffers are kept from removal by later
+# repairs.
+set db            [ord::get_db]
+set block         [ord::get_db_block]
+set port_buffer   [$db findMaster BUFx2_ASAP7_75t_L]
+set buffered      0
+set port_buffers  {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND} || [regexp {^(clk|reg_clk|scan_in|scan_out)} $name]} continue
+    set net    [$bterm getNet]
+    set iterms [$net getITerms]
+    set masters [lmap iterm $iterms { [[$iterm getInst] getMaster] getName }]
+    if {[llength $iterms] == 0 || ([llength $iterms] == 1 && [regexp {^(BUF|TIE)} [lindex $masters 0]])} continue
+
+    set buffer [odb::dbInst_create $block $port_buffer "port_buffer$buffered"]
+    set inner  [odb::dbNet_create $block "port_buffer${buffered}_net"]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+    }
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend port_buffers $buffer
+    incr buffered
+}
+source flow/supplies.tcl
+foreach buffer $port_buffers {
+    $buffer setDoNotTouch 1
+}
+puts "place: $buffered ports given a buffer"
+
 # The functional SDC holds scan_en and test_mode constant, and repair_design
 # then leaves their nets unbuffered. Free them for the repair so that the
 # 13,000 scan enables get a buffer tree.
