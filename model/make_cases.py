@@ -92,8 +92,10 @@ TISSUE_KNOTS = (
 
 GREY_KNOTS = tuple((16 * i - (i == 16), 200 - 8 * i, 40 + 4 * i, 255) for i in range(model.KNOTS))
 
-WORKLOAD_VIEW = View(shear_u=64, shear_v=32, weight_z=128, threshold=300,
-                     ramp_low=1, ramp_slope=24, knots=TISSUE_KNOTS)
+TISSUE_VIEW = View(shear_u=64, shear_v=32, weight_z=128, threshold=300,
+                   ramp_low=1, ramp_slope=24, knots=TISSUE_KNOTS)
+
+WORKLOAD_VIEW = replace(TISSUE_VIEW, shear_u=-64)
 
 GRADIENT_VIEW = View(shear_u=0, shear_v=0, weight_z=128, threshold=0,
                      ramp_low=0, ramp_slope=255, knots=GREY_KNOTS)
@@ -127,23 +129,27 @@ class Result:
 def workload_case():
     view = WORKLOAD_VIEW
     depth = 32
+    u_lo, u_hi, v_lo, v_hi = model.widest_window(view.shear_u, view.shear_v)
     bricks = []
     sources = []
     for y0 in range(-10, 62, 12):
-        for x0 in range(-19, 65, 28):
+        for x0 in range(-u_lo, 80 - u_lo, 12):
             front = Brick(origin=(x0, y0, -1), depth=depth, phase_u=40, phase_v=200,
-                          sequence=len(bricks) + 1, load=False, final=False)
+                          sequence=len(bricks) + 1, load=False, final=False, window=(u_lo, u_hi, v_lo, v_hi))
             back = model.continuation(front, view, sequence=len(bricks) + 2, final=True)
             bricks += [front, back]
             sources += [None, len(bricks) - 2]
-    return Case("workload", "The 64-cube test volume at s_u = 64 and s_v = 32, in 18 tiles of 28 x 12 rays "
-                "that cover the sheared base plane. Each tile is a front brick of 32 slices with fresh "
-                "rays, followed by the back brick of the next 32 slices, which loads the front brick's "
-                "rays and is final.", test_volume(), view, bricks, sources)
+    tiles = len(bricks) // 2
+    return Case("workload", f"The 64-cube test volume at s_u = {view.shear_u} and s_v = {view.shear_v}, in "
+                f"{tiles} tiles of 12 x 12 rays that cover the sheared base plane. Each tile is a front brick of "
+                f"{depth} slices with fresh rays, followed by the back brick of the next {depth} slices, which "
+                "loads the front brick's rays and is final. The negative s_u moves the window to 3 to 14 in u, "
+                "so the last composited ray of every brick is in the second step of its beam.",
+                test_volume(), view, bricks, sources)
 
 
 def shear_case():
-    view = replace(WORKLOAD_VIEW, shear_u=200, shear_v=160, weight_z=77)
+    view = replace(TISSUE_VIEW, shear_u=200, shear_v=160, weight_z=77)
     first = Brick(origin=(10, 20, 18), depth=6, phase_u=100, phase_v=30, sequence=1)
     second = model.continuation(first, view, sequence=2, final=True)
     return Case("shear", "Two bricks of depth 6 at s_u = 200 and s_v = 160 with nonzero phases, so that "
@@ -153,13 +159,13 @@ def shear_case():
                 container_bits=True)
 
 
-SEAM_VIEW = replace(WORKLOAD_VIEW, shear_u=96, shear_v=40)
+SEAM_VIEW = replace(TISSUE_VIEW, shear_u=96, shear_v=40)
 SEAM_BRICKS = [Brick(origin=(x0, 24, 20), depth=5, phase_u=17, phase_v=230, sequence=i + 1, final=True)
-               for i, x0 in enumerate((6, 34))]
+               for i, x0 in enumerate((6, 18))]
 
 
 def seam_case():
-    return Case("seam", "Two bricks side by side, X0 = 6 and 34, at s_u = 96 and s_v = 40, depth 5. Their "
+    return Case("seam", "Two bricks side by side, X0 = 6 and 18, at s_u = 96 and s_v = 40, depth 5. Their "
                 "windows meet at a seam, and the model's own test renders the same rays without bricks.",
                 test_volume(), SEAM_VIEW, SEAM_BRICKS, [None, None])
 
@@ -175,7 +181,7 @@ def gradient_case(name, shear_u):
 
 
 def threshold_case():
-    view = replace(WORKLOAD_VIEW, shear_u=30, shear_v=100, threshold=1500, ramp_low=0, ramp_slope=32)
+    view = replace(TISSUE_VIEW, shear_u=30, shear_v=100, threshold=1500, ramp_low=0, ramp_slope=32)
     brick = Brick(origin=(12, 18, 22), depth=8, phase_u=5, phase_v=250, sequence=1, final=True)
     return Case("threshold", "A dense, strongly textured volume with a threshold of 1500, so that most "
                 "rays are masked within a few of the 8 slices.", dense_volume(), view, [brick], [None])
@@ -184,12 +190,12 @@ def threshold_case():
 def small_case():
     brick = Brick(origin=(16, 30, 26), depth=2, phase_u=90, phase_v=60, sequence=1)
     return Case("small", "One brick of depth 2 with fresh rays, not final.",
-                test_volume(), WORKLOAD_VIEW, [brick], [None])
+                test_volume(), TISSUE_VIEW, [brick], [None])
 
 
-def random_rays(seed):
+def random_rays(seed, width=model.WIDTH):
     """Ray words with random colour, T and masks, and junk in bits 63:49."""
-    index = np.arange(model.ROWS * model.WIDTH)
+    index = np.arange(model.ROWS * width)
     words = []
     for value, junk in zip(mix(index, seed=seed).tolist(), mix(index, seed=seed + 1).tolist()):
         red, green, blue, trans = [(value >> shift) & 0xFFF for shift in (0, 12, 24, 36)]
@@ -202,21 +208,32 @@ def small_load_case():
     brick = Brick(origin=(16, 30, 26), depth=2, phase_u=90, phase_v=60, sequence=1, load=True, final=True)
     return Case("small_load", "The brick of the small case with load set. Its acc_in rays have random "
                 "colour and T, about one in eight masked, and junk in bits 63:49 that the engine must "
-                "ignore.", test_volume(), WORKLOAD_VIEW, [brick], [random_rays(seed=3)])
+                "ignore.", test_volume(), TISSUE_VIEW, [brick], [random_rays(seed=3)])
 
 
-LANES2_WINDOW = (2, 13, 2, 13)
-
-
-def lanes2_small_case():
-    view = replace(WORKLOAD_VIEW, shear_u=200, shear_v=160, weight_z=77)
-    first = Brick(origin=(22, 26, 24), depth=3, phase_u=100, phase_v=30, sequence=1, window=LANES2_WINDOW, lanes=2)
+# ---------------------------------------------------------------------------
+# Four lanes
+# ---------------------------------------------------------------------------
+def lanes4_small_case():
+    view = replace(TISSUE_VIEW, shear_u=200, shear_v=160, weight_z=77)
+    first = Brick(origin=(22, 26, 24), depth=3, phase_u=100, phase_v=30, sequence=1,
+                  window=model.widest_window(0, 0, lanes=4), lanes=4)
     second = model.continuation(first, view, sequence=2, final=True)
-    return Case("lanes2_small", "Two bricks of 16 x 16 rays for LANES = 2, depth 3, at s_u = 200 and s_v = 160, "
-                "composited over 2 to 13 in u and v. step_u and step_v both take 0 and 1. The second brick "
-                "continues the first along its rays and loads its output. Bits 15:12 of every voxel "
-                "container carry a pattern that the engine must ignore.", test_volume(), view,
+    return Case("lanes4_small", "Two bricks of 32 x 16 rays for LANES = 4, depth 3, at s_u = 200 and s_v = "
+                "160, composited over 2 to 29 in u and 2 to 13 in v. step_u and step_v both take 0 and 1. The "
+                "second brick continues the first along its rays and loads its output. Bits 15:12 of every "
+                "voxel container carry a pattern that the engine must ignore.", test_volume(), view,
                 [first, second], [None, 0], container_bits=True)
+
+
+def lanes4_signed_case():
+    view = replace(TISSUE_VIEW, shear_u=-200, shear_v=-160, weight_z=77)
+    brick = Brick(origin=(24, 30, 20), depth=4, phase_u=100, phase_v=30, sequence=1, load=True, final=True,
+                  window=model.widest_window(view.shear_u, view.shear_v, lanes=4), lanes=4)
+    return Case("lanes4_signed", "One brick of 32 x 16 rays for LANES = 4, depth 4, at s_u = -200 and s_v = "
+                "-160, composited over 3 to 30 in u and 3 to 14 in v, so that step_u and step_v both take -1 "
+                "and 0 and lane 0 takes the last lane's word of the previous beam. It loads random rays.",
+                test_volume(), view, [brick], [random_rays(seed=7, width=32)])
 
 
 # ---------------------------------------------------------------------------
@@ -229,37 +246,36 @@ def signed_brick(view, origin, depth, phase_u, phase_v, sequence=1, final=True):
 
 
 def shear_negative_case():
-    view = replace(WORKLOAD_VIEW, shear_u=-200, shear_v=-160, weight_z=77)
-    first = signed_brick(view, (30, 36, 18), 6, 100, 30, final=False)
+    view = replace(TISSUE_VIEW, shear_u=-200, shear_v=-160, weight_z=77)
+    first = signed_brick(view, (40, 44, 18), 6, 100, 30, final=False)
     second = model.continuation(first, view, sequence=2, final=True)
     return Case("shear_negative", "Two bricks of depth 6 at s_u = -200 and s_v = -160 with nonzero phases, so "
-                "that step_u and step_v both take -1 and 0. Both composite the window 3 to 30 in u and 3 to 14 "
-                "in v. The second brick continues the first along its rays and loads its output. Bits 15:12 "
+                "that step_u and step_v both take -1 and 0. Both composite the window 3 to 14 in u and v. The second brick continues the first along its rays and loads its output. Bits 15:12 "
                 "of every voxel container carry a pattern that the engine must ignore.", test_volume(), view,
                 [first, second], [None, 0], container_bits=True)
 
 
 def shear_extreme_case():
-    view = replace(WORKLOAD_VIEW, shear_u=-256, shear_v=256, weight_z=200)
-    brick = signed_brick(view, (34, 10, 16), 5, 77, 140)
+    view = replace(TISSUE_VIEW, shear_u=-256, shear_v=256, weight_z=200)
+    brick = signed_brick(view, (28, 18, 20), 5, 77, 140)
     return Case("shear_extreme", "One brick of depth 5 at s_u = -256 and s_v = 256, so that every slice "
-                "steps -1 in u and 1 in v, composited over 3 to 30 in u and 2 to 13 in v.", test_volume(),
+                "steps -1 in u and 1 in v, composited over 3 to 14 in u and 2 to 13 in v.", test_volume(),
                 view, [brick], [None])
 
 
 def shear_near_zero_case():
-    view = replace(WORKLOAD_VIEW, shear_u=1, shear_v=-1, weight_z=128)
+    view = replace(TISSUE_VIEW, shear_u=1, shear_v=-1, weight_z=128)
     brick = signed_brick(view, (16, 26, 24), 5, 254, 1)
     return Case("shear_near_zero", "One brick of depth 5 at s_u = 1 and s_v = -1 with phases 254 and 1, so "
-                "that u steps 1 and v steps -1 in slice 2 alone, composited over 2 to 29 in u and 3 to 14 "
+                "that u steps 1 and v steps -1 in slice 2 alone, composited over 2 to 13 in u and 3 to 14 "
                 "in v.", test_volume(), view, [brick], [None])
 
 
 def shear_mixed_case():
-    view = replace(WORKLOAD_VIEW, shear_u=-3, shear_v=160, weight_z=40)
-    brick = signed_brick(view, (12, 20, 30), 6, 1, 200)
+    view = replace(TISSUE_VIEW, shear_u=-3, shear_v=160, weight_z=40)
+    brick = signed_brick(view, (16, 28, 30), 6, 1, 200)
     return Case("shear_mixed", "One brick of depth 6 at s_u = -3 and s_v = 160 with phases 1 and 200, so "
-                "that u steps -1 in slice 1 alone and v steps 0 and 1, composited over 3 to 30 in u and 2 to "
+                "that u steps -1 in slice 1 alone and v steps 0 and 1, composited over 3 to 14 in u and 2 to "
                 "13 in v.", test_volume(), view, [brick], [None])
 
 # ---------------------------------------------------------------------------
@@ -288,7 +304,7 @@ def saturation_rays():
     words = []
     for ray, (value, high) in enumerate(zip(noise, junk)):
         u, v = ray % model.WIDTH, ray // model.WIDTH
-        red = SATURATION_RED[u % len(SATURATION_RED)] if v < 8 else value & 0xFFF
+        red = SATURATION_RED[(u - model.WINDOW[0]) % len(SATURATION_RED)] if v < 8 else value & 0xFFF
         green = model.MAX_VALUE - 37 * u - 113 * v
         blue = (value >> 12) & 0xFFF
         trans = model.MAX_VALUE if v % 2 == 0 else (value >> 24) & 0xFFF
@@ -311,8 +327,8 @@ def saturation_case():
 def all_cases():
     return [workload_case(), shear_case(), seam_case(), gradient_case("gradient_flat", 0),
             gradient_case("gradient_steep", 256), threshold_case(), small_case(), small_load_case(),
-            lanes2_small_case(), shear_negative_case(), shear_extreme_case(), shear_near_zero_case(),
-            shear_mixed_case(), saturation_case()]
+            shear_negative_case(), shear_extreme_case(), shear_near_zero_case(), shear_mixed_case(),
+            saturation_case(), lanes4_small_case(), lanes4_signed_case()]
 
 # ---------------------------------------------------------------------------
 # Generation
@@ -366,6 +382,38 @@ def write_case(result, directory):
                 [f"{int(u) << 1 | int(l):01x}{d:032x}" for d, l, u in result.rays_out])
 
 
+# ---------------------------------------------------------------------------
+# Bad inputs
+# ---------------------------------------------------------------------------
+# Each is a copy of generated cases with one bit of one expected ray of the
+# first inverted: folder, cases, brick width, brick, ray (u, v) and bit of the
+# ray word.
+BAD_INPUTS = (
+    ("bench_bad", ("threshold", "saturation"), 16, 0, 9, 8, 12),
+    ("lanes4_bad", ("lanes4_small",), 32, 0, 20, 12, 0),
+)
+
+
+def flip_ray(directory, width, brick, u, v, bit):
+    ray = width * v + u
+    line = brick * model.ROWS * width // 2 + ray // 2
+    path = directory / "rays_out.hex"
+    lines = path.read_text().splitlines()
+    value = int(lines[line], 16) ^ 1 << (64 * (ray % 2) + bit)
+    lines[line] = f"{value:033x}"
+    write_lines(path, lines)
+
+
+def write_bad_inputs(output):
+    for folder, names, width, brick, u, v, bit in BAD_INPUTS:
+        targets = [output / folder] if len(names) == 1 else [output / folder / name for name in names]
+        for name, target in zip(names, targets):
+            target.mkdir(parents=True, exist_ok=True)
+            for source in sorted((output / name).iterdir()):
+                (target / source.name).write_bytes(source.read_bytes())
+        flip_ray(targets[0], width, brick, u, v, bit)
+
+
 README_HEAD = """\
 =====================
 render_engine: cases
@@ -376,9 +424,12 @@ model/make_cases.py from the reference model, and ``make cases`` regenerates the
 They must not be edited by hand, and the model's own test fails when they differ from
 a fresh generation.
 
-Folders and files whose names end in _bad are written by hand and are not generated.
-Each holds a bad input that one of the project's checks must reject, and the script
-of that check describes it.
+Folders and files whose names end in _bad hold bad inputs that one of the project's
+checks must reject. Two of them are generated as copies of cases with one bit of one
+expected ray inverted. bench_bad holds the threshold and saturation cases, with bit 12
+of ray (9, 8) of the threshold case inverted, for +test=threshold
++cases=tests/cases/bench_bad. lanes4_bad holds lanes4_small with bit 0 of ray (20, 12)
+inverted. The others are written by hand, and the script of their check describes them.
 
 Every file is read with $readmemh and holds one hex word of fixed width a line.
 
@@ -396,10 +447,11 @@ rays_out.hex   expected acc_out beat {2'b0, tuser, tlast, tdata[127:0]}
 
 A case without a loading brick has an empty rays_in.hex. Volumes are integer
 functions of x, y and z defined in the generator, 12 bits and zero outside the 64-cube.
-Every brick is 32 rays wide for LANES = 4 and composites the window 2 to 29 in u and
-2 to 13 in v, except in lanes2_small, whose bricks are 16 rays wide for LANES = 2 and
-composite 2 to 13 in u and v. Along an axis whose shear is negative the window moves
-by one, to 3 to 30 in u or 3 to 14 in v.
+Every brick is 16 x 16 rays for LANES = 2, crosses each accumulator stream as 128
+beats and composites the window 2 to 13 in u and v. Along an axis whose shear is
+negative the window moves by one, to 3 to 14. The bricks of the cases whose names
+begin with lanes4 are 32 rays wide for LANES = 4, cross the streams as 256 beats and
+composite 2 to 29 in u (3 to 30 at a negative s_u).
 
 The table gives the size of each case.
 
@@ -450,6 +502,7 @@ def write_all(output, report=None):
         results.append(result)
         if report:
             report(statistics(case, result))
+    write_bad_inputs(output)
     (output / "README.rst").write_text(readme(cases, results))
 
 

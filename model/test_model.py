@@ -59,17 +59,17 @@ def test_shear_schedule_by_hand():
 
 
 def test_shear_register_is_twos_complement():
-    view = replace(make_cases.WORKLOAD_VIEW, shear_u=-256, shear_v=-1)
+    view = replace(make_cases.TISSUE_VIEW, shear_u=-256, shear_v=-1)
     assert view.register_writes()[0] == (model.ADDR_SHEAR, 0x3FF << 16 | 0x300)
-    view = replace(make_cases.WORKLOAD_VIEW, shear_u=256, shear_v=1)
+    view = replace(make_cases.TISSUE_VIEW, shear_u=256, shear_v=1)
     assert view.register_writes()[0] == (model.ADDR_SHEAR, 0x1 << 16 | 0x100)
 
 
 def test_widest_window_by_sign():
-    assert model.widest_window(0, 0) == model.WINDOW == (2, 29, 2, 13)
-    assert model.widest_window(-1, 256) == (3, 30, 2, 13)
-    assert model.widest_window(256, -256) == (2, 29, 3, 14)
-    assert model.widest_window(-256, -1, lanes=2) == (3, 14, 3, 14)
+    assert model.widest_window(0, 0) == model.WINDOW == (2, 13, 2, 13)
+    assert model.widest_window(-1, 256) == (3, 14, 2, 13)
+    assert model.widest_window(256, -256) == (2, 13, 3, 14)
+    assert model.widest_window(-256, -1, lanes=4) == (3, 30, 3, 14)
 
 # ---------------------------------------------------------------------------
 # Channel rotation
@@ -78,7 +78,7 @@ def test_widest_window_by_sign():
 @pytest.mark.parametrize("origin", [(0, 0, 0), (-19, -10, -1), (5, 2, 7), (34, 24, 20)])
 @pytest.mark.parametrize("shear", [(200, 160), (-200, -160), (-256, 256)])
 def test_rotation_restores_lane_order(origin, lanes, shear):
-    view = replace(make_cases.WORKLOAD_VIEW, shear_u=shear[0], shear_v=shear[1])
+    view = replace(make_cases.TISSUE_VIEW, shear_u=shear[0], shear_v=shear[1])
     brick = model.Brick(origin=origin, depth=4, phase_u=100, phase_v=30, sequence=1, lanes=lanes)
     volume = make_cases.test_volume()
     data, last = model.voxel_beats(volume, brick, view)
@@ -176,19 +176,23 @@ def seam_comparison(spacing, first_window):
     return np.concatenate(equal, axis=1), direct
 
 
+# Windows of adjacent bricks are WIDTH - 4 rays wide and meet without a gap.
+SPACING = model.WIDTH - 4
+
+
 def test_seam_rays_equal_direct_render():
-    equal, direct = seam_comparison(28, model.WINDOW)
-    seam = direct.crop(slice(None), slice(26, 30))
+    equal, direct = seam_comparison(SPACING, model.WINDOW)
+    seam = direct.crop(slice(None), slice(SPACING - 2, SPACING + 2))
 
     assert equal.all()
     assert (seam.red > 0).sum() >= 8 and (seam.trans < model.MAX_VALUE).sum() >= 8
 
 
 @pytest.mark.xfail(strict=True, raises=AssertionError,
-                   reason="an overlap of three positions needs samples of column 31, which are undefined")
+                   reason="an overlap of three positions needs samples of column WIDTH - 1, which are undefined")
 def test_seam_with_overlap_of_three_fails():
     u_lo, _, v_lo, v_hi = model.WINDOW
-    equal, _ = seam_comparison(29, (u_lo, model.WIDTH - 2, v_lo, v_hi))
+    equal, _ = seam_comparison(SPACING + 1, (u_lo, model.WIDTH - 2, v_lo, v_hi))
     assert equal.all()
 
 
@@ -206,7 +210,7 @@ def test_undefined_sample_stops_ray_words():
 @pytest.mark.parametrize("shear_u, shear_v", [(-200, -160), (-256, 256), (1, -1), (-3, 160)])
 def test_signed_shear_window_edge_is_undefined(shear_u, shear_v):
     """One ray beyond the widest window on the side that the shear leaves undefined."""
-    view = replace(make_cases.WORKLOAD_VIEW, shear_u=shear_u, shear_v=shear_v)
+    view = replace(make_cases.TISSUE_VIEW, shear_u=shear_u, shear_v=shear_v)
     u_lo, u_hi, v_lo, v_hi = model.widest_window(shear_u, shear_v)
     brick = model.Brick(origin=(20, 24, 20), depth=3, phase_u=9, phase_v=250, sequence=1,
                         window=(u_lo, u_hi, v_lo, v_hi))
@@ -297,8 +301,9 @@ def scalar_ray(volume, view, brick, u, v, word):
     return red | green << 12 | blue << 24 | trans << 36 | mask << 48
 
 
-@pytest.mark.parametrize("name", ["shear", "small_load", "threshold", "lanes2_small", "shear_negative",
-                                  "shear_extreme", "shear_near_zero", "shear_mixed", "saturation"])
+@pytest.mark.parametrize("name", ["shear", "small_load", "threshold", "shear_negative", "shear_extreme",
+                                  "shear_near_zero", "shear_mixed", "saturation", "lanes4_small",
+                                  "lanes4_signed"])
 def test_rays_match_scalar_formulas(name):
     case = next(case for case in make_cases.all_cases() if case.name == name)
     result = make_cases.generate(case)
@@ -345,8 +350,8 @@ def test_saturation_case_reaches_4095():
     active = model.window_mask(case.bricks[0].window) & (loaded.mask == 0)
 
     for name in ("red", "green", "blue"):
-        assert (getattr(rays, name)[active] == model.MAX_VALUE).sum() >= 200
-    assert (loaded.red[active] == model.MAX_VALUE).sum() < 20
+        assert (getattr(rays, name)[active] == model.MAX_VALUE).sum() >= 80
+    assert (loaded.red[active] == model.MAX_VALUE).sum() < 10
 
     # one alpha of 128 for every step: the loaded red 15 gains 4080 in all and
     # lands on 4095, while 14 stays one below and 16 saturates
@@ -357,7 +362,7 @@ def test_saturation_case_reaches_4095():
         assert chosen.any() and (rays.red[chosen] == red_out).all()
 
     masked = model.window_mask(case.bricks[0].window) & (loaded.mask == 1)
-    assert masked.sum() >= 20 and rays.equal(loaded)[masked].all()
+    assert masked.sum() >= 10 and rays.equal(loaded)[masked].all()
 
 
 def test_wrapping_colour_differs_on_the_saturation_case(monkeypatch):
@@ -365,7 +370,7 @@ def test_wrapping_colour_differs_on_the_saturation_case(monkeypatch):
     _, wrapped = saturation_result(monkeypatch)
     differing = ~saturated.equal(wrapped)
 
-    assert differing.sum() >= 200
+    assert differing.sum() >= 80
     assert (wrapped.red[differing] < saturated.red[differing]).any()
 
 
@@ -382,29 +387,30 @@ def test_fresh_rays_cannot_saturate():
     assert (model.round_product(weight * 255) <= weight).all()
 
 # ---------------------------------------------------------------------------
-# Two lanes
+# Four lanes
 # ---------------------------------------------------------------------------
-def test_two_lane_rays_equal_four_lane_rays():
-    case = make_cases.lanes2_small_case()
+@pytest.mark.parametrize("name", ["lanes4_small", "lanes4_signed"])
+def test_four_lane_rays_equal_two_lane_rays(name):
+    case = next(case for case in make_cases.all_cases() if case.name == name)
     result = make_cases.generate(case)
-    u_lo, u_hi, v_lo, v_hi = make_cases.LANES2_WINDOW
-    previous = None
-    for brick, words in zip(case.bricks, result.outputs):
-        wide = replace(brick, lanes=4)
-        data, _ = model.voxel_beats(case.volume, wide, case.view)
+    window = model.widest_window(case.view.shear_u, case.view.shear_v, lanes=2)
+    u_lo, u_hi, v_lo, v_hi = window
+    crop = (slice(v_lo, v_hi + 1), slice(u_lo, u_hi + 1))
+    for brick, source, words in zip(case.bricks, case.sources, result.outputs):
+        narrow = replace(brick, lanes=2, window=window)
         rays_in = None
-        if wide.load:
-            rows = [previous[brick.width * v:brick.width * (v + 1)] for v in range(model.ROWS)]
-            rays_in = [word for row in rows for word in row + [0] * (wide.width - brick.width)]
-        rays = model.render_brick(data, wide, case.view, rays_in)
-        narrow = model.Rays.from_words(words)
-        window = (slice(v_lo, v_hi + 1), slice(u_lo, u_hi + 1))
+        if brick.load:
+            wide_in = result.outputs[source] if isinstance(source, int) else source
+            rays_in = [word for v in range(model.ROWS)
+                       for word in wide_in[brick.width * v:brick.width * v + narrow.width]]
+        data, _ = model.voxel_beats(case.volume, narrow, case.view)
+        rays = model.render_brick(data, narrow, case.view, rays_in)
+        wide = model.Rays.from_words(words)
 
-        assert brick.lanes == 2 and len(words) == model.ROWS * 16
-        assert narrow.crop(*window).equal(rays.crop(*window)).all()
-        previous = words
+        assert brick.lanes == 4 and len(words) == model.ROWS * 32
+        assert wide.crop(*crop).equal(rays.crop(*crop)).all()
+        assert (wide.red > 0).sum() >= 16 and (wide.trans < model.MAX_VALUE).sum() >= 16
 
-    assert (narrow.red > 0).sum() >= 16 and (narrow.trans < model.MAX_VALUE).sum() >= 16
 
 # ---------------------------------------------------------------------------
 # Accumulator beats
@@ -425,19 +431,25 @@ def test_beat_packing_round_trip():
 # ---------------------------------------------------------------------------
 # Cases on disk
 # ---------------------------------------------------------------------------
-def generated(root):
-    """Files under root, less the hand-written bad inputs whose top-level names end in _bad."""
+def generated(root, written):
+    """Files under root, less the hand-written bad inputs.
+
+    Those are the top-level names ending in _bad that a fresh generation does
+    not write.
+    """
     names = []
     for path in root.rglob("*"):
         name = path.relative_to(root)
-        if path.is_file() and not Path(name.parts[0]).stem.endswith("_bad"):
+        top = name.parts[0]
+        if path.is_file() and (not Path(top).stem.endswith("_bad") or top in written):
             names.append(name)
     return sorted(names)
 
 
 def differing_files(reference, candidate):
-    names = generated(reference)
-    others = generated(candidate)
+    written = {path.name for path in candidate.iterdir()}
+    names = generated(reference, written)
+    others = generated(candidate, written)
     if names != others:
         return sorted(set(names) ^ set(others))
     return [name for name in names if not filecmp.cmp(reference / name, candidate / name, shallow=False)]
@@ -487,3 +499,21 @@ def test_stray_case_file_is_detected(fresh_cases, tmp_path):
     (stray / "smaller").mkdir()
     (stray / "smaller" / "sizes.hex").write_text("0\n")
     assert differing_files(stray, fresh_cases) == [Path("small", "extra.hex"), Path("smaller", "sizes.hex")]
+
+
+def test_bad_inputs_differ_by_one_bit(fresh_cases):
+    for folder, names, width, brick, u, v, bit in make_cases.BAD_INPUTS:
+        bad = fresh_cases / folder / names[0] if len(names) > 1 else fresh_cases / folder
+        case = fresh_cases / names[0]
+        for path in case.iterdir():
+            if path.name != "rays_out.hex":
+                assert path.read_bytes() == (bad / path.name).read_bytes()
+        good = case.joinpath("rays_out.hex").read_text().splitlines()
+        flipped = bad.joinpath("rays_out.hex").read_text().splitlines()
+        changed = [n for n, (a, b) in enumerate(zip(good, flipped)) if a != b]
+        ray = width * v + u
+
+        assert len(good) == len(flipped) and changed == [brick * model.ROWS * width // 2 + ray // 2]
+        assert int(good[changed[0]], 16) ^ int(flipped[changed[0]], 16) == 1 << (64 * (ray % 2) + bit)
+        for name in names[1:]:
+            assert differing_files(fresh_cases / name, fresh_cases / folder / name) == []
