@@ -9,7 +9,7 @@ module render_engine_tb;
   // ---------------------------------------------------------------------------
   // Constants
   // ---------------------------------------------------------------------------
-  localparam int     LANES        = 4;
+  localparam int     LANES        = 2;
   localparam int     RAY_COLUMNS  = 8 * LANES;
   localparam int     ROW_BEAMS    = RAY_COLUMNS / 4;
   localparam int     SLICE_BEAMS  = 16 * ROW_BEAMS;
@@ -24,7 +24,7 @@ module render_engine_tb;
 
   localparam int     MAX_VOXELS   = 1 << 18;
   localparam int     MAX_RAYS     = 1 << 14;
-  localparam int     MAX_BRICKS   = 64;
+  localparam int     MAX_BRICKS   = 96;
   localparam int     MAX_WRITES   = 512;
   localparam int     MAX_CASES    = 16;
   localparam longint NEVER        = 64'h3fff_ffff_ffff_ffff;
@@ -239,7 +239,7 @@ module render_engine_tb;
     return x;
   endfunction
 
-  // Gaps run from 1 to 24 cycles, so some exceed the eight-cycle beam of one row.
+  // Gaps run from 1 to 24 cycles, so some exceed the eight cycles of one row of beams.
   function automatic bit gap_now(int stream);
     if (gap_left[stream] > 0) begin
       gap_left[stream]--;
@@ -290,6 +290,7 @@ module render_engine_tb;
   int           brick_voxel_count    [MAX_BRICKS];
   int           brick_slice3_first   [MAX_BRICKS];
   int           brick_latency_beat   [MAX_BRICKS];
+  int           brick_latency        [MAX_BRICKS];
   int           brick_composited     [MAX_BRICKS];
   int           brick_in_first       [MAX_BRICKS];
   int           brick_in_count       [MAX_BRICKS];
@@ -498,6 +499,7 @@ module render_engine_tb;
       brick_voxel_count[b]  = (brick_depth[b] + 3) * SLICE_BEAMS;
       brick_slice3_first[b] = brick_depth[b] > 0 ? voxel_at + 3 * SLICE_BEAMS : -1;
       brick_latency_beat[b] = voxel_at + (brick_depth[b] + 2) * SLICE_BEAMS + v_hi * ROW_BEAMS + u_hi / 4;
+      brick_latency[b]      = LATENCY + (u_hi % 4) / LANES;
       brick_composited[b]   = (u_hi - u_lo + 1) * (v_hi - v_lo + 1) * brick_depth[b];
       brick_sequence[b]     = 0;
       brick_stalls[b]       = 0;
@@ -644,12 +646,20 @@ module render_engine_tb;
                   && (b + 1 >= brick_total || brick_push_start[b + 1] == NEVER);
   endfunction
 
+  // A two-lane beam is two lane steps, so outside discard no beam is taken
+  // in the cycle after another.
+  longint previous_accept = NEVER;
+
   function automatic void note_voxel_accept(int i);
     int b;
     b = voxel_brick[i];
     if (brick_push_start[b] == NEVER)
       report_error($sformatf("voxel beat %0d of brick %0d was taken before the brick was pushed",
                              i - brick_voxel_first[b], b));
+    if (LANES == 2 && !discard_expected && cycle == previous_accept + 1)
+      report_error($sformatf("voxel beat %0d of brick %0d taken in the cycle after the previous beat",
+                             i - brick_voxel_first[b], b));
+    previous_accept = cycle;
     if (i == brick_voxel_first[b] + brick_voxel_count[b] - 1)
       brick_last_accept[b] = cycle;
     if (i == brick_latency_beat[b])
@@ -852,9 +862,15 @@ module render_engine_tb;
     end
   endfunction
 
-  always @(posedge clk)
-    if (armed && check_stalls && rst_n && !core_window && !voxel_tready)
+  // With two lanes voxel_tready is high at most every other cycle, so a low
+  // cycle is a stall only after another low one.
+  logic ready_before = 1'b0;
+
+  always @(posedge clk) begin
+    if (armed && check_stalls && rst_n && !core_window && !voxel_tready && (LANES == 4 || !ready_before))
       check_voxel_stall();
+    ready_before <= voxel_tready;
+  end
 
   // ---------------------------------------------------------------------------
   // Discard
@@ -1407,27 +1423,43 @@ module render_engine_tb;
     end
   endtask
 
+  // With acc_out_tready held high, the first beat of a brick comes exactly
+  // DRAIN_START cycles after the ray RAM write of its last composited beam.
+  function automatic int check_latencies();
+    int latency;
+    int latency_max;
+    latency_max = 0;
+    for (int b = 0; b < brick_total; b++) begin
+      latency = int'(brick_first_out[b] - brick_latency_accept[b]) - DRAIN_START;
+      if (latency != brick_latency[b])
+        report_error($sformatf("brick %0d: first acc_out beat %0d cycles after its last composited beam, expected %0d",
+                               b, latency + DRAIN_START, brick_latency[b] + DRAIN_START));
+      if (latency > latency_max)
+        latency_max = latency;
+    end
+    return latency_max;
+  endfunction
+
+  task automatic run_timed_cases();
+    int latency_max;
+    run_cases();
+    latency_max = check_latencies();
+    $display("latency: %0d cycles at the most from a last composited beam to its ray RAM write", latency_max);
+  endtask
+
   task automatic run_workload();
     longint cycles;
     longint composited;
-    int     latency;
     int     latency_max;
 
-    watchdog = 2 * voxel_total + 100000;
+    watchdog = 3 * voxel_total + 100000;
     run_cases();
 
     cycles      = last_out_cycle - first_accept_cycle + 1;
     composited  = 0;
-    latency_max = 0;
-    for (int b = 0; b < brick_total; b++) begin
+    for (int b = 0; b < brick_total; b++)
       composited += longint'(brick_composited[b]);
-      latency = int'(brick_first_out[b] - brick_latency_accept[b]) - DRAIN_START;
-      if (latency != LATENCY)
-        report_error($sformatf("brick %0d: first acc_out beat %0d cycles after its last composited beam, expected %0d",
-                               b, latency + DRAIN_START, LATENCY + DRAIN_START));
-      if (latency > latency_max)
-        latency_max = latency;
-    end
+    latency_max = check_latencies();
     $display("workload: %0d beams accepted in %0d cycles, %0d composited samples", voxel_accepted, cycles, composited);
     $display("FIGURE throughput_pct %.2f", 100.0 * 4.0 * voxel_accepted / (LANES * cycles));
     $display("FIGURE composited_pct %.2f", 100.0 * composited / (LANES * cycles));
@@ -1472,11 +1504,11 @@ module render_engine_tb;
     expect_status(32'h00ff_0180, {8'h0, 8'(brick_sequence[2]), 16'h0080}, "push into a full queue");
     write_register(STATUS, 32'h1 << PUSH_FULL);
     expect_status(32'h0000_0180, 32'h0, "push_full cleared");
-    voxel_stop = brick_voxel_first[1] + 64;
+    voxel_stop = brick_voxel_first[1] + SLICE_BEAMS / 2;
     wait_for_slot();
     push_brick(3);
     expect_status(32'h0000_000f, 32'h0000_000a, "queue full again");
-    wait (acc_out_next >= brick_out_first[0] + 128);
+    wait (acc_out_next >= brick_out_first[0] + BRICK_BEATS / 2);
 
     // reset in mid-drain, then accesses in the first cycle after it
     assert_between_edges();
@@ -1493,9 +1525,11 @@ module render_engine_tb;
     push_brick(4);
     wait_for_drain(4);
 
-    // reset in mid-load
+    // reset in mid-load, which the neighbor upstream slows so that the
+    // reset meets it
+    gap_percent[ACC_IN_STREAM] = 50;
     push_bricks(5, 5);
-    wait (acc_in_next >= brick_in_first[5] + 100);
+    wait (acc_in_next >= brick_in_first[5] + BRICK_BEATS / 2);
     assert_between_edges();
     $display("core reset in the load of brick 5 after %0d of its acc_in beats", acc_in_next - brick_in_first[5]);
     core_reset_pulse(7.41 * clk_period, 6);
@@ -1510,6 +1544,7 @@ module render_engine_tb;
     wait_for_drain(6);
 
     hold_sources_through_core_reset(7);
+    gap_percent[ACC_IN_STREAM] = 0;
     release_sources();
     push_bricks(8, 9);
     wait_for_drain(9);
@@ -1522,7 +1557,7 @@ module render_engine_tb;
   // their last beat.
   task automatic hold_sources_through_core_reset(int b);
     push_bricks(b, b);
-    wait (acc_in_next >= brick_in_first[b] + 100 && voxel_next >= brick_voxel_first[b] + 100);
+    wait (acc_in_next >= brick_in_first[b] + BRICK_BEATS / 2 && voxel_next >= brick_voxel_first[b] + 100);
     voxel_stop         = brick_voxel_first[b] + brick_voxel_count[b];
     acc_in_stop        = brick_in_first[b] + BRICK_BEATS;
     sources_hold_beats = 1'b1;
@@ -1719,10 +1754,10 @@ module render_engine_tb;
       1: voxel_tlast_early(b, 1, 60);
       4: voxel_tlast_missing(b, 2);
       6: acc_in_tlast_early(b, 100);
-      8: acc_in_tlast_missing(b, 3);
+      8: acc_in_tlast_missing(b, BRICK_BEATS);
       11: voxel_tlast_early(b, brick_depth[b] + 2, 0);
-      12: voxel_tlast_early(b, brick_depth[b] + 2, 60);
-      13: voxel_tlast_early(b, brick_depth[b] + 2, 126);
+      12: voxel_tlast_early(b, brick_depth[b] + 2, SLICE_BEAMS / 2);
+      13: voxel_tlast_early(b, brick_depth[b] + 2, SLICE_BEAMS - 2);
       default: ;
     endcase
   endfunction
@@ -1783,11 +1818,11 @@ module render_engine_tb;
     push_bricks(6, 6);
     recover(5, 6, 6, ACC_IN_ERROR, "acc_in tlast early");
 
-    // acc_in tlast missing, followed by junk from the neighbor
+    // acc_in brick of 256 beats, as a neighbor with four lanes sends it
     push_bricks(7, 8);
     voxel_stop  = brick_voxel_first[9];
     acc_in_stop = brick_in_first[9];
-    recover(7, 8, 8, ACC_IN_ERROR, "acc_in tlast missing");
+    recover(7, 8, 8, ACC_IN_ERROR, "acc_in brick of 256 beats");
 
     // two clean bricks back to back
     gap_percent[ACC_OUT_STREAM] = 0;
@@ -1846,10 +1881,10 @@ module render_engine_tb;
     int    beat;
     string where;
 
-    beat = int'(draw(RESET_DRAW) % 200);
+    beat = int'(draw(RESET_DRAW) % 100);
     case (part)
       0: begin
-        beat += brick_voxel_first[b] + 130;
+        beat += brick_voxel_first[b] + 65;
         wait (voxel_next >= beat);
         where = $sformatf("at voxel beat %0d", voxel_next - brick_voxel_first[b]);
       end
@@ -1878,9 +1913,17 @@ module render_engine_tb;
     repeat (6) @(posedge clk);
     @(negedge clk);
     report_core_fall();
-    if (part == 0 && voxel_fell >= 0 && voxel_fell < 2)
+    // A port that the stream holds high falls after edge 2 or 3. With two
+    // lanes voxel_tready also falls after edge 1 by its own pace.
+    if (part == 0 && voxel_fell >= 0 && voxel_fell < (LANES == 2 ? 1 : 2))
       report_error($sformatf("voxel_tready fell after edge %0d of a core reset in mid-slice, expected edge 2 or 3",
                              voxel_fell));
+    if (part == 1 && acc_in_fell >= 0 && acc_in_fell < 2)
+      report_error($sformatf("acc_in_tready fell after edge %0d of a core reset in mid-load, expected edge 2 or 3",
+                             acc_in_fell));
+    if (part == 2 && acc_out_fell >= 0 && acc_out_fell < 2)
+      report_error($sformatf("acc_out_tvalid fell after edge %0d of a core reset in mid-drain, expected edge 2 or 3",
+                             acc_out_fell));
     if (!voxel_tready || !acc_in_tready)
       report_error($sformatf("%s: voxel_tready %0b acc_in_tready %0b, expected both high in discard",
                              "six edges after the core reset's release", voxel_tready, acc_in_tready));
@@ -1968,9 +2011,9 @@ module render_engine_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 1.0;
-    // tests/cases/bench_bad holds the threshold case with one bit of one
-    // expected ray inverted, and +test=threshold +cases=tests/cases/bench_bad
-    // must end in BENCH FAIL.
+    // tests/cases/bench_bad holds the threshold and saturation cases with one
+    // bit of one expected threshold ray inverted, and +test=threshold
+    // +cases=tests/cases/bench_bad must end in BENCH FAIL on that ray alone.
     if (!$value$plusargs("cases=%s", cases_root))
       cases_root = "tests/cases";
     recovery_checks = test_name inside {"core_reset", "reg_reset", "core_reset_cfg", "framing", "reset_phases"};
@@ -2045,7 +2088,7 @@ module render_engine_tb;
       "core_reset_cfg": run_core_reset_register();
       "framing":        run_framing();
       "backpressure":   run_backpressure();
-      default:          run_cases();
+      default:          run_timed_cases();
     endcase
     finish_run();
   end
