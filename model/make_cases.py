@@ -180,6 +180,26 @@ def gradient_case(name, shear_u):
                 ramp_volume(), view, [GRADIENT_BRICK], [None])
 
 
+# g_u = 29, g_v = 23 and g_z = 26 at every sample, whose squares sum to 2046,
+# two below the step of m from 1 to 2.
+ODD_SLOPES = (29, 23, 26)
+ODD_VIEW = View(shear_u=0, shear_v=0, weight_z=128, threshold=0, ramp_low=0, ramp_slope=128, knots=GREY_KNOTS)
+
+
+def odd_ramp_volume():
+    z, y, x = cube_coordinates()
+    slope_x, slope_y, slope_z = ODD_SLOPES
+    return (slope_x * x) // 2 + (slope_y * y) // 2 + (slope_z * z) // 2
+
+
+def gradient_odd_case():
+    brick = Brick(origin=(20, 20, 20), depth=8, phase_u=0, phase_v=0, sequence=1, final=True)
+    return Case("gradient_odd", "The volume (29 x) div 2 + (23 y) div 2 + 13 z at zero shear and phase, "
+                "depth 8, so that g_u = 29, g_v = 23 and g_z = 26 at every sample. Their squares sum to 2046, "
+                "so m is 1 and every alpha is 8, while a sum two higher would give m = 2 and alpha 16.",
+                odd_ramp_volume(), ODD_VIEW, [brick], [None])
+
+
 def threshold_case():
     view = replace(TISSUE_VIEW, shear_u=30, shear_v=100, threshold=1500, ramp_low=0, ramp_slope=32)
     brick = Brick(origin=(12, 18, 22), depth=8, phase_u=5, phase_v=250, sequence=1, final=True)
@@ -202,6 +222,13 @@ def random_rays(seed, width=model.WIDTH):
         mask = int((value >> 48) & 0x7 == 0)
         words.append(red | green << 12 | blue << 24 | trans << 36 | mask << 48 | (junk >> 49) << 49)
     return words
+
+
+def empty_load_case():
+    brick = Brick(origin=(16, 30, 26), depth=0, phase_u=90, phase_v=60, sequence=1, load=True, final=True)
+    return Case("empty_load", "One brick of depth 0 with load set. Its three priming slices composite "
+                "nothing, so it drains its random acc_in rays unchanged, with bits 63:49 cleared.",
+                test_volume(), TISSUE_VIEW, [brick], [random_rays(seed=8)])
 
 
 def small_load_case():
@@ -326,7 +353,8 @@ def saturation_case():
 
 def all_cases():
     return [workload_case(), shear_case(), seam_case(), gradient_case("gradient_flat", 0),
-            gradient_case("gradient_steep", 256), threshold_case(), small_case(), small_load_case(),
+            gradient_case("gradient_steep", 256), gradient_odd_case(), threshold_case(), small_case(),
+            small_load_case(), empty_load_case(),
             shear_negative_case(), shear_extreme_case(), shear_near_zero_case(), shear_mixed_case(),
             saturation_case(), lanes4_small_case(), lanes4_signed_case()]
 

@@ -150,6 +150,26 @@ def test_gradient_without_shear_correction_differs():
     assert (model.gradient_ramp(m_uncorrected, view.ramp_low, view.ramp_slope)
             != model.gradient_ramp(m_flat, view.ramp_low, view.ramp_slope)).all()
 
+def test_odd_gradient_squares_sum_to_two_below_a_step():
+    case = make_cases.gradient_odd_case()
+    brick = case.bricks[0]
+    data, _ = model.voxel_beats(case.volume, brick, case.view)
+    samples = model.brick_samples(model.beats_to_slices(data, brick, case.view), brick, case.view)
+    window = model.window_mask(brick.window)
+    for j in range(model.PRIMING, brick.slices):
+        middle = samples[j - 1]
+        g_u = model.neighbour(middle, 0, 1) - model.neighbour(middle, 0, -1)
+        g_v = model.neighbour(middle, 1, 0) - model.neighbour(middle, -1, 0)
+        g_z = samples[j] - samples[j - 2]
+        assert (g_u[window] == 29).all() and (g_v[window] == 23).all() and (g_z[window] == 26).all()
+    assert 29 ** 2 + 23 ** 2 + 26 ** 2 == 2046
+
+    m = window_magnitudes(case)
+    view = case.view
+    assert (m == 1).all()
+    assert model.gradient_ramp(1, view.ramp_low, view.ramp_slope) != model.gradient_ramp(2, view.ramp_low,
+                                                                                          view.ramp_slope)
+
 # ---------------------------------------------------------------------------
 # Seam between adjacent bricks
 # ---------------------------------------------------------------------------
@@ -385,6 +405,15 @@ def test_fresh_rays_cannot_saturate():
     assert (rays.red[window] == 4080).all() and (rays.trans[window] == 0).all()
     weight = np.arange(model.MAX_VALUE + 1)
     assert (model.round_product(weight * 255) <= weight).all()
+
+def test_empty_brick_drains_loaded_rays():
+    case = make_cases.empty_load_case()
+    result = make_cases.generate(case)
+    loaded = case.sources[0]
+
+    assert case.bricks[0].depth == 0 and result.counts.composited == 0
+    assert result.outputs[0] == [word & (1 << 49) - 1 for word in loaded]
+    assert any(word >> 49 for word in loaded)
 
 # ---------------------------------------------------------------------------
 # Four lanes

@@ -26,7 +26,7 @@ module render_engine_tb;
   localparam int     MAX_RAYS     = 1 << 14;
   localparam int     MAX_BRICKS   = 96;
   localparam int     MAX_WRITES   = 512;
-  localparam int     MAX_CASES    = 16;
+  localparam int     MAX_CASES    = 24;
   localparam longint NEVER        = 64'h3fff_ffff_ffff_ffff;
 
   localparam int     VOXEL_STREAM   = 0;
@@ -288,7 +288,7 @@ module render_engine_tb;
   int           brick_error_acc_in   [MAX_BRICKS];
   int           brick_voxel_first    [MAX_BRICKS];
   int           brick_voxel_count    [MAX_BRICKS];
-  int           brick_slice3_first   [MAX_BRICKS];
+  int           brick_load_beat      [MAX_BRICKS];
   int           brick_latency_beat   [MAX_BRICKS];
   int           brick_latency        [MAX_BRICKS];
   int           brick_composited     [MAX_BRICKS];
@@ -497,9 +497,13 @@ module render_engine_tb;
       brick_error_acc_in[b] = -1;
       brick_voxel_first[b]  = voxel_at;
       brick_voxel_count[b]  = (brick_depth[b] + 3) * SLICE_BEAMS;
-      brick_slice3_first[b] = brick_depth[b] > 0 ? voxel_at + 3 * SLICE_BEAMS : -1;
+      brick_load_beat[b]    = voxel_at + 3 * SLICE_BEAMS - int'(brick_depth[b] == 0);
       brick_latency_beat[b] = voxel_at + (brick_depth[b] + 2) * SLICE_BEAMS + v_hi * ROW_BEAMS + u_hi / 4;
       brick_latency[b]      = LATENCY + (u_hi % 4) / LANES;
+      if (brick_depth[b] == 0) begin
+        brick_latency_beat[b] = brick_load_beat[b];
+        brick_latency[b]      = LATENCY + 3 / LANES;
+      end
       brick_composited[b]   = (u_hi - u_lo + 1) * (v_hi - v_lo + 1) * brick_depth[b];
       brick_sequence[b]     = 0;
       brick_stalls[b]       = 0;
@@ -630,15 +634,17 @@ module render_engine_tb;
   int     bricks_drained     = 0;
 
   // Faulty voxel beat
-  // The first beam of slice 3 may wait for the swap, which moves the entry to
-  // discard by an unknown number of cycles, so a faulty beat there is not
-  // timed. Every other faulty beat is issued in the cycle after it is taken.
+  // The load point may wait for the swap, which moves the entry to discard by
+  // an unknown number of cycles, so a faulty beat there is not timed. It is
+  // the first beam of slice 3, or in a brick of depth 0 the beam that ends
+  // it, also by an early tlast. Every other faulty beat is issued in the
+  // cycle after it is taken.
   longint framing_accept = NEVER;
   bit     framing_ends   = 1'b0;
   int     framing_brick  = 0;
 
   function automatic void note_voxel_framing(int i, int b);
-    if (i == brick_slice3_first[b])
+    if (i == brick_load_beat[b] || (brick_depth[b] == 0 && i >= brick_voxel_first[b] + 2 * SLICE_BEAMS))
       return;
     framing_accept = cycle;
     framing_brick  = b;
@@ -818,9 +824,9 @@ module render_engine_tb;
   // ---------------------------------------------------------------------------
   // Voxel stalls
   // ---------------------------------------------------------------------------
-  // voxel_tready may be low only with no brick running, or at the first beam
-  // of slice 3 while the swap with the neighbours is unfinished. The grace
-  // covers the few cycles from the last swap beat to the ray RAM write.
+  // voxel_tready may be low only with no brick running, or at the load point
+  // while the swap with the neighbours is unfinished. The grace covers the
+  // few cycles from the last swap beat to the ray RAM write.
   bit check_stalls = 1'b0;
 
   function automatic bit swap_pending(int b);
@@ -852,11 +858,11 @@ module render_engine_tb;
     if (position == 0) begin
       if (b != epoch_first_brick && brick_push_ack[b] < brick_last_accept[b - 1])
         report_error($sformatf("voxel_tready low between brick %0d and brick %0d, which was already queued", b - 1, b));
-    end else if (voxel_next == brick_slice3_first[b]) begin
+    end else if (voxel_next == brick_load_beat[b]) begin
       if (swap_pending(b))
         brick_stalls[b]++;
       else
-        report_error($sformatf("voxel_tready low at slice 3 of brick %0d after its swap had finished", b));
+        report_error($sformatf("voxel_tready low at the load point of brick %0d after its swap had finished", b));
     end else begin
       report_error($sformatf("voxel_tready low in brick %0d at beam %0d", b, position));
     end
@@ -1758,6 +1764,7 @@ module render_engine_tb;
       11: voxel_tlast_early(b, brick_depth[b] + 2, 0);
       12: voxel_tlast_early(b, brick_depth[b] + 2, SLICE_BEAMS / 2);
       13: voxel_tlast_early(b, brick_depth[b] + 2, SLICE_BEAMS - 2);
+      15: voxel_tlast_early(b, 2, 10);
       default: ;
     endcase
   endfunction
@@ -1781,7 +1788,7 @@ module render_engine_tb;
   task automatic run_framing();
     irq_override = 6;
     for (int b = 0; b < brick_total; b++)
-      brick_abandoned[b] = b inside {1, 2, 4, 6, 8, 11, 12, 13};
+      brick_abandoned[b] = b inside {1, 2, 4, 6, 8, 11, 12, 13, 15};
 
     // Sequence numbers wrap past 255 here, so every bit of them changes.
     // The sources stop at the end of each faulty brick, so that no beat of a
@@ -1824,19 +1831,20 @@ module render_engine_tb;
     acc_in_stop = brick_in_first[9];
     recover(7, 8, 8, ACC_IN_ERROR, "acc_in brick of 256 beats");
 
-    // two clean bricks back to back
+    // two clean bricks back to back, with the neighbor upstream stopping
+    // before the load of brick 15
     gap_percent[ACC_OUT_STREAM] = 0;
     release_sources();
+    acc_in_stop = brick_in_first[15];
     push_bricks(9, 10);
     wait_for_drain(10);
-    if (acc_in_next != ray_in_total)
+    if (acc_in_next != acc_in_stop)
       report_error("acc_in beats left untaken after the framing errors");
     check_idle_status(10, 6);
 
     // voxel tlast early in the last slice of a lone brick, whose beats the
     // fabric offers before the push: at the first beam of the slice, in
     // mid-slice with voxel gaps, and at the next to last beam
-    acc_in_stop = ray_in_total;
     for (int b = 11; b <= 13; b++) begin
       gap_percent[VOXEL_STREAM] = b == 12 ? 30 : 0;
       voxel_stop = brick_voxel_first[b + 1];
@@ -1846,10 +1854,28 @@ module render_engine_tb;
 
     // clean brick after them
     gap_percent[VOXEL_STREAM] = 0;
-    release_sources();
+    voxel_stop = MAX_VOXELS;
     push_bricks(14, 14);
     wait_for_drain(14);
     check_idle_status(14, 7);
+
+    // voxel tlast early in slice 2 of a loading brick of depth 0, which makes
+    // that beam the load point. The neighbor upstream holds back half of the
+    // load, and the beam must wait for it before the engine enters discard.
+    acc_in_stop = brick_in_first[15] + BRICK_BEATS / 2;
+    voxel_stop  = brick_voxel_first[16];
+    push_bricks(15, 15);
+    wait (acc_in_next >= acc_in_stop && voxel_next > brick_error_voxel[15]);
+    repeat (200) @(posedge clk);
+    expect_status(32'h0000_0230, 32'h0, "voxel tlast early in a brick of depth 0 before its load ends");
+    acc_in_stop = brick_in_first[15] + BRICK_BEATS;
+    recover(14, 15, 15, VOXEL_ERROR, "voxel tlast early in a brick of depth 0");
+
+    // clean brick after it
+    release_sources();
+    push_bricks(16, 16);
+    wait_for_drain(16);
+    check_idle_status(16, 8);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2048,7 +2074,12 @@ module render_engine_tb;
       "workload":       plan_case("workload");
       "shear_gaps":     plan_case("shear");
       "seam":           plan_case("seam");
-      "gradient":       begin plan_case("gradient_flat"); plan_case("gradient_steep"); end
+      "gradient":       begin
+                          plan_case("gradient_flat");
+                          plan_case("gradient_steep");
+                          plan_case("gradient_odd");
+                          plan_case("empty_load");
+                        end
       "threshold":      begin plan_case("threshold"); plan_case("saturation"); end
       "signed_shear":   begin
                           plan_case("shear_negative");
@@ -2068,6 +2099,8 @@ module render_engine_tb;
                           for (int k = 0; k < 5; k++) plan_case("small");
                           for (int k = 0; k < 5; k++) plan_case("small_load");
                           for (int k = 0; k < 5; k++) plan_case("small");
+                          plan_case("empty_load");
+                          plan_case("small");
                         end
       "backpressure":   for (int k = 0; k < 2; k++) plan_case("shear");
       default:          abort_run({"unknown test ", test_name});
