@@ -200,6 +200,28 @@ def gradient_odd_case():
                 odd_ramp_volume(), ODD_VIEW, [brick], [None])
 
 
+# A step of 4095 at x = 28 and z = 24 that the rays cross at s_u = -200 takes
+# g_z before the clamp to 4295 and -4295, and only m above 16400 is opaque.
+CLAMP_VIEW = replace(ODD_VIEW, shear_u=-200, ramp_low=16400, ramp_slope=16)
+
+
+def step_volume():
+    z, y, x = cube_coordinates()
+    block = np.where((x >= 28) & (z >= 24), model.MAX_VALUE, 0)
+    return np.where(y < 28, block, model.MAX_VALUE - block)
+
+
+def gradient_clamp_case():
+    view = CLAMP_VIEW
+    brick = Brick(origin=(20, 20, 20), depth=6, phase_u=0, phase_v=0, sequence=1, final=True,
+                  window=model.widest_window(view.shear_u, view.shear_v))
+    return Case("gradient_clamp", "A block of 4095 at x >= 28 and z >= 24 on zero, inverted for y >= 28, at "
+                "s_u = -200, depth 6, composited over 3 to 14 in u and 2 to 13 in v. Where the rays cross the "
+                "block's edge, g_z before the clamp is 4295 and -4295, and with ramp_low 16400 only those "
+                "samples are opaque. The clamp to 4095 gives them m = 16440 and alpha 40, where 18078 would "
+                "give alpha 255.", step_volume(), view, [brick], [None])
+
+
 def threshold_case():
     view = replace(TISSUE_VIEW, shear_u=30, shear_v=100, threshold=1500, ramp_low=0, ramp_slope=32)
     brick = Brick(origin=(12, 18, 22), depth=8, phase_u=5, phase_v=250, sequence=1, final=True)
@@ -353,7 +375,8 @@ def saturation_case():
 
 def all_cases():
     return [workload_case(), shear_case(), seam_case(), gradient_case("gradient_flat", 0),
-            gradient_case("gradient_steep", 256), gradient_odd_case(), threshold_case(), small_case(),
+            gradient_case("gradient_steep", 256), gradient_odd_case(), gradient_clamp_case(), threshold_case(),
+            small_case(),
             small_load_case(), empty_load_case(),
             shear_negative_case(), shear_extreme_case(), shear_near_zero_case(), shear_mixed_case(),
             saturation_case(), lanes4_small_case(), lanes4_signed_case()]

@@ -170,6 +170,32 @@ def test_odd_gradient_squares_sum_to_two_below_a_step():
     assert model.gradient_ramp(1, view.ramp_low, view.ramp_slope) != model.gradient_ramp(2, view.ramp_low,
                                                                                           view.ramp_slope)
 
+def test_gradient_clamp_case_reaches_both_limits():
+    case = make_cases.gradient_clamp_case()
+    brick = case.bricks[0]
+    view = case.view
+    data, _ = model.voxel_beats(case.volume, brick, view)
+    samples = model.brick_samples(model.beats_to_slices(data, brick, view), brick, view)
+    window = model.window_mask(brick.window)
+    raw = []
+    for j in range(model.PRIMING, brick.slices):
+        middle = samples[j - 1]
+        g_u = model.neighbour(middle, 0, 1) - model.neighbour(middle, 0, -1)
+        g_v = model.neighbour(middle, 1, 0) - model.neighbour(middle, -1, 0)
+        g_z = (samples[j] - samples[j - 2] - model.round_product(view.shear_u * g_u)
+               - model.round_product(view.shear_v * g_v))
+        raw += g_z[window].tolist()
+        m = model.gradient_magnitude(samples[j - 2], middle, samples[j], view.shear_u, view.shear_v)[window]
+        unclamped = (g_u * g_u + g_v * g_v + g_z * g_z)[window] >> 10
+        clamped = np.abs(g_z[window]) > model.MAX_VALUE
+        assert (m[~clamped] == unclamped[~clamped]).all()
+        assert (model.gradient_ramp(m[clamped], view.ramp_low, view.ramp_slope)
+                < model.gradient_ramp(unclamped[clamped], view.ramp_low, view.ramp_slope)).all()
+
+    assert max(raw) > model.MAX_VALUE and min(raw) < -model.MAX_VALUE
+    rays = model.render_brick(data, brick, view)
+    assert (rays.trans[window] < model.MAX_VALUE).sum() >= 10
+
 # ---------------------------------------------------------------------------
 # Seam between adjacent bricks
 # ---------------------------------------------------------------------------

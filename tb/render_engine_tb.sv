@@ -2078,6 +2078,7 @@ module render_engine_tb;
                           plan_case("gradient_flat");
                           plan_case("gradient_steep");
                           plan_case("gradient_odd");
+                          plan_case("gradient_clamp");
                           plan_case("empty_load");
                         end
       "threshold":      begin plan_case("threshold"); plan_case("saturation"); end
