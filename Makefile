@@ -153,7 +153,7 @@ clean-flow:
 # ---------------------------------------------------------------------------
 # Function
 # ---------------------------------------------------------------------------
-.PHONY: test mutants coverage cases model-test lanes2 xcheck ci signoff scan-shift check-vt check-fanout
+.PHONY: test mutants coverage cases model-test lanes4 xcheck ci signoff scan-shift check-vt check-fanout
 
 # The project's test command: the locked limits, the design description and
 # every bench run on the RTL.
@@ -161,7 +161,7 @@ test:
 	signoff run signoff/render_engine.toml --only lock,design,bench -j 4 --out build/signoff_test
 
 mutants:
-	signoff run signoff/render_engine.toml --only mutants -j 6 --out build/signoff_mutants
+	signoff run signoff/render_engine.toml --only mutants -j 4 --out build/signoff_mutants
 
 coverage:
 	signoff run signoff/render_engine.toml --only coverage -j 4 --out build/signoff_coverage
@@ -172,9 +172,9 @@ cases:
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
 
-lanes2:
-	scripts/lanes2.sh
-	scripts/lanes2.sh --bad
+lanes4:
+	scripts/lanes4.sh
+	scripts/lanes4.sh --bad
 
 xcheck:
 	scripts/xcheck.sh
@@ -215,4 +215,4 @@ check-fanout: $(FLOW_DIR)/6_final.gds
 # project's own checks. It takes hours and runs outside continuous integration.
 signoff: finish
 	signoff run signoff/render_engine.toml -j 8
-	$(MAKE) check-floorplan check-floorplan-bad lanes2 xcheck scan-shift check-vt check-fanout
+	$(MAKE) check-floorplan check-floorplan-bad lanes4 xcheck scan-shift check-vt check-fanout

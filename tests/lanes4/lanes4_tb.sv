@@ -1,15 +1,15 @@
 // ---------------------------------------------------------------------------
-// lanes2_tb.sv  Short self-checking run of render_engine at LANES = 2
+// lanes4_tb.sv  Short self-checking run of render_engine at LANES = 4
 // ---------------------------------------------------------------------------
 
 `timescale 1ns / 1ps
 
-module lanes2_tb;
+module lanes4_tb;
 
   // ---------------------------------------------------------------------------
   // Constants
   // ---------------------------------------------------------------------------
-  localparam int     LANES       = 2;
+  localparam int     LANES       = 4;
   localparam int     RAY_COLUMNS = 8 * LANES;
   localparam int     ROW_BEAMS   = RAY_COLUMNS / 4;
   localparam int     SLICE_BEAMS = 16 * ROW_BEAMS;
@@ -132,7 +132,7 @@ module lanes2_tb;
     if (finished)
       return;
     finished = 1'b1;
-    $display("RUN lanes2: %0d acc_out beats compared bit for bit, %0d errors, %0d cycles",
+    $display("RUN lanes4: %0d acc_out beats compared bit for bit, %0d errors, %0d cycles",
              beats_compared, errors, cycle);
     if (errors == 0)
       $display("BENCH PASS");
@@ -160,7 +160,7 @@ module lanes2_tb;
   // ---------------------------------------------------------------------------
   // Case files
   // ---------------------------------------------------------------------------
-  string        cases = "tests/cases/lanes2_small";
+  string        cases = "tests/cases/lanes4_small";
   logic [31:0]  sizes          [8];
   logic [39:0]  register_write [MAX_WRITES];
   logic [95:0]  brick_word     [MAX_BRICKS];
@@ -240,8 +240,8 @@ module lanes2_tb;
   // Latency of each brick
   // ---------------------------------------------------------------------------
   // The drain of a brick starts DRAIN_START cycles after the ray RAM write of
-  // its last composited beam. With two lanes, columns 2 and 3 of a beam are
-  // its second step and write one cycle later than columns 0 and 1.
+  // its last composited beam. With four lanes a beam is one step, so that
+  // write comes LATENCY cycles after the beam whatever its columns.
   int     latency_beat   [MAX_BRICKS];
   int     latency_offset [MAX_BRICKS];
   longint latency_accept [MAX_BRICKS];
@@ -282,26 +282,22 @@ module lanes2_tb;
   // ---------------------------------------------------------------------------
   // Streams
   // ---------------------------------------------------------------------------
-  // A beam is two lane steps, so no beam may be accepted in the cycle after
-  // another. Such acceptances are counted and reported once at the end.
-  bit     streams_on         = 1'b0;
-  int     voxel_next         = 0;
-  int     acc_in_next        = 0;
-  int     acc_out_next       = 0;
-  longint last_accept        = NEVER;
-  int     close_accepts      = 0;
-  int     first_close_accept = 0;
+  // A beam is one lane step, so the engine takes a beam a clock. With 10%
+  // gaps in the stream most beams are taken in the cycle after another.
+  bit     streams_on      = 1'b0;
+  int     voxel_next      = 0;
+  int     acc_in_next     = 0;
+  int     acc_out_next    = 0;
+  longint last_accept     = NEVER;
+  int     paired_accepts  = 0;
 
   always @(posedge clk) begin
     if (voxel_tvalid && voxel_tready) begin
       for (int b = 0; b < bricks; b++)
         if (voxel_next == latency_beat[b])
           latency_accept[b] = cycle;
-      if (cycle == last_accept + 1) begin
-        if (close_accepts == 0)
-          first_close_accept = voxel_next;
-        close_accepts++;
-      end
+      if (cycle == last_accept + 1)
+        paired_accepts++;
       last_accept = cycle;
       voxel_next  = voxel_next + 1;
     end
@@ -454,9 +450,9 @@ module lanes2_tb;
     if (voxel_next != voxels || acc_in_next != rays_in)
       report_error($sformatf("%0d of %0d voxel beats and %0d of %0d acc_in beats taken", voxel_next, voxels,
                              acc_in_next, rays_in));
-    if (close_accepts > 0)
-      report_error($sformatf("%0d voxel beats accepted in the cycle after the previous one, the first at beat %0d",
-                             close_accepts, first_close_accept));
+    if (2 * paired_accepts < voxels)
+      report_error($sformatf("%0d of %0d voxel beats taken in the cycle after the previous one, expected half or more",
+                             paired_accepts, voxels));
     for (int b = 0; b < bricks; b++) begin
       latency = int'(first_out[b] - latency_accept[b]);
       if (latency != latency_offset[b])
