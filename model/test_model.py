@@ -348,8 +348,8 @@ def scalar_ray(volume, view, brick, u, v, word):
 
 
 @pytest.mark.parametrize("name", ["shear", "small_load", "threshold", "shear_negative", "shear_extreme",
-                                  "shear_near_zero", "shear_mixed", "saturation", "lanes4_small",
-                                  "lanes4_signed"])
+                                  "shear_near_zero", "shear_mixed", "saturation", "gradient_odd",
+                                  "gradient_clamp", "empty_load", "lanes4_small", "lanes4_signed"])
 def test_rays_match_scalar_formulas(name):
     case = next(case for case in make_cases.all_cases() if case.name == name)
     result = make_cases.generate(case)
