@@ -59,17 +59,17 @@ def test_shear_schedule_by_hand():
 
 
 def test_shear_register_is_twos_complement():
-    view = replace(make_cases.WORKLOAD_VIEW, shear_u=-256, shear_v=-1)
+    view = replace(make_cases.TISSUE_VIEW, shear_u=-256, shear_v=-1)
     assert view.register_writes()[0] == (model.ADDR_SHEAR, 0x3FF << 16 | 0x300)
-    view = replace(make_cases.WORKLOAD_VIEW, shear_u=256, shear_v=1)
+    view = replace(make_cases.TISSUE_VIEW, shear_u=256, shear_v=1)
     assert view.register_writes()[0] == (model.ADDR_SHEAR, 0x1 << 16 | 0x100)
 
 
 def test_widest_window_by_sign():
-    assert model.widest_window(0, 0) == model.WINDOW == (2, 29, 2, 13)
-    assert model.widest_window(-1, 256) == (3, 30, 2, 13)
-    assert model.widest_window(256, -256) == (2, 29, 3, 14)
-    assert model.widest_window(-256, -1, lanes=2) == (3, 14, 3, 14)
+    assert model.widest_window(0, 0) == model.WINDOW == (2, 13, 2, 13)
+    assert model.widest_window(-1, 256) == (3, 14, 2, 13)
+    assert model.widest_window(256, -256) == (2, 13, 3, 14)
+    assert model.widest_window(-256, -1, lanes=4) == (3, 30, 3, 14)
 
 # ---------------------------------------------------------------------------
 # Channel rotation
@@ -78,7 +78,7 @@ def test_widest_window_by_sign():
 @pytest.mark.parametrize("origin", [(0, 0, 0), (-19, -10, -1), (5, 2, 7), (34, 24, 20)])
 @pytest.mark.parametrize("shear", [(200, 160), (-200, -160), (-256, 256)])
 def test_rotation_restores_lane_order(origin, lanes, shear):
-    view = replace(make_cases.WORKLOAD_VIEW, shear_u=shear[0], shear_v=shear[1])
+    view = replace(make_cases.TISSUE_VIEW, shear_u=shear[0], shear_v=shear[1])
     brick = model.Brick(origin=origin, depth=4, phase_u=100, phase_v=30, sequence=1, lanes=lanes)
     volume = make_cases.test_volume()
     data, last = model.voxel_beats(volume, brick, view)
@@ -150,6 +150,52 @@ def test_gradient_without_shear_correction_differs():
     assert (model.gradient_ramp(m_uncorrected, view.ramp_low, view.ramp_slope)
             != model.gradient_ramp(m_flat, view.ramp_low, view.ramp_slope)).all()
 
+def test_odd_gradient_squares_sum_to_two_below_a_step():
+    case = make_cases.gradient_odd_case()
+    brick = case.bricks[0]
+    data, _ = model.voxel_beats(case.volume, brick, case.view)
+    samples = model.brick_samples(model.beats_to_slices(data, brick, case.view), brick, case.view)
+    window = model.window_mask(brick.window)
+    for j in range(model.PRIMING, brick.slices):
+        middle = samples[j - 1]
+        g_u = model.neighbour(middle, 0, 1) - model.neighbour(middle, 0, -1)
+        g_v = model.neighbour(middle, 1, 0) - model.neighbour(middle, -1, 0)
+        g_z = samples[j] - samples[j - 2]
+        assert (g_u[window] == 29).all() and (g_v[window] == 23).all() and (g_z[window] == 26).all()
+    assert 29 ** 2 + 23 ** 2 + 26 ** 2 == 2046
+
+    m = window_magnitudes(case)
+    view = case.view
+    assert (m == 1).all()
+    assert model.gradient_ramp(1, view.ramp_low, view.ramp_slope) != model.gradient_ramp(2, view.ramp_low,
+                                                                                          view.ramp_slope)
+
+def test_gradient_clamp_case_reaches_both_limits():
+    case = make_cases.gradient_clamp_case()
+    brick = case.bricks[0]
+    view = case.view
+    data, _ = model.voxel_beats(case.volume, brick, view)
+    samples = model.brick_samples(model.beats_to_slices(data, brick, view), brick, view)
+    window = model.window_mask(brick.window)
+    raw = []
+    for j in range(model.PRIMING, brick.slices):
+        middle = samples[j - 1]
+        g_u = model.neighbour(middle, 0, 1) - model.neighbour(middle, 0, -1)
+        g_v = model.neighbour(middle, 1, 0) - model.neighbour(middle, -1, 0)
+        g_z = (samples[j] - samples[j - 2] - model.round_product(view.shear_u * g_u)
+               - model.round_product(view.shear_v * g_v))
+        raw += g_z[window].tolist()
+        m = model.gradient_magnitude(samples[j - 2], middle, samples[j], view.shear_u, view.shear_v)[window]
+        unclamped = (g_u * g_u + g_v * g_v + g_z * g_z)[window] >> 10
+        clamped = np.abs(g_z[window]) > model.MAX_VALUE
+        assert (m[~clamped] == unclamped[~clamped]).all()
+        assert (model.gradient_ramp(m[clamped], view.ramp_low, view.ramp_slope)
+                < model.gradient_ramp(unclamped[clamped], view.ramp_low, view.ramp_slope)).all()
+
+    assert max(raw) > model.MAX_VALUE and min(raw) < -model.MAX_VALUE
+    rays = model.render_brick(data, brick, view)
+    assert (rays.trans[window] < model.MAX_VALUE).sum() >= 10
+
 # ---------------------------------------------------------------------------
 # Seam between adjacent bricks
 # ---------------------------------------------------------------------------
@@ -176,19 +222,23 @@ def seam_comparison(spacing, first_window):
     return np.concatenate(equal, axis=1), direct
 
 
+# Windows of adjacent bricks are WIDTH - 4 rays wide and meet without a gap.
+SPACING = model.WIDTH - 4
+
+
 def test_seam_rays_equal_direct_render():
-    equal, direct = seam_comparison(28, model.WINDOW)
-    seam = direct.crop(slice(None), slice(26, 30))
+    equal, direct = seam_comparison(SPACING, model.WINDOW)
+    seam = direct.crop(slice(None), slice(SPACING - 2, SPACING + 2))
 
     assert equal.all()
     assert (seam.red > 0).sum() >= 8 and (seam.trans < model.MAX_VALUE).sum() >= 8
 
 
 @pytest.mark.xfail(strict=True, raises=AssertionError,
-                   reason="an overlap of three positions needs samples of column 31, which are undefined")
+                   reason="an overlap of three positions needs samples of column WIDTH - 1, which are undefined")
 def test_seam_with_overlap_of_three_fails():
     u_lo, _, v_lo, v_hi = model.WINDOW
-    equal, _ = seam_comparison(29, (u_lo, model.WIDTH - 2, v_lo, v_hi))
+    equal, _ = seam_comparison(SPACING + 1, (u_lo, model.WIDTH - 2, v_lo, v_hi))
     assert equal.all()
 
 
@@ -206,7 +256,7 @@ def test_undefined_sample_stops_ray_words():
 @pytest.mark.parametrize("shear_u, shear_v", [(-200, -160), (-256, 256), (1, -1), (-3, 160)])
 def test_signed_shear_window_edge_is_undefined(shear_u, shear_v):
     """One ray beyond the widest window on the side that the shear leaves undefined."""
-    view = replace(make_cases.WORKLOAD_VIEW, shear_u=shear_u, shear_v=shear_v)
+    view = replace(make_cases.TISSUE_VIEW, shear_u=shear_u, shear_v=shear_v)
     u_lo, u_hi, v_lo, v_hi = model.widest_window(shear_u, shear_v)
     brick = model.Brick(origin=(20, 24, 20), depth=3, phase_u=9, phase_v=250, sequence=1,
                         window=(u_lo, u_hi, v_lo, v_hi))
@@ -297,8 +347,9 @@ def scalar_ray(volume, view, brick, u, v, word):
     return red | green << 12 | blue << 24 | trans << 36 | mask << 48
 
 
-@pytest.mark.parametrize("name", ["shear", "small_load", "threshold", "lanes2_small", "shear_negative",
-                                  "shear_extreme", "shear_near_zero", "shear_mixed", "saturation"])
+@pytest.mark.parametrize("name", ["shear", "small_load", "threshold", "shear_negative", "shear_extreme",
+                                  "shear_near_zero", "shear_mixed", "saturation", "gradient_odd",
+                                  "gradient_clamp", "empty_load", "lanes4_small", "lanes4_signed"])
 def test_rays_match_scalar_formulas(name):
     case = next(case for case in make_cases.all_cases() if case.name == name)
     result = make_cases.generate(case)
@@ -345,8 +396,8 @@ def test_saturation_case_reaches_4095():
     active = model.window_mask(case.bricks[0].window) & (loaded.mask == 0)
 
     for name in ("red", "green", "blue"):
-        assert (getattr(rays, name)[active] == model.MAX_VALUE).sum() >= 200
-    assert (loaded.red[active] == model.MAX_VALUE).sum() < 20
+        assert (getattr(rays, name)[active] == model.MAX_VALUE).sum() >= 80
+    assert (loaded.red[active] == model.MAX_VALUE).sum() < 10
 
     # one alpha of 128 for every step: the loaded red 15 gains 4080 in all and
     # lands on 4095, while 14 stays one below and 16 saturates
@@ -357,7 +408,7 @@ def test_saturation_case_reaches_4095():
         assert chosen.any() and (rays.red[chosen] == red_out).all()
 
     masked = model.window_mask(case.bricks[0].window) & (loaded.mask == 1)
-    assert masked.sum() >= 20 and rays.equal(loaded)[masked].all()
+    assert masked.sum() >= 10 and rays.equal(loaded)[masked].all()
 
 
 def test_wrapping_colour_differs_on_the_saturation_case(monkeypatch):
@@ -365,7 +416,7 @@ def test_wrapping_colour_differs_on_the_saturation_case(monkeypatch):
     _, wrapped = saturation_result(monkeypatch)
     differing = ~saturated.equal(wrapped)
 
-    assert differing.sum() >= 200
+    assert differing.sum() >= 80
     assert (wrapped.red[differing] < saturated.red[differing]).any()
 
 
@@ -381,30 +432,40 @@ def test_fresh_rays_cannot_saturate():
     weight = np.arange(model.MAX_VALUE + 1)
     assert (model.round_product(weight * 255) <= weight).all()
 
-# ---------------------------------------------------------------------------
-# Two lanes
-# ---------------------------------------------------------------------------
-def test_two_lane_rays_equal_four_lane_rays():
-    case = make_cases.lanes2_small_case()
+def test_empty_brick_drains_loaded_rays():
+    case = make_cases.empty_load_case()
     result = make_cases.generate(case)
-    u_lo, u_hi, v_lo, v_hi = make_cases.LANES2_WINDOW
-    previous = None
-    for brick, words in zip(case.bricks, result.outputs):
-        wide = replace(brick, lanes=4)
-        data, _ = model.voxel_beats(case.volume, wide, case.view)
+    loaded = case.sources[0]
+
+    assert case.bricks[0].depth == 0 and result.counts.composited == 0
+    assert result.outputs[0] == [word & (1 << 49) - 1 for word in loaded]
+    assert any(word >> 49 for word in loaded)
+
+# ---------------------------------------------------------------------------
+# Four lanes
+# ---------------------------------------------------------------------------
+@pytest.mark.parametrize("name", ["lanes4_small", "lanes4_signed"])
+def test_four_lane_rays_equal_two_lane_rays(name):
+    case = next(case for case in make_cases.all_cases() if case.name == name)
+    result = make_cases.generate(case)
+    window = model.widest_window(case.view.shear_u, case.view.shear_v, lanes=2)
+    u_lo, u_hi, v_lo, v_hi = window
+    crop = (slice(v_lo, v_hi + 1), slice(u_lo, u_hi + 1))
+    for brick, source, words in zip(case.bricks, case.sources, result.outputs):
+        narrow = replace(brick, lanes=2, window=window)
         rays_in = None
-        if wide.load:
-            rows = [previous[brick.width * v:brick.width * (v + 1)] for v in range(model.ROWS)]
-            rays_in = [word for row in rows for word in row + [0] * (wide.width - brick.width)]
-        rays = model.render_brick(data, wide, case.view, rays_in)
-        narrow = model.Rays.from_words(words)
-        window = (slice(v_lo, v_hi + 1), slice(u_lo, u_hi + 1))
+        if brick.load:
+            wide_in = result.outputs[source] if isinstance(source, int) else source
+            rays_in = [word for v in range(model.ROWS)
+                       for word in wide_in[brick.width * v:brick.width * v + narrow.width]]
+        data, _ = model.voxel_beats(case.volume, narrow, case.view)
+        rays = model.render_brick(data, narrow, case.view, rays_in)
+        wide = model.Rays.from_words(words)
 
-        assert brick.lanes == 2 and len(words) == model.ROWS * 16
-        assert narrow.crop(*window).equal(rays.crop(*window)).all()
-        previous = words
+        assert brick.lanes == 4 and len(words) == model.ROWS * 32
+        assert wide.crop(*crop).equal(rays.crop(*crop)).all()
+        assert (wide.red > 0).sum() >= 16 and (wide.trans < model.MAX_VALUE).sum() >= 16
 
-    assert (narrow.red > 0).sum() >= 16 and (narrow.trans < model.MAX_VALUE).sum() >= 16
 
 # ---------------------------------------------------------------------------
 # Accumulator beats
@@ -425,19 +486,25 @@ def test_beat_packing_round_trip():
 # ---------------------------------------------------------------------------
 # Cases on disk
 # ---------------------------------------------------------------------------
-def generated(root):
-    """Files under root, less the hand-written bad inputs whose top-level names end in _bad."""
+def generated(root, written):
+    """Files under root, less the hand-written bad inputs.
+
+    Those are the top-level names ending in _bad that a fresh generation does
+    not write.
+    """
     names = []
     for path in root.rglob("*"):
         name = path.relative_to(root)
-        if path.is_file() and not Path(name.parts[0]).stem.endswith("_bad"):
+        top = name.parts[0]
+        if path.is_file() and (not Path(top).stem.endswith("_bad") or top in written):
             names.append(name)
     return sorted(names)
 
 
 def differing_files(reference, candidate):
-    names = generated(reference)
-    others = generated(candidate)
+    written = {path.name for path in candidate.iterdir()}
+    names = generated(reference, written)
+    others = generated(candidate, written)
     if names != others:
         return sorted(set(names) ^ set(others))
     return [name for name in names if not filecmp.cmp(reference / name, candidate / name, shallow=False)]
@@ -487,3 +554,21 @@ def test_stray_case_file_is_detected(fresh_cases, tmp_path):
     (stray / "smaller").mkdir()
     (stray / "smaller" / "sizes.hex").write_text("0\n")
     assert differing_files(stray, fresh_cases) == [Path("small", "extra.hex"), Path("smaller", "sizes.hex")]
+
+
+def test_bad_inputs_differ_by_one_bit(fresh_cases):
+    for folder, names, width, brick, u, v, bit in make_cases.BAD_INPUTS:
+        bad = fresh_cases / folder / names[0] if len(names) > 1 else fresh_cases / folder
+        case = fresh_cases / names[0]
+        for path in case.iterdir():
+            if path.name != "rays_out.hex":
+                assert path.read_bytes() == (bad / path.name).read_bytes()
+        good = case.joinpath("rays_out.hex").read_text().splitlines()
+        flipped = bad.joinpath("rays_out.hex").read_text().splitlines()
+        changed = [n for n, (a, b) in enumerate(zip(good, flipped)) if a != b]
+        ray = width * v + u
+
+        assert len(good) == len(flipped) and changed == [brick * model.ROWS * width // 2 + ray // 2]
+        assert int(good[changed[0]], 16) ^ int(flipped[changed[0]], 16) == 1 << (64 * (ray % 2) + bit)
+        for name in names[1:]:
+            assert differing_files(fresh_cases / name, fresh_cases / folder / name) == []
