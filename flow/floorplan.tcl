@@ -141,9 +141,20 @@ foreach inst [dict values $srams] {
 }
 
 # The rows between lane 0's ray RAM and the keep-out would be a sliver of a
-# few sites with no tap of their own, so they take no cells.
+# few sites, so the rows beside the RAM below the keep-out's top end at the
+# RAM.
 set ray_box [[dict get $srams ray,0] getBBox]
-odb::dbBlockage_create $block [$ray_box xMax] [$ray_box yMin] $keepout_x0 $keepout_y1
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $keepout_y1 || [$box yMax] <= [$ray_box yMin] || [$box xMax] <= [$ray_box xMin]} continue
+    set site  [$row getSite]
+    set sites [expr {([$ray_box xMin] - [$box xMin]) / [$site getWidth]}]
+    lassign [$row getOrigin] x y
+    set name   [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites [$site getWidth]
+}
 
 # ---------------------------------------------------------------------------
 # Register file region

@@ -87,6 +87,17 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# The register file's region guides only the global placer. The detailed
+# placer crashes on grouped cells with padding (signal 11 in checkPadding), so
+# the group and its region go before legalization, and later stages see none.
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} {
+        odb::dbRegion_destroy $region
+    }
+}
+
 detailed_placement
 check_placement -verbose
 

@@ -5,8 +5,7 @@ Run 01: first synthesis
 1 Result
 ========
 
-The first synthesis of the full design (four lanes, eight fakeregfile_128x64
-macros) was run at 1.0 GHz at the slow corner with three settings, all from the RTL of
+The first synthesis of the four-lane design (eight fakeregfile_128x64 macros) was run at 1.0 GHz at the slow corner with three settings, all from the RTL of
 commit a86028d. The yosys statistics of the ORFS runs were read.
 
 ==========================================  =========  ==============
@@ -34,8 +33,9 @@ about a third of the count. The flop count matches the plan.
 ============
 
 A two-lane build synthesizes to about half the count (42,706 generic cells in the
-project's own LANES = 2 script), which is nearer the plan's 50,000. The block is
-kept at four lanes, because the requirements call for a four-lane engine with eight
-SRAMs and a throughput of four samples a clock, and the count is within the size bar
-of the specification (1.5 times 100,000 cells). The estimate in the plan is not
-met, and this is listed as an open item.
+project's own LANES = 2 script), which is nearer the plan's 50,000. The plan sets
+LANES after the first synthesis to the value, 2 or 4, whose count is nearest 50,000,
+and the requirements accept 2 to 4 lanes after trial synthesis with the SRAM count
+scaling. The block was at first kept at four lanes through run 07. It is built at
+two lanes from run 08 on, whose synthesis counts 52,804 cells
+(08_two_lanes.rst).
