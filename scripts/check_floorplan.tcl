@@ -203,7 +203,7 @@ set east_strip 22.0
 foreach inst $macros {
     set name [$inst getName]
     set orient [$inst getOrient]
-    if {![regexp {g_lane\[(\d+)\]\.u_lane/u_(slice|ray)_ram} $name -> lane memory]} {
+    if {![regexp {(\d+)\D*/u_(slice|ray)_ram/} $name -> lane memory]} {
         judge srams/$name/name 0 "no lane's slice or ray RAM"
         continue
     }

@@ -5,7 +5,7 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
-    if {![string match {g_lane\[0\].u_lane/u_ray_ram/*} [$inst getName]]} continue
+    if {![regexp {(\d+)\D*/u_ray_ram/} [$inst getName] -> lane] || $lane != 0} continue
     lassign [$inst getLocation] x y
     $inst setPlacementStatus PLACED
     $inst setOrient MY
