@@ -64,6 +64,161 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
+# Leaf reach
+# ---------------------------------------------------------------------------
+# The builder clusters sinks only on nets of 200 sinks or more. Below a clock
+# gate it halves the region until a leaf holds about 15 sinks and leaves the
+# leaf buffer at the split point, however far away the sinks lie. Every leaf
+# that reaches farther than leaf_reach is split into compact groups of sinks.
+# Its buffer moves to the first group, and each other group gets a copy of it
+# on the same parent net, so that every sink keeps its depth in the tree.
+set leaf_reach      [expr {round(30.0 * $dbu)}]
+set group_span      [expr {round(20.0 * $dbu)}]
+set group_sinks     16
+set leaf_master     [$db findMaster BUFx12_ASAP7_75t_L]
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Register and clock gate pins on the net, each as {x y iterm}
+proc leaf_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} continue
+        lappend sinks [concat [pin_centre $iterm] [list $iterm]]
+    }
+    return $sinks
+}
+
+proc reach {driver sinks} {
+    lassign [pin_centre $driver] x y
+    set far 0
+    foreach sink $sinks {
+        set far [expr {max($far, abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y))}]
+    }
+    return $far
+}
+
+proc span {points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Halves along the longer side until each group is small enough
+proc sink_groups {points} {
+    global group_span group_sinks
+    if {[llength $points] <= $group_sinks && [span $points] <= $group_span} {
+        return [list $points]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $points]
+    set half   [expr {[llength $sorted] / 2}]
+    return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]]] \
+                   [sink_groups [lrange $sorted $half end]]]
+}
+
+proc group_centre {points} {
+    set count [llength $points]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / $count}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / $count}]
+    return [list $x $y]
+}
+
+proc place_centred {inst point} {
+    set master [$inst getMaster]
+    lassign $point x y
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
+# Nets from a tree buffer or a clock gate to register pins, each as
+# {driver net sinks}
+proc tree_leaves {} {
+    global block
+    set leaves {}
+    foreach inst [$block getInsts] {
+        set name   [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {!([regexp {^BUF} $master] && [regexp {^(clkbuf_|clock_leaf_buffer)} $name]) && ![regexp {^ICG} $master]} continue
+        set output [$inst getFirstOutput]
+        set net    [$output getNet]
+        if {$net eq "NULL"} continue
+        set sinks [leaf_sinks $net]
+        if {[llength $sinks] > 0} {
+            lappend leaves [list $output $net $sinks]
+        }
+    }
+    return $leaves
+}
+
+proc worst_leaf_reach {} {
+    set worst 0
+    foreach leaf [tree_leaves] {
+        lassign $leaf output net sinks
+        set worst [expr {max($worst, [reach $output $sinks])}]
+    }
+    return $worst
+}
+
+set leaves {}
+foreach leaf [tree_leaves] {
+    lassign $leaf output net sinks
+    if {[reach $output $sinks] > $leaf_reach} {
+        lappend leaves $leaf
+    }
+}
+
+set reach_before [worst_leaf_reach]
+set moved        0
+set added        0
+foreach leaf $leaves {
+    lassign $leaf output net sinks
+    set driver [$output getInst]
+    set groups [sink_groups $sinks]
+
+    # A gate that drives registers directly has no parent net, so its groups
+    # get buffers of their own below it.
+    if {[regexp {^BUF} [[$driver getMaster] getName]]} {
+        set parent [[$driver findITerm A] getNet]
+        place_centred $driver [group_centre [lindex $groups 0]]
+        set groups [lrange $groups 1 end]
+        incr moved
+    } else {
+        set parent $net
+    }
+
+    foreach group $groups {
+        set buffer    [odb::dbInst_create $block $leaf_master "clock_leaf_buffer$added"]
+        set group_net [odb::dbNet_create $block "clock_leaf$added"]
+        $group_net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $group_net
+        foreach point $group {
+            set iterm [lindex $point 2]
+            $iterm disconnect
+            $iterm connect $group_net
+        }
+        place_centred $buffer [group_centre $group]
+        incr added
+    }
+}
+source flow/supplies.tcl
+detailed_placement
+estimate_parasitics -placement
+
+puts [format "cts: %d leaves reached past %.0f um (worst %.1f um): %d leaf buffers moved, %d added beside them" \
+    [llength $leaves] [expr {$leaf_reach / double($dbu)}] [expr {$reach_before / double($dbu)}] $moved $added]
+puts [format "cts: worst leaf reach %.1f um after legalization" [expr {[worst_leaf_reach] / double($dbu)}]]
+
+# ---------------------------------------------------------------------------
 # Early SRAM clocks
 # ---------------------------------------------------------------------------
 # Each SRAM takes a buffer in front of its pin edge, fed from the ungated clk
