@@ -226,7 +226,7 @@ puts [format "cts: worst leaf reach %.1f um after legalization" [expr {[worst_le
 # mean latency less the offset. Its inputs then gain the offset against their
 # 50 ps hold time, and its read data gains it in setup.
 set sram_offset 40.0
-set reach       [expr {round(40.0 * $dbu)}]
+set reach       [expr {round(80.0 * $dbu)}]
 
 set register_latency [mean_clock_arrival clk slow]
 set target           [expr {$register_latency - $sram_offset}]
@@ -354,7 +354,15 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 set cells_before [llength [$block getInsts]]
 
-repair_timing -setup -setup_margin 5 -skip_pin_swap
+# The port buffers were kept whole through placement. Hold repair must be
+# free to add delay between a port and its buffer, so they are released now,
+# and setup repair removes no buffer, so that every port keeps one.
+foreach inst [$block getInsts] {
+    if {[string match port_buffer* [$inst getName]]} {
+        $inst setDoNotTouch 0
+    }
+}
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin 5
 set hold_buffers 0
 foreach inst [$block getInsts] {

@@ -1,0 +1,101 @@
+=================================================
+Run 08: two lanes, new floorplan and the freeze
+=================================================
+
+1 Cause
+=======
+
+The first synthesis of the four-lane RTL counted 98,236 cells (run 01) against the
+block of about 50,000 cells that the requirements give. The plan sets LANES after
+that synthesis to the value, 2 or 4, whose count is nearest 50,000, so the top's
+default became LANES = 2 (commit 30a19a8), with four SRAMs. Run 08 takes that RTL
+from synthesis through a floorplan drawn for two lanes, and the outline, LATENCY and
+DRAIN_START are frozen from it. The flow runs on eight threads throughout.
+
+2 Synthesis
+===========
+
+The table compares the first two-lane synthesis with the four-lane one of run 01. Both
+use the same settings (SYNTH_ARGS = -noabc, hierarchical, slow corner).
+
+==============================  ==============  ==============
+Figure                          Four lanes      Two lanes
+==============================  ==============  ==============
+Cells                           98,236          52,804
+Cells without buffers           92,525          49,729
+Flops                           13,429          7,860
+Clock gates                     142             92
+Cell area, synthesis            12,542 um2      6,862.1 um2
+Cell area, after scan swap      13,600.9 um2    7,434.3 um2
+SRAMs                           8 (2,247 um2)   4 (1,123.6 um2)
+SLVT share                      25.2%           24.1%
+==============================  ==============  ==============
+
+The count stands 6% over the plan's corrected 52,000 estimate (two lanes of about
+23,000 and 6,000 shared). Of the 7,860 flops, 7,848 are swapped to SDFHx1 scan flops.
+The six synchronizer flops and the six reset synchronizer flops with asynchronous
+reset stay plain.
+
+3 Floorplan
+===========
+
+The outline is sized from the scan netlist at 54% and a width of 1.6 times the height,
+snapped to rows and sites: a core of 159.408 x 99.630 um (369 rows) at 53.88%
+starting utilization, and a die of 163.728 x 103.950 um with a margin of 2.16 um for
+the pins. The two lanes are horizontal bands of 49.8 um, lane 0 in the south. Each SRAM
+is centred in its band. The slice RAMs stand flush with the west edge, mirrored so that
+their pins face east, with the voxel pins in the 16 um gap between them. The ray RAMs
+face west, with 22.04 um from their east side to the core's east edge, which leaves
+4.2 um to the keep-out and a strip for the accumulator swap above it. The rows beside
+lane 0's ray RAM below the keep-out's top end at the RAM, since they would otherwise
+leave a sliver of a few sites between the RAM and the keep-out.
+
+The clk-domain register file (2,939 cells, 459.6 um2) is held by a region of
+60.6 x 30.3 um at the centre of the core for global placement. The region is four times
+the module's area, because at twice the area the global placer refused it::
+
+   [INFO GPL-0019] Utilization:                   104.232 %
+   [ERROR GPL-0301] Utilization 104.232 % exceeds 100%.
+
+The detailed placer then crashed on the grouped cells with padding, in the first
+legalization after global placement, both in the flow and in a short trial without
+timing::
+
+   [INFO DPL-0005] Max displacement: +/- 500 sites horizontally, +/- 100 rows vertically.
+   Signal 11 received
+    4# dpl::PlacementDRC::checkPadding(...) in /usr/local/bin/openroad.bin
+
+The same trial with the group and region removed after global placement legalized
+cleanly, so the region now guides only the global placer and goes before
+legalization.
+
+4 Placement
+===========
+
+The placement step gives every switching port a buffer of its own (333 ports), which
+run 06 left bare on seven ports. Placed timing at the slow corner with ideal clocks is
++7.5 ps of setup (no negative slack), and legalization with one site of padding raised
+the wire length by 6%::
+
+   original HPWL          166358.5 u
+   legalized HPWL         176397.3 u
+   wns max 0.0
+   worst slack min -12.0
+
+The worst path runs from the w_z register of the register file to the slice lerp's
+product in lane 0's trilinear interpolator, with 136 ps in the register's inverter and a
+placement buffer that fan it out to both lanes. Cloning takes it over.
+
+The picture shows the lanes in their bands (lane 0 blue, lane 1 orange), the SRAMs
+(green), the register file (purple), the accumulator swap (teal) in the east strip, the
+other shared logic (grey) and the keep-out (hatched). The register file fills the
+northern part of its region, towards the register port, and the global placer keeps
+other cells out of the rest.
+
+.. image:: 08_placement.png
+   :width: 600
+
+The floorplan check passes all 44 items on the placed database, and its two bad inputs
+fail (settings that route signals to M9, and lane 0's ray RAM turned and moved into the
+east strip, which fails five items). `signoff run --early` passes lock, placement,
+exceptions, constrained and sdc.
