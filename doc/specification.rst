@@ -694,6 +694,21 @@ report, a review or a failing test, recorded with the change.
 12.3 Frozen values at two lanes
 -------------------------------
 
-The table gives the values frozen with the two-lane RTL: LANES, LATENCY, DRAIN_START,
-the core and die sizes, the die area and the starting utilization.
+The two-lane RTL of commit 30a19a8 is frozen, after run 08 placed it with +7.5 ps of
+setup slack at the slow corner and routed it globally with +4.5 ps and no overflow. The
+table gives the values frozen with it.
+
+=====================  =====================================================
+Value                  Frozen
+=====================  =====================================================
+LANES                  2
+LATENCY                22 cycles from a step's entry to its ray RAM write, so
+                       22 cycles from the beam's acceptance for the first step
+                       and 23 for the second
+DRAIN_START            4 cycles
+Core                   159.408 x 99.630 um (369 rows of 0.270 um)
+Die                    163.728 x 103.950 um (core margin 2.160 um)
+Die area               17,019.53 um2
+Starting utilization   53.88% (7,434.3 um2 of cells, 1,123.6 um2 of SRAM)
+=====================  =====================================================
 
