@@ -158,7 +158,7 @@ clean-flow:
 # ---------------------------------------------------------------------------
 # Function
 # ---------------------------------------------------------------------------
-.PHONY: test mutants coverage cases model-test lanes4 xcheck ci signoff scan-shift check-vt check-fanout
+.PHONY: test mutants coverage cases model-test lanes4 xcheck ci signoff scan-shift check-vt check-fanout hold-buffers
 
 # The project's test command: the locked limits, the design description and
 # every bench run on the RTL.
@@ -213,6 +213,11 @@ check-fanout: $(FLOW_DIR)/6_final.gds
 	FANOUT_DB=$(FLOW_DIR)/6_final.odb openroad -exit -no_splash -no_init -threads 1 scripts/check_fanout.tcl
 	! FANOUT_DB=$(FLOW_DIR)/3_place.odb openroad -exit -no_splash -no_init -threads 1 scripts/check_fanout.tcl
 
+# Hold buffers by what they feed: SRAM inputs, port registers, scan links,
+# other registers and logic. A report, not a check.
+hold-buffers: $(FLOW_DIR)/6_final.gds
+	HOLD_DB=$(FLOW_DIR)/6_final.odb openroad -exit -no_splash -no_init -threads 1 scripts/hold_buffers.tcl
+
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
@@ -220,4 +225,4 @@ check-fanout: $(FLOW_DIR)/6_final.gds
 # project's own checks. It takes hours and runs outside continuous integration.
 signoff: finish
 	signoff run signoff/render_engine.toml -j 8
-	$(MAKE) check-floorplan check-floorplan-bad lanes4 xcheck scan-shift check-vt check-fanout
+	$(MAKE) check-floorplan check-floorplan-bad lanes4 xcheck scan-shift check-vt check-fanout hold-buffers
