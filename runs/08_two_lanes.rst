@@ -99,3 +99,86 @@ The floorplan check passes all 44 items on the placed database, and its two bad 
 fail (settings that route signals to M9, and lane 0's ray RAM turned and moved into the
 east strip, which fails five items). `signoff run --early` passes lock, placement,
 exceptions, constrained and sdc.
+
+5 Cloning, scan and clock tree
+==============================
+
+Cloning held every datapath register to 24 sinks: 260 registers took 533 clones, and
+the worst fanout after cloning is 23 (runs/08_clones.tsv gives each register with its
+fanout and slack before and after). Before the clone stage's repair the worst path read
+-167.3 ps, and after it none was negative. The stitch step cut the 7,848 core flops of
+the clk domain into 15 chains of 553 or 554 flops and put the 82 flops of the reg_clk
+domain on a chain of their own.
+
+The first clock tree stage stopped in hold repair, on a hold buffer that it tried to
+put between an input port and its port buffer, which placement had marked as not to be
+touched::
+
+   [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+   [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'acc_in_tdata[14]'.
+
+The port buffers are now released before the repair, and setup repair runs with
+-skip_buffer_removal, so that every port keeps its buffer while hold repair may add
+delay in front of it. The same stage hung the SRAM clocks as the table shows. Lane 1's
+slice RAM, in the northwest corner, found no tree net within 40 um early enough and
+was clocked 37.9 ps after the flops. With tree nets up to 80 um away all four SRAMs
+are 27 to 33 ps early, against the 40 ps aimed at.
+
+==========================  ===============  ===============
+SRAM clock before flops     reach 40 um      reach 80 um
+==========================  ===============  ===============
+lane 0 ray RAM              +45.3 ps         +33.0 ps
+lane 0 slice RAM            +39.6 ps         +31.7 ps
+lane 1 ray RAM              +23.7 ps         +26.9 ps
+lane 1 slice RAM            -37.9 ps         +28.6 ps
+==========================  ===============  ===============
+
+The leaf step added after run 06 split 14 leaves that reached past 30 um (worst
+59.2 um) and added 34 leaf buffers, after which the worst leaf reaches 31.9 um. The
+mean register latency of clk is 337 ps at the slow corner and 193 ps at the fast one.
+After repair the tree stage reads +5.2 ps of setup and +5.0 ps of hold with estimated
+wires, and a design area of 9,299 um2 (59%).
+
+6 Global route
+==============
+
+Global route has no overflow. The layer adjustments of run 06 (0.60 on M2, 0.45 on M3,
+0.15 above) and one site of placement padding are kept, because the two-lane map
+shows the same load on the lower layers as run 06, where M2 pin access decided the
+detailed route, while M5 to M7 stay almost empty::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              184494        112218           60.82%             0 /  0 /  0
+   M3              363723        167733           46.12%             0 /  0 /  0
+   M4              459346        136917           29.81%             0 /  0 /  0
+   M5              465526         54571           11.72%             0 /  0 /  0
+   M6              316758         17773            5.61%             0 /  0 /  0
+   M7              319835           369            0.12%             0 /  0 /  0
+   Total          2109682        489581           23.21%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 376152 um
+
+The congestion map has one warm spot, over the register file's read multiplexers in the
+northern half of its region, and none at the SRAMs' pin edges or the east strip. The
+repair on global-route parasitics took setup from -29.3 ps to +4.5 ps and left +8.0 ps
+of hold at the fast corner, for 56,283 cells and 9,337 um2 of design area (59%).
+
+The database holds 1,819 hold buffers (make hold-buffers, on the global-route
+database). The plan budgeted about 1,500 for the inputs of eight SRAMs where the early
+SRAM clock would not cover them, which is about 750 for four. None serves an SRAM
+input. The table gives what they feed, each buffer counted once.
+
+==============================  ======
+Hold buffers feed               Count
+==============================  ======
+SRAM inputs                     0
+Port input registers            650
+Scan inputs (SI)                355
+Other registers                 128
+Logic ahead of a register       686
+==============================  ======
+
+Traced back, 700 of them start at an input port and 973 at a scan flop's output. The
+port inputs have a minimum input delay of 0 against registers that sign-off holds
+within 30 ps of the mean clock arrival, so about three buffers an input bit are
+needed. The plan's budget did not count these or the flop-to-flop paths between gated
+branches of the tree.

@@ -5,11 +5,13 @@ render_engine runs
 1 Run table
 ===========
 
-The table lists every run of the flow that decided something. Setup slack is at the
-slow corner and hold slack at the fast corner, both with 5% OCV. Before the clock tree
-the clocks are ideal. Area is standard cell area without the SRAMs for run 01, and
-OpenROAD's design area with the 2,247 um2 of SRAMs from run 03 on. Run 06's figures
-are those of the whole sign-off run.
+The table lists every run of the flow that decided something. Runs 01 to 07 are of the
+four-lane block (eight SRAMs) and run 08 on of the two-lane block that the project
+builds now. Setup slack is at the slow corner and hold slack at the fast corner, both
+with 5% OCV. Before the clock tree the clocks are ideal. Area is standard cell area
+without the SRAMs for run 01, and OpenROAD's design area with the SRAMs (2,247 um2 for
+four lanes, 1,123.6 um2 for two) from run 03 on. Run 06's figures are those of the
+whole sign-off run.
 
 ===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
 Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow  DRC       Cells      Area um2
@@ -27,6 +29,7 @@ Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow
      adjustments                                                                  sign-off)
 07   global route, RTL after     4e20b15     +5.1      0      +2.9      0         n/a       104,390    17,383
      review R17 to R21
+08   global route, two lanes     30a19a8     +4.5      0      +8.0      0         n/a       56,283     9,337
 ===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
 
 2 Records
@@ -39,3 +42,4 @@ Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow
 - 05_grouped_scan.rst: scan chains grouped by clock gate, and the hold buffers.
 - 06_padded_route.rst: placement padding and layer adjustments for the detailed route.
 - 07_review_rtl.rst: the RTL after review findings R17 to R21, to global route.
+- 08_two_lanes.rst: two lanes, the floorplan drawn for them, and the freeze.
