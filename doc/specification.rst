@@ -624,6 +624,18 @@ ns on reg_clk. Crossings between clk and reg_clk are bounded by set_max_delay of
 that ignores clock latency, with hold relaxed. After cloning, no datapath register
 drives more than 24 sinks.
 
+10.3 Hold buffers
+-----------------
+
+The SRAMs need 50 ps of hold on every input at every corner, because their view is
+typical only. The plan budgets about 1,500 hold buffers for those inputs at eight SRAMs,
+where the early SRAM clock does not cover them, which is about 750 at four SRAMs (about
+80 switching inputs a macro with two or three buffers each). Two other groups need
+hold buffers that the budget does not count. Every stream and register port input has
+a minimum input delay of 0 against port registers that lie within 30 ps of the mean
+clock arrival, which takes two to four buffers an input bit. Scan links and short
+paths between flops on different gated branches of the tree take the rest.
+
 11 Verification
 ===============
 

@@ -182,3 +182,45 @@ port inputs have a minimum input delay of 0 against registers that sign-off hold
 within 30 ps of the mean clock arrival, so about three buffers an input bit are
 needed. The plan's budget did not count these or the flop-to-flop paths between gated
 branches of the tree.
+
+7 Detailed route
+================
+
+Detailed route ran on eight threads with a peak of 18.5 GB and took 2 hours 46
+minutes. It came down to one violation in its fifth pass and kept it through the
+remaining passes up to the router's 64th::
+
+   [INFO DRT-0199]   Number of violations = 1.
+   Viol/Layer          M5
+   Metal Spacing        1
+   violation type: Metal Spacing
+           srcs: net:cfg_wdata[19] net:clk
+           bbox = (81.8880, 103.7100) - (81.9360, 103.9500) on Layer M5
+
+The table gives each pass.
+
+====  ==========  ================
+Pass  Violations  Time
+====  ==========  ================
+0     11,500      40 min
+1     1,223       50 min
+2     717         29 min
+3     9           14 min
+4     1           1 min
+5-63  1           31 min
+====  ==========  ================
+
+The fault lies between two pins at the north edge, which no route can move. The
+floorplan places the clk pin at the middle of the edge first, and the pin placer then
+put cfg_wdata[19] on the next M5 track, 48 nm from it, where the rule wants more.
+The floorplan now keeps a micron of the edge on either side of clk free of other pins.
+On the same netlist that change moves cfg_wdata[19] to 0.62 um from clk and leaves the
+rest of the pin order alone, but run 08 was routed before it, so the fault stands in
+its database.
+
+The routed block has 279,503 um of wire, of which M2 carries 61,575 and M3 100,081, and
+529,481 vias. M6 carries 10,312 um and M7 193 um. Fill and GDS followed in the finish
+stage (147,416 instances with fill).
+
+.. image:: 08_layout.png
+   :width: 600
