@@ -240,6 +240,9 @@ set_io_pin_constraint -pin_names [port_names {scan_in* scan_en test_mode}] \
 set_io_pin_constraint -pin_names [port_names {scan_out*}] \
     -region top:[span [expr {0.70 * $die_width}] [expr {0.90 * $die_width}]]
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 0.192
+# The pin placer does not keep clear of the clk pin placed above, and would put
+# a pin on the next M5 track, so a micron of the edge around clk takes no pin.
+set clock_clear [span [expr {$north_middle - 0.5}] [expr {$north_middle + 0.5}]]
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 0.192 -exclude top:$clock_clear
 
 write_db build/flow/2_2_floorplan.odb
