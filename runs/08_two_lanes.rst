@@ -224,3 +224,77 @@ stage (147,416 instances with fill).
 
 .. image:: 08_layout.png
    :width: 600
+
+8 Sign-off
+==========
+
+The whole `signoff run signoff/render_engine.toml -j 8 --record` (both modes, SS, TT
+and FF) ran on the final database of commit 9b613f1, in 35 minutes. It passed 24
+checks::
+
+   SIGNOFF FAIL render_engine (not signed off): 24 passed; failed: slack, clocks, electrical; open: routing
+
+Three of run 06's four failing classes are gone. Clock-pin slew is 46.3 ps at the
+typical corner (limit 60), and every switching port has a buffer, so clocks and
+electrical failed only on their stale pending rows, as did slack on the row of the
+reg_rst_n to cfg_ack path that the retimed resets removed. The rows are now removed.
+What is left, in the tool's own lines::
+
+   fail hold/func/SS: -0.001769 ns (at least 0), scan_in[14] to g_lane[1].u_lane/u_colour_function/colour[18]$_DFF_P__clone1/SI; 1 of 17096 endpoints miss
+   fail hold/shift/SS: -0.003769 ns (at least 0), scan_in[14] to g_lane[1].u_lane/u_colour_function/colour[18]$_DFF_P__clone1/SI; 1 of 17093 endpoints miss
+   fail hold/shift/TT: -7e-05 ns (at least 0), scan_in[14] to g_lane[1].u_lane/u_colour_function/colour[18]$_DFF_P__clone1/SI; 1 of 17093 endpoints miss
+   fail hold/shift/FF: -0.000552 ns (at least 0), g_lane[0].u_lane/held_older[6][2]$_DFF_P_/QN to u_brick_sequencer/column[0]$_SDFFE_PP0P__clone5/SI; 1 of 17093 endpoints miss
+   fail rules/Metal_Spacing/M5: 1 in .../routing/violations.txt: cfg_wdata[19] and clk at 81.912 103.906 um
+
+- Hold, 0.1 to 3.8 ps on two scan inputs: the global-route repair held 8 ps of margin
+  on estimated wires, and the extracted wires took it at these two SI pins. No hold
+  ECO stage on the routed database is in the flow yet. A trial round on a copy of the
+  routed database, with sign-off's parasitics and a margin of 5 ps, inserted 77 hold
+  buffers in 3 minutes, but its incremental detailed route worked the whole block
+  again and had not finished when this record was written.
+- The M5 spacing between the cfg_wdata[19] and clk pins (section 7).
+
+Both stand in signoff/pending. The main figures are in the table, and runs/signoff.csv
+holds this run's record.
+
+==========================  ===========================================
+Figure                      Run 08
+==========================  ===========================================
+Setup, func                 +38.2 ps at SS, +220.0 ps at TT, +271.5 ps at FF
+Setup, shift                +772.8 ps at SS
+Hold, worst                 -3.8 ps (shift, SS), +1.4 ps (func, FF)
+Clock latency, skew         314 ps at SS, 95 ps
+Clock-pin slew, TT          46.3 ps
+Port skew                   38 ps
+Cells placed                56,283 (52,804 after synthesis)
+Utilization                 58.8%
+Wire                        279,504 um, 529,481 vias
+DRC, LVS                    0 violations, pass
+IR drop                     1.02% (7.1 mV)
+Power, workload             52.1 mW, of which 30.1 mW in the SRAMs
+Gate-level simulation       pass, synthesized and final netlists
+Equivalence, RTL match      pass
+==========================  ===========================================
+
+The SRAM figures (power, IR drop and paths through the macros) are estimates, since
+the macros' views are typical only.
+
+The project's own checks on the final database passed, and each failed on its bad
+input::
+
+   SCAN PASS: 16 chains of build/flow/6_final.odb shift from 3 random starts (111 s)
+   SCAN BAD PASS: the wrong lengths failed, and the real ones were found (14 s)
+   VT PASS: SLVT 10534 of 55848 cells (18.9%), at most 32%
+   VT BAD PASS: the netlist over the SLVT limit was rejected
+   FANOUT PASS: 8381 registers, worst 24 sinks, limit 24
+   FANOUT FAIL: 260 of 7848 registers drive more than 24 sinks, worst 487
+   check_floorplan: 44 passed, 0 failed
+   XCHECK PASS
+   XCHECK BAD PASS: the flop without reset was found
+   LANES4 PASS
+   LANES4 BAD PASS: the flipped ray was reported alone
+
+The fanout check counts every sink pin, scan inputs among them, where the clone table
+counts data sinks, which is why the two read 24 and 23. The hand-off views (`make
+views`) were written from this database at the three corners, and make hold-buffers
+counts 1,819 hold buffers on it, as at global route.

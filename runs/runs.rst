@@ -10,8 +10,8 @@ four-lane block (eight SRAMs) and run 08 on of the two-lane block that the proje
 builds now. Setup slack is at the slow corner and hold slack at the fast corner, both
 with 5% OCV. Before the clock tree the clocks are ideal. Area is standard cell area
 without the SRAMs for run 01, and OpenROAD's design area with the SRAMs (2,247 um2 for
-four lanes, 1,123.6 um2 for two) from run 03 on. Run 06's figures are those of the
-whole sign-off run.
+four lanes, 1,123.6 um2 for two) from run 03 on. Run 06's and run 08's figures are
+those of the whole sign-off run.
 
 ===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
 Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow  DRC       Cells      Area um2
@@ -29,7 +29,8 @@ Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow
      adjustments                                                                  sign-off)
 07   global route, RTL after     4e20b15     +5.1      0      +2.9      0         n/a       104,390    17,383
      review R17 to R21
-08   global route, two lanes     30a19a8     +4.5      0      +8.0      0         n/a       56,283     9,337
+08   GDS and whole sign-off,     30a19a8     +38.2     0      -0.6      0         1 (pin    56,283     9,337
+     two lanes                                                                    spacing)
 ===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
 
 2 Records
