@@ -254,8 +254,14 @@ What is left, in the tool's own lines::
   again and had not finished when this record was written.
 - The M5 spacing between the cfg_wdata[19] and clk pins (section 7).
 
-Both stand in signoff/pending. The main figures are in the table, and runs/signoff.csv
-holds this run's record.
+Both stand in signoff/pending. With the pending rows brought up to date, a second run
+of slack, clocks and electrical on the same database gives::
+
+   PASS  electrical   13 of 13 items passed, 192 s
+   OPEN  slack        38 of 42 items passed, 194 s
+   PASS  clocks       16 of 16 items passed, 528 s
+
+The main figures are in the table, and runs/signoff.csv holds this run's record.
 
 ==========================  ===========================================
 Figure                      Run 08
