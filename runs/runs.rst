@@ -25,8 +25,8 @@ Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow
      stopped                                                                      (pass 0)  110,000
 05   global route, grouped scan  a50f8ce     +6.9      0      +7.7      0         n/a       103,463    17,161
 06   GDS and whole sign-off,     a50f8ce     +33.1     0      -3.1      0         0         103,418    17,035
-     padding and layer                                                            (1 at
-     adjustments                                                                  sign-off)
+     padding and layer                                                            (1 in
+     adjustments                                                                  signoff)
 07   global route, RTL after     4e20b15     +5.1      0      +2.9      0         n/a       104,390    17,383
      review R17 to R21
 08   GDS and whole sign-off,     30a19a8     +38.2     0      -0.6      0         1 (pin    56,283     9,337
