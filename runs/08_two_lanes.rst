@@ -250,8 +250,11 @@ What is left, in the tool's own lines::
   on estimated wires, and the extracted wires took it at these two SI pins. No hold
   ECO stage on the routed database is in the flow yet. A trial round on a copy of the
   routed database, with sign-off's parasitics and a margin of 5 ps, inserted 77 hold
-  buffers in 3 minutes, but its incremental detailed route worked the whole block
-  again and had not finished when this record was written.
+  buffers on 153 nets in 3 minutes. Its incremental detailed route then worked the
+  whole block again on four threads, and its first pass alone took 59 minutes and
+  left 763 violations, so the trial was not taken further in this pass. An ECO
+  stage needs the router held to the changed nets, or more hold margin before the
+  route.
 - The M5 spacing between the cfg_wdata[19] and clk pins (section 7).
 
 Both stand in signoff/pending. With the pending rows brought up to date, a second run
