@@ -257,6 +257,12 @@ What is left, in the tool's own lines::
   route.
 - The M5 spacing between the cfg_wdata[19] and clk pins (section 7).
 
+Run 06's M3 corner spacing fault beside a clock leaf did not recur. The router's own
+checker, run with drt::check_drc over a 6 um box around it on run 06's routed
+database, reports it, although the router's last iteration had reported none, so the
+router's closing count is not a whole-block check. No flow stage runs that whole-block
+check yet.
+
 Both stand in signoff/pending. With the pending rows brought up to date, a second run
 of slack, clocks and electrical on the same database gives::
 
