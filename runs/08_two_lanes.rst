@@ -257,11 +257,20 @@ What is left, in the tool's own lines::
   route.
 - The M5 spacing between the cfg_wdata[19] and clk pins (section 7).
 
-Run 06's M3 corner spacing fault beside a clock leaf did not recur. The router's own
-checker, run with drt::check_drc over a 6 um box around it on run 06's routed
-database, reports it, although the router's last iteration had reported none, so the
-router's closing count is not a whole-block check. No flow stage runs that whole-block
-check yet.
+Run 06's M3 corner spacing fault beside a clock leaf did not recur. It lay between the
+M3 pad of the leaf's VIA34 and the M3 pad of a signal's VIA23, 18 nm by 2 nm apart
+against a corner spacing of 20 nm, and the leaf carries no non-default rule. The
+router's own checker, run with drt::check_drc over a 6 um box around it on run 06's
+routed database, reports it, although the router's last iteration had reported none,
+since the last iterations work and check only near the faults left before them. No
+flow stage runs a whole-block check yet. One in its own process on run 06's database
+passed 20 GB within 6 minutes and was stopped.
+
+More hold margin before the route is not the cheaper cure. On run 06's database the
+global-route estimates of the ten sign-off hold misses were +6.1 to +18.8 ps, and the
+estimate was off by up to 24 ps (scan_in[12], slow corner). A margin of 15 ps would
+bring 8,519 endpoints into the repair, against 547 under today's 8 ps, where the ECO
+trial mended the real misses with 77 buffers.
 
 Both stand in signoff/pending. With the pending rows brought up to date, a second run
 of slack, clocks and electrical on the same database gives::
