@@ -205,7 +205,7 @@ clean-flow:
 # ---------------------------------------------------------------------------
 # Hand-off
 # ---------------------------------------------------------------------------
-.PHONY: handoff check-lef check-lef-bad check-sdc check-sdc-bad
+.PHONY: handoff check-lef check-lef-bad check-sdc check-sdc-bad check-delivered-sdc
 
 # The views of the last make views are copied to be committed. The GDS,
 # netlist and SPEF stay in the build folder, and only their checksums go.
@@ -247,6 +247,13 @@ check-sdc-bad:
 	for item in source helpers commands variables; do \
 		grep "^FAIL  sdc/sdc_bad.sdc/$$item " $(FLOW_DIR)/reports/check_sdc_bad.log || exit 1; \
 	done
+
+# Sign-off's slack check again, with the delivered SDC of each corner in place
+# of the project's, against build/signoff of the last make signoff. The bad SDC
+# drops clk's hold uncertainty at the slow corner.
+check-delivered-sdc:
+	THREADS=$(THREADS) scripts/delivered_sdc_slack.sh $(VIEWS)
+	THREADS=$(THREADS) scripts/delivered_sdc_slack.sh --bad $(VIEWS)
 
 # ---------------------------------------------------------------------------
 # Function
