@@ -13,31 +13,45 @@ on the east edge, and the register port, both clocks, both resets and the scan p
 are on the north edge. Its function and registers are given in the block
 specification, and what is seen at its ports in the interface description.
 
-The block is not signed off (section 11). Every figure in these notes is that of run 08,
-whose database was built from the RTL of commit 30a19a8 and signed off at commit
-9b613f1, unless it is a limit. Figures that rest on the SRAMs' views are estimates,
-because those views are typical only (section 10).
+The block is signed off. Every figure in these notes is that of run 09, unless it is a
+limit. Run 09's database was built at commit 1e89072 from the RTL of commit 30a19a8, and
+its whole sign-off run, at commit 08ee5f3, gave SIGNOFF PASS with 29 of 29 checks.
+Figures that rest on the SRAMs' views are estimates, because those views are typical
+only (section 10).
 
-``make views`` writes the hand-off views into build/flow/views from the final database.
-The table lists them.
+``make views`` writes the hand-off views into build/flow/views from the final database,
+and ``make handoff`` copies those that are committed into handoff/. The table lists
+them. The GDS, netlist and SPEF are not committed. Their checksums in
+render_engine.sha256 identify run 09's files, and ``make views`` writes them again from
+the final database.
 
-==============================  ====================================================
-File                            Content
-==============================  ====================================================
-render_engine.gds               layout, with fill
-render_engine.lef               abstract, with pins and obstructions
-render_engine.v                 netlist without taps and fill
-render_engine.spef              extracted parasitics
-render_engine_slow.lib          timing model at SS, 0.63 V, 100 C
-render_engine_typical.lib       timing model at TT
-render_engine_fast.lib          timing model at FF
-render_engine_func.sdc          functional mode constraints
-render_engine_shift.sdc         scan shift mode constraints
-render_engine.chains            scan chain file (section 6.2)
-==============================  ====================================================
+===============================  ===================================================  =========
+File                             Content                                              handoff/
+===============================  ===================================================  =========
+render_engine.lef                abstract, with pins and obstructions                 yes
+render_engine_slow.lib           timing model at SS, 0.63 V, 100 C                    yes
+render_engine_typical.lib        timing model at TT, 0.70 V, 25 C                     yes
+render_engine_fast.lib           timing model at FF, 0.77 V, 0 C                      yes
+render_engine_func_slow.sdc      functional mode constraints at SS                    yes
+render_engine_func_typical.sdc   functional mode constraints at TT                    yes
+render_engine_func_fast.sdc      functional mode constraints at FF                    yes
+render_engine_shift_slow.sdc     scan shift mode constraints at SS                    yes
+render_engine_shift_typical.sdc  scan shift mode constraints at TT                    yes
+render_engine_shift_fast.sdc     scan shift mode constraints at FF                    yes
+render_engine.chains             scan chain file (section 6.2)                        yes
+render_engine_clones.tsv         cloned registers, with fanout and slack              yes
+render_engine.sha256             checksums of the GDS, netlist and SPEF               yes
+render_engine.gds                layout, with fill                                    no
+render_engine.v                  netlist without taps and fill                        no
+render_engine.spef               extracted parasitics                                 no
+===============================  ===================================================  =========
 
-The table of every cloned register, with its fanout and placed slack before and after
-cloning, is kept with the run records (runs/08_clones.tsv for run 08).
+Each SDC holds only commands of the SDC standard and stands alone. Its port budgets
+count from the clock pin of the register whose arrival is nearest the mean at that
+corner, so each mode has a file for each corner. The cloning table gives each of the
+260 cloned registers of run 09 with its clone count (533 clones in all), its data sinks
+before cloning and the most that it or a clone drives after, and its slow-corner setup
+slack on placement parasitics before and after cloning.
 
 2 Outline and pins
 ==================
