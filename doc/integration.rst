@@ -69,10 +69,10 @@ section 12.3).
 
 Every signal pin is on the west, north or east edge, and the south edge has none. Pins
 on the west and east edges are on the horizontal layers M4 and M6, and pins on the
-north edge on the vertical layer M5. Pins stand at least 0.192 um apart, except
-cfg_wdata[19] beside clk (section 11). The table gives each interface's pins, with
-their centres in um along the edge from the die's southwest corner (scripts/pin_map.tcl
-on run 08's final database).
+north edge on the vertical layer M5. Pins on one layer stand at least 0.192 um apart,
+centre to centre. The table gives each interface's pins, with their centres in um along
+the edge from the die's southwest corner (scripts/pin_map.tcl on run 09's final
+database).
 
 ==================  ====  =====  ======  =======  =======
 Interface           Pins  Edge   Layers  From     To
@@ -80,10 +80,10 @@ Interface           Pins  Edge   Layers  From     To
 voxel stream        67    west   M4       47.196   59.868
 scan inputs         16    north  M5       45.852   48.732
 scan controls       2     north  M5       48.924   49.116
-register port       76    north  M5       76.380   91.356
+register port       76    north  M5       76.380   92.508
 core clock          1     north  M5       81.864   81.864
-register clock      1     north  M5       90.780   90.780
-resets              2     north  M5       90.972   91.164
+register clock      1     north  M5       91.932   91.932
+resets              2     north  M5       92.124   92.316
 scan outputs        16    north  M5      114.780  117.660
 accumulators out    132   east   M4, M6   38.032   61.264
 accumulators in     131   east   M4       61.404   86.364
@@ -91,10 +91,13 @@ accumulators in     131   east   M4       61.404   86.364
 
 The voxel pins lie in the gap between the two slice RAMs at the middle of the west
 edge. The accumulator pins lie above the keep-out, acc_out south of acc_in. clk enters
-at the middle of the north edge on a pin of 0.048 x 0.480 um. The other pins are
-0.084 x 0.024 um on M4, 0.069 x 0.032 um on M6 and 0.024 x 0.084 um on M5. The pin
-order inside an interface is the pin placer's and follows the logic behind it, so the
-chip must take it from the abstract.
+at the middle of the north edge on a pin of 0.048 x 0.480 um that ends on the die's
+boundary (81.840 to 81.888 um by 103.470 to 103.950 um). A micron of the edge centred
+on clk takes no other pin, so its neighbours cfg_addr[2] and cfg_wdata[19] clear its
+edges by 0.648 and 0.624 um. The other pins are 0.084 x 0.024 um on M4,
+0.069 x 0.032 um on M6 and 0.024 x 0.084 um on M5. The pin order inside an interface
+is the pin placer's and follows the logic behind it, so the chip must take it from the
+abstract.
 
 3 Interfaces and budgets
 ========================
