@@ -137,9 +137,10 @@ budgets.
 
 The budgets assume a BUFx2_ASAP7_75t_L driving every input, 5 fF on every accumulator
 output and 10 fF on every other output. Every switching port has a buffer of its own
-next to its pin. At the port registers the clock arrives within 38.2 ps of the mean at
-SS, 30.5 ps at TT and 26.5 ps at FF on clk, and within 9.0 ps on reg_clk, against
-sign-off's 50 ps and 500 ps.
+next to its pin. At the port registers the clock arrives within 24.8 ps of the mean at
+SS, 18.8 ps at TT and 16.1 ps at FF on clk, and within 9.4 ps on reg_clk, against
+sign-off's 50 ps and 500 ps (the clocks check of run 09's sign-off run, 447 port
+registers on clk and 79 on reg_clk).
 
 4 Clocks
 ========
@@ -158,23 +159,43 @@ clk feeds a balanced tree of BUFx12 leaves, with clock gates (ICG) ahead of most
 register banks, and reg_clk a small tree of its own. Both are routed on M4 to M7. The
 table gives each clock's latency, the mean arrival at its registers' clock pins, with
 the earliest and the latest register and the skew between them, in ps, at each corner
-of run 08's sign-off run (scripts/clock_figures.sh). The figures are the same in both
-modes.
+of run 09's sign-off run (scripts/clock_figures.sh on its timing listings). The figures
+are the same in both modes.
 
 =======  ======  =======  ========  =======  ======  =========
 Clock    Corner  Latency  Earliest  Latest   Skew    Registers
 =======  ======  =======  ========  =======  ======  =========
-clk      SS        313.9     267.1    361.9    94.8       8303
-clk      TT        229.5     196.7    270.1    73.4       8303
-clk      FF        181.6     157.0    218.1    61.2       8303
-reg_clk  SS        139.1     130.1    142.2    12.1         90
-reg_clk  TT        101.2      96.2    103.4     7.2         90
-reg_clk  FF         79.8      76.8     81.4     4.7         90
+clk      SS        293.3     266.4    319.6    53.2       8303
+clk      TT        213.7     194.3    233.2    39.0       8303
+clk      FF        168.9     151.8    186.1    34.3       8303
+reg_clk  SS        140.5     131.0    145.4    14.3         90
+reg_clk  TT        102.2      96.9    105.3     8.4         90
+reg_clk  FF         80.5      77.4     82.7     5.3         90
 =======  ======  =======  ========  =======  ======  =========
 
-The four SRAM clock pins hang on the register tree and are clocked 27 to 33 ps before
-the flops, as measured at the clock tree stage (Run 08: two lanes, new floorplan and the
-freeze, section 5). Clock-pin slew is at most 46.3 ps at TT.
+The SRAMs are clocked early on purpose, so that their inputs gain margin against the
+macro's 50 ps hold time. Each takes a buffer of its own in front of its pin edge, fed
+from the ungated clk tree. The table gives how far the clock at each SRAM's read and
+write clock pins (rclk, wclk) lies before the mean of the clk registers, in ps, at SS
+and FF. It was read with OpenSTA on the sign-off run's final database, parasitics and
+functional constraints, with each arrival taken as the mean of its early and late
+value as sign-off takes it, and the same session gives the register figures of the
+table above.
+
+================  ========  ========  ========  ========
+SRAM              rclk, SS  wclk, SS  rclk, FF  wclk, FF
+================  ========  ========  ========  ========
+lane 0 ray RAM        46.1      46.2      25.6      25.7
+lane 0 slice RAM      29.3      30.3      13.3      14.2
+lane 1 ray RAM        37.3      37.2      23.6      23.4
+lane 1 slice RAM      35.7      35.8      17.7      17.8
+================  ========  ========  ========  ========
+
+The clock tree stage's own measure gives 12.8 to 33.3 ps at SS, because it compares a
+late arrival with the mean (Run 09: closure of the frozen two-lane block, section 4.3).
+In the sign-off run's TT timing listing, clock-pin slew is at most 32.3 ps at the 8,393
+register clock pins, against sign-off's limit of 60 ps, and 38.5 ps at the SRAM clock
+pins (lane 1's slice RAM), which that check does not cover.
 
 5 Resets
 ========
