@@ -240,7 +240,8 @@ The block has full scan with 16 chains. scan_in[i] starts chain i and scan_out[i
 it. Chains 0 to 14 hold the flops of clk and chain 15 those of reg_clk, so no chain
 crosses a clock. Every scan flop is an SDFHx1, whose only output is QN, so every flop
 inverts the shifted bit, and a chain of odd length shows the complement of its input at
-scan_out. The table gives the chains of run 08, 8,381 flops in all.
+scan_out. The table gives the chains of run 09, 8,381 flops in all, from its chain file
+(section 6.2).
 
 ==========================  =======  ======  ================================
 Chains                      Clock    Length  scan_out against scan_in
@@ -256,13 +257,14 @@ resets are held steady while the chains shift, and released in the shift simulat
 scan_en and test_mode are 0 in function. ``make scan-shift`` simulates the netlist of the
 final database with both clocks in phase and checks every chain's length and inversion
 and every flop's position and parity against the chain file, and traces every flop's
-clock pin to its chain's clock port. On run 08's database all 16 chains passed from
-three random starts.
+clock pin to its chain's clock port. On run 09's database all 16 chains passed from
+three random starts, and every flop was in its place.
 
 6.2 Chain file
 --------------
 
-The chain file is build/flow/views/render_engine.chains. ``make scan-chains`` writes it
+The chain file is build/flow/views/render_engine.chains, committed as
+handoff/render_engine.chains. ``make scan-chains`` writes it
 with scripts/scan_chains.tcl, which traces every chain in the final database from
 scan_in[i] through each flop's SI and QN, and through the buffers on the links, to
 scan_out[i], and each flop's clock pin back through the tree and the clock gates to
@@ -306,7 +308,8 @@ the brackets with a backslash).
 
 The block has one supply, VDD, and its ground, VSS. Its pins are the grid's straps on M8
 and M9, 1.6 um wide at a pitch of 10.8 um for each net, and the chip connects to the M9
-straps. The table gives the straps by their centres from the die's southwest corner.
+straps. The table gives the straps by their centres from the die's southwest corner, as
+run 09's abstract gives them.
 
 =====  =====  ==========  ======  =================  ======================
 Net    Layer  Direction   Straps  Centres (um)       Extent (um)
@@ -332,11 +335,11 @@ M9     1.600 um     10.8 um    straps and pins
 =====  ===========  =========  ==========================================
 
 Sign-off fed VDD and VSS as ideal supplies over their 15 M9 pins each. The static drop
-inside the block was then at most 1.02% (7.1 mV, on VSS at lane 1's slice RAM), an
+inside the block was then at most 1.01% (7.1 mV, on VSS at lane 1's slice RAM), an
 estimate, since it rests on the SRAMs' assumed power. The figure holds when the chip
 connects every M9 strap, and the chip's own drop to those straps adds to the block's
 within the specification's limit of 3% per rail. On the 64-cube workload at TT the
-block draws 52.1 mW, of which 30.1 mW is the SRAMs' estimate.
+block draws 51.9 mW, of which 30.1 mW is the SRAMs' estimate.
 
 8 Keep-out
 ==========
@@ -345,24 +348,26 @@ The chip's thermal monitor takes a keep-out of 20 x 20 um at the southeast corne
 the die, from x = 143.728 to 163.728 um and y = 0 to 20.000 um. The block places no cell
 there, its rows stop at the keep-out's edge, and it carries a placement blockage and
 routing obstructions on M1 to M4 over it. M1 to M4 are left to the monitor. The block's
-grid straps on M5 to M9 cross the keep-out, and so do a few of its signal wires on M5
-and M6. The abstract does not show the keep-out yet (section 11).
+grid straps on M5 to M9 cross the keep-out, and so do six signal wires on M5 and six on
+M6 in run 09. The abstract does not show the keep-out apart from the rest of the block
+(section 11).
 
 9 Routing layers
 ================
 
 The block uses M1 for its cells and rails only, M2 to M7 for signals and M4 to M7 for
-clocks. M8 and M9 carry power only. The table gives run 08's signal wire on each layer.
+clocks. M8 and M9 carry power only. The table gives run 09's signal wire on each layer,
+268,037 um in all, from the routing check of its sign-off run.
 
 =====  ===========  =====================================
 Layer  Wire (um)    Use
 =====  ===========  =====================================
-M2     61,576       signals
-M3     100,082      signals
-M4     78,191       signals, clocks
-M5     29,149       signals, clocks
-M6     10,313       signals, clocks
-M7     194          signals, clocks
+M2     58,104       signals
+M3     94,296       signals
+M4     76,226       signals, clocks
+M5     27,240       signals, clocks
+M6     11,171       signals, clocks
+M7     999          signals, clocks
 =====  ===========  =====================================
 
 The abstract obstructs M1 to M9 over the whole block, so the chip routes over it on no
@@ -371,20 +376,22 @@ layer, and reaches its pins from outside the edge.
 10 Figures and estimates
 ========================
 
-The table gives the main figures of run 08's sign-off run. The SRAMs' views are typical
-only, so their arcs are derated by 10% instead of 5%, and every figure that rests on the
-macros (power, IR drop and the paths through the macros) is an estimate.
+The table gives the main figures of run 09's sign-off run, from its report. The SRAMs'
+views are typical only, so their arcs are derated by 10% instead of 5%, and every figure
+that rests on the macros (power, IR drop and the paths through the macros) is an
+estimate.
 
 ==========================  ===============================================
-Figure                      Run 08
+Figure                      Run 09
 ==========================  ===============================================
-Setup slack, function       +38.2 ps at SS, +220.0 ps at TT, +271.5 ps at FF
-Setup slack, shift          +772.8 ps at SS
-Hold slack                  -3.8 ps (shift, SS), +1.4 ps (function, FF)
-Cells placed                56,283
-Utilization                 58.8%
-Static IR drop              1.02% (estimate)
-Power, 64-cube workload     52.1 mW, of which 30.1 mW in the SRAMs (estimate)
+Verdict                     SIGNOFF PASS, 29 of 29 checks
+Setup slack, function       +16.1 ps at SS, +178.4 ps at TT, +240.4 ps at FF
+Setup slack, shift          +707.5 ps at SS
+Hold slack                  +2.5 ps (shift, FF), +4.5 ps (function, FF)
+Cells placed                55,830
+Utilization                 58.6%
+Static IR drop              1.01% (estimate)
+Power, 64-cube workload     51.9 mW, of which 30.1 mW in the SRAMs (estimate)
 ==========================  ===============================================
 
 11 Open items
