@@ -394,15 +394,41 @@ Static IR drop              1.01% (estimate)
 Power, 64-cube workload     51.9 mW, of which 30.1 mW in the SRAMs (estimate)
 ==========================  ===============================================
 
-11 Open items
-=============
+11 Status and open items
+========================
 
-The figures of these notes are run 08's. Run 09 (runs/09_closure.rst) closed the items
-that run 08 left open: hold, the pin spacing fault at clk and the clk pin beyond the
-die's edge, and the hand-off SDC of each mode and corner now stands alone. The items
-below stand open, as far as known.
+Run 09 is signed off. Its whole sign-off run gave SIGNOFF PASS with all 29 checks
+passing, and the project's own checks then passed on its final database, among them
+the floorplan and keep-out check (50 of 50 items), the abstract against the database
+(25 of 25), the delivered SDC in standard commands (30 of 30), the scan shift of all 16
+chains, the SLVT share (19.0%) and the fanout after cloning (at most 24 sinks). Run 09
+closed what run 08 had left open, namely hold (now at worst +2.5 ps, shift at FF), the
+M5 spacing fault between the cfg_wdata[19] and clk pins and the clk pin that reached
+0.24 um beyond the die's edge. The 18 register file D pins that its own first sign-off
+run found up to 2.6 ps over the slew limit at SS were mended in the ECO stage by a
+faster flavour of their driver, which changes no wire (Run 09: closure of the frozen
+two-lane block, section 7.2).
+
+The items below stand open, as far as known.
 
 - The abstract obstructs M1 to M9 over the whole die, the keep-out included, so the
   chip's placer will not put the thermal monitor there from it.
 - The port outputs are undefined at power-up until the second edge of their clock with
   the reset asserted (section 5).
+- Every figure that rests on the SRAMs (power, IR drop and the paths through the
+  macros) is an estimate, because their views are typical only. Sign-off's 30.1 mW for
+  the SRAMs is the macro Liberty's own power (22.1 mW for the four) plus the 2 mW that
+  sign-off adds to each instance. On the specification's assumption of 2 mW for each
+  SRAM the block draws about 29.8 mW.
+- The ECO stage's buffering path has never routed clean. It left one M2 short at a new
+  buffer on run 08 and on run 09, and it writes its database from the session that
+  extracted the wires, whose database lost 11 M2 shapes on the way to the GDS in run 09.
+  Run 09 took the driver swap path instead. An ECO that adds buffers to this block must
+  pass LVS before its database is used.
+- Run 09's ECO stage ran in a second checkout of the build commit, and its database was
+  taken into the build with the stage's input stamp, so run 09 was not built by one
+  ``make signoff`` from a clean checkout.
+- Sign-off with the delivered SDCs in place of the project's SDC was not part of run
+  09's sign-off run.
+- The scan shift simulation runs both clocks in phase, so each flop's clock is checked
+  by tracing its clock pin back to its port in the database, not by simulation.
