@@ -25,26 +25,26 @@ them. The GDS, netlist and SPEF are not committed. Their checksums in
 render_engine.sha256 identify run 09's files, and ``make views`` writes them again from
 the final database.
 
-===============================  ===================================================  =========
-File                             Content                                              handoff/
-===============================  ===================================================  =========
-render_engine.lef                abstract, with pins and obstructions                 yes
-render_engine_slow.lib           timing model at SS, 0.63 V, 100 C                    yes
-render_engine_typical.lib        timing model at TT, 0.70 V, 25 C                     yes
-render_engine_fast.lib           timing model at FF, 0.77 V, 0 C                      yes
-render_engine_func_slow.sdc      functional mode constraints at SS                    yes
-render_engine_func_typical.sdc   functional mode constraints at TT                    yes
-render_engine_func_fast.sdc      functional mode constraints at FF                    yes
-render_engine_shift_slow.sdc     scan shift mode constraints at SS                    yes
-render_engine_shift_typical.sdc  scan shift mode constraints at TT                    yes
-render_engine_shift_fast.sdc     scan shift mode constraints at FF                    yes
-render_engine.chains             scan chain file (section 6.2)                        yes
-render_engine_clones.tsv         cloned registers, with fanout and slack              yes
-render_engine.sha256             checksums of the GDS, netlist and SPEF               yes
-render_engine.gds                layout, with fill                                    no
-render_engine.v                  netlist without taps and fill                        no
-render_engine.spef               extracted parasitics                                 no
-===============================  ===================================================  =========
+===============================  ========================================  ========
+File                             Content                                   handoff/
+===============================  ========================================  ========
+render_engine.lef                abstract, with pins and obstructions      yes
+render_engine_slow.lib           timing model at SS, 0.63 V, 100 C         yes
+render_engine_typical.lib        timing model at TT, 0.70 V, 25 C          yes
+render_engine_fast.lib           timing model at FF, 0.77 V, 0 C           yes
+render_engine_func_slow.sdc      functional mode constraints at SS         yes
+render_engine_func_typical.sdc   functional mode constraints at TT         yes
+render_engine_func_fast.sdc      functional mode constraints at FF         yes
+render_engine_shift_slow.sdc     scan shift mode constraints at SS         yes
+render_engine_shift_typical.sdc  scan shift mode constraints at TT         yes
+render_engine_shift_fast.sdc     scan shift mode constraints at FF         yes
+render_engine.chains             scan chain file (section 6.2)             yes
+render_engine_clones.tsv         cloned registers, with fanout and slack   yes
+render_engine.sha256             checksums of the GDS, netlist and SPEF    yes
+render_engine.gds                layout, with fill                         no
+render_engine.v                  netlist without taps and fill             no
+render_engine.spef               extracted parasitics                      no
+===============================  ========================================  ========
 
 Each SDC holds only commands of the SDC standard and stands alone. Its port budgets
 count from the clock pin of the register whose arrival is nearest the mean at that
