@@ -264,8 +264,8 @@ three random starts, and every flop was in its place.
 --------------
 
 The chain file is build/flow/views/render_engine.chains, committed as
-handoff/render_engine.chains. ``make scan-chains`` writes it
-with scripts/scan_chains.tcl, which traces every chain in the final database from
+handoff/render_engine.chains. ``make scan-chains`` writes it with
+scripts/scan_chains.tcl, which traces every chain in the final database from
 scan_in[i] through each flop's SI and QN, and through the buffers on the links, to
 scan_out[i], and each flop's clock pin back through the tree and the clock gates to
 its port. The file says that it is generated and by which script.
