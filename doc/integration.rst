@@ -177,10 +177,10 @@ The SRAMs are clocked early on purpose, so that their inputs gain margin against
 macro's 50 ps hold time. Each takes a buffer of its own in front of its pin edge, fed
 from the ungated clk tree. The table gives how far the clock at each SRAM's read and
 write clock pins (rclk, wclk) lies before the mean of the clk registers, in ps, at SS
-and FF. It was read with OpenSTA on the sign-off run's final database, parasitics and
-functional constraints, with each arrival taken as the mean of its early and late
-value as sign-off takes it, and the same session gives the register figures of the
-table above.
+and FF. It was read by scripts/sram_clock.tcl on the sign-off run's final database,
+parasitics and functional constraints, with each arrival taken as the mean of its
+early and late value as sign-off takes it, and the same session gives the register
+figures of the table above.
 
 ================  ========  ========  ========  ========
 SRAM              rclk, SS  wclk, SS  rclk, FF  wclk, FF
@@ -349,7 +349,7 @@ the die, from x = 143.728 to 163.728 um and y = 0 to 20.000 um. The block places
 there, its rows stop at the keep-out's edge, and it carries a placement blockage and
 routing obstructions on M1 to M4 over it. M1 to M4 are left to the monitor. The block's
 grid straps on M5 to M9 cross the keep-out, and so do six signal wires on M5 and six on
-M6 in run 09. The abstract does not show the keep-out apart from the rest of the block
+M6 in run 09 (scripts/keepout_wires.py on the final DEF). The abstract does not show the keep-out apart from the rest of the block
 (section 11).
 
 9 Routing layers
