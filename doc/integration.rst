@@ -13,31 +13,45 @@ on the east edge, and the register port, both clocks, both resets and the scan p
 are on the north edge. Its function and registers are given in the block
 specification, and what is seen at its ports in the interface description.
 
-The block is not signed off (section 11). Every figure in these notes is that of run 08,
-whose database was built from the RTL of commit 30a19a8 and signed off at commit
-9b613f1, unless it is a limit. Figures that rest on the SRAMs' views are estimates,
-because those views are typical only (section 10).
+The block is signed off. Every figure in these notes is that of run 09, unless it is a
+limit. Run 09's database was built at commit 1e89072 from the RTL of commit 30a19a8, and
+its whole sign-off run, at commit 08ee5f3, gave SIGNOFF PASS with 29 of 29 checks.
+Figures that rest on the SRAMs' views are estimates, because those views are typical
+only (section 10).
 
-``make views`` writes the hand-off views into build/flow/views from the final database.
-The table lists them.
+``make views`` writes the hand-off views into build/flow/views from the final database,
+and ``make handoff`` copies those that are committed into handoff/. The table lists
+them. The GDS, netlist and SPEF are not committed. Their checksums in
+render_engine.sha256 identify run 09's files, and ``make views`` writes them again from
+the final database.
 
-==============================  ====================================================
-File                            Content
-==============================  ====================================================
-render_engine.gds               layout, with fill
-render_engine.lef               abstract, with pins and obstructions
-render_engine.v                 netlist without taps and fill
-render_engine.spef              extracted parasitics
-render_engine_slow.lib          timing model at SS, 0.63 V, 100 C
-render_engine_typical.lib       timing model at TT
-render_engine_fast.lib          timing model at FF
-render_engine_func.sdc          functional mode constraints
-render_engine_shift.sdc         scan shift mode constraints
-render_engine.chains            scan chain file (section 6.2)
-==============================  ====================================================
+===============================  ========================================  ========
+File                             Content                                   handoff/
+===============================  ========================================  ========
+render_engine.lef                abstract, with pins and obstructions      yes
+render_engine_slow.lib           timing model at SS, 0.63 V, 100 C         yes
+render_engine_typical.lib        timing model at TT, 0.70 V, 25 C          yes
+render_engine_fast.lib           timing model at FF, 0.77 V, 0 C           yes
+render_engine_func_slow.sdc      functional mode constraints at SS         yes
+render_engine_func_typical.sdc   functional mode constraints at TT         yes
+render_engine_func_fast.sdc      functional mode constraints at FF         yes
+render_engine_shift_slow.sdc     scan shift mode constraints at SS         yes
+render_engine_shift_typical.sdc  scan shift mode constraints at TT         yes
+render_engine_shift_fast.sdc     scan shift mode constraints at FF         yes
+render_engine.chains             scan chain file (section 6.2)             yes
+render_engine_clones.tsv         cloned registers, with fanout and slack   yes
+render_engine.sha256             checksums of the GDS, netlist and SPEF    yes
+render_engine.gds                layout, with fill                         no
+render_engine.v                  netlist without taps and fill             no
+render_engine.spef               extracted parasitics                      no
+===============================  ========================================  ========
 
-The table of every cloned register, with its fanout and placed slack before and after
-cloning, is kept with the run records (runs/08_clones.tsv for run 08).
+Each SDC holds only commands of the SDC standard and stands alone. Its port budgets
+count from the clock pin of the register whose arrival is nearest the mean at that
+corner, so each mode has a file for each corner. The cloning table gives each of the
+260 cloned registers of run 09 with its clone count (533 clones in all), its data sinks
+before cloning and the most that it or a clone drives after, and its slow-corner setup
+slack on placement parasitics before and after cloning.
 
 2 Outline and pins
 ==================
@@ -55,10 +69,10 @@ section 12.3).
 
 Every signal pin is on the west, north or east edge, and the south edge has none. Pins
 on the west and east edges are on the horizontal layers M4 and M6, and pins on the
-north edge on the vertical layer M5. Pins stand at least 0.192 um apart, except
-cfg_wdata[19] beside clk (section 11). The table gives each interface's pins, with
-their centres in um along the edge from the die's southwest corner (scripts/pin_map.tcl
-on run 08's final database).
+north edge on the vertical layer M5. Pins on one layer stand at least 0.192 um apart,
+centre to centre. The table gives each interface's pins, with their centres in um along
+the edge from the die's southwest corner (scripts/pin_map.tcl on run 09's final
+database).
 
 ==================  ====  =====  ======  =======  =======
 Interface           Pins  Edge   Layers  From     To
@@ -66,10 +80,10 @@ Interface           Pins  Edge   Layers  From     To
 voxel stream        67    west   M4       47.196   59.868
 scan inputs         16    north  M5       45.852   48.732
 scan controls       2     north  M5       48.924   49.116
-register port       76    north  M5       76.380   91.356
+register port       76    north  M5       76.380   92.508
 core clock          1     north  M5       81.864   81.864
-register clock      1     north  M5       90.780   90.780
-resets              2     north  M5       90.972   91.164
+register clock      1     north  M5       91.932   91.932
+resets              2     north  M5       92.124   92.316
 scan outputs        16    north  M5      114.780  117.660
 accumulators out    132   east   M4, M6   38.032   61.264
 accumulators in     131   east   M4       61.404   86.364
@@ -77,10 +91,13 @@ accumulators in     131   east   M4       61.404   86.364
 
 The voxel pins lie in the gap between the two slice RAMs at the middle of the west
 edge. The accumulator pins lie above the keep-out, acc_out south of acc_in. clk enters
-at the middle of the north edge on a pin of 0.048 x 0.480 um. The other pins are
-0.084 x 0.024 um on M4, 0.069 x 0.032 um on M6 and 0.024 x 0.084 um on M5. The pin
-order inside an interface is the pin placer's and follows the logic behind it, so the
-chip must take it from the abstract.
+at the middle of the north edge on a pin of 0.048 x 0.480 um that ends on the die's
+boundary (81.840 to 81.888 um by 103.470 to 103.950 um). A micron of the edge centred
+on clk takes no other pin, so its neighbours cfg_addr[2] and cfg_wdata[19] clear its
+edges by 0.648 and 0.624 um. The other pins are 0.084 x 0.024 um on M4,
+0.069 x 0.032 um on M6 and 0.024 x 0.084 um on M5. The pin order inside an interface
+is the pin placer's and follows the logic behind it, so the chip must take it from the
+abstract.
 
 3 Interfaces and budgets
 ========================
@@ -120,9 +137,10 @@ budgets.
 
 The budgets assume a BUFx2_ASAP7_75t_L driving every input, 5 fF on every accumulator
 output and 10 fF on every other output. Every switching port has a buffer of its own
-next to its pin. At the port registers the clock arrives within 38.2 ps of the mean at
-SS, 30.5 ps at TT and 26.5 ps at FF on clk, and within 9.0 ps on reg_clk, against
-sign-off's 50 ps and 500 ps.
+next to its pin. At the port registers the clock arrives within 24.8 ps of the mean at
+SS, 18.8 ps at TT and 16.1 ps at FF on clk, and within 9.4 ps on reg_clk, against
+sign-off's 50 ps and 500 ps (the clocks check of run 09's sign-off run, 447 port
+registers on clk and 79 on reg_clk).
 
 4 Clocks
 ========
@@ -141,23 +159,43 @@ clk feeds a balanced tree of BUFx12 leaves, with clock gates (ICG) ahead of most
 register banks, and reg_clk a small tree of its own. Both are routed on M4 to M7. The
 table gives each clock's latency, the mean arrival at its registers' clock pins, with
 the earliest and the latest register and the skew between them, in ps, at each corner
-of run 08's sign-off run (scripts/clock_figures.sh). The figures are the same in both
-modes.
+of run 09's sign-off run (scripts/clock_figures.sh on its timing listings). The figures
+are the same in both modes.
 
 =======  ======  =======  ========  =======  ======  =========
 Clock    Corner  Latency  Earliest  Latest   Skew    Registers
 =======  ======  =======  ========  =======  ======  =========
-clk      SS        313.9     267.1    361.9    94.8       8303
-clk      TT        229.5     196.7    270.1    73.4       8303
-clk      FF        181.6     157.0    218.1    61.2       8303
-reg_clk  SS        139.1     130.1    142.2    12.1         90
-reg_clk  TT        101.2      96.2    103.4     7.2         90
-reg_clk  FF         79.8      76.8     81.4     4.7         90
+clk      SS        293.3     266.4    319.6    53.2       8303
+clk      TT        213.7     194.3    233.2    39.0       8303
+clk      FF        168.9     151.8    186.1    34.3       8303
+reg_clk  SS        140.5     131.0    145.4    14.3         90
+reg_clk  TT        102.2      96.9    105.3     8.4         90
+reg_clk  FF         80.5      77.4     82.7     5.3         90
 =======  ======  =======  ========  =======  ======  =========
 
-The four SRAM clock pins hang on the register tree and are clocked 27 to 33 ps before
-the flops, as measured at the clock tree stage (Run 08: two lanes, new floorplan and the
-freeze, section 5). Clock-pin slew is at most 46.3 ps at TT.
+The SRAMs are clocked early on purpose, so that their inputs gain margin against the
+macro's 50 ps hold time. Each takes a buffer of its own in front of its pin edge, fed
+from the ungated clk tree. The table gives how far the clock at each SRAM's read and
+write clock pins (rclk, wclk) lies before the mean of the clk registers, in ps, at SS
+and FF. It was read by scripts/sram_clock.tcl on the sign-off run's final database,
+parasitics and functional constraints, with each arrival taken as the mean of its
+early and late value as sign-off takes it, and the same session gives the register
+figures of the table above.
+
+================  ========  ========  ========  ========
+SRAM              rclk, SS  wclk, SS  rclk, FF  wclk, FF
+================  ========  ========  ========  ========
+lane 0 ray RAM        46.1      46.2      25.6      25.7
+lane 0 slice RAM      29.3      30.3      13.3      14.2
+lane 1 ray RAM        37.3      37.2      23.6      23.4
+lane 1 slice RAM      35.7      35.8      17.7      17.8
+================  ========  ========  ========  ========
+
+The clock tree stage's own measure gives 12.8 to 33.3 ps at SS, because it compares a
+late arrival with the mean (Run 09: closure of the frozen two-lane block, section 4.3).
+In the sign-off run's TT timing listing, clock-pin slew is at most 32.3 ps at the 8,393
+register clock pins, against sign-off's limit of 60 ps, and 38.5 ps at the SRAM clock
+pins (lane 1's slice RAM), which that check does not cover.
 
 5 Resets
 ========
@@ -202,7 +240,8 @@ The block has full scan with 16 chains. scan_in[i] starts chain i and scan_out[i
 it. Chains 0 to 14 hold the flops of clk and chain 15 those of reg_clk, so no chain
 crosses a clock. Every scan flop is an SDFHx1, whose only output is QN, so every flop
 inverts the shifted bit, and a chain of odd length shows the complement of its input at
-scan_out. The table gives the chains of run 08, 8,381 flops in all.
+scan_out. The table gives the chains of run 09, 8,381 flops in all, from its chain file
+(section 6.2).
 
 ==========================  =======  ======  ================================
 Chains                      Clock    Length  scan_out against scan_in
@@ -218,14 +257,15 @@ resets are held steady while the chains shift, and released in the shift simulat
 scan_en and test_mode are 0 in function. ``make scan-shift`` simulates the netlist of the
 final database with both clocks in phase and checks every chain's length and inversion
 and every flop's position and parity against the chain file, and traces every flop's
-clock pin to its chain's clock port. On run 08's database all 16 chains passed from
-three random starts.
+clock pin to its chain's clock port. On run 09's database all 16 chains passed from
+three random starts, and every flop was in its place.
 
 6.2 Chain file
 --------------
 
-The chain file is build/flow/views/render_engine.chains. ``make scan-chains`` writes it
-with scripts/scan_chains.tcl, which traces every chain in the final database from
+The chain file is build/flow/views/render_engine.chains, committed as
+handoff/render_engine.chains. ``make scan-chains`` writes it with
+scripts/scan_chains.tcl, which traces every chain in the final database from
 scan_in[i] through each flop's SI and QN, and through the buffers on the links, to
 scan_out[i], and each flop's clock pin back through the tree and the clock gates to
 its port. The file says that it is generated and by which script.
@@ -268,7 +308,8 @@ the brackets with a backslash).
 
 The block has one supply, VDD, and its ground, VSS. Its pins are the grid's straps on M8
 and M9, 1.6 um wide at a pitch of 10.8 um for each net, and the chip connects to the M9
-straps. The table gives the straps by their centres from the die's southwest corner.
+straps. The table gives the straps by their centres from the die's southwest corner, as
+run 09's abstract gives them.
 
 =====  =====  ==========  ======  =================  ======================
 Net    Layer  Direction   Straps  Centres (um)       Extent (um)
@@ -294,11 +335,11 @@ M9     1.600 um     10.8 um    straps and pins
 =====  ===========  =========  ==========================================
 
 Sign-off fed VDD and VSS as ideal supplies over their 15 M9 pins each. The static drop
-inside the block was then at most 1.02% (7.1 mV, on VSS at lane 1's slice RAM), an
+inside the block was then at most 1.01% (7.1 mV, on VSS at lane 1's slice RAM), an
 estimate, since it rests on the SRAMs' assumed power. The figure holds when the chip
 connects every M9 strap, and the chip's own drop to those straps adds to the block's
 within the specification's limit of 3% per rail. On the 64-cube workload at TT the
-block draws 52.1 mW, of which 30.1 mW is the SRAMs' estimate.
+block draws 51.9 mW, of which 30.1 mW is the SRAMs' estimate.
 
 8 Keep-out
 ==========
@@ -307,24 +348,26 @@ The chip's thermal monitor takes a keep-out of 20 x 20 um at the southeast corne
 the die, from x = 143.728 to 163.728 um and y = 0 to 20.000 um. The block places no cell
 there, its rows stop at the keep-out's edge, and it carries a placement blockage and
 routing obstructions on M1 to M4 over it. M1 to M4 are left to the monitor. The block's
-grid straps on M5 to M9 cross the keep-out, and so do a few of its signal wires on M5
-and M6. The abstract does not show the keep-out yet (section 11).
+grid straps on M5 to M9 cross the keep-out, and so do six signal wires on M5 and six on
+M6 in run 09 (scripts/keepout_wires.py on the final DEF). The abstract does not show the keep-out apart from the rest of the block
+(section 11).
 
 9 Routing layers
 ================
 
 The block uses M1 for its cells and rails only, M2 to M7 for signals and M4 to M7 for
-clocks. M8 and M9 carry power only. The table gives run 08's signal wire on each layer.
+clocks. M8 and M9 carry power only. The table gives run 09's signal wire on each layer,
+268,037 um in all, from the routing check of its sign-off run.
 
 =====  ===========  =====================================
 Layer  Wire (um)    Use
 =====  ===========  =====================================
-M2     61,576       signals
-M3     100,082      signals
-M4     78,191       signals, clocks
-M5     29,149       signals, clocks
-M6     10,313       signals, clocks
-M7     194          signals, clocks
+M2     58,104       signals
+M3     94,296       signals
+M4     76,226       signals, clocks
+M5     27,240       signals, clocks
+M6     11,171       signals, clocks
+M7     999          signals, clocks
 =====  ===========  =====================================
 
 The abstract obstructs M1 to M9 over the whole block, so the chip routes over it on no
@@ -333,31 +376,59 @@ layer, and reaches its pins from outside the edge.
 10 Figures and estimates
 ========================
 
-The table gives the main figures of run 08's sign-off run. The SRAMs' views are typical
-only, so their arcs are derated by 10% instead of 5%, and every figure that rests on the
-macros (power, IR drop and the paths through the macros) is an estimate.
+The table gives the main figures of run 09's sign-off run, from its report. The SRAMs'
+views are typical only, so their arcs are derated by 10% instead of 5%, and every figure
+that rests on the macros (power, IR drop and the paths through the macros) is an
+estimate.
 
 ==========================  ===============================================
-Figure                      Run 08
+Figure                      Run 09
 ==========================  ===============================================
-Setup slack, function       +38.2 ps at SS, +220.0 ps at TT, +271.5 ps at FF
-Setup slack, shift          +772.8 ps at SS
-Hold slack                  -3.8 ps (shift, SS), +1.4 ps (function, FF)
-Cells placed                56,283
-Utilization                 58.8%
-Static IR drop              1.02% (estimate)
-Power, 64-cube workload     52.1 mW, of which 30.1 mW in the SRAMs (estimate)
+Verdict                     SIGNOFF PASS, 29 of 29 checks
+Setup slack, function       +16.1 ps at SS, +178.4 ps at TT, +240.4 ps at FF
+Setup slack, shift          +707.5 ps at SS
+Hold slack                  +2.5 ps (shift, FF), +4.5 ps (function, FF)
+Cells placed                55,830
+Utilization                 58.6%
+Static IR drop              1.01% (estimate)
+Power, 64-cube workload     51.9 mW, of which 30.1 mW in the SRAMs (estimate)
 ==========================  ===============================================
 
-11 Open items
-=============
+11 Status and open items
+========================
 
-The figures of these notes are run 08's. Run 09 (runs/09_closure.rst) closed the items
-that run 08 left open: hold, the pin spacing fault at clk and the clk pin beyond the
-die's edge, and the hand-off SDC of each mode and corner now stands alone. The items
-below stand open, as far as known.
+Run 09 is signed off. Its whole sign-off run gave SIGNOFF PASS with all 29 checks
+passing, and the project's own checks then passed on its final database, among them
+the floorplan and keep-out check (50 of 50 items), the abstract against the database
+(25 of 25), the delivered SDC in standard commands (30 of 30), the scan shift of all 16
+chains, the SLVT share (19.0%) and the fanout after cloning (at most 24 sinks). Run 09
+closed what run 08 had left open, namely hold (now at worst +2.5 ps, shift at FF), the
+M5 spacing fault between the cfg_wdata[19] and clk pins and the clk pin that reached
+0.24 um beyond the die's edge. The 18 register file D pins that its own first sign-off
+run found up to 2.6 ps over the slew limit at SS were mended in the ECO stage by a
+faster flavour of their driver, which changes no wire (Run 09: closure of the frozen
+two-lane block, section 7.2).
+
+The items below stand open, as far as known.
 
 - The abstract obstructs M1 to M9 over the whole die, the keep-out included, so the
   chip's placer will not put the thermal monitor there from it.
 - The port outputs are undefined at power-up until the second edge of their clock with
   the reset asserted (section 5).
+- Every figure that rests on the SRAMs (power, IR drop and the paths through the
+  macros) is an estimate, because their views are typical only. Sign-off's 30.1 mW for
+  the SRAMs is the macro Liberty's own power (22.1 mW for the four) plus the 2 mW that
+  sign-off adds to each instance. On the specification's assumption of 2 mW for each
+  SRAM the block draws about 29.8 mW.
+- The ECO stage's buffering path has never routed clean. It left one M2 short at a new
+  buffer on run 08 and on run 09, and it writes its database from the session that
+  extracted the wires, whose database lost 11 M2 shapes on the way to the GDS in run 09.
+  Run 09 took the driver swap path instead. An ECO that adds buffers to this block must
+  pass LVS before its database is used.
+- Run 09's ECO stage ran in a second checkout of the build commit, and its database was
+  taken into the build with the stage's input stamp, so run 09 was not built by one
+  ``make signoff`` from a clean checkout.
+- Sign-off with the delivered SDCs in place of the project's SDC was not part of run
+  09's sign-off run.
+- The scan shift simulation runs both clocks in phase, so each flop's clock is checked
+  by tracing its clock pin back to its port in the database, not by simulation.
