@@ -48,7 +48,10 @@ render_engine.spef               extracted parasitics                      no
 
 Each SDC holds only commands of the SDC standard and stands alone. Its port budgets
 count from the clock pin of the register whose arrival is nearest the mean at that
-corner, so each mode has a file for each corner. The cloning table gives each of the
+corner, so each mode has a file for each corner. With these files in place of the
+project's SDC, sign-off's slack check gave all 42 slack items of run 09's sign-off run
+unchanged, setup and hold in both modes at every corner (``make check-delivered-sdc``).
+The cloning table gives each of the
 260 cloned registers of run 09 with its clone count (533 clones in all), its data sinks
 before cloning and the most that it or a clone drives after, and its slow-corner setup
 slack on placement parasitics before and after cloning.
@@ -349,8 +352,8 @@ the die, from x = 143.728 to 163.728 um and y = 0 to 20.000 um. The block places
 there, its rows stop at the keep-out's edge, and it carries a placement blockage and
 routing obstructions on M1 to M4 over it. M1 to M4 are left to the monitor. The block's
 grid straps on M5 to M9 cross the keep-out, and so do six signal wires on M5 and six on
-M6 in run 09 (scripts/keepout_wires.py on the final DEF). The abstract does not show the keep-out apart from the rest of the block
-(section 11).
+M6 in run 09 (scripts/keepout_wires.py on the final DEF). The abstract does not show
+the keep-out apart from the rest of the block (section 11).
 
 9 Routing layers
 ================
@@ -428,7 +431,5 @@ The items below stand open, as far as known.
 - Run 09's ECO stage ran in a second checkout of the build commit, and its database was
   taken into the build with the stage's input stamp, so run 09 was not built by one
   ``make signoff`` from a clean checkout.
-- Sign-off with the delivered SDCs in place of the project's SDC was not part of run
-  09's sign-off run.
 - The scan shift simulation runs both clocks in phase, so each flop's clock is checked
   by tracing its clock pin back to its port in the database, not by simulation.

@@ -49,7 +49,7 @@ clk (red) and the scan and test pins (yellow) on the north edge.
 place_pin takes a pin's centre, and run 08's clk pin, placed with its centre on the die
 edge, stood 0.24 um above the die. The pin's centre now lies half its length inside the
 edge, so that it ends on the boundary (M5, 81.840 to 81.888 um by 103.470 to
-103.950 um). A micron of the edge on either side of clk takes no other pin, which
+103.950 um). A micron of the edge centred on clk takes no other pin, which
 removes the cause of run 08's M5 spacing fault between cfg_wdata[19] and clk.
 
 The floorplan check passes its 44 placed-stage items on the placed database. Its six
@@ -245,7 +245,7 @@ Pass   Run 08    Run 09
 64     1         n/a
 =====  ========  ========
 
-The routed wire is 268,036 um long with 527,091 vias (run 08: 279,504 um).
+The routed wire is 268,037 um long with 527,091 vias (run 08: 279,504 um).
 
 7 ECO, fill and views
 =====================
