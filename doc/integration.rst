@@ -13,16 +13,21 @@ on the east edge, and the register port, both clocks, both resets and the scan p
 are on the north edge. Its function and registers are given in the block
 specification, and what is seen at its ports in the interface description.
 
-The block is signed off. Every figure in these notes is that of run 09, unless it is a
-limit. Run 09's database was built at commit 1e89072 from the RTL of commit 30a19a8, and
-its whole sign-off run, at commit 08ee5f3, gave SIGNOFF PASS with 29 of 29 checks.
+The block is signed off and released as 1.0. Every figure in these notes is that of
+run 09, unless it is a limit. Run 09's database was built at commit 1e89072 from the
+RTL of commit 30a19a8, and its whole sign-off run, at commit 08ee5f3, gave SIGNOFF PASS
+with 29 of 29 checks. Run 10, the release run, built the block again from a clean
+checkout of commit 9f55472 with an empty build folder: its final netlist and every
+committed view are equal byte for byte to run 09's, its sign-off figures are run 09's,
+and its whole sign-off run and its ``--release`` run each gave SIGNOFF PASS with 30
+checks (Run 10: release 1.0 from a clean checkout).
 Figures that rest on the SRAMs' views are estimates, because those views are typical
 only (section 10).
 
 ``make views`` writes the hand-off views into build/flow/views from the final database,
 and ``make handoff`` copies those that are committed into handoff/. The table lists
 them. The GDS, netlist and SPEF are not committed. Their checksums in
-render_engine.sha256 identify run 09's files, and ``make views`` writes them again from
+render_engine.sha256 identify run 10's files, and ``make views`` writes them again from
 the final database.
 
 ===============================  ========================================  ========
@@ -49,10 +54,10 @@ render_engine.spef               extracted parasitics                      no
 Each SDC holds only commands of the SDC standard and stands alone. Its port budgets
 count from the clock pin of the register whose arrival is nearest the mean at that
 corner, so each mode has a file for each corner. With these files in place of the
-project's SDC, sign-off's slack check gave all 42 slack items of run 09's sign-off run
-unchanged, setup and hold in both modes at every corner (``make check-delivered-sdc``).
-The cloning table gives each of the
-260 cloned registers of run 09 with its clone count (533 clones in all), its data sinks
+project's SDC, sign-off's slack check gave all 42 slack items of run 09's and run 10's
+sign-off runs unchanged, setup and hold in both modes at every corner (``make
+check-delivered-sdc``). The cloning table gives each of the 260 cloned registers of
+run 09 with its clone count (533 clones in all), its data sinks
 before cloning and the most that it or a clone drives after, and its slow-corner setup
 slack on placement parasitics before and after cloning.
 
@@ -412,6 +417,12 @@ run found up to 2.6 ps over the slew limit at SS were mended in the ECO stage by
 faster flavour of their driver, which changes no wire (Run 09: closure of the frozen
 two-lane block, section 7.2).
 
+Release 1.0 was built again from a clean checkout of commit 9f55472 with an empty build
+folder (run 10). Its ``make signoff`` and its ``signoff run --release`` each gave
+SIGNOFF PASS with 30 checks, the record check among them, its own checks gave run 09's
+results, and its netlist and committed views are run 09's byte for byte (Run 10:
+release 1.0 from a clean checkout).
+
 The items below stand open, as far as known.
 
 - The abstract obstructs M1 to M9 over the whole die, the keep-out included, so the
@@ -428,8 +439,8 @@ The items below stand open, as far as known.
   extracted the wires, whose database lost 11 M2 shapes on the way to the GDS in run 09.
   Run 09 took the driver swap path instead. An ECO that adds buffers to this block must
   pass LVS before its database is used.
-- Run 09's ECO stage ran in a second checkout of the build commit, and its database was
-  taken into the build with the stage's input stamp, so run 09 was not built by one
-  ``make signoff`` from a clean checkout.
+- Sign-off's clock slew check covers the register clock pins only. The SRAM clock pins
+  read up to 38.5 ps at TT (section 4), below the 60 ps that sign-off allows at a
+  register's clock pin, but no check covers them.
 - The scan shift simulation runs both clocks in phase, so each flop's clock is checked
   by tracing its clock pin back to its port in the database, not by simulation.

@@ -6,12 +6,12 @@ render_engine runs
 ===========
 
 The table lists every run of the flow that decided something. Runs 01 to 07 are of the
-four-lane block (eight SRAMs) and runs 08 and 09 of the two-lane block that the project
+four-lane block (eight SRAMs) and runs 08 to 10 of the two-lane block that the project
 builds now. Setup slack is at the slow corner and hold slack at the fast corner, both
 with 5% OCV. Before the clock tree the clocks are ideal. Area is standard cell area
 without the SRAMs for run 01, and OpenROAD's design area with the SRAMs (2,247 um2 for
 four lanes, 1,123.6 um2 for two) from run 03 on. Run 06's, run 08's and run 09's
-figures are those of the whole sign-off run.
+figures are those of the whole sign-off run, and run 10's those of its --release run.
 
 ===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
 Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow  DRC       Cells      Area um2
@@ -34,6 +34,9 @@ Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow
 09   GDS and whole sign-off,     30a19a8     +16.1     0      +2.5      0         0         55,830     9,303
      region, scan order, tree
      correction, hold margin
+10   GDS and whole sign-off,     30a19a8     +16.1     0      +2.5      0         0         55,830     9,303
+     release 1.0 from a clean
+     checkout of 9f55472
 ===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
 
 2 Records
@@ -48,3 +51,4 @@ Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow
 - 07_review_rtl.rst: the RTL after review findings R17 to R21, to global route.
 - 08_two_lanes.rst: two lanes, the floorplan drawn for them, and the freeze.
 - 09_closure.rst: closure of the frozen two-lane block, with the ECO stage.
+- 10_release.rst: release 1.0, built and signed off from a clean checkout.

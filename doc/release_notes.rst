@@ -1,0 +1,195 @@
+=====================================
+render_engine: release notes, 1.0
+=====================================
+
+1 Release
+=========
+
+Release 1.0 of render_engine is the two-lane volume ray caster hardened flat on ASAP7
+at 1.0 GHz, signed off by the machine's `signoff` command. Its run, run 10 (Run 10:
+release 1.0 from a clean checkout), is built from commit 9f55472, whose VERSION file
+reads 1.0. The tag v1.0 marks the commit that adds these notes, the run's record and
+the release build's checksums of the GDS, netlist and SPEF. That commit changes no
+RTL, constraint, flow script, check or committed view other than those checksums.
+
+The release run started from a fresh clone of 9f55472 with no uncommitted file and an
+empty build folder. ``make signoff`` on the Makefile's eight threads built the block
+from the RTL to the GDS and the hand-off views, ran the whole `signoff` run and the
+project's own checks, and ended with exit 0 after 4 hours 32 minutes (detailed route
+2 hours 56 minutes, its sign-off run 32 minutes 52 seconds). Its sign-off run gave::
+
+   SIGNOFF PASS render_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``signoff run signoff/render_engine.toml --release -j 8`` on the same build took 32
+minutes 19 seconds and gave the same verdict under the release bars, with nothing open
+and no check left out. Its record check found every main figure within the record's
+tolerance of runs/signoff.csv, and in fact equal to it at the file's rounding. The
+release build's final netlist and every committed view are equal byte for byte to
+those of run 09, the closure run that the figures of the README were first taken from
+(Run 10: release 1.0 from a clean checkout, section 5). The figures below are the
+release run's.
+
+2 Frozen values
+===============
+
+The RTL of commit 30a19a8 is frozen with two lanes (the block specification, section
+12.3). The table gives the values frozen with it.
+
+=====================  =====================================================
+Value                  Frozen
+=====================  =====================================================
+LANES                  2
+LATENCY                22 cycles from a step's entry to its ray RAM write
+DRAIN_START            4 cycles
+Core                   159.408 x 99.630 um (369 rows of 0.270 um)
+Die                    163.728 x 103.950 um (core margin 2.160 um)
+Die area               17,019.53 um2
+Starting utilization   53.88%
+=====================  =====================================================
+
+3 Verdict by check
+==================
+
+The table gives the verdict of every check in the release run (``--release``). Four
+checks have nothing to judge in this block, and the reason is given in place of the
+items.
+
+============  ========  ======  ==========================================================
+Check         Verdict   Items   Result
+============  ========  ======  ==========================================================
+lock          pass      2       locked limits copied unchanged and included
+design        pass      14      design description complete
+bench         pass      16      12 runs bit-exact with the model, goals measured
+coverage      pass      3       lines 100%, branches 99% (198 of 200)
+mutants       pass      2       30 of 30 and 19 of 20 caught
+gatesim       pass      24      synthesized netlist passes the bench from four starts
+size          pass      2       49,713 cells, buffers and ties aside
+equiv         pass      6       final netlist equal to the synthesized one (scan_en = 0)
+rtl           pass      6       synthesized netlist equal to the RTL (scan_en = 0)
+structure     pass      7       no unlisted latch, loop or constant output
+crossings     pass      9       every crossing synchronized as listed
+frozen        n/a       0       the configuration freezes nothing
+placement     pass      4       every cell placed, legal and inside the die
+macros        pass      7       SRAMs inside the die, on grid, without overlap
+grid          pass      7       supplies connected
+routing       pass      6       0 of 56,347 nets open, 0 violations
+antenna       n/a       0       the kit has no antenna rules
+power         pass      4       51.9 mW at TT on the 64-cube workload (estimate)
+ir            pass      2       1.01% static drop, at most 3% (estimate)
+drc           pass      3       258 rules clean
+lvs           pass      7       layout matches the netlist
+corners       pass      11      SS, TT and FF in both modes
+parasitics    pass      3       every net extracted at each corner
+slack         pass      42      setup and hold met in both modes at every corner
+clocks        pass      16      skew at port registers, clock slew
+electrical    pass      13      slew and capacitance within Liberty's limits
+sdc           pass      23      constraints hold at three corners
+constrained   pass      19      every port and path constrained
+exceptions    pass      3       16 exceptions, each with its reason and paths
+rebuilt       pass      12      committed views equal the built ones
+levels        n/a       0       no hardened block inside
+goals         pass      5       throughput, latency, die area
+faults        n/a       0       no project fault is listed
+record        pass      19      main figures equal to runs/signoff.csv
+============  ========  ======  ==========================================================
+
+4 Targets
+=========
+
+The table compares the targets with the release run's results. Figures that rest on
+the SRAMs' views are estimates, because those views are typical only.
+
+==================================  ======================  ==========================  ========
+Target                              Limit                   Measured                    Status
+==================================  ======================  ==========================  ========
+Throughput over the 64-cube volume  85% or more             99.96%                      met
+Latency, beam to ray RAM write      23 cycles (frozen)      23 cycles                   met
+Die area (frozen outline)           17,019.50 to 17,019.55  17,019.53 um2               met
+                                    um2
+Bench runs bit-exact with model     all                     12 of 12                    met
+Mutants caught                      26 of 30, 14 of 20      30 of 30, 19 of 20          met
+Coverage, lines and branches        90%                     100% and 99%                met
+Cells                               about 50,000            52,804 after synthesis      met
+Core clock, setup at slow corner    1.0 GHz                 +16.1 ps                    met
+Hold at fast and slow corners       0 ps                    +2.5 ps (shift, FF)         met
+Hold buffers on SRAM inputs         about 750               0 of 1,442 hold buffers     met
+Fanout after cloning                24 sinks                24 (260 registers cloned)   met
+Starting utilization                54%                     53.88%                      met
+Outline aspect                      1.6                     1.6000                      met
+Four-state reset simulation         no unknown output       pass                        met
+SLVT share                          32% or less             19.0%                       met
+Scan shift through every chain      pass                    pass, 16 chains, order and  met
+                                                            clock as the chain file
+Routing, DRC, LVS, antennas         clean                   no router or DRC            met
+                                                            violation, LVS clean (the
+                                                            kit has no antenna rules)
+Clock slew, port buffers            signoff's limits        32.3 ps, every port         met
+                                                            buffered
+Slew and capacitance                Liberty's limits        within, after the ECO       met
+                                                            stage's driver swap
+Static IR drop                      3%                      1.01% (estimate)            met
+Power, 64-cube workload             none                    51.9 mW, SRAMs 30.1         info
+                                                            (estimate)
+==================================  ======================  ==========================  ========
+
+5 Views delivered
+=================
+
+The hand-off folder handoff/ holds the views of the release build. Sign-off's rebuilt
+check held each committed view to the one just built. The table lists the views.
+
+=================================  =========================================================
+File                               Content
+=================================  =========================================================
+render_engine.lef                  abstract: pins on their edges and layers, VDD and VSS on
+                                   M8 and M9, obstructions on every layer
+render_engine_slow.lib             timing model at SS, written in a session of its own
+render_engine_typical.lib          timing model at TT
+render_engine_fast.lib             timing model at FF
+render_engine_func_CORNER.sdc      functional constraints at slow, typical and fast, in
+                                   standard SDC commands only
+render_engine_shift_CORNER.sdc     scan shift constraints at slow, typical and fast
+render_engine.chains               16 scan chains in shift order, with clock and inversion
+render_engine_clones.tsv           260 cloned registers with fanout and placed slack before
+                                   and after cloning
+render_engine.sha256               checksums of the GDS, netlist and SPEF
+=================================  =========================================================
+
+The GDS (83 MB), the gate-level netlist and the SPEF are not committed, because the
+repository holds no layout, netlist or parasitics. render_engine.sha256 holds the
+checksums of the release build's files, and ``make views`` writes them again from the
+final database. The GDS and SPEF carry the time they were written, so a rebuild
+changes their checksums; the netlist's is the same in run 09 and the release run. The
+integration notes give the pin map, budgets, clocks, resets, scan, power and keep-out.
+
+6 Open items
+============
+
+signoff/pending is empty, so no check is waived. The list gives what stays open or
+unmeasured, with its figure and reason.
+
+- SRAM-based figures are estimates. The macros' views are typical only, so sign-off
+  derates their arcs and marks every path through them as an estimate. Power is
+  51.9 mW, of which 30.1 mW is the SRAMs' (the macro Liberty's 22.1 mW for the four
+  plus sign-off's 2 mW for each). On the specification's 2 mW for each SRAM the block
+  draws about 29.8 mW. The static drop of 1.01% rests on the same power.
+- One control mutant of 20 survives: the compositor's ray RAM read guard
+  (rtl/compositor.sv, line 40) cannot act for any legal input since a framing error
+  flushes the lanes. Coverage misses two branches, of the accumulator swap's pair
+  select and of the voxel input, that serve four lanes only.
+- The abstract obstructs M1 to M9 over the whole die, the keep-out included, so the
+  chip's placer cannot take the keep-out from the abstract alone (integration notes,
+  section 8).
+- Sign-off's clock slew check covers the 8,393 register clock pins, at most 32.3 ps at
+  TT against 60 ps. The SRAM clock pins, outside that check, read up to 38.5 ps in the
+  same timing listing.
+- The ECO stage's buffering path has not routed clean on any run: it left one M2 short
+  at a new buffer on runs 08 and 09. The release took the driver swap path, which
+  changes no wire, so an ECO that adds buffers must pass LVS before it is used.
+- The port outputs are undefined at power-up until the second clock edge under reset,
+  because the retiming flops behind the reset synchronizers have no asynchronous clear
+  (the block specification, section 8.1).
+- The scan shift simulation runs both clocks in phase. Each flop's clock is checked by
+  tracing its clock pin to its port in the database, not by simulation.
+- The four-state reset simulation runs on a synthesized netlist, and the LANES = 4
+  simulation holds acc_out_tready high, so backpressure at four lanes is not tested.
