@@ -3,7 +3,7 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned size is about 50,000 cells; the bar is twice that
+# Planned size is about 50,000 cells; the setting is twice that
 cells = 100000
 
 [limits]
