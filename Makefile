@@ -352,9 +352,27 @@ hold-buffers: $(FLOW_DIR)/6_final.gds
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
+.PHONY: check-sram-clock check-sram-clock-bad
+
+# SRAM clock pin slew at TT, SS and FF on build/signoff of the last make
+# signoff, one OpenROAD session a corner. Sign-off's clock slew check leaves
+# these pins out.
+check-sram-clock:
+	tclsh scripts/check_sram_clock.tcl build/signoff
+
+# The bad input clocks lane 0's ray RAM through a weak buffer, and only its
+# two clock pins may fail.
+check-sram-clock-bad:
+	mkdir -p $(FLOW_DIR)/reports
+	tclsh scripts/check_sram_clock.tcl --change tests/cases/sram_clock_bad.tcl build/signoff TT \
+		> $(FLOW_DIR)/reports/check_sram_clock_bad.log 2>&1; test $$? -eq 1
+	grep "^FAIL  slew/TT/ray0/rclk " $(FLOW_DIR)/reports/check_sram_clock_bad.log
+	grep "^FAIL  slew/TT/ray0/wclk " $(FLOW_DIR)/reports/check_sram_clock_bad.log
+	test $$(grep -c "^FAIL" $(FLOW_DIR)/reports/check_sram_clock_bad.log) -eq 2
+
 # The whole block from a clean checkout to GDS, the signoff command and the
 # project's own checks. It takes hours and runs outside continuous integration.
 signoff: views
 	signoff run signoff/render_engine.toml -j $(THREADS) --out build/signoff $(SIGNOFF_ARGS)
 	$(MAKE) check-floorplan-final check-floorplan-bad check-floorplan-final-bad lanes4 xcheck scan-shift check-vt \
-		check-fanout hold-buffers check-lef check-lef-bad check-sdc check-sdc-bad
+		check-fanout hold-buffers check-lef check-lef-bad check-sdc check-sdc-bad check-sram-clock check-sram-clock-bad
