@@ -135,7 +135,7 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/finish.inputs
 VIEWS       := $(FLOW_DIR)/views
 SCAN_CHAINS := $(VIEWS)/render_engine.chains
 
-INPUTS_views = flow/views.tcl flow/views_sdc.tcl constraints/func.sdc constraints/shift.sdc \
+INPUTS_views = flow/views.tcl flow/keepout_layers.tcl flow/views_sdc.tcl constraints/func.sdc constraints/shift.sdc \
 	$(FLOW_DIR)/clones.tsv $(FLOW_DIR)/6_final.gds
 $(FLOW_DIR)/views.inputs: $(FLOW_DIR)/6_final.gds
 
@@ -223,17 +223,28 @@ CHECK_LEF = LEF_DB=$(FLOW_DIR)/6_final.odb openroad -no_init -no_splash -exit -t
 check-lef:
 	LEF_FILE=$(VIEWS)/render_engine.lef $(CHECK_LEF)
 
-# The bad abstract has voxel_tvalid on M3, and the keep-out's obstruction
-# moved from M1 to M4 onto the cut layers.
+# Release 1.0's abstract obstructs the whole die, the keep-out included, and
+# must fail on exactly the keep-out's open layers. The edited abstract has
+# voxel_tvalid on M3, an acc_out pin on M4 in the keep-out and M7's
+# obstruction on V7.
 check-lef-bad:
 	mkdir -p $(FLOW_DIR)/reports
+	LEF_FILE=tests/cases/lef_whole_die_bad.lef $(CHECK_LEF) > $(FLOW_DIR)/reports/check_lef_whole_die.log 2>&1; \
+		test $$? -eq 1
+	for item in M1 M2 M3 M4 cell_layers; do \
+		grep "^FAIL  keepout/open/$$item " $(FLOW_DIR)/reports/check_lef_whole_die.log || exit 1; \
+	done
+	test $$(grep -c "^FAIL" $(FLOW_DIR)/reports/check_lef_whole_die.log) -eq 5
 	sed -f tests/cases/lef_bad.sed $(VIEWS)/render_engine.lef > $(FLOW_DIR)/reports/lef_bad.lef
 	LEF_FILE=$(FLOW_DIR)/reports/lef_bad.lef $(CHECK_LEF) > $(FLOW_DIR)/reports/check_lef_bad.log 2>&1; \
 		test $$? -eq 1
 	grep "^FAIL  pins/voxel_\*  .*voxel_tvalid M3" $(FLOW_DIR)/reports/check_lef_bad.log
-	for layer in M1 M2 M3 M4; do \
-		grep "^FAIL  keepout/$$layer " $(FLOW_DIR)/reports/check_lef_bad.log || exit 1; \
-	done
+	grep "^FAIL  pins/above_keepout " $(FLOW_DIR)/reports/check_lef_bad.log
+	grep "^FAIL  keepout/open/M4  .* 1 pin shapes" $(FLOW_DIR)/reports/check_lef_bad.log
+	grep "^FAIL  obstruction/M7 " $(FLOW_DIR)/reports/check_lef_bad.log
+	grep "^FAIL  keepout/closed/M7 " $(FLOW_DIR)/reports/check_lef_bad.log
+	grep "^FAIL  pins/shapes " $(FLOW_DIR)/reports/check_lef_bad.log
+	test $$(grep -c "^FAIL" $(FLOW_DIR)/reports/check_lef_bad.log) -eq 6
 
 check-sdc:
 	tclsh scripts/check_sdc.tcl $(VIEWS)/render_engine_func_*.sdc $(VIEWS)/render_engine_shift_*.sdc

@@ -84,9 +84,69 @@ puts -nonewline $file [join [lrange $ordered 0 end-1] \n]
 close $file
 
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/render_engine.lef
     write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] $views/render_engine.v
     file copy -force build/flow/6_final.gds $views/render_engine.gds
     file copy -force build/flow/clones.tsv $views/render_engine_clones.tsv
 }
+
+# ---------------------------------------------------------------------------
+# Abstract
+# ---------------------------------------------------------------------------
+# write_abstract_lef obstructs each layer that the block draws on over the
+# whole die. The chip places its thermal monitor in the keep-out, so every
+# obstruction is cut round the keep-out, except on the layers on which the
+# block has a shape there (the supply grid and a few wires on M5 to M9).
+if {$corner eq "slow"} {
+    source flow/keepout_layers.tcl
+    set block   [ord::get_db_block]
+    set dbu     [$block getDbUnitsPerMicron]
+    set keepout [keepout_box $block]
+    set drawn   [keepout_layers $block $keepout]
+    lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
+    puts "views: layers drawn in the keep-out: $drawn"
+
+    set abstract $views/render_engine.lef
+    write_abstract_lef -bloat_occupied_layers $abstract
+
+    proc microns {value} {
+        global dbu
+        return [regsub {\.?0+$} [format %.3f [expr {double($value) / $dbu}]] ""]
+    }
+
+    set file [open $abstract]
+    set lines [split [read $file] \n]
+    close $file
+    set edited {}
+    set obstruction 0
+    set layer ""
+    foreach line $lines {
+        if {$line eq "  OBS"} { set obstruction 1 }
+        if {$line eq "  END"} { set obstruction 0 }
+        regexp {^\s+LAYER (\S+) ;$} $line -> layer
+        if {!$obstruction || $layer in $drawn ||
+            ![regexp {^(\s+RECT\s+)(\S+) (\S+) (\S+) (\S+) ;$} $line -> indent x0 y0 x1 y1]} {
+            lappend edited $line
+            continue
+        }
+        lassign [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }] x0 y0 x1 y1
+        if {![keepout_overlaps $keepout $x0 $y0 $x1 $y1]} {
+            lappend edited $line
+            continue
+        }
+        set pieces {}
+        if {$x0 < $keepout_x0} { lappend pieces [list $x0 $y0 $keepout_x0 $y1] }
+        if {$x1 > $keepout_x1} { lappend pieces [list $keepout_x1 $y0 $x1 $y1] }
+        set middle_x0 [expr {max($x0, $keepout_x0)}]
+        set middle_x1 [expr {min($x1, $keepout_x1)}]
+        if {$y0 < $keepout_y0} { lappend pieces [list $middle_x0 $y0 $middle_x1 $keepout_y0] }
+        if {$y1 > $keepout_y1} { lappend pieces [list $middle_x0 $keepout_y1 $middle_x1 $y1] }
+        foreach piece $pieces {
+            lappend edited "$indent[join [lmap value $piece { microns $value }]] ;"
+        }
+    }
+    set file [open $abstract w]
+    puts -nonewline $file [join $edited \n]
+    close $file
+}
+
 puts "views: $corner written to $views"

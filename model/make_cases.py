@@ -482,6 +482,11 @@ of ray (9, 8) of the threshold case inverted, for +test=threshold
 +cases=tests/cases/bench_bad. lanes4_bad holds lanes4_small with bit 0 of ray (20, 12)
 inverted. The others are written by hand, and the script of their check describes them.
 
+lef_whole_die_bad.lef is the abstract of release 1.0, unchanged, as its views stage
+wrote it (``git show 757d39c:handoff/render_engine.lef``). It obstructs every layer over
+the whole die, the keep-out included, and ``make check-lef-bad`` requires the
+abstract's check to reject it on the keep-out's open layers and on nothing else.
+
 Every file is read with $readmemh and holds one hex word of fixed width a line.
 
 =============  ====================================================================

@@ -64,7 +64,12 @@ proc covered {boxes target} {
 # ---------------------------------------------------------------------------
 read_db $::env(LEF_DB)
 set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
 lassign [corners [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+
+source flow/keepout_layers.tcl
+set keepout_dbu [keepout_box $block]
+set keepout     [lmap value $keepout_dbu { microns $value }]
 
 # name -> {direction use {layer x0 y0 x1 y1} ...}
 set database {}
@@ -292,7 +297,6 @@ dict for {name pin} $abstract {
 }
 judge pins/grouped [expr {[llength $loose] == 0}] "signal pins in no group: [lrange $loose 0 4]"
 
-set keepout [list [expr {$die_x1 - 20.0}] $die_y0 $die_x1 [expr {$die_y0 + 20.0}]]
 judge pins/above_keepout [expr {$acc_lowest >= [lindex $keepout 3]}] \
     [format "lowest east pin at %.3f um, keep-out up to %.3f um" $acc_lowest [lindex $keepout 3]]
 
@@ -311,16 +315,67 @@ foreach {net use} {VDD POWER VSS GROUND} {
 }
 
 # ---------------------------------------------------------------------------
+# Obstruction outside the keep-out
+# ---------------------------------------------------------------------------
+set die          [list $die_x0 $die_y0 $die_x1 $die_y1]
+set keepout_area [covered [list $keepout] $keepout]
+set outside_area [expr {[covered [list $die] $die] - $keepout_area}]
+set top_level    [[$tech findLayer M9] getRoutingLevel]
+foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level < 1 || $level > $top_level} continue
+    set name  [$layer getName]
+    set boxes [expr {[dict exists $obstructions $name] ? [dict get $obstructions $name] : {}}]
+    set area  [expr {[covered $boxes $die] - [covered $boxes $keepout]}]
+    judge obstruction/$name [expr {$area >= $outside_area - 1e-6}] \
+        [format "covers %.1f of %.1f um2 of the die outside the keep-out" $area $outside_area]
+}
+
+# ---------------------------------------------------------------------------
 # Keep-out
 # ---------------------------------------------------------------------------
-# The chip's thermal monitor takes the southeast 20 x 20 um, where the block
-# has no cells and no routing on M1 to M4.
-set keepout_area [expr {20.0 * 20.0}]
-foreach layer {M1 M2 M3 M4} {
-    set boxes [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}]
-    set area [covered $boxes $keepout]
-    judge keepout/$layer [expr {$area >= $keepout_area - 1e-6}] \
-        [format "obstruction covers %.1f of %.1f um2 of the southeast corner" $area $keepout_area]
+# The chip's thermal monitor takes the keep-out, so the abstract leaves every
+# layer below M5 open there, cells' layers and cuts included, and obstructs
+# each layer on which the block has a shape in the keep-out.
+set drawn  [keepout_layers $block $keepout_dbu]
+set lowest [[$tech findLayer M5] getNumber]
+
+set pinned {}
+dict for {name pin} $abstract {
+    foreach box [lindex $pin 2] {
+        lassign $box layer x0 y0 x1 y1
+        if {[covered [list [list $x0 $y0 $x1 $y1]] $keepout] > 0} { dict lappend pinned $layer $name }
+    }
+}
+
+set groups {cuts {} cell_layers {}}
+foreach layer [$tech getLayers] {
+    if {[$layer getNumber] >= $lowest} continue
+    set name   [$layer getName]
+    set boxes  [expr {[dict exists $obstructions $name] ? [dict get $obstructions $name] : {}}]
+    set area   [covered $boxes $keepout]
+    set pins   [expr {[dict exists $pinned $name] ? [dict get $pinned $name] : {}}]
+    set detail [format "obstruction on %.1f of %.1f um2, %d pin shapes" $area $keepout_area [llength $pins]]
+    set open   [expr {$area == 0 && [llength $pins] == 0}]
+    switch [$layer getType] {
+        ROUTING { judge keepout/open/$name $open $detail }
+        CUT     { dict lappend groups cuts [list $name $open $area [llength $pins]] }
+        default { dict lappend groups cell_layers [list $name $open $area [llength $pins]] }
+    }
+}
+dict for {group results} $groups {
+    set names  [lmap result $results { lindex $result 0 }]
+    set closed [lmap result [lsearch -all -inline -index 1 $results 0] { format "%s %.1f um2 %d pins" {*}[lreplace $result 1 1] }]
+    judge keepout/open/$group [expr {[llength $results] > 0 && [llength $closed] == 0}] \
+        "[join $names {, }]; not open: [expr {[llength $closed] ? [join [lrange $closed 0 4] {; }] : {none}}]"
+}
+
+foreach name $drawn {
+    if {[[$tech findLayer $name] getType] ne "ROUTING"} continue
+    set boxes [expr {[dict exists $obstructions $name] ? [dict get $obstructions $name] : {}}]
+    set area  [covered $boxes $keepout]
+    judge keepout/closed/$name [expr {$area >= $keepout_area - 1e-6}] \
+        [format "the block draws on %s in the keep-out, obstruction on %.1f of %.1f um2" $name $area $keepout_area]
 }
 
 # ---------------------------------------------------------------------------
