@@ -43,7 +43,7 @@ $(FLOW_DIR)/place.inputs:     $(FLOW_DIR)/2_3_pdn.odb
 
 $(FLOW_DIR)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) > $@.new
+	@{ sha256sum $(INPUTS_$*); $(if $(SETTINGS_$*),echo "$(SETTINGS_$*)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ---------------------------------------------------------------------------
@@ -87,8 +87,13 @@ INPUTS_stitch = flow/scan_stitch.tcl flow/padding.tcl flow/supplies.tcl constrai
 INPUTS_cts    = flow/cts.tcl flow/hold_margin.tcl flow/padding.tcl flow/supplies.tcl constraints/func.sdc $(FLOW_DIR)/4_2_scan.odb
 INPUTS_groute = flow/groute.tcl flow/hold_margin.tcl flow/padding.tcl flow/supplies.tcl constraints/func.sdc $(FLOW_DIR)/4_3_cts.odb
 INPUTS_droute = flow/droute.tcl $(FLOW_DIR)/5_1_grt.odb
-INPUTS_eco    = flow/eco.tcl flow/padding.tcl flow/supplies.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/5_2_route.odb
+INPUTS_eco    = flow/eco.tcl flow/extract.tcl flow/padding.tcl flow/supplies.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/5_2_route.odb
 INPUTS_finish = flow/finish.tcl flow/supplies.tcl flow/layout_image.py $(FLOW_DIR)/5_3_eco.odb
+
+# The ECO stage mends slew by a faster flavour of the driver (swap) or by
+# buffers (buffer), and the choice is stamped with its inputs.
+ECO_SLEW_REPAIR ?= swap
+SETTINGS_eco     = ECO_SLEW_REPAIR=$(ECO_SLEW_REPAIR)
 
 $(FLOW_DIR)/clone.inputs:  $(FLOW_DIR)/3_place.odb
 $(FLOW_DIR)/stitch.inputs: $(FLOW_DIR)/4_1_clone.odb
@@ -123,7 +128,7 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/droute.inputs
 	$(call STAGE,5_2_route,droute.tcl)
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/eco.inputs
-	$(call STAGE,5_3_eco,eco.tcl)
+	ECO_SLEW_REPAIR=$(ECO_SLEW_REPAIR) $(call STAGE,5_3_eco,eco.tcl)
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/finish.inputs
 	$(call STAGE,6_final,finish.tcl)

@@ -26,12 +26,17 @@ file mkdir build/flow/reports
 # ---------------------------------------------------------------------------
 # Parasitics of the routed wires
 # ---------------------------------------------------------------------------
-# The kit has one set of extraction rules, so both corners read one SPEF.
-define_process_corner -ext_model_index 0 X
-
-proc extract {spef} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+# Extraction rewrites every routed wire of its session in its own order and
+# drops the router's patches (all 91,750 on run 09's database), so a
+# database written after it loses shapes on the way to the GDS. The wires
+# are therefore extracted from a written database in a session of their own,
+# and this one only reads the SPEF. Both corners read it, since the kit has
+# one set of extraction rules.
+proc extract {odb spef} {
+    set ::env(EXTRACT_DB)   $odb
+    set ::env(EXTRACT_SPEF) $spef
+    exec [info nameofexecutable] -no_init -no_splash -threads $::env(NUM_CORES) \
+        -exit flow/extract.tcl >@ stdout 2>@ stderr
     read_spef -corner slow $spef
     read_spef -corner fast $spef
 }
@@ -73,7 +78,7 @@ proc worst_hold {} {
         [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
 }
 
-extract build/flow/reports/5_3_eco_before.spef
+extract build/flow/5_2_route.odb build/flow/reports/5_3_eco_before.spef
 report_hold before
 repair_constraints
 set worst_before [worst_hold]
@@ -98,9 +103,17 @@ proc slew_violators {} {
     return [lsort -unique $pins]
 }
 
+# ECO_SLEW_REPAIR=buffer leaves the flavours alone and sends every slew
+# miss to the buffering path below.
+set slew_repair swap
+if {[info exists ::env(ECO_SLEW_REPAIR)] && $::env(ECO_SLEW_REPAIR) ne ""} { set slew_repair $::env(ECO_SLEW_REPAIR) }
+if {$slew_repair ni {swap buffer}} { error "eco: ECO_SLEW_REPAIR is $slew_repair, not swap or buffer" }
+puts "eco: slew repair by $slew_repair"
+set flavours [expr {$slew_repair eq "swap" ? {L SL} : {}}]
+
 set db [ord::get_db]
 set swapped {}
-foreach flavour {L SL} {
+foreach flavour $flavours {
     set drivers [dict create]
     foreach name [slew_violators] {
         set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
@@ -131,9 +144,8 @@ if {$worst_before >= 0 && $slew_after_swap == 0 && [llength $swapped] > 0} {
     puts [format "eco: worst hold with both modes' paths %.2f ps before, %.2f ps after" $worst_before [worst_hold]]
     puts "eco: $slew_before pins over the slew limit before, [sta::max_slew_violation_count] after"
 
-    # Extraction rewrites the routed wires' encoding, and a database written
-    # from this session lost 11 M2 shapes on the way to the GDS. The swaps are
-    # therefore made again on a fresh read of the routed database.
+    # The swaps are made again on a fresh read of the routed database, so
+    # the stage's database differs from the routed one only in those masters.
     set script [open build/flow/5_3_eco_swaps.tcl w]
     puts $script "read_db build/flow/5_2_route.odb"
     puts $script "set block \[ord::get_db_block\]"
@@ -201,34 +213,8 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # ---------------------------------------------------------------------------
-# Global route of the changed nets
+# Wire shapes
 # ---------------------------------------------------------------------------
-# A net is routed again when one of its pins is on a new, moved or resized
-# cell.
-set changed [dict create]
-foreach inst [concat $new_cells $moved $resized] {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set changed [$net getName] $net
-    }
-}
-dict for {name net} $changed {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental
-puts "eco: [llength $new_cells] buffers added, [llength $moved] other cells moved, [llength $resized] resized, [dict size $changed] nets to route"
-
-# ---------------------------------------------------------------------------
-# Held wires
-# ---------------------------------------------------------------------------
-# The router's first two passes visit every tile of the block and load every
-# routed net found there, so on a routed block each costs about as much as a
-# pass of the first route, however few nets have changed. Every wire that
-# stays is therefore held as a special wire of its net during the route,
-# which the router loads as a fixed shape, and is given back after. Clock
-# nets are held too, so new wires beside them keep the default spacing, not
-# their rule's double spacing.
 set layer_width [dict create]
 foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] eq "ROUTING"} { dict set layer_width [$layer getName] [$layer getWidth] }
@@ -294,6 +280,107 @@ proc wire_shapes {wire} {
     return $shapes
 }
 
+# ---------------------------------------------------------------------------
+# Global route of the changed nets
+# ---------------------------------------------------------------------------
+# A net is routed again when one of its pins is on a new, moved or resized
+# cell.
+set changed [dict create]
+foreach inst [concat $new_cells $moved $resized] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set changed [$net getName] $net
+    }
+}
+dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+
+# The global router gives new guides only to a net whose pins change, so a
+# net that is routed again for another reason has one pin connected anew.
+proc route_again {net} {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# A new cell's pins reach M2 only on the tracks over the cell, and held
+# wires there cannot move. Run 09's slew buffer kept an M2 short between its
+# output via and a passing net through every round, even with that net
+# routed again, because the other tracks over the cell stayed held. Every
+# net with a wire on M1 or M2 over a changed cell, or one M2 track beside
+# it, is therefore routed with the changed nets.
+proc nets_over_cells {cells} {
+    global block changed
+    set tech  [ord::get_db_tech]
+    set pitch [[$tech findLayer M2] getPitch]
+    set bin   [expr {2 * [$block getDbUnitsPerMicron]}]
+    set bins  [dict create]
+    foreach inst $cells {
+        set box    [$inst getBBox]
+        set area   [list [expr {[$box xMin] - $pitch}] [expr {[$box yMin] - $pitch}] \
+                         [expr {[$box xMax] + $pitch}] [expr {[$box yMax] + $pitch}]]
+        lassign $area left bottom right top
+        for {set x [expr {$left / $bin}]} {$x <= $right / $bin} {incr x} {
+            for {set y [expr {$bottom / $bin}]} {$y <= $top / $bin} {incr y} {
+                dict lappend bins "$x $y" $area
+            }
+        }
+    }
+    set nets [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $changed [$net getName]]} continue
+        if {[llength [$net getITerms]] == 0} continue
+        foreach shape [wire_shapes [$net getWire]] {
+            if {[llength $shape] == 3} {
+                lassign $shape via x1 y1
+                if {[[$via getBottomLayer] getName] ni {M1 M2}} continue
+                lassign [list $x1 $y1] x2 y2
+            } else {
+                lassign $shape layer x1 y1 x2 y2
+                if {[$layer getName] ni {M1 M2}} continue
+            }
+            set hit 0
+            for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin && !$hit} {incr x} {
+                for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin && !$hit} {incr y} {
+                    if {![dict exists $bins "$x $y"]} continue
+                    foreach area [dict get $bins "$x $y"] {
+                        lassign $area left bottom right top
+                        if {$x1 < $right && $x2 > $left && $y1 < $top && $y2 > $bottom} { set hit 1 }
+                    }
+                }
+            }
+            if {$hit} {
+                dict set nets [$net getName] $net
+                break
+            }
+        }
+    }
+    return $nets
+}
+
+set over [nets_over_cells [concat $new_cells $moved $resized]]
+dict for {name net} $over {
+    route_again $net
+    dict set changed $name $net
+}
+global_route -end_incremental
+puts "eco: [llength $new_cells] buffers added, [llength $moved] other cells moved, [llength $resized] resized, [dict size $over] nets over them released, [dict size $changed] nets to route"
+
+# ---------------------------------------------------------------------------
+# Held wires
+# ---------------------------------------------------------------------------
+# The router's first two passes visit every tile of the block and load every
+# routed net found there, so on a routed block each costs about as much as a
+# pass of the first route, however few nets have changed. Every wire that
+# stays is therefore held as a special wire of its net during the route,
+# which the router loads as a fixed shape, and is given back after. Clock
+# nets are held too, so new wires beside them keep the default spacing, not
+# their rule's double spacing.
 proc hold_wires {} {
     global block
     set held  {}
@@ -364,6 +451,18 @@ proc drop_guides {} {
     }
 }
 
+# The router passes over a net without guides without a word and leaves it
+# open, as it did with 95 of the 118 nets of run 09's third trial round. A
+# net to route must therefore have guides, and every changed net must have a
+# wire at the end.
+proc unrouted_nets {nets} {
+    set names {}
+    dict for {name net} $nets {
+        if {[$net getWire] eq "NULL"} { lappend names $name }
+    }
+    return $names
+}
+
 proc count_violations {report} {
     set count 0
     if {[file exists $report]} {
@@ -406,36 +505,6 @@ proc marked_nets {report} {
     return $nets
 }
 
-# A fault that outlasts a round can lie between two rerouted nets whose pins
-# leave no room, in which case their neighbours' held wires block every other
-# way out. The nets of every cell within a micron and a half of the fault are
-# therefore routed again too, clock nets excepted, which keep their rule.
-proc neighbour_nets {report} {
-    global block
-    set dbu    [$block getDbUnitsPerMicron]
-    set reach  [expr {round(1.5 * $dbu)}]
-    set nets   [dict create]
-    set file   [open $report]
-    set boxes  [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $file]]
-    close $file
-    foreach {all x1 y1 x2 y2} $boxes {
-        set left   [expr {round($x1 * $dbu) - $reach}]
-        set bottom [expr {round($y1 * $dbu) - $reach}]
-        set right  [expr {round($x2 * $dbu) + $reach}]
-        set top    [expr {round($y2 * $dbu) + $reach}]
-        foreach inst [$block getInsts] {
-            set box [$inst getBBox]
-            if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} continue
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-                dict set nets [$net getName] $net
-            }
-        }
-    }
-    return $nets
-}
-
 # A route can also stop on a pin of an unchanged net that has no access point
 # (DRT-1231). That net is routed again too.
 proc failed_nets {log} {
@@ -453,7 +522,11 @@ set report build/flow/reports/5_3_eco_drc.rpt
 while 1 {
     incr rounds
     drop_guides
-    puts "eco: route round $rounds, [dict size $changed] nets"
+    set unrouted [unrouted_nets $changed]
+    foreach name $unrouted {
+        if {[llength [[dict get $changed $name] getGuides]] == 0} { error "eco: $name has no guides to route on" }
+    }
+    puts "eco: route round $rounds, [llength $unrouted] nets"
     set held [hold_wires]
     clear_pin_access
     set ::route_log ""
@@ -467,43 +540,39 @@ while 1 {
         puts "eco: route round $rounds, $violations routing violations"
         if {$violations == 0} break
         # A round that leaves exactly the faults of the one before gains
-        # nothing, unless the neighbours' nets are routed again as well.
+        # nothing.
         set file [open $report]
         set faults [read $file]
         close $file
-        set again [marked_nets $report]
-        if {[info exists last_faults] && $faults eq $last_faults} {
-            if {[info exists widened]} break
-            set widened 1
-            set again [dict merge $again [neighbour_nets $report]]
-        }
+        if {[info exists last_faults] && $faults eq $last_faults} break
         set last_faults $faults
+        set again [marked_nets $report]
     }
     if {$rounds == 4} break
 
-    # The global router gives new guides only to a net whose pins change.
     global_route -start_incremental
     dict for {name net} $again {
         puts "eco: $name is routed again"
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        set iterm [lindex [$net getITerms] 0]
-        if {$iterm ne ""} {
-            $iterm disconnect
-            $iterm connect $net
-        }
+        route_again $net
         dict set changed $name $net
     }
     global_route -end_incremental
 }
 if {$failed} { error "eco: detailed route failed: $message" }
+set open [unrouted_nets $changed]
+if {[llength $open] > 0} { error "eco: [llength $open] nets left without a wire: [lrange $open 0 9]" }
 puts "eco: $violations routing violations left"
 
 check_antennas
 
 # ---------------------------------------------------------------------------
-# Reports
+# Database and reports
 # ---------------------------------------------------------------------------
-extract build/flow/reports/5_3_eco_after.spef
+# The database takes its own name only once its reports are made, so that
+# make never takes a stage that failed for done.
+set routed build/flow/5_3_eco_routed.odb
+write_db $routed
+extract $routed build/flow/reports/5_3_eco_after.spef
 report_hold after
 repair_constraints
 puts [format "eco: worst hold with both modes' paths %.2f ps before, %.2f ps after" $worst_before [worst_hold]]
@@ -514,8 +583,8 @@ report_checks -scenes fast -path_delay min -group_path_count 10 -digits 1 > $tim
 report_checks -scenes slow -path_delay min -group_path_count 10 -digits 1 >> $timing
 report_checks -scenes slow -path_delay max -group_path_count 10 -digits 1 >> $timing
 
-puts "eco: [llength $new_cells] buffers added, [dict size $changed] nets rerouted, $violations routing violations left"
-puts [format "eco: %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 report_design_area
+puts "eco: [llength $new_cells] cells added, [dict size $changed] nets rerouted in $rounds rounds, $violations routing violations left"
+puts [format "eco: %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 
-write_db build/flow/5_3_eco.odb
+file rename -force $routed build/flow/5_3_eco.odb
