@@ -354,11 +354,65 @@ block draws 51.9 mW, of which 30.1 mW is the SRAMs' estimate.
 
 The chip's thermal monitor takes a keep-out of 20 x 20 um at the southeast corner of
 the die, from x = 143.728 to 163.728 um and y = 0 to 20.000 um. The block places no cell
-there, its rows stop at the keep-out's edge, and it carries a placement blockage and
-routing obstructions on M1 to M4 over it. M1 to M4 are left to the monitor. The block's
-grid straps on M5 to M9 cross the keep-out, and so do six signal wires on M5 and six on
-M6 in run 09 (scripts/keepout_wires.py on the final DEF). The abstract does not show
-the keep-out apart from the rest of the block (section 11).
+there and draws nothing there on M1 to M4 or on the cuts between them. Its rows and its
+M1 and M2 rails end at x = 143.694 um beside the keep-out and begin at y = 20.241 um
+above it. The block's grid straps on M5 to M9 cross the keep-out, and six signal wires
+on M5 and M6 enter its west side by at most 0.4 um (scripts/keepout_wires.py on the
+final DEF).
+
+The abstract of release 1.0.1 leaves the keep-out open on M1 to M4 and on the cell and
+implant layers, and obstructs the layers that the block draws there. flow/views.tcl
+finds those layers on the final database (flow/keepout_layers.tcl) and cuts the
+obstruction of every other layer round the keep-out. The table gives the abstract's
+obstruction inside the keep-out by layer. ``make check-lef`` holds the abstract to it
+and rejects release 1.0's abstract, which obstructed every layer over the whole die.
+
+=========================  ============  ===============================================
+Layer                      Abstract      What the block draws in the keep-out
+=========================  ============  ===============================================
+Vt implants (LVT, RVT,     open          nothing, no cell
+SLVT, N and P)
+M1 to M4                   open          nothing
+M5                         obstructed    3 VDD and 3 VSS straps, 6 signal wire ends
+M6                         obstructed    4 VDD and 4 VSS straps, 6 signal wire ends
+M7                         obstructed    2 VDD and 2 VSS straps
+M8                         obstructed    2 VDD and 2 VSS straps, supply pins
+M9                         obstructed    2 VDD and 2 VSS straps, supply pins
+=========================  ============  ===============================================
+
+The abstract writer puts no cut layer into the abstract, so V1 to V8 carry no
+obstruction anywhere, and M5 to M9 cover the block's vias above M4.
+
+8.1 Placing the monitor
+-----------------------
+
+The kit's technology LEF defines no OVERLAP layer (its definition is commented out), so
+the abstract cannot give the block a notched outline. An OVERLAP polygon in the
+abstract is read with "undefined layer (OVERLAP)" and dropped. The chip's tools
+therefore take the block's whole SIZE box as occupied, and the chip must place the
+monitor inside that box by its own floorplan:
+
+- The monitor is placed FIXED in the keep-out, and the chip checks its box against the
+  keep-out's coordinates above.
+- The chip leaves no rows in the keep-out. Rows cut round the block's box (cut_rows)
+  leave none there, and check_placement then accepts the fixed monitor. With rows left
+  in the keep-out, check_placement reports the monitor as overlapping the block
+  (DPL-0005), and detailed placement moves a monitor that is not fixed out of the box.
+- A halo that the chip gives the block must leave the keep-out free.
+
+check_placement does not compare the monitor with the block's obstructions, so its pass
+is no proof that the monitor lies inside the keep-out. This was tried in a small top
+with a DECAPx10 in place of the monitor; routing into the keep-out was not tried.
+
+8.2 Wiring and supply
+---------------------
+
+The monitor's own wiring uses M1 to M4. It reaches the keep-out from the south and east
+die edges, which are the keep-out's only open sides: along its west and north sides the
+block obstructs M1 to M4, and the block's lowest east pin is at y = 38.016 um. M5 to M9
+are obstructed over the whole keep-out, so no via from the monitor can reach the
+block's straps there. The monitor's supply therefore comes from the chip's own wiring
+on M1 to M4 through the south or east edge.
 
 9 Routing layers
 ================
@@ -378,8 +432,9 @@ M6     11,171       signals, clocks
 M7     999          signals, clocks
 =====  ===========  =====================================
 
-The abstract obstructs M1 to M9 over the whole block, so the chip routes over it on no
-layer, and reaches its pins from outside the edge.
+The abstract obstructs M1 to M9 over the whole block apart from the keep-out, where M1
+to M4 are open (section 8). The chip routes over the block on no layer, and reaches
+its pins from outside the edge.
 
 10 Figures and estimates
 ========================
