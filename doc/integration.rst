@@ -202,8 +202,21 @@ lane 1 slice RAM      35.7      35.8      17.7      17.8
 The clock tree stage's own measure gives 12.8 to 33.3 ps at SS, because it compares a
 late arrival with the mean (Run 09: closure of the frozen two-lane block, section 4.3).
 In the sign-off run's TT timing listing, clock-pin slew is at most 32.3 ps at the 8,393
-register clock pins, against sign-off's limit of 60 ps, and 38.5 ps at the SRAM clock
-pins (lane 1's slice RAM), which that check does not cover.
+register clock pins, against sign-off's limit of 60 ps. Sign-off's check leaves out the
+eight SRAM clock pins, and ``make check-sram-clock`` holds them to the same 60 ps at TT
+(scripts/check_sram_clock.tcl, each corner in a session of its own on the sign-off
+run's final database, parasitics and functional constraints). The table gives their
+slew, the worse of rise and fall, in ps, on release 1.0's sign-off run. The slow and
+fast corners are figures without a limit.
+
+================  ========  ========  ========  ========  ========  ========
+SRAM              rclk, TT  wclk, TT  rclk, SS  wclk, SS  rclk, FF  wclk, FF
+================  ========  ========  ========  ========  ========  ========
+lane 0 ray RAM       34.08     34.01     48.45     48.40     26.71     26.63
+lane 0 slice RAM     34.85     34.32     49.11     48.75     27.61     26.94
+lane 1 ray RAM       34.41     34.48     48.74     48.79     27.06     27.15
+lane 1 slice RAM     38.54     38.47     52.83     52.78     31.16     31.08
+================  ========  ========  ========  ========  ========  ========
 
 5 Resets
 ========
@@ -480,8 +493,6 @@ release 1.0 from a clean checkout).
 
 The items below stand open, as far as known.
 
-- The abstract obstructs M1 to M9 over the whole die, the keep-out included, so the
-  chip's placer will not put the thermal monitor there from it.
 - The port outputs are undefined at power-up until the second edge of their clock with
   the reset asserted (section 5).
 - Every figure that rests on the SRAMs (power, IR drop and the paths through the
@@ -489,13 +500,12 @@ The items below stand open, as far as known.
   the SRAMs is the macro Liberty's own power (22.1 mW for the four) plus the 2 mW that
   sign-off adds to each instance. On the specification's assumption of 2 mW for each
   SRAM the block draws about 29.8 mW.
-- The ECO stage's buffering path has never routed clean. It left one M2 short at a new
-  buffer on run 08 and on run 09, and it writes its database from the session that
-  extracted the wires, whose database lost 11 M2 shapes on the way to the GDS in run 09.
-  Run 09 took the driver swap path instead. An ECO that adds buffers to this block must
-  pass LVS before its database is used.
-- Sign-off's clock slew check covers the register clock pins only. The SRAM clock pins
-  read up to 38.5 ps at TT (section 4), below the 60 ps that sign-off allows at a
-  register's clock pin, but no check covers them.
+- The ECO stage's buffering path routed clean on run 10's database with 12 new cells
+  and passed routing, DRC, LVS, electrical and slack (Run 12: the ECO stage's buffering
+  path on run 10's database), but has had no whole
+  sign-off run. The release keeps the driver swap, which changes no wire.
+- The kit has no OVERLAP layer, so the abstract cannot give the block a notched
+  outline, and the chip places the thermal monitor inside the block's box by its own
+  floorplan (section 8.1).
 - The scan shift simulation runs both clocks in phase, so each flop's clock is checked
   by tracing its clock pin back to its port in the database, not by simulation.
