@@ -13,21 +13,25 @@ on the east edge, and the register port, both clocks, both resets and the scan p
 are on the north edge. Its function and registers are given in the block
 specification, and what is seen at its ports in the interface description.
 
-The block is signed off and released as 1.0. Every figure in these notes is that of
-run 09, unless it is a limit. Run 09's database was built at commit 1e89072 from the
+The block is signed off and released as 1.0.1, whose layout is release 1.0's. Every
+figure in these notes is that of run 09, unless it is a limit. Run 09's database was built at commit 1e89072 from the
 RTL of commit 30a19a8, and its whole sign-off run, at commit 08ee5f3, gave SIGNOFF PASS
 with 29 of 29 checks. Run 10, the release run, built the block again from a clean
 checkout of commit 9f55472 with an empty build folder: its final netlist and every
 committed view are equal byte for byte to run 09's, its sign-off figures are run 09's,
 and its whole sign-off run and its ``--release`` run each gave SIGNOFF PASS with 30
-checks (Run 10: release 1.0 from a clean checkout).
+checks (Run 10: release 1.0 from a clean checkout). Run 14, the release run of 1.0.1, built the
+block again from a clean checkout of commit b70fe96: its routed database and final
+netlist are run 10's byte for byte, its abstract leaves the keep-out open below M5
+(section 8), and its ``make signoff`` and ``--release`` run each gave SIGNOFF PASS with
+30 checks (Run 14: release 1.0.1 from a clean checkout).
 Figures that rest on the SRAMs' views are estimates, because those views are typical
 only (section 10).
 
 ``make views`` writes the hand-off views into build/flow/views from the final database,
 and ``make handoff`` copies those that are committed into handoff/. The table lists
 them. The GDS, netlist and SPEF are not committed. Their checksums in
-render_engine.sha256 identify run 10's files, and ``make views`` writes them again from
+render_engine.sha256 identify run 14's files, and ``make views`` writes them again from
 the final database.
 
 ===============================  ========================================  ========
@@ -490,6 +494,12 @@ folder (run 10). Its ``make signoff`` and its ``signoff run --release`` each gav
 SIGNOFF PASS with 30 checks, the record check among them, its own checks gave run 09's
 results, and its netlist and committed views are run 09's byte for byte (Run 10:
 release 1.0 from a clean checkout).
+
+Release 1.0.1 was built from a clean checkout of commit b70fe96 with an empty build
+folder (run 14). Its ``make signoff`` and ``--release`` run each gave SIGNOFF PASS with
+30 checks, its routed database and netlist are run 10's byte for byte, and its own
+checks passed, the abstract's 41 items and the SRAM clock pins' 16 among them (Run 14:
+release 1.0.1 from a clean checkout).
 
 The items below stand open, as far as known.
 

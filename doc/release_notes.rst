@@ -1,16 +1,119 @@
 =====================================
-render_engine: release notes, 1.0
+render_engine: release notes
 =====================================
 
-1 Release
-=========
+Release 1.0.1 is the current release of render_engine, the two-lane volume ray caster
+hardened flat on ASAP7 at 1.0 GHz. It keeps the RTL, the floorplan and the routed layout
+of release 1.0, and changes the abstract, two checks and the ECO stage. Section 1 gives
+release 1.0.1 and section 2 the notes of release 1.0.
+
+1 Release 1.0.1
+===============
+
+1.1 Release
+-----------
+
+Release 1.0.1 is built from commit b70fe96, whose VERSION file reads 1.0.1. Its run,
+run 14 (Run 14: release 1.0.1 from a clean checkout), started from a fresh clone of
+that commit with no uncommitted file and an empty build folder. ``make signoff`` on the
+Makefile's eight threads built the block from the RTL to the GDS and the hand-off views,
+ran the whole `signoff` run and the project's own checks, and ended with exit 0 after
+4 hours 22 minutes 39 seconds (detailed route 2 hours 35 minutes, its sign-off
+run 42 minutes). Its sign-off run gave::
+
+   SIGNOFF PASS render_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``signoff run signoff/render_engine.toml --release -j 8`` on the same build took
+52 minutes 49 seconds beside make signoff's own sign-off run and gave the same verdict under the
+release bars, with nothing open and no check left out. The repository keeps no tags,
+so these notes name the run commit. The commit that adds these notes, run 14's record
+and the release build's checksums changes nothing that a stage or a check reads.
+
+1.2 Changes
+-----------
+
+Release 1.0 left three faults for chip integration and the block's next ECO. The
+table lists what release 1.0.1 changes for each, and why.
+
+==================  ==================================================  ==================================
+Item                Change                                              Reason
+==================  ==================================================  ==================================
+Abstract            open on M1 to M4 and on the cell layers over the    release 1.0's abstract obstructed
+                    keep-out, obstructed there on M5 to M9, which the   the keep-out on every layer, so
+                    block draws (flow/views.tcl,                        the chip could neither place nor
+                    flow/keepout_layers.tcl)                            reach its thermal monitor there
+Abstract check      make check-lef holds the keep-out open below M5     the check held the keep-out
+                    and closed on the drawn layers, and rejects         obstructed on M1 to M4
+                    release 1.0's abstract
+SRAM clock pins     make check-sram-clock holds the eight SRAM clock    sign-off's clock slew check covers
+                    pins to 60 ps at TT, with SS and FF as figures      the register clock pins only
+ECO stage           extraction in a session of its own, and the nets    the buffering path left an M2
+                    over a changed cell routed with it                  short at a new buffer, and lost
+                                                                        11 M2 shapes on the way to the GDS
+==================  ==================================================  ==================================
+
+The short came from the new buffer's only M2 access point, on a track that a held wire
+of a passing net used, and the lost shapes from extract_parasitics, which rewrites the
+wires of its own session and drops their patches (Run 12: the ECO stage's buffering
+path on run 10's database). On run 10's routed database, with buffers in place of the
+driver swap, the stage added 12 cells, routed 37 nets in one round with no violation
+left, and passed routing, DRC, LVS, electrical and slack. The release keeps the swap,
+which the stage still writes byte for byte as in release 1.0.
+
+1.3 Figures
+-----------
+
+No figure of the sign-off run moved. Run 14's routed database, ECO database and final
+netlist are run 10's byte for byte, its sign-off figures equal runs/signoff.csv (the
+record check passed 19 of 19 items), and runs/signoff.csv was not renewed. The table
+gives the main figures and the views that changed.
+
+=================================  ==========================  ==========================
+Figure or view                     Release 1.0 (run 10)        Release 1.0.1 (run 14)
+=================================  ==========================  ==========================
+Verdict, make signoff              PASS, 30 checks             PASS, 30 checks
+Setup, worst (func, SS)            +16.1 ps                    +16.1 ps
+Hold, worst (shift, FF)            +2.5 ps                     +2.5 ps
+Power, 64-cube workload            51.9 mW (estimate)          51.9 mW (estimate)
+Wire length                        268,037 um                  268,037 um
+Final netlist                      db39fd2d...                 db39fd2d...
+Abstract, keep-out on M1 to M4     obstructed                  open
+Abstract check                     25 items                    41 items
+SRAM clock pin slew, TT            not checked                 at most 38.5 ps of 60
+GDS, SPEF checksums                c688f70e..., 8631404f...    36434caa..., 017853cf...
+=================================  ==========================  ==========================
+
+The SRAM clock pins read at most 52.8 ps at SS and 31.2 ps at FF, lane 1's slice RAM
+being the slowest at every corner (integration notes, section 4).
+
+1.4 Open items
+--------------
+
+signoff/pending holds no row of this configuration, so no check of the 1.0 GHz block
+is waived. The open items of release 1.0 (section 2.6) stand, less the three that this
+release closes, and these are added:
+
+- The kit's technology LEF has no OVERLAP layer, so the abstract cannot state the
+  keep-out as a notch in the block's outline, and the chip places the monitor inside
+  the block's box by its own floorplan (integration notes, section 8.1). This was tried
+  in a small top with a stand-in cell, without routing.
+- make check-lef finds the layers that the block draws in the keep-out with the same
+  query as the abstract's writer, so a layer that the query missed would be missed by
+  both.
+- The ECO stage's buffering path has had no whole sign-off run and no hold-only case.
+
+2 Release 1.0
+=============
+
+2.1 Release
+-----------
 
 Release 1.0 of render_engine is the two-lane volume ray caster hardened flat on ASAP7
 at 1.0 GHz, signed off by the machine's `signoff` command. Its run, run 10 (Run 10:
 release 1.0 from a clean checkout), is built from commit 9f55472, whose VERSION file
-reads 1.0. The tag v1.0 marks the commit that adds these notes, the run's record and
-the release build's checksums of the GDS, netlist and SPEF. That commit changes no
-RTL, constraint, flow script, check or committed view other than those checksums.
+reads 1.0. Commit 757d39c adds these notes, the run's record and the release build's
+checksums of the GDS, netlist and SPEF, and changes no RTL, constraint, flow script,
+check or committed view other than those checksums.
 
 The release run started from a fresh clone of 9f55472 with no uncommitted file and an
 empty build folder. ``make signoff`` on the Makefile's eight threads built the block
@@ -29,8 +132,8 @@ those of run 09, the closure run that the figures of the README were first taken
 (Run 10: release 1.0 from a clean checkout, section 5). The figures below are the
 release run's.
 
-2 Frozen values
-===============
+2.2 Frozen values
+-----------------
 
 The RTL of commit 30a19a8 is frozen with two lanes (the block specification, section
 12.3). The table gives the values frozen with it.
@@ -47,8 +150,8 @@ Die area               17,019.53 um2
 Starting utilization   53.88%
 =====================  =====================================================
 
-3 Verdict by check
-==================
+2.3 Verdict by check
+--------------------
 
 The table gives the verdict of every check in the release run (``--release``). Four
 checks have nothing to judge in this block, and the reason is given in place of the
@@ -93,8 +196,8 @@ faults        n/a       0       no project fault is listed
 record        pass      19      main figures equal to runs/signoff.csv
 ============  ========  ======  ==========================================================
 
-4 Targets
-=========
+2.4 Targets
+-----------
 
 The table compares the targets with the release run's results. Figures that rest on
 the SRAMs' views are estimates, because those views are typical only.
@@ -132,8 +235,8 @@ Power, 64-cube workload             none                    51.9 mW, SRAMs 30.1 
                                                             (estimate)
 ==================================  ======================  ==========================  ========
 
-5 Views delivered
-=================
+2.5 Views delivered
+-------------------
 
 The hand-off folder handoff/ holds the views of the release build. Sign-off's rebuilt
 check held each committed view to the one just built. The table lists the views.
@@ -162,8 +265,8 @@ final database. The GDS and SPEF carry the time they were written, so a rebuild
 changes their checksums; the netlist's is the same in run 09 and the release run. The
 integration notes give the pin map, budgets, clocks, resets, scan, power and keep-out.
 
-6 Open items
-============
+2.6 Open items
+--------------
 
 signoff/pending is empty, so no check is waived. The list gives what stays open or
 unmeasured, with its figure and reason.

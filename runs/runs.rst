@@ -11,7 +11,9 @@ builds now. Setup slack is at the slow corner and hold slack at the fast corner,
 with 5% OCV. Before the clock tree the clocks are ideal. Area is standard cell area
 without the SRAMs for run 01, and OpenROAD's design area with the SRAMs (2,247 um2 for
 four lanes, 1,123.6 um2 for two) from run 03 on. Run 06's, run 08's and run 09's
-figures are those of the whole sign-off run, and run 10's those of its --release run.
+figures are those of the whole sign-off run, those of runs 10 and 14 come from their
+release sign-off run, and run 12's from its partial sign-off run (routing, DRC, LVS,
+electrical and slack).
 
 ===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
 Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow  DRC       Cells      Area um2
@@ -37,6 +39,12 @@ Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow
 10   GDS and whole sign-off,     30a19a8     +16.1     0      +2.5      0         0         55,830     9,303
      release 1.0 from a clean
      checkout of 9f55472
+12   ECO buffering path on run   30a19a8     +21.9     0      +4.0      n/a       0         55,842     9,304
+     10's routed database,
+     partial sign-off
+14   GDS and whole sign-off,     30a19a8     +16.1     0      +2.5      0         0         55,830     9,303
+     release 1.0.1 from a clean
+     checkout of b70fe96
 ===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
 
 2 Records
@@ -52,3 +60,5 @@ Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow
 - 08_two_lanes.rst: two lanes, the floorplan drawn for them, and the freeze.
 - 09_closure.rst: closure of the frozen two-lane block, with the ECO stage.
 - 10_release.rst: release 1.0, built and signed off from a clean checkout.
+- 12_eco_buffering.rst: the ECO stage's buffering path routed clean on run 10's database.
+- 14_release_101.rst: release 1.0.1, built and signed off from a clean checkout.
