@@ -349,6 +349,14 @@ check-fanout: $(FLOW_DIR)/6_final.gds
 hold-buffers: $(FLOW_DIR)/6_final.gds
 	HOLD_DB=$(FLOW_DIR)/6_final.odb openroad -exit -no_splash -no_init -threads 1 scripts/hold_buffers.tcl
 
+# Setup misses of a stage's database by unit and cause. A report, one thread.
+PATH_STAGE := 5_1_grt
+
+.PHONY: path-classes
+path-classes:
+	PATH_DB=$(FLOW_DIR)/$(PATH_STAGE).odb PATH_TABLE=$(FLOW_DIR)/reports/path_classes_$(PATH_STAGE).tsv \
+		$(ORFS) NUM_CORES=1 run RUN_LOG_NAME_STEM=path_classes_$(PATH_STAGE) RUN_SCRIPT=$(CURDIR)/scripts/path_classes.tcl
+
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
