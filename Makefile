@@ -5,7 +5,9 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-FLOW_DIR     := build/flow
+# Every stage and own check finds its build folder here.
+export FLOW_DIR := build/flow
+
 ORFS_WORK    := $(CURDIR)/$(FLOW_DIR)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/render_engine/base
 THREADS      := 8

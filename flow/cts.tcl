@@ -2,7 +2,7 @@
 # cts.tcl  Clock trees, early SRAM clocks and timing repair
 # ---------------------------------------------------------------------------
 
-read_db build/flow/4_2_scan.odb
+read_db $::env(FLOW_DIR)/4_2_scan.odb
 
 # ---------------------------------------------------------------------------
 # Libraries, constraints and wire models
@@ -625,8 +625,8 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------
-file mkdir build/flow/reports
-set report build/flow/reports/4_3_cts.rpt
+file mkdir $::env(FLOW_DIR)/reports
+set report $::env(FLOW_DIR)/reports/4_3_cts.rpt
 report_clock_skew -setup -digits 1 > $report
 report_clock_skew -hold -digits 1 >> $report
 report_checks -corner slow -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $report
@@ -646,4 +646,4 @@ report_worst_slack -min -digits 1
 report_design_area
 
 source flow/supplies.tcl
-write_db build/flow/4_3_cts.odb
+write_db $::env(FLOW_DIR)/4_3_cts.odb

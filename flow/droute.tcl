@@ -2,7 +2,7 @@
 # droute.tcl  Detailed route
 # ---------------------------------------------------------------------------
 
-read_db build/flow/5_1_grt.odb
+read_db $::env(FLOW_DIR)/5_1_grt.odb
 
 set_thread_count $::env(NUM_CORES)
 
@@ -11,10 +11,10 @@ set_thread_count $::env(NUM_CORES)
 # ---------------------------------------------------------------------------
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-file mkdir build/flow/reports
+file mkdir $::env(FLOW_DIR)/reports
 detailed_route \
-    -output_drc           build/flow/reports/5_2_route_drc.rpt \
-    -output_maze          build/flow/reports/5_2_route_maze.log \
+    -output_drc           $::env(FLOW_DIR)/reports/5_2_route_drc.rpt \
+    -output_maze          $::env(FLOW_DIR)/reports/5_2_route_maze.log \
     -drc_report_iter_step 10 \
     -verbose              1
 
@@ -24,8 +24,8 @@ check_antennas
 # Reports
 # ---------------------------------------------------------------------------
 set violations 0
-if {[file exists build/flow/reports/5_2_route_drc.rpt]} {
-    set report [open build/flow/reports/5_2_route_drc.rpt]
+if {[file exists $::env(FLOW_DIR)/reports/5_2_route_drc.rpt]} {
+    set report [open $::env(FLOW_DIR)/reports/5_2_route_drc.rpt]
     foreach line [split [read $report] \n] {
         if {[string match "violation type:*" $line]} { incr violations }
     }
@@ -34,4 +34,4 @@ if {[file exists build/flow/reports/5_2_route_drc.rpt]} {
 puts "droute: $violations violations left"
 report_design_area
 
-write_db build/flow/5_2_route.odb
+write_db $::env(FLOW_DIR)/5_2_route.odb

@@ -2,7 +2,7 @@
 # eco.tcl  Hold and slew repair on the routed block's wires
 # ---------------------------------------------------------------------------
 
-read_db build/flow/5_2_route.odb
+read_db $::env(FLOW_DIR)/5_2_route.odb
 
 set_thread_count $::env(NUM_CORES)
 set start [clock seconds]
@@ -21,7 +21,7 @@ source flow/padding.tcl
 
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-file mkdir build/flow/reports
+file mkdir $::env(FLOW_DIR)/reports
 
 # ---------------------------------------------------------------------------
 # Parasitics of the routed wires
@@ -73,7 +73,7 @@ proc worst_hold {} {
         [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
 }
 
-extract build/flow/reports/5_3_eco_before.spef
+extract $::env(FLOW_DIR)/reports/5_3_eco_before.spef
 report_hold before
 repair_constraints
 set worst_before [worst_hold]
@@ -134,24 +134,24 @@ if {$worst_before >= 0 && $slew_after_swap == 0 && [llength $swapped] > 0} {
     # Extraction rewrites the routed wires' encoding, and a database written
     # from this session lost 11 M2 shapes on the way to the GDS. The swaps are
     # therefore made again on a fresh read of the routed database.
-    set script [open build/flow/5_3_eco_swaps.tcl w]
-    puts $script "read_db build/flow/5_2_route.odb"
+    set script [open $::env(FLOW_DIR)/5_3_eco_swaps.tcl w]
+    puts $script "read_db $::env(FLOW_DIR)/5_2_route.odb"
     puts $script "set block \[ord::get_db_block\]"
     puts $script "set db \[ord::get_db\]"
     foreach inst [lsort -unique $swapped] {
         puts $script "\[\$block findInst [list [$inst getName]]\] swapMaster \[\$db findMaster [[$inst getMaster] getName]\]"
     }
-    puts $script "write_db build/flow/5_3_eco.odb"
+    puts $script "write_db $::env(FLOW_DIR)/5_3_eco.odb"
     close $script
-    exec [info nameofexecutable] -no_init -no_splash -exit build/flow/5_3_eco_swaps.tcl >@ stdout 2>@ stderr
+    exec [info nameofexecutable] -no_init -no_splash -exit $::env(FLOW_DIR)/5_3_eco_swaps.tcl >@ stdout 2>@ stderr
     puts [format "eco: %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
     exit
 }
 if {$worst_before >= 0 && $slew_after_swap == 0} {
     puts "eco: no hold or slew miss, 0 buffers added, 0 nets rerouted, routed database copied through"
     # The copy keeps the source's time, which make would take for a stale target.
-    file copy -force build/flow/5_2_route.odb build/flow/5_3_eco.odb
-    file mtime build/flow/5_3_eco.odb [clock seconds]
+    file copy -force $::env(FLOW_DIR)/5_2_route.odb $::env(FLOW_DIR)/5_3_eco.odb
+    file mtime $::env(FLOW_DIR)/5_3_eco.odb [clock seconds]
     puts [format "eco: %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
     exit
 }
@@ -382,8 +382,8 @@ proc count_violations {report} {
 # its violations are routed again in the next.
 proc route_once {} {
     detailed_route \
-        -output_drc           build/flow/reports/5_3_eco_drc.rpt \
-        -output_maze          build/flow/reports/5_3_eco_maze.log \
+        -output_drc           $::env(FLOW_DIR)/reports/5_3_eco_drc.rpt \
+        -output_maze          $::env(FLOW_DIR)/reports/5_3_eco_maze.log \
         -drc_report_iter_step 10 \
         -droute_end_iter      10 \
         -verbose              1
@@ -449,7 +449,7 @@ proc failed_nets {log} {
 }
 
 set rounds 0
-set report build/flow/reports/5_3_eco_drc.rpt
+set report $::env(FLOW_DIR)/reports/5_3_eco_drc.rpt
 while 1 {
     incr rounds
     drop_guides
@@ -503,13 +503,13 @@ check_antennas
 # ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------
-extract build/flow/reports/5_3_eco_after.spef
+extract $::env(FLOW_DIR)/reports/5_3_eco_after.spef
 report_hold after
 repair_constraints
 puts [format "eco: worst hold with both modes' paths %.2f ps before, %.2f ps after" $worst_before [worst_hold]]
 puts "eco: $slew_before pins over the slew limit before, [sta::max_slew_violation_count] after"
 
-set timing build/flow/reports/5_3_eco.rpt
+set timing $::env(FLOW_DIR)/reports/5_3_eco.rpt
 report_checks -scenes fast -path_delay min -group_path_count 10 -digits 1 > $timing
 report_checks -scenes slow -path_delay min -group_path_count 10 -digits 1 >> $timing
 report_checks -scenes slow -path_delay max -group_path_count 10 -digits 1 >> $timing
@@ -518,4 +518,4 @@ puts "eco: [llength $new_cells] buffers added, [dict size $changed] nets reroute
 puts [format "eco: %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 report_design_area
 
-write_db build/flow/5_3_eco.odb
+write_db $::env(FLOW_DIR)/5_3_eco.odb

@@ -2,7 +2,7 @@
 # floorplan.tcl  Outline, SRAM columns, keep-out, pins and taps
 # ---------------------------------------------------------------------------
 
-read_db build/flow/2_1_scan.odb
+read_db $::env(FLOW_DIR)/2_1_scan.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -253,4 +253,4 @@ set_io_pin_constraint -pin_names [port_names {scan_out*}] \
 set clock_clear [span [expr {$north_middle - 0.5}] [expr {$north_middle + 0.5}]]
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 0.192 -exclude top:$clock_clear
 
-write_db build/flow/2_2_floorplan.odb
+write_db $::env(FLOW_DIR)/2_2_floorplan.odb

@@ -2,7 +2,7 @@
 # groute.tcl  Global route, repair and timing on routed estimates
 # ---------------------------------------------------------------------------
 
-read_db build/flow/4_3_cts.odb
+read_db $::env(FLOW_DIR)/4_3_cts.odb
 
 # ---------------------------------------------------------------------------
 # Libraries, constraints and wire models
@@ -38,10 +38,10 @@ set_global_routing_layer_adjustment M2 0.60
 set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4-M7 0.15
 
-file mkdir build/flow/reports
+file mkdir $::env(FLOW_DIR)/reports
 global_route \
     -congestion_iterations   50 \
-    -congestion_report_file  build/flow/reports/5_1_congestion.rpt \
+    -congestion_report_file  $::env(FLOW_DIR)/reports/5_1_congestion.rpt \
     -verbose
 
 # ---------------------------------------------------------------------------
@@ -58,7 +58,7 @@ repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
 source flow/hold_margin.tcl
 repair_timing -hold -hold_margin 8
 detailed_placement
-global_route -end_incremental -congestion_report_file build/flow/reports/5_1_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/reports/5_1_congestion_repair.rpt
 
 # ASAP7's technology LEF has no antenna rules, so both commands find nothing
 # there. They run so that a kit update that adds rules is seen.
@@ -79,9 +79,9 @@ foreach inst [$block getInsts] {
 save_image -width 960 \
     -display_option [list {Layers/*} false] \
     -display_option [list {Heat Maps/Routing Congestion} true] \
-    build/flow/reports/5_1_congestion.png
+    $::env(FLOW_DIR)/reports/5_1_congestion.png
 
-set report build/flow/reports/5_1_grt.rpt
+set report $::env(FLOW_DIR)/reports/5_1_grt.rpt
 report_checks -corner slow -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report
 report_checks -corner fast -path_delay min -group_path_count 10 -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
@@ -94,4 +94,4 @@ report_tns -min -digits 1
 report_design_area
 
 source flow/supplies.tcl
-write_db build/flow/5_1_grt.odb
+write_db $::env(FLOW_DIR)/5_1_grt.odb

@@ -2,7 +2,7 @@
 # pdn.tcl  Power grid from M1 rails to M9 supply pins
 # ---------------------------------------------------------------------------
 
-read_db build/flow/2_2_floorplan.odb
+read_db $::env(FLOW_DIR)/2_2_floorplan.odb
 
 # ---------------------------------------------------------------------------
 # Supply nets
@@ -60,4 +60,4 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 
-write_db build/flow/2_3_pdn.odb
+write_db $::env(FLOW_DIR)/2_3_pdn.odb

@@ -2,7 +2,7 @@
 # place.tcl  Timing-driven global placement and placed timing
 # ---------------------------------------------------------------------------
 
-read_db build/flow/2_3_pdn.odb
+read_db $::env(FLOW_DIR)/2_3_pdn.odb
 
 set_thread_count $::env(NUM_CORES)
 
@@ -104,10 +104,10 @@ check_placement -verbose
 # ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------
-file mkdir build/flow/reports
+file mkdir $::env(FLOW_DIR)/reports
 estimate_parasitics -placement
 
-set report build/flow/reports/3_place_timing.rpt
+set report $::env(FLOW_DIR)/reports/3_place_timing.rpt
 report_checks -corner slow -path_delay max -sort_by_slack -group_path_count 10 \
     -fields {slew cap fanout} -digits 1 > $report
 report_checks -corner fast -path_delay min -sort_by_slack -group_path_count 5 -digits 1 >> $report
@@ -119,6 +119,6 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 puts "place: [llength [get_cells *]] instances, [llength [get_cells -filter {ref_name =~ BUF*}]] buffers"
 
-write_db build/flow/3_place.odb
-write_def build/flow/3_place.def
-exec $::env(PYTHON_EXE) flow/placement_image.py build/flow/3_place.def build/flow/reports/3_place.png
+write_db $::env(FLOW_DIR)/3_place.odb
+write_def $::env(FLOW_DIR)/3_place.def
+exec $::env(PYTHON_EXE) flow/placement_image.py $::env(FLOW_DIR)/3_place.def $::env(FLOW_DIR)/reports/3_place.png

@@ -2,7 +2,7 @@
 # scan_swap.tcl  Scan flop swap on the synthesized database
 # ---------------------------------------------------------------------------
 
-read_db build/flow/1_synth.odb
+read_db $::env(FLOW_DIR)/1_synth.odb
 
 set db          [ord::get_db]
 set block       [ord::get_db_block]
@@ -87,4 +87,4 @@ dict for {name count} $plain {
     puts [format "scan_swap: %-24s %6d left without scan" $name $count]
 }
 
-write_db build/flow/2_1_scan.odb
+write_db $::env(FLOW_DIR)/2_1_scan.odb

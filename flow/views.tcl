@@ -2,10 +2,10 @@
 # views.tcl  Hand-off views of the final database, one corner a session
 # ---------------------------------------------------------------------------
 
-read_db build/flow/6_final.odb
+read_db $::env(FLOW_DIR)/6_final.odb
 
 set corner $::env(VIEW_CORNER)
-set views  build/flow/views
+set views  $::env(FLOW_DIR)/views
 file mkdir $views
 
 # ---------------------------------------------------------------------------
@@ -86,7 +86,7 @@ close $file
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/render_engine.lef
     write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] $views/render_engine.v
-    file copy -force build/flow/6_final.gds $views/render_engine.gds
-    file copy -force build/flow/clones.tsv $views/render_engine_clones.tsv
+    file copy -force $::env(FLOW_DIR)/6_final.gds $views/render_engine.gds
+    file copy -force $::env(FLOW_DIR)/clones.tsv $views/render_engine_clones.tsv
 }
 puts "views: $corner written to $views"

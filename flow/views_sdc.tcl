@@ -2,11 +2,11 @@
 # views_sdc.tcl  Delivered SDC of one mode at one corner
 # ---------------------------------------------------------------------------
 
-read_db build/flow/6_final.odb
+read_db $::env(FLOW_DIR)/6_final.odb
 
 set corner $::env(VIEW_CORNER)
 set mode   $::env(VIEW_MODE)
-set views  build/flow/views
+set views  $::env(FLOW_DIR)/views
 
 switch $corner {
     slow    { set libraries $::env(WC_NLDM_LIB_FILES) }

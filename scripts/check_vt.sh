@@ -11,7 +11,7 @@ cd "$(dirname "$0")/.."
 
 LIMIT_PCT=32
 mode=normal
-design=build/flow/6_final.odb
+design=$FLOW_DIR/6_final.odb
 for argument in "$@"; do
   case "$argument" in
     --bad) mode=bad; design=tests/cases/vt_bad/cells.v ;;

@@ -13,7 +13,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 mode=normal
-views=build/flow/views
+views=$FLOW_DIR/views
 for argument in "$@"; do
   case "$argument" in
     --bad) mode=bad ;;

@@ -2,7 +2,7 @@
 # ---------------------------------------------------------------------------
 # scan_shift.sh  Scan shift simulation through every chain of a database
 # ---------------------------------------------------------------------------
-# The chain file is the delivered one, by default build/flow/views/
+# The chain file is the delivered one, by default $FLOW_DIR/views/
 # render_engine.chains. With --bad the chain lengths are changed as
 # tests/cases/scan_bad/length_changes.tsv says, and the run must fail on
 # exactly those chains and find their real lengths. With --bad-order two flops
@@ -14,8 +14,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 mode=normal
-database=build/flow/6_final.odb
-chain_file=build/flow/views/render_engine.chains
+database=$FLOW_DIR/6_final.odb
+chain_file=$FLOW_DIR/views/render_engine.chains
 positional=0
 for argument in "$@"; do
   case "$argument" in
