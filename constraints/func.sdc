@@ -7,8 +7,14 @@ source /opt/signoff/sdc.tcl
 # ---------------------------------------------------------------------------
 # Clocks
 # ---------------------------------------------------------------------------
-create_clock -name clk     -period 1000  [get_ports clk]
-create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+# The speed grade's flow settings and sign-off set CLK_PERIOD_PS. The 1.0 GHz
+# grade leaves it unset.
+set clk_period 1000
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+    set clk_period $::env(CLK_PERIOD_PS)
+}
+create_clock -name clk     -period $clk_period [get_ports clk]
+create_clock -name reg_clk -period 10000       [get_ports reg_clk]
 
 set_clock_uncertainty -setup 30  [get_clocks clk]
 set_clock_uncertainty -hold  8   [get_clocks clk]
