@@ -5,8 +5,31 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
+# ---------------------------------------------------------------------------
+# Speed grades
+# ---------------------------------------------------------------------------
+# Both grades build from the same RTL. GRADE=1100 selects the 1.1 GHz grade,
+# whose build, hand-off views and sign-off have folders of their own.
+GRADE := 1000
+
+ifeq ($(GRADE),1000)
+BUILD          := build
+FLOW_CONFIG    := flow/config.mk
+FLOW_SETTINGS  := flow/config.mk
+SIGNOFF_CONFIG := signoff/render_engine.toml
+HANDOFF        := handoff
+else ifeq ($(GRADE),1100)
+BUILD          := build/1100
+FLOW_CONFIG    := flow/config_1100.mk
+FLOW_SETTINGS  := flow/config.mk flow/config_1100.mk
+SIGNOFF_CONFIG := signoff/render_engine_1100.toml
+HANDOFF        := handoff/1100
+else
+$(error GRADE is 1000 or 1100, not $(GRADE))
+endif
+
 # Every stage and own check finds its build folder here.
-export FLOW_DIR := build/flow
+export FLOW_DIR := $(BUILD)/flow
 
 ORFS_WORK    := $(CURDIR)/$(FLOW_DIR)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/render_engine/base
@@ -17,7 +40,7 @@ THREADS      := 8
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(ORFS_WORK) \
 	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 
 # An own stage runs in ORFS's environment, which gives it the platform's files.
@@ -31,12 +54,13 @@ all: finish
 # Input stamps
 # ---------------------------------------------------------------------------
 # A stage runs again when the content of one of its inputs changes, and a
-# stamp holds the hashes of those inputs.
-INPUTS_synth     = $(sort $(wildcard rtl/*.sv)) flow/config.mk constraints/func.sdc
+# stamp holds the hashes of those inputs. The flow settings give the clock
+# period, so every stage that reads func.sdc counts them among its inputs.
+INPUTS_synth     = $(sort $(wildcard rtl/*.sv)) $(FLOW_SETTINGS) constraints/func.sdc
 INPUTS_scan      = flow/scan_swap.tcl $(FLOW_DIR)/1_synth.odb
 INPUTS_floorplan = flow/floorplan.tcl $(FLOW_DIR)/2_1_scan.odb
 INPUTS_pdn       = flow/pdn.tcl $(FLOW_DIR)/2_2_floorplan.odb
-INPUTS_place     = flow/place.tcl flow/padding.tcl constraints/func.sdc $(FLOW_DIR)/2_3_pdn.odb
+INPUTS_place     = flow/place.tcl flow/padding.tcl constraints/func.sdc $(FLOW_SETTINGS) $(FLOW_DIR)/2_3_pdn.odb
 
 $(FLOW_DIR)/scan.inputs:      $(FLOW_DIR)/1_synth.odb
 $(FLOW_DIR)/floorplan.inputs: $(FLOW_DIR)/2_1_scan.odb
@@ -84,12 +108,17 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.inputs
 # ---------------------------------------------------------------------------
 .PHONY: clone stitch cts groute droute eco finish
 
-INPUTS_clone  = flow/clone.tcl flow/padding.tcl flow/supplies.tcl constraints/func.sdc $(FLOW_DIR)/3_place.odb
-INPUTS_stitch = flow/scan_stitch.tcl flow/padding.tcl flow/supplies.tcl constraints/func.sdc $(FLOW_DIR)/4_1_clone.odb
-INPUTS_cts    = flow/cts.tcl flow/hold_margin.tcl flow/padding.tcl flow/supplies.tcl constraints/func.sdc $(FLOW_DIR)/4_2_scan.odb
-INPUTS_groute = flow/groute.tcl flow/hold_margin.tcl flow/padding.tcl flow/supplies.tcl constraints/func.sdc $(FLOW_DIR)/4_3_cts.odb
+INPUTS_clone  = flow/clone.tcl flow/padding.tcl flow/supplies.tcl constraints/func.sdc $(FLOW_SETTINGS) \
+	$(FLOW_DIR)/3_place.odb
+INPUTS_stitch = flow/scan_stitch.tcl flow/padding.tcl flow/supplies.tcl constraints/func.sdc $(FLOW_SETTINGS) \
+	$(FLOW_DIR)/4_1_clone.odb
+INPUTS_cts    = flow/cts.tcl flow/hold_margin.tcl flow/padding.tcl flow/supplies.tcl constraints/func.sdc \
+	$(FLOW_SETTINGS) $(FLOW_DIR)/4_2_scan.odb
+INPUTS_groute = flow/groute.tcl flow/hold_margin.tcl flow/padding.tcl flow/supplies.tcl constraints/func.sdc \
+	$(FLOW_SETTINGS) $(FLOW_DIR)/4_3_cts.odb
 INPUTS_droute = flow/droute.tcl $(FLOW_DIR)/5_1_grt.odb
-INPUTS_eco    = flow/eco.tcl flow/padding.tcl flow/supplies.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/5_2_route.odb
+INPUTS_eco    = flow/eco.tcl flow/padding.tcl flow/supplies.tcl constraints/func.sdc constraints/shift.sdc \
+	$(FLOW_SETTINGS) $(FLOW_DIR)/5_2_route.odb
 INPUTS_finish = flow/finish.tcl flow/supplies.tcl flow/layout_image.py $(FLOW_DIR)/5_3_eco.odb
 
 $(FLOW_DIR)/clone.inputs:  $(FLOW_DIR)/3_place.odb
@@ -137,7 +166,7 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/finish.inputs
 VIEWS       := $(FLOW_DIR)/views
 SCAN_CHAINS := $(VIEWS)/render_engine.chains
 
-INPUTS_views = flow/views.tcl flow/views_sdc.tcl constraints/func.sdc constraints/shift.sdc \
+INPUTS_views = flow/views.tcl flow/views_sdc.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_SETTINGS) \
 	$(FLOW_DIR)/clones.tsv $(FLOW_DIR)/6_final.gds
 $(FLOW_DIR)/views.inputs: $(FLOW_DIR)/6_final.gds
 
@@ -164,7 +193,7 @@ $(SCAN_CHAINS): $(FLOW_DIR)/6_final.gds scripts/scan_chains.tcl
 # Checks
 # ---------------------------------------------------------------------------
 early: $(FLOW_DIR)/3_place.odb
-	signoff run signoff/render_engine.toml --early $(FLOW_DIR)/3_place.odb -j $(THREADS) --out $(FLOW_DIR)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.odb -j $(THREADS) --out $(FLOW_DIR)/early
 
 CHECK_FLOORPLAN = PLACED_DB=$(FLOW_DIR)/3_place.odb FLOORPLAN_DB=$(FLOW_DIR)/2_2_floorplan.odb \
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
@@ -172,7 +201,7 @@ CHECK_FLOORPLAN = PLACED_DB=$(FLOW_DIR)/3_place.odb FLOORPLAN_DB=$(FLOW_DIR)/2_2
 # The placed design has no routing, so the keep-out's routed items report
 # that they were not run. check-floorplan-final runs them on the final database.
 check-floorplan: $(FLOW_DIR)/3_place.odb
-	FLOW_SETTINGS=flow/config.mk $(CHECK_FLOORPLAN)
+	FLOW_SETTINGS="$(FLOW_SETTINGS)" $(CHECK_FLOORPLAN)
 
 # The check must reject settings that route signals above M7, and a ray RAM
 # that is turned and moved into the east strip.
@@ -181,19 +210,19 @@ check-floorplan-bad: $(FLOW_DIR)/3_place.odb
 	FLOW_SETTINGS=tests/cases/floorplan_bad.mk $(CHECK_FLOORPLAN) > $(FLOW_DIR)/reports/check_floorplan_bad.log 2>&1; \
 		test $$? -eq 1
 	grep "^FAIL  settings/max_routing_layer" $(FLOW_DIR)/reports/check_floorplan_bad.log
-	FLOW_SETTINGS=flow/config.mk FLOORPLAN_CHANGE=tests/cases/floorplan_bad.tcl $(CHECK_FLOORPLAN) \
+	FLOW_SETTINGS="$(FLOW_SETTINGS)" FLOORPLAN_CHANGE=tests/cases/floorplan_bad.tcl $(CHECK_FLOORPLAN) \
 		> $(FLOW_DIR)/reports/check_floorplan_bad_ram.log 2>&1; test $$? -eq 1
 	grep "^FAIL  srams/ray0/orientation" $(FLOW_DIR)/reports/check_floorplan_bad_ram.log
 	grep "^FAIL  srams/ray0/column" $(FLOW_DIR)/reports/check_floorplan_bad_ram.log
 
 check-floorplan-final: $(FLOW_DIR)/6_final.gds
-	FLOW_SETTINGS=flow/config.mk ROUTED_DB=$(FLOW_DIR)/6_final.odb $(CHECK_FLOORPLAN)
+	FLOW_SETTINGS="$(FLOW_SETTINGS)" ROUTED_DB=$(FLOW_DIR)/6_final.odb $(CHECK_FLOORPLAN)
 
 # The check must reject a signal wire and a ground strap, each with a via,
 # drawn into the keep-out of the final database, and nothing else.
 check-floorplan-final-bad: $(FLOW_DIR)/6_final.gds
 	mkdir -p $(FLOW_DIR)/reports
-	FLOW_SETTINGS=flow/config.mk ROUTED_DB=$(FLOW_DIR)/6_final.odb ROUTED_CHANGE=tests/cases/keepout_bad.tcl \
+	FLOW_SETTINGS="$(FLOW_SETTINGS)" ROUTED_DB=$(FLOW_DIR)/6_final.odb ROUTED_CHANGE=tests/cases/keepout_bad.tcl \
 		$(CHECK_FLOORPLAN) > $(FLOW_DIR)/reports/check_floorplan_final_bad.log 2>&1; test $$? -eq 1
 	grep -A1 "^FAIL  keepout/routed/signal_wires" $(FLOW_DIR)/reports/check_floorplan_final_bad.log
 	grep -A1 "^FAIL  keepout/routed/signal_vias" $(FLOW_DIR)/reports/check_floorplan_final_bad.log
@@ -211,7 +240,6 @@ clean-flow:
 
 # The views of the last make views are copied to be committed. The GDS,
 # netlist and SPEF stay in the build folder, and only their checksums go.
-HANDOFF       := handoff
 HANDOFF_VIEWS := render_engine.lef render_engine_clones.tsv render_engine.chains render_engine.sha256 \
 	$(foreach corner,slow typical fast,render_engine_$(corner).lib \
 		render_engine_func_$(corner).sdc render_engine_shift_$(corner).sdc)
@@ -251,11 +279,14 @@ check-sdc-bad:
 	done
 
 # Sign-off's slack check again, with the delivered SDC of each corner in place
-# of the project's, against build/signoff of the last make signoff. The bad SDC
-# drops clk's hold uncertainty at the slow corner.
+# of the project's, against the sign-off folder of the last make signoff. The
+# bad SDC drops clk's hold uncertainty at the slow corner.
+DELIVERED_SDC_SLACK = THREADS=$(THREADS) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_DIR=$(BUILD)/signoff \
+	scripts/delivered_sdc_slack.sh
+
 check-delivered-sdc:
-	THREADS=$(THREADS) scripts/delivered_sdc_slack.sh $(VIEWS)
-	THREADS=$(THREADS) scripts/delivered_sdc_slack.sh --bad $(VIEWS)
+	$(DELIVERED_SDC_SLACK) $(VIEWS)
+	$(DELIVERED_SDC_SLACK) --bad $(VIEWS)
 
 # ---------------------------------------------------------------------------
 # Function
@@ -267,13 +298,13 @@ CHECK_CORES := 4
 # The project's test command: the locked limits, the design description and
 # every bench run on the RTL.
 test:
-	signoff run signoff/render_engine.toml --only lock,design,bench -j $(CHECK_CORES) --out build/signoff_test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(CHECK_CORES) --out $(BUILD)/signoff_test
 
 mutants:
-	signoff run signoff/render_engine.toml --only mutants -j $(CHECK_CORES) --out build/signoff_mutants
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(CHECK_CORES) --out $(BUILD)/signoff_mutants
 
 coverage:
-	signoff run signoff/render_engine.toml --only coverage -j $(CHECK_CORES) --out build/signoff_coverage
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(CHECK_CORES) --out $(BUILD)/signoff_coverage
 
 cases:
 	python3 model/make_cases.py
@@ -297,7 +328,7 @@ xcheck:
 # both branches have ended, and a failure in either fails the run.
 CORES     := 15
 RTL_CORES := $(shell echo $$(( $(CORES) - $(THREADS) )))
-CI_LOGS   := build/ci
+CI_LOGS   := $(BUILD)/ci
 
 .PHONY: ci-rtl ci-flow
 
@@ -365,6 +396,6 @@ path-classes:
 # The whole block from a clean checkout to GDS, the signoff command and the
 # project's own checks. It takes hours and runs outside continuous integration.
 signoff: views
-	signoff run signoff/render_engine.toml -j $(THREADS) --out build/signoff $(SIGNOFF_ARGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS)
 	$(MAKE) check-floorplan-final check-floorplan-bad check-floorplan-final-bad lanes4 xcheck scan-shift check-vt \
 		check-fanout hold-buffers check-lef check-lef-bad check-sdc check-sdc-bad

@@ -39,14 +39,17 @@ proc corners {box} {
 # ---------------------------------------------------------------------------
 # Flow settings
 # ---------------------------------------------------------------------------
+# A speed grade's settings file follows the common one and may override it.
 set settings [dict create]
-set file [open $::env(FLOW_SETTINGS)]
-foreach line [split [read $file] \n] {
-    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+foreach path $::env(FLOW_SETTINGS) {
+    set file [open $path]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
     }
+    close $file
 }
-close $file
 
 set top_layer [expr {[dict exists $settings MAX_ROUTING_LAYER] ? [dict get $settings MAX_ROUTING_LAYER] : "unset"}]
 judge settings/max_routing_layer [expr {$top_layer eq "M7"}] "MAX_ROUTING_LAYER is $top_layer, target M7"

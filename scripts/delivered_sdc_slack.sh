@@ -5,7 +5,7 @@
 # The sign-off slack check runs on a copy of the project whose modes read the
 # delivered SDC of the corner being timed in place of constraints/*.sdc. Every
 # slack item must equal that of the project's own sign-off run
-# (build/signoff/report.json). With --bad the delivered SDCs are first edited
+# ($SIGNOFF_DIR/report.json). With --bad the delivered SDCs are first edited
 # as tests/cases/sdc_slack_bad.sed says, and the comparison must fail on
 # exactly the items that the edit moves.
 
@@ -24,7 +24,7 @@ done
 
 root=$PWD
 build=$(readlink -f build)
-report=build/signoff/report.json
+report=$SIGNOFF_DIR/report.json
 work=build/ownchecks/delivered_sdc_$mode
 rm -rf "$work"
 mkdir -p "$work"
@@ -61,13 +61,13 @@ for mode_name in func shift; do
   echo "read_sdc $project/delivered/render_engine_${mode_name}_\$::env(SIGNOFF_ROLE).sdc" \
     > "$project/delivered/${mode_name}_by_corner.sdc"
 done
-toml=$project/signoff/render_engine.toml
+toml=$project/$SIGNOFF_CONFIG
 sed -i -e 's#^sdc  = \["constraints/func.sdc"\]#sdc  = ["delivered/func_by_corner.sdc"]#' \
        -e 's#^sdc  = \["constraints/shift.sdc"\]#sdc  = ["delivered/shift_by_corner.sdc"]#' "$toml"
 [ "$(grep -c '_by_corner.sdc' "$toml")" -eq 2 ] || fail "the modes' SDC lines of $toml were not found"
 
 # Slack check
-( cd "$project" && signoff run signoff/render_engine.toml --only slack -j "${THREADS:-4}" \
+( cd "$project" && signoff run "$SIGNOFF_CONFIG" --only slack -j "${THREADS:-4}" \
     --out "$project/out" ) > "$work/signoff.log" 2>&1
 cp "$project/out/report.json" "$work/report.json" 2>/dev/null \
   || fail "the slack run wrote no report (see $work/signoff.log)"
