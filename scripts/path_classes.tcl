@@ -149,7 +149,8 @@ set path_ends {}
 # is counted apart. Wire delay is the step from a driver to the next input.
 # Skew is the capture register's clock arrival minus the launch's, each the
 # mean of its early and late arrival, so that the derate on the shared part of
-# the tree does not count.
+# the tree does not count. Next is the worst slack of the paths that the
+# capture register launches, which a later capture clock would spend.
 proc clock_arrival {pin} {
     return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
 }
@@ -157,7 +158,7 @@ proc clock_arrival {pin} {
 proc path_figures {points clock_pin capture_pin} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set figures [dict create launch 0 L 0 R 0 SL 0 small 0 medium 0 large 0 repeater 0 wire 0 \
-        depth 0 fanout 0 skew "" distance ""]
+        depth 0 fanout 0 launch_fanout 0 skew "" next "" distance ""]
 
     set start_iterm [db_pin [lindex $points 0 0]]
     set end_iterm   [db_pin [lindex $points end 0]]
@@ -166,6 +167,11 @@ proc path_figures {points clock_pin capture_pin} {
         dict set figures launch [expr {[lindex $points 0 1] - [get_property $clock_pin arrival_max_rise]}]
         if {$capture_pin ne ""} {
             dict set figures skew [expr {[clock_arrival $capture_pin] - [clock_arrival $clock_pin]}]
+            set outputs [get_pins -quiet -of_objects [get_cells -of_objects $capture_pin] -filter "direction == output"]
+            if {[llength $outputs] == 1} {
+                set next [get_property $outputs slack_max]
+                if {$next ne "INF"} { dict set figures next $next }
+            }
         }
     }
     if {$start_iterm ne "" && $end_iterm ne ""} {
@@ -178,6 +184,7 @@ proc path_figures {points clock_pin capture_pin} {
     set previous_inst    [expr {$start_iterm ne "" ? [$start_iterm getInst] : ""}]
     if {$start_iterm ne ""} {
         dict set figures fanout [net_loads $start_iterm]
+        dict set figures launch_fanout [net_loads $start_iterm]
     }
     foreach point [lrange $points 1 end] {
         lassign $point pin arrival
@@ -248,7 +255,7 @@ foreach record $records {
     }
     dict with figures {
         lappend rows [list $start_name $end_name $class $check $slack \
-            $launch $L $R $SL $small $medium $large $repeater $wire $depth $fanout $skew $distance]
+            $launch $launch_fanout $L $R $SL $small $medium $large $repeater $wire $depth $fanout $skew $next $distance]
     }
 }
 
@@ -295,38 +302,39 @@ set order [lsort -real -index 1 [lmap class [dict keys $classes] {
 }]]
 
 puts "path_classes: classes below $limit ps, means over their endpoints below $limit ps"
-puts [format "%-34s %5s %4s %4s %5s %6s %7s | %5s %5s %5s %5s %5s | %5s %5s %5s | %5s %4s %4s %5s %5s  %s" \
-    class miss <25 <50 <100 worst tns launch LVT RVT SLVT wire x1 x2 x3+ rep depth fo skew dist kinds]
+puts [format "%-26s %5s %4s %4s %5s %6s %6s | %5s %3s | %4s %4s %4s %4s | %4s %4s %4s | %4s %5s %3s %5s %5s %4s  %s" \
+    class below <25 <50 <100 worst tns launch lfo LVT RVT SLVT wire x1 x2 x3+ rep depth fo skew next dist kinds]
 foreach entry $order {
     set class [lindex $entry 0]
     dict with classes $class {
         if {$count == 0} continue
         set means [dict create]
-        foreach key {launch L R SL wire small medium large repeater depth skew distance} {
+        foreach key {launch launch_fanout L R SL wire small medium large repeater depth skew next distance} {
             dict set means $key [mean [column $failing $key]]
         }
         set fanout [tcl::mathfunc::max {*}[column $failing fanout]]
-        puts [format "%-34s %5d %4d %4d %5d %6.1f %7.0f | %5s %5s %5s %5s %5s | %5s %5s %5s | %5s %4s %4d %5s %5s  %s" \
+        puts [format "%-26s %5d %4d %4d %5d %6.1f %6.0f | %5s %3s | %4s %4s %4s %4s | %4s %4s %4s | %4s %5s %3d %5s %5s %4s  %s" \
             $class $count $below25 $below50 $below100 $worst $total \
-            {*}[lmap key {launch L R SL wire small medium large repeater depth} {figure [dict get $means $key]}] \
-            $fanout [figure [dict get $means skew]] [figure [dict get $means distance]] [join $kinds ,]]
+            {*}[lmap key {launch launch_fanout L R SL wire small medium large repeater depth} {figure [dict get $means $key]}] \
+            $fanout {*}[lmap key {skew next distance} {figure [dict get $means $key]}] [join $kinds ,]]
     }
 }
 
-puts "path_classes: classes within 100 ps without a miss"
-puts [format "%-34s %4s %4s %5s %6s" class <25 <50 <100 worst]
+puts "path_classes: classes within 100 ps with no endpoint below $limit ps"
+puts [format "%-26s %4s %4s %5s %6s" class <25 <50 <100 worst]
 foreach entry $order {
     set class [lindex $entry 0]
     dict with classes $class {
         if {$count > 0} continue
-        puts [format "%-34s %4d %4d %5d %6.1f" $class $below25 $below50 $below100 $worst]
+        puts [format "%-26s %4d %4d %5d %6.1f" $class $below25 $below50 $below100 $worst]
     }
 }
 
 file mkdir [file dirname $table]
 set file [open $table w]
 puts $file "# Generated by scripts/path_classes.tcl from $database: setup endpoints below $limit ps at the slow corner, in ps"
-puts $file [join {startpoint endpoint class check slack launch lvt rvt slvt x1 x2 x3_up repeaters wire depth fanout skew distance_um} \t]
+puts $file [join {startpoint endpoint class check slack launch launch_fanout lvt rvt slvt x1 x2 x3_up repeaters wire \
+    depth fanout skew next_slack distance_um} \t]
 foreach row $rows {
     puts $file [join [lmap value $row {
         expr {[string is double -strict $value] && ![string is integer -strict $value] ? [format %.1f $value] : $value}
