@@ -37,6 +37,8 @@ Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow
 10   GDS and whole sign-off,     30a19a8     +16.1     0      +2.5      0         0         55,830     9,303
      release 1.0 from a clean
      checkout of 9f55472
+11   global route, clk at 909    30a19a8     -0.2      -0.2   +7.7      0         n/a       56,498     9,364
+     ps with the 1.0 GHz flow
 ===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
 
 2 Records
@@ -52,3 +54,4 @@ Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow
 - 08_two_lanes.rst: two lanes, the floorplan drawn for them, and the freeze.
 - 09_closure.rst: closure of the frozen two-lane block, with the ECO stage.
 - 10_release.rst: release 1.0, built and signed off from a clean checkout.
+- 11_grade_1100_trial.rst: the 1.1 GHz grade's clock with the 1.0 GHz flow, to global route.
