@@ -610,7 +610,10 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 0
     }
 }
-repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
+# A grade may repair to a wider setup margin than the 5 ps of the 1.0 GHz grade.
+set setup_margin [expr {[info exists ::env(SETUP_REPAIR_MARGIN_PS)] ? $::env(SETUP_REPAIR_MARGIN_PS) : 5}]
+puts "cts: setup repair margin $setup_margin ps"
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
 source flow/hold_margin.tcl
 repair_timing -hold -hold_margin 5
 set hold_buffers 0

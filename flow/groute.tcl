@@ -54,7 +54,9 @@ report_worst_slack -min -digits 1
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
+set setup_margin [expr {[info exists ::env(SETUP_REPAIR_MARGIN_PS)] ? $::env(SETUP_REPAIR_MARGIN_PS) : 5}]
+puts "groute: setup repair margin $setup_margin ps"
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
 source flow/hold_margin.tcl
 repair_timing -hold -hold_margin 8
 detailed_placement
