@@ -69,7 +69,7 @@ $(FLOW_DIR)/place.inputs:     $(FLOW_DIR)/2_3_pdn.odb
 
 $(FLOW_DIR)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) > $@.new
+	@{ sha256sum $(INPUTS_$*); $(if $(SETTINGS_$*),echo "$(SETTINGS_$*)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ---------------------------------------------------------------------------
@@ -117,9 +117,14 @@ INPUTS_cts    = flow/cts.tcl flow/hold_margin.tcl flow/padding.tcl flow/supplies
 INPUTS_groute = flow/groute.tcl flow/hold_margin.tcl flow/padding.tcl flow/supplies.tcl constraints/func.sdc \
 	$(FLOW_SETTINGS) $(FLOW_DIR)/4_3_cts.odb
 INPUTS_droute = flow/droute.tcl $(FLOW_DIR)/5_1_grt.odb
-INPUTS_eco    = flow/eco.tcl flow/padding.tcl flow/supplies.tcl constraints/func.sdc constraints/shift.sdc \
+INPUTS_eco    = flow/eco.tcl flow/extract.tcl flow/padding.tcl flow/supplies.tcl constraints/func.sdc constraints/shift.sdc \
 	$(FLOW_SETTINGS) $(FLOW_DIR)/5_2_route.odb
 INPUTS_finish = flow/finish.tcl flow/supplies.tcl flow/layout_image.py $(FLOW_DIR)/5_3_eco.odb
+
+# The ECO stage mends slew by a faster flavour of the driver (swap) or by
+# buffers (buffer), and the choice is stamped with its inputs.
+ECO_SLEW_REPAIR ?= swap
+SETTINGS_eco     = ECO_SLEW_REPAIR=$(ECO_SLEW_REPAIR)
 
 $(FLOW_DIR)/clone.inputs:  $(FLOW_DIR)/3_place.odb
 $(FLOW_DIR)/stitch.inputs: $(FLOW_DIR)/4_1_clone.odb
@@ -154,7 +159,7 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/droute.inputs
 	$(call STAGE,5_2_route,droute.tcl)
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/eco.inputs
-	$(call STAGE,5_3_eco,eco.tcl)
+	ECO_SLEW_REPAIR=$(ECO_SLEW_REPAIR) $(call STAGE,5_3_eco,eco.tcl)
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/finish.inputs
 	$(call STAGE,6_final,finish.tcl)
@@ -166,8 +171,8 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/finish.inputs
 VIEWS       := $(FLOW_DIR)/views
 SCAN_CHAINS := $(VIEWS)/render_engine.chains
 
-INPUTS_views = flow/views.tcl flow/views_sdc.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_SETTINGS) \
-	$(FLOW_DIR)/clones.tsv $(FLOW_DIR)/6_final.gds
+INPUTS_views = flow/views.tcl flow/keepout_layers.tcl flow/views_sdc.tcl constraints/func.sdc constraints/shift.sdc \
+	$(FLOW_SETTINGS) $(FLOW_DIR)/clones.tsv $(FLOW_DIR)/6_final.gds
 $(FLOW_DIR)/views.inputs: $(FLOW_DIR)/6_final.gds
 
 views: $(VIEWS)/render_engine.sha256 $(SCAN_CHAINS)
@@ -253,17 +258,28 @@ CHECK_LEF = LEF_DB=$(FLOW_DIR)/6_final.odb openroad -no_init -no_splash -exit -t
 check-lef:
 	LEF_FILE=$(VIEWS)/render_engine.lef $(CHECK_LEF)
 
-# The bad abstract has voxel_tvalid on M3, and the keep-out's obstruction
-# moved from M1 to M4 onto the cut layers.
+# Release 1.0's abstract obstructs the whole die, the keep-out included, and
+# must fail on exactly the keep-out's open layers. The edited abstract has
+# voxel_tvalid on M3, an acc_out pin on M4 in the keep-out and M7's
+# obstruction on V7.
 check-lef-bad:
 	mkdir -p $(FLOW_DIR)/reports
+	LEF_FILE=tests/cases/lef_whole_die_bad.lef $(CHECK_LEF) > $(FLOW_DIR)/reports/check_lef_whole_die.log 2>&1; \
+		test $$? -eq 1
+	for item in M1 M2 M3 M4 cell_layers; do \
+		grep "^FAIL  keepout/open/$$item " $(FLOW_DIR)/reports/check_lef_whole_die.log || exit 1; \
+	done
+	test $$(grep -c "^FAIL" $(FLOW_DIR)/reports/check_lef_whole_die.log) -eq 5
 	sed -f tests/cases/lef_bad.sed $(VIEWS)/render_engine.lef > $(FLOW_DIR)/reports/lef_bad.lef
 	LEF_FILE=$(FLOW_DIR)/reports/lef_bad.lef $(CHECK_LEF) > $(FLOW_DIR)/reports/check_lef_bad.log 2>&1; \
 		test $$? -eq 1
 	grep "^FAIL  pins/voxel_\*  .*voxel_tvalid M3" $(FLOW_DIR)/reports/check_lef_bad.log
-	for layer in M1 M2 M3 M4; do \
-		grep "^FAIL  keepout/$$layer " $(FLOW_DIR)/reports/check_lef_bad.log || exit 1; \
-	done
+	grep "^FAIL  pins/above_keepout " $(FLOW_DIR)/reports/check_lef_bad.log
+	grep "^FAIL  keepout/open/M4  .* 1 pin shapes" $(FLOW_DIR)/reports/check_lef_bad.log
+	grep "^FAIL  obstruction/M7 " $(FLOW_DIR)/reports/check_lef_bad.log
+	grep "^FAIL  keepout/closed/M7 " $(FLOW_DIR)/reports/check_lef_bad.log
+	grep "^FAIL  pins/shapes " $(FLOW_DIR)/reports/check_lef_bad.log
+	test $$(grep -c "^FAIL" $(FLOW_DIR)/reports/check_lef_bad.log) -eq 6
 
 check-sdc:
 	tclsh scripts/check_sdc.tcl $(VIEWS)/render_engine_func_*.sdc $(VIEWS)/render_engine_shift_*.sdc
@@ -332,8 +348,11 @@ CI_LOGS   := $(BUILD)/ci
 
 .PHONY: ci-rtl ci-flow
 
+# The 1.1 GHz grade's bench runs at its own period. Its one known miss stands
+# in signoff/pending, so the run ends SIGNOFF OPEN with exit 0.
 ci-rtl:
 	time $(MAKE) test CHECK_CORES=$(RTL_CORES)
+	time $(MAKE) GRADE=1100 test CHECK_CORES=$(RTL_CORES)
 	time $(MAKE) mutants CHECK_CORES=$(RTL_CORES)
 	time $(MAKE) coverage CHECK_CORES=$(RTL_CORES)
 	time $(MAKE) model-test
@@ -393,9 +412,27 @@ path-classes:
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
+.PHONY: check-sram-clock check-sram-clock-bad
+
+# SRAM clock pin slew at TT, SS and FF on the sign-off folder of the last make
+# signoff, one OpenROAD session a corner. Sign-off's clock slew check leaves
+# these pins out.
+check-sram-clock:
+	tclsh scripts/check_sram_clock.tcl $(BUILD)/signoff
+
+# The bad input clocks lane 0's ray RAM through a weak buffer, and only its
+# two clock pins may fail.
+check-sram-clock-bad:
+	mkdir -p $(FLOW_DIR)/reports
+	tclsh scripts/check_sram_clock.tcl --change tests/cases/sram_clock_bad.tcl $(BUILD)/signoff TT \
+		> $(FLOW_DIR)/reports/check_sram_clock_bad.log 2>&1; test $$? -eq 1
+	grep "^FAIL  slew/TT/ray0/rclk " $(FLOW_DIR)/reports/check_sram_clock_bad.log
+	grep "^FAIL  slew/TT/ray0/wclk " $(FLOW_DIR)/reports/check_sram_clock_bad.log
+	test $$(grep -c "^FAIL" $(FLOW_DIR)/reports/check_sram_clock_bad.log) -eq 2
+
 # The whole block from a clean checkout to GDS, the signoff command and the
 # project's own checks. It takes hours and runs outside continuous integration.
 signoff: views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS)
 	$(MAKE) check-floorplan-final check-floorplan-bad check-floorplan-final-bad lanes4 xcheck scan-shift check-vt \
-		check-fanout hold-buffers check-lef check-lef-bad check-sdc check-sdc-bad
+		check-fanout hold-buffers check-lef check-lef-bad check-sdc check-sdc-bad check-sram-clock check-sram-clock-bad
