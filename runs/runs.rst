@@ -12,6 +12,7 @@ with 5% OCV. Before the clock tree the clocks are ideal. Area is standard cell a
 without the SRAMs for run 01, and OpenROAD's design area with the SRAMs (2,247 um2 for
 four lanes, 1,123.6 um2 for two) from run 03 on. Run 06's, run 08's and run 09's
 figures are those of the whole sign-off run, and run 10's those of its --release run.
+Run 13's figures are those of its whole sign-off run, at 909 ps.
 
 ===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
 Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow  DRC       Cells      Area um2
@@ -39,6 +40,9 @@ Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow
      checkout of 9f55472
 11   global route, clk at 909    30a19a8     -0.2      -0.2   +7.7      0         n/a       56,498     9,364
      ps with the 1.0 GHz flow
+13   GDS and whole sign-off,     30a19a8     +35.2     0      +3.8      0         0         56,681     9,381
+     1.1 GHz grade, setup
+     repair margin 20 ps
 ===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
 
 2 Records
@@ -55,3 +59,4 @@ Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow
 - 09_closure.rst: closure of the frozen two-lane block, with the ECO stage.
 - 10_release.rst: release 1.0, built and signed off from a clean checkout.
 - 11_grade_1100_trial.rst: the 1.1 GHz grade's clock with the 1.0 GHz flow, to global route.
+- 13_grade_1100.rst: the 1.1 GHz grade with its own repair margin, to GDS and sign-off.
