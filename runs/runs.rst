@@ -6,14 +6,15 @@ render_engine runs
 ===========
 
 The table lists every run of the flow that decided something. Runs 01 to 07 are of the
-four-lane block (eight SRAMs) and runs 08 to 10 of the two-lane block that the project
+four-lane block (eight SRAMs) and runs 08 to 14 of the two-lane block that the project
 builds now. Setup slack is at the slow corner and hold slack at the fast corner, both
 with 5% OCV. Before the clock tree the clocks are ideal. Area is standard cell area
 without the SRAMs for run 01, and OpenROAD's design area with the SRAMs (2,247 um2 for
 four lanes, 1,123.6 um2 for two) from run 03 on. Run 06's, run 08's and run 09's
 figures are those of the whole sign-off run, those of runs 10 and 14 come from their
 release sign-off run, and run 12's from its partial sign-off run (routing, DRC, LVS,
-electrical and slack).
+electrical and slack). Runs 11 and 13 are of the 1.1 GHz grade, timed at 909 ps, and
+run 13's figures are those of its whole sign-off run.
 
 ===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
 Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow  DRC       Cells      Area um2
@@ -39,9 +40,14 @@ Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow
 10   GDS and whole sign-off,     30a19a8     +16.1     0      +2.5      0         0         55,830     9,303
      release 1.0 from a clean
      checkout of 9f55472
+11   global route, clk at 909    30a19a8     -0.2      -0.2   +7.7      0         n/a       56,498     9,364
+     ps with the 1.0 GHz flow
 12   ECO buffering path on run   30a19a8     +21.9     0      +4.0      n/a       0         55,842     9,304
      10's routed database,
      partial sign-off
+13   GDS and whole sign-off,     30a19a8     +35.2     0      +3.8      0         0         56,681     9,381
+     1.1 GHz grade, setup
+     repair margin 20 ps
 14   GDS and whole sign-off,     30a19a8     +16.1     0      +2.5      0         0         55,830     9,303
      release 1.0.1 from a clean
      checkout of b70fe96
@@ -60,5 +66,7 @@ Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow
 - 08_two_lanes.rst: two lanes, the floorplan drawn for them, and the freeze.
 - 09_closure.rst: closure of the frozen two-lane block, with the ECO stage.
 - 10_release.rst: release 1.0, built and signed off from a clean checkout.
+- 11_grade_1100_trial.rst: the 1.1 GHz grade's clock with the 1.0 GHz flow, to global route.
 - 12_eco_buffering.rst: the ECO stage's buffering path routed clean on run 10's database.
+- 13_grade_1100.rst: the 1.1 GHz grade with its own repair margin, to GDS and sign-off.
 - 14_release_101.rst: release 1.0.1, built and signed off from a clean checkout.

@@ -33,7 +33,7 @@ if {![llength $corners]} { set corners {TT SS FF} }
 
 set root    [file dirname [file dirname [file normalize [info script]]]]
 set session $root/scripts/sram_clock.tcl
-set logs    $root/build/ownchecks/sram_clock
+set logs    [file dirname [file normalize $folder]]/ownchecks/sram_clock
 file mkdir $logs
 
 # ---------------------------------------------------------------------------
