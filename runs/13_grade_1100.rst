@@ -339,6 +339,6 @@ The 1.0 GHz grade's stages were not run again after the margin became a setting.
 issue the same commands with the 5 ps default, so their results are expected to be
 unchanged, but this was not shown. The SDFH resize and the lower cloning limit were
 not tried (section 2). The four open items of section 7 stay in signoff/pending while
-the bench and the RTL are locked. make ci with the grade's test was not run as a whole,
-but make GRADE=1100 test ends SIGNOFF PARTIAL with exit 0 and its bench item open, and
-the 1.0 GHz grade's make test still passes 16 of 16 runs.
+the bench and the RTL are locked. make GRADE=1100 test ends SIGNOFF PARTIAL with exit 0 and its bench item open, the
+1.0 GHz grade's make test still passes 16 of 16 runs, and continuous integration with
+both grades' tests passed in 977 s at commit 384244c.
