@@ -13,7 +13,10 @@ on the east edge, and the register port, both clocks, both resets and the scan p
 are on the north edge. Its function and registers are given in the block
 specification, and what is seen at its ports in the interface description.
 
-The block is signed off and released as 1.0.1, whose layout is release 1.0's. Every
+The block is released as 1.1 in two speed grades of the same RTL and layout plan: the
+1.0 GHz grade, signed off, whose layout is release 1.0's, and the 1.1 GHz grade,
+render_engine_1100, whose sign-off stands open on one testbench item (section 12).
+Sections 1 to 11 give the 1.0 GHz grade. Every
 figure in these notes is that of run 09, unless it is a limit. Run 09's database was built at commit 1e89072 from the
 RTL of commit 30a19a8, and its whole sign-off run, at commit 08ee5f3, gave SIGNOFF PASS
 with 29 of 29 checks. Run 10, the release run, built the block again from a clean
@@ -501,7 +504,20 @@ folder (run 14). Its ``make signoff`` and ``--release`` run each gave SIGNOFF PA
 checks passed, the abstract's 41 items and the SRAM clock pins' 16 among them (Run 14:
 release 1.0.1 from a clean checkout).
 
+Release 1.1 built both grades from a clean checkout of commit 48fd6d2. The 1.0 GHz
+grade's ``make signoff`` and ``--release`` run each gave SIGNOFF PASS with 30 checks,
+and its routed and ECO databases, netlist and views are release 1.0.1's byte for byte
+(Run 15: release 1.1, the 1.0 GHz grade from a clean checkout). The 1.1 GHz grade's
+make signoff gave SIGNOFF OPEN with 26 checks passing (Run 16: release 1.1, the 1.1 GHz
+grade from a clean checkout, and section 12).
+
 The items below stand open, as far as known.
+
+- Hold at FF is +2.5 ps in the 1.0 GHz grade and +3.8 ps in the 1.1 GHz grade, both in
+  the shift mode inside the block. No chip has timed the block flat with its own
+  netlist and parasitics, and on this kit a block's internal hold has read 4 to 6 ps
+  worse in a top's flat timing than alone (the sign-off tool's notes on closing), so
+  the chip's flat timing may find hold misses inside the block.
 
 - The port outputs are undefined at power-up until the second edge of their clock with
   the reset asserted (section 5).
@@ -519,3 +535,68 @@ The items below stand open, as far as known.
   floorplan (section 8.1).
 - The scan shift simulation runs both clocks in phase, so each flop's clock is checked
   by tracing its clock pin back to its port in the database, not by simulation.
+
+12 The 1.1 GHz grade
+====================
+
+render_engine_1100 is a second speed grade of the block for the accelerator's faster
+bin: the same RTL, outline, pins, SRAM places, supply grid, modes, scan chains and
+exceptions, with clk at 909 ps (1.1 GHz) and every other limit of the 1.0 GHz grade.
+Its views are in handoff/1100/ under the same file names, and its cell is named
+render_engine as well, so a chip takes one grade or the other, never both. ``make
+GRADE=1100 views`` writes them into build/1100/flow/views. Its one flow setting of its
+own is a setup repair margin of 20 ps in the clock tree and global route stages, where
+the 1.0 GHz grade repairs to 5 ps; its synthesized netlist is the 1.0 GHz grade's byte
+for byte. The figures in this section are those of run 16, the grade's release run.
+
+The pin map (section 2), the abstract's keep-out (section 8), the supply pins (section
+7) and the layers (section 9) are the same as the 1.0 GHz grade's, because the
+floorplan and pin placement read no timing; the abstract is written from the grade's
+own database. The port budgets of section 3 are absolute times and stay as they are, so
+the block keeps 359 ps of the voxel stream's 909 ps period and 509 ps of the
+accumulators', less the clock uncertainty. At the port registers the clock arrives
+within 24.1 ps of the mean at SS, 17.1 ps at TT and 12.7 ps at FF on clk, against
+sign-off's 45.45 ps at this period, and within 9.2 ps on reg_clk.
+
+=======  ======  =======  ========  =======  ======  =========
+Clock    Corner  Latency  Earliest  Latest   Skew    Registers
+=======  ======  =======  ========  =======  ======  =========
+clk      SS        291.2     267.6    323.9    56.3       8303
+clk      TT        212.6     194.5    236.2    41.7       8303
+clk      FF        167.7     153.2    186.1    32.9       8303
+reg_clk  SS        139.5     130.3    142.5    12.2         90
+reg_clk  TT        101.5      96.3    103.5     7.2         90
+reg_clk  FF         80.0      76.9     81.4     4.6         90
+=======  ======  =======  ========  =======  ======  =========
+
+The SRAMs' clock pins lie 28.8 to 43.6 ps before the mean of the clk registers at SS
+and 13.7 to 23.8 ps at FF, and their slew is at most 38.57 ps at TT against 60 ps
+(52.92 ps at SS, 31.17 ps at FF), lane 1's slice RAM being the slowest
+(scripts/sram_clock.tcl as in section 4).
+
+=========================  =======================================================
+Figure                     Run 16
+=========================  =======================================================
+Verdict                    SIGNOFF OPEN: 26 checks pass, and bench, coverage,
+                           mutants and gatesim stand open on one bench item
+                           (section 11 and below)
+Setup slack, function      +35.2 ps at SS, +144.8 ps at TT, +190.3 ps at FF
+Setup slack, shift         +710.6 ps at SS
+Hold slack                 +3.8 ps (shift, FF), +5.8 ps (function, FF)
+Cells placed               56,681
+Utilization                59.1%
+Hold buffers               1,360: SRAM inputs 9, port registers 537, scan links
+                           274, other registers 83, logic 457
+Static IR drop             1.09% (estimate), on VSS at lane 1's slice RAM
+Power, 64-cube workload    56.3 mW at TT, of which 32.2 mW in the SRAMs (estimate)
+Wire                       269,102 um
+=========================  =======================================================
+
+The one open item is the locked testbench's reset_phases run at 909 ps: after a core
+reset in mid-load, acc_in_tready falls one edge after the assertion, where the bench
+expects two or three. acc_in_tready is the ready flop of the accumulator swap's input
+gated by the synchronized reset, and at edge 1 the synchronized reset has not yet
+acted, so the fall comes from the flop's own flow control (its next input entry still
+busy), which the bench's check excuses for voxel_tready at two lanes but not for
+acc_in_tready. The port still accepts no transfer in reset. The same RTL and bench pass
+at 1.0 ns.

@@ -2,15 +2,164 @@
 render_engine: release notes
 =====================================
 
-Release 1.0.1 is the current release of render_engine, the two-lane volume ray caster
-hardened flat on ASAP7 at 1.0 GHz. It keeps the RTL, the floorplan and the routed layout
-of release 1.0, and changes the abstract, two checks and the ECO stage. Section 1 gives
-release 1.0.1 and section 2 the notes of release 1.0.
+Release 1.1 is the current release of render_engine, the two-lane volume ray caster
+hardened flat on ASAP7. It adds a 1.1 GHz speed grade, render_engine_1100, beside the
+1.0 GHz grade, render_engine, which it keeps as released in 1.0.1. Section 1 gives
+release 1.1, section 2 the notes of release 1.0.1 and section 3 those of release 1.0.
 
-1 Release 1.0.1
-===============
+1 Release 1.1
+=============
 
 1.1 Release
+-----------
+
+Release 1.1 is built from commit 48fd6d2, whose VERSION file reads 1.1. Each grade was
+built from a fresh clone of that commit with no uncommitted file and an empty build
+folder, both at once on the machine's 15 cores.
+
+- Run 15 (Run 15: release 1.1, the 1.0 GHz grade from a clean checkout): ``make
+  signoff`` on the Makefile's eight threads built render_engine from the RTL to the GDS
+  and the hand-off views, ran the whole `signoff` run and the project's own checks, and
+  ended with exit 0 after 4 hours 18 minutes 57 seconds (detailed route 2 hours 43
+  minutes, its sign-off run 33 minutes). ``signoff run signoff/render_engine.toml
+  --release -j 4`` on the same build took 47 minutes 22 seconds. Both gave::
+
+     SIGNOFF PASS render_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+
+- Run 16 (Run 16: release 1.1, the 1.1 GHz grade from a clean checkout): ``make
+  GRADE=1100 THREADS=6 signoff`` built render_engine_1100 in build/1100 on six threads,
+  the thread count of its first routed run, and ended with exit 0 after 5 hours 8
+  minutes 37 seconds (detailed route 3 hours 9 minutes, its sign-off run 37 minutes).
+  Its routed database, final netlist and committed views are run 13's byte for byte.
+  Its sign-off run gave::
+
+     SIGNOFF OPEN render_engine_1100 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, faults
+
+  The four open checks all stand on one bench item, listed in signoff/pending (section
+  1.5). ``signoff run signoff/render_engine_1100.toml --release -j 4`` on the same
+  build took 45 minutes 12 seconds and, since the release bars take no open item,
+  gave::
+
+     SIGNOFF FAIL render_engine_1100 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, faults
+
+  So the 1.1 GHz grade is released with that item open and is not signed off.
+
+The repository keeps no tags, so these notes name the run commit. The commit that adds
+these notes, the two runs' records and the release builds' checksums changes nothing
+that a stage or a check reads.
+
+1.2 Changes
+-----------
+
+==================  ==================================================  ==================================
+Item                Change                                              Reason
+==================  ==================================================  ==================================
+1.1 GHz grade       signoff/render_engine_1100.toml with the locked     the accelerator's faster bin runs
+                    limits at 0.909 ns, design_1100.json,               its engines at 1.1 GHz
+                    flow/config_1100.mk; make GRADE=1100 builds in
+                    build/1100 and hands off in handoff/1100
+Stage scripts       FLOW_DIR gives the build folder, CLK_PERIOD_PS      one set of scripts serves both
+                    the period on func.sdc's set clk_period line,       grades; unset, each gives the
+                    SETUP_REPAIR_MARGIN_PS the clock tree and global    1.0 GHz grade's value
+                    route stages' setup margin
+Path classes        make path-classes sorts a stage's failing setup     to plan the grade from its paths
+                    endpoints by unit and cause
+Continuous          runs make GRADE=1100 test beside the 1.0 GHz        the grade's lock, design and bench
+integration         grade's checks                                      checks in every run
+==================  ==================================================  ==================================
+
+The 1.0 GHz grade did not move: run 15's routed and ECO databases, final netlist,
+pictures and every committed view are release 1.0.1's byte for byte, and its sign-off
+figures equal runs/signoff.csv (the record check passed 19 of 19 items). Only the GDS
+and SPEF checksums in handoff/render_engine.sha256 change, as their date stamps.
+
+1.3 The 1.1 GHz grade
+---------------------
+
+At 909 ps the 1.0 GHz flow reached global route with a worst setup slack of -0.2 ps and
+85 endpoints below 25 ps (Run 11: the 1.1 GHz grade's clock with the 1.0 GHz flow). The
+failing paths were long in logic and held by the repair's own margin of 5 ps, not by
+wire, skew or fanout, so the grade raises that margin. The table lists what the grade
+changes in each part of the flow, and what it bought, as worst setup at the slow
+corner.
+
+=========  ============================================  ==============================================
+Part       Change                                        What it bought
+=========  ============================================  ==============================================
+Synthesis  none: ABC is given 909 ps, and the netlist    nothing; the netlist is the same
+           is the 1.0 GHz grade's byte for byte
+Vt         none: the same flavours, LVT, RVT and SLVT    SLVT share 19.1% against 19.0%, by the repairs
+           for the repairs                               alone
+Sizing     setup repair margin 20 ps in the clock tree   clock tree +3.2 to +18.6 ps, global route -0.2
+           and global route stages, against 5 ps         to +19.1 ps with 85 to 30 endpoints below
+                                                         25 ps (runs 11 and 13); sign-off +35.2 ps
+Placement  none: the same floorplan, regions and         placement is timing-driven on the grade's own
+           padding                                       constraints
+Clock      none: the same tree settings                  skew 56.3 ps and latency 291 ps at SS, against
+                                                         53.2 and 293
+=========  ============================================  ==============================================
+
+The extracted wires at sign-off added 16 ps over the global route's estimate, a
+measurement and not a change. SLVT on the critical cones, a faster mapping of the deep
+units, flop resizing and a lower cloning limit were weighed on the global route's paths
+and not needed (Run 13: the 1.1 GHz grade with its own repair margin, section 2).
+
+1.4 Figures
+-----------
+
+==================================  ==============  ==========================  ==========================
+Figure                              Limit           render_engine, run 15       render_engine_1100, run 16
+==================================  ==============  ==========================  ==========================
+Verdict, make signoff               SIGNOFF PASS    PASS, 30 checks             OPEN, 26 pass, 4 open
+Clock                               grade           1.0 ns                      0.909 ns
+Setup, func at SS, TT and FF        0 ps            +16.1, +178.4, +240.4 ps    +35.2, +144.8, +190.3 ps
+Hold, func at SS, TT and FF         0 ps            +23.4, +13.5, +4.5 ps       +19.6, +12.1, +5.8 ps
+Hold, shift at SS, TT and FF        0 ps            +21.4, +11.5, +2.5 ps       +17.6, +10.1, +3.8 ps
+SLVT share                          32% or less     19.0%                       19.1%
+Placed cells, final utilization     none            55,830, 58.6%               56,681, 59.1%
+Hold buffers                        none            1,442                       1,360
+Static IR drop                      3%              1.01% (estimate)            1.09% (estimate)
+Power, 64-cube workload at TT       none            51.9 mW, SRAMs 30.1         56.3 mW, SRAMs 32.2
+                                                    (estimate)                  (estimate)
+Throughput, latency                 85%, 23 cycles  99.96%, 23 cycles           99.96%, 23 cycles
+Wire length                         none            268,037 um                  269,102 um
+==================================  ==============  ==========================  ==========================
+
+Both grades start from the frozen outline at 53.88% utilization. The 1.1 GHz grade's
+views are in handoff/1100, and the integration notes (section 12) give its clocks and
+figures.
+
+1.5 Open items
+--------------
+
+signoff/pending holds no row of render_engine, so no check of the 1.0 GHz grade is
+waived. The open items of releases 1.0.1 (section 2.4) and 1.0 (section 3.6) stand for
+both grades, and these are added:
+
+- render_engine_1100 is not signed off. At 0.909 ns the locked testbench's
+  reset_phases run fails its check that acc_in_tready falls two or three edges after a
+  core reset in mid-load: the accumulator swap's ready flop falls one edge after by its
+  own flow control, before the synchronized reset reaches the port's gate. The port
+  accepts no transfer in reset, as the requirements ask, and the testbench excuses the
+  same case for voxel_tready at two lanes, so the check is stricter than the
+  requirement. The same RTL and testbench pass at 1.0 ns. bench, coverage, mutants and
+  gatesim stand open on this one item in four rows of signoff/pending. The testbench
+  and RTL are locked for the grade, and a change to either is a later job for both
+  grades.
+- Hold at FF is thin in both grades: +2.5 ps (1.0 GHz) and +3.8 ps (1.1 GHz), both in
+  the shift mode, on register-to-register and register-to-SRAM paths. No chip has
+  timed the block flat with its own netlist and parasitics, and on this kit a block's
+  internal hold has read 4 to 6 ps worse in a top's flat timing than alone (the
+  sign-off tool's notes on closing), so a chip's flat timing may find hold misses
+  inside the block.
+- Both grades' views carry the cell name render_engine, so a chip takes one grade.
+- Run 16 repeats run 13's databases, final netlist and views byte for byte on six
+  threads. The grade has not been built on another thread count.
+
+2 Release 1.0.1
+===============
+
+2.1 Release
 -----------
 
 Release 1.0.1 is built from commit b70fe96, whose VERSION file reads 1.0.1. Its run,
@@ -29,7 +178,7 @@ release bars, with nothing open and no check left out. The repository keeps no t
 so these notes name the run commit. The commit that adds these notes, run 14's record
 and the release build's checksums changes nothing that a stage or a check reads.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 Release 1.0 left three faults for chip integration and the block's next ECO. The
@@ -60,7 +209,7 @@ driver swap, the stage added 12 cells, routed 37 nets in one round with no viola
 left, and passed routing, DRC, LVS, electrical and slack. The release keeps the swap,
 which the stage still writes byte for byte as in release 1.0.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 No figure of the sign-off run moved. Run 14's routed database, ECO database and final
@@ -86,11 +235,11 @@ GDS, SPEF checksums                c688f70e..., 8631404f...    36434caa..., 0178
 The SRAM clock pins read at most 52.8 ps at SS and 31.2 ps at FF, lane 1's slice RAM
 being the slowest at every corner (integration notes, section 4).
 
-1.4 Open items
+2.4 Open items
 --------------
 
 signoff/pending holds no row of this configuration, so no check of the 1.0 GHz block
-is waived. The open items of release 1.0 (section 2.6) stand, less the three that this
+is waived. The open items of release 1.0 (section 3.6) stand, less the three that this
 release closes, and these are added:
 
 - The kit's technology LEF has no OVERLAP layer, so the abstract cannot state the
@@ -102,10 +251,10 @@ release closes, and these are added:
   both.
 - The ECO stage's buffering path has had no whole sign-off run and no hold-only case.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 of render_engine is the two-lane volume ray caster hardened flat on ASAP7
@@ -132,7 +281,7 @@ those of run 09, the closure run that the figures of the README were first taken
 (Run 10: release 1.0 from a clean checkout, section 5). The figures below are the
 release run's.
 
-2.2 Frozen values
+3.2 Frozen values
 -----------------
 
 The RTL of commit 30a19a8 is frozen with two lanes (the block specification, section
@@ -150,7 +299,7 @@ Die area               17,019.53 um2
 Starting utilization   53.88%
 =====================  =====================================================
 
-2.3 Verdict by check
+3.3 Verdict by check
 --------------------
 
 The table gives the verdict of every check in the release run (``--release``). Four
@@ -196,7 +345,7 @@ faults        n/a       0       no project fault is listed
 record        pass      19      main figures equal to runs/signoff.csv
 ============  ========  ======  ==========================================================
 
-2.4 Targets
+3.4 Targets
 -----------
 
 The table compares the targets with the release run's results. Figures that rest on
@@ -235,7 +384,7 @@ Power, 64-cube workload             none                    51.9 mW, SRAMs 30.1 
                                                             (estimate)
 ==================================  ======================  ==========================  ========
 
-2.5 Views delivered
+3.5 Views delivered
 -------------------
 
 The hand-off folder handoff/ holds the views of the release build. Sign-off's rebuilt
@@ -265,7 +414,7 @@ final database. The GDS and SPEF carry the time they were written, so a rebuild
 changes their checksums; the netlist's is the same in run 09 and the release run. The
 integration notes give the pin map, budgets, clocks, resets, scan, power and keep-out.
 
-2.6 Open items
+3.6 Open items
 --------------
 
 signoff/pending is empty, so no check is waived. The list gives what stays open or

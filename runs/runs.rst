@@ -6,15 +6,15 @@ render_engine runs
 ===========
 
 The table lists every run of the flow that decided something. Runs 01 to 07 are of the
-four-lane block (eight SRAMs) and runs 08 to 14 of the two-lane block that the project
+four-lane block (eight SRAMs) and runs 08 to 16 of the two-lane block that the project
 builds now. Setup slack is at the slow corner and hold slack at the fast corner, both
 with 5% OCV. Before the clock tree the clocks are ideal. Area is standard cell area
 without the SRAMs for run 01, and OpenROAD's design area with the SRAMs (2,247 um2 for
 four lanes, 1,123.6 um2 for two) from run 03 on. Run 06's, run 08's and run 09's
-figures are those of the whole sign-off run, those of runs 10 and 14 come from their
+figures are those of the whole sign-off run, those of runs 10, 14 and 15 come from their
 release sign-off run, and run 12's from its partial sign-off run (routing, DRC, LVS,
-electrical and slack). Runs 11 and 13 are of the 1.1 GHz grade, timed at 909 ps, and
-run 13's figures are those of its whole sign-off run.
+electrical and slack). Runs 11, 13 and 16 are of the 1.1 GHz grade, timed at 909 ps, and
+the figures of runs 13 and 16 are those of their whole sign-off run.
 
 ===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
 Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow  DRC       Cells      Area um2
@@ -51,6 +51,12 @@ Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow
 14   GDS and whole sign-off,     30a19a8     +16.1     0      +2.5      0         0         55,830     9,303
      release 1.0.1 from a clean
      checkout of b70fe96
+15   GDS and whole sign-off,     30a19a8     +16.1     0      +2.5      0         0         55,830     9,303
+     release 1.1, 1.0 GHz, from
+     clean checkout of 48fd6d2
+16   GDS and whole sign-off,     30a19a8     +35.2     0      +3.8      0         0         56,681     9,381
+     release 1.1, 1.1 GHz, from
+     clean checkout of 48fd6d2
 ===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
 
 2 Records
@@ -70,3 +76,5 @@ Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow
 - 12_eco_buffering.rst: the ECO stage's buffering path routed clean on run 10's database.
 - 13_grade_1100.rst: the 1.1 GHz grade with its own repair margin, to GDS and sign-off.
 - 14_release_101.rst: release 1.0.1, built and signed off from a clean checkout.
+- 15_release_11_1000.rst: release 1.1's 1.0 GHz grade, built and signed off from a clean checkout.
+- 16_release_11_1100.rst: release 1.1's 1.1 GHz grade, built from a clean checkout, sign-off open on one bench item.
