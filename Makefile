@@ -9,7 +9,9 @@ SHELL       := /bin/bash
 # Speed grades
 # ---------------------------------------------------------------------------
 # Both grades build from the same RTL. GRADE=1100 selects the 1.1 GHz grade,
-# whose build, hand-off views and sign-off have folders of their own.
+# whose build, hand-off views and sign-off have folders of their own. The
+# router's results depend on its thread count, so each grade has its own,
+# the one that its released layout was built with.
 GRADE := 1000
 
 ifeq ($(GRADE),1000)
@@ -18,12 +20,14 @@ FLOW_CONFIG    := flow/config.mk
 FLOW_SETTINGS  := flow/config.mk
 SIGNOFF_CONFIG := signoff/render_engine.toml
 HANDOFF        := handoff
+THREADS        := 8
 else ifeq ($(GRADE),1100)
 BUILD          := build/1100
 FLOW_CONFIG    := flow/config_1100.mk
 FLOW_SETTINGS  := flow/config.mk flow/config_1100.mk
 SIGNOFF_CONFIG := signoff/render_engine_1100.toml
 HANDOFF        := handoff/1100
+THREADS        := 6
 else
 $(error GRADE is 1000 or 1100, not $(GRADE))
 endif
@@ -33,7 +37,6 @@ export FLOW_DIR := $(BUILD)/flow
 
 ORFS_WORK    := $(CURDIR)/$(FLOW_DIR)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/render_engine/base
-THREADS      := 8
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on make's command
 # line. DFFHQx4 has no scan twin.
@@ -54,8 +57,9 @@ all: finish
 # Input stamps
 # ---------------------------------------------------------------------------
 # A stage runs again when the content of one of its inputs changes, and a
-# stamp holds the hashes of those inputs. The flow settings give the clock
-# period, so every stage that reads func.sdc counts them among its inputs.
+# stamp holds the hashes of those inputs and the thread count. The flow
+# settings give the clock period, so every stage that reads func.sdc counts
+# them among its inputs.
 INPUTS_synth     = $(sort $(wildcard rtl/*.sv)) $(FLOW_SETTINGS) constraints/func.sdc
 INPUTS_scan      = flow/scan_swap.tcl $(FLOW_DIR)/1_synth.odb
 INPUTS_floorplan = flow/floorplan.tcl $(FLOW_DIR)/2_1_scan.odb
@@ -69,7 +73,7 @@ $(FLOW_DIR)/place.inputs:     $(FLOW_DIR)/2_3_pdn.odb
 
 $(FLOW_DIR)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(INPUTS_$*); $(if $(SETTINGS_$*),echo "$(SETTINGS_$*)";) } > $@.new
+	@{ sha256sum $(INPUTS_$*); echo "THREADS=$(THREADS)"; $(if $(SETTINGS_$*),echo "$(SETTINGS_$*)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ---------------------------------------------------------------------------
