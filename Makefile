@@ -405,6 +405,19 @@ check-fanout: $(FLOW_DIR)/6_final.gds
 hold-buffers: $(FLOW_DIR)/6_final.gds
 	HOLD_DB=$(FLOW_DIR)/6_final.odb openroad -exit -no_splash -no_init -threads 1 scripts/hold_buffers.tcl
 
+# Hold endpoints under a margin by mode, corner and class, with the setup
+# slack at SS of the paths that they end. A report, one thread.
+HOLD_ENDPOINT_STAGE := 6_final
+HOLD_ENDPOINT_SPEF  := $(VIEWS)/render_engine.spef
+HOLD_ENDPOINT_PS    := 6
+
+.PHONY: hold-endpoints
+hold-endpoints:
+	HOLD_ENDPOINT_DB=$(FLOW_DIR)/$(HOLD_ENDPOINT_STAGE).odb HOLD_ENDPOINT_SPEF=$(HOLD_ENDPOINT_SPEF) \
+		HOLD_ENDPOINT_PS=$(HOLD_ENDPOINT_PS) HOLD_ENDPOINT_TABLE=$(FLOW_DIR)/reports/hold_endpoints_$(HOLD_ENDPOINT_STAGE).tsv \
+		$(ORFS) NUM_CORES=1 run RUN_LOG_NAME_STEM=hold_endpoints_$(HOLD_ENDPOINT_STAGE) \
+		RUN_SCRIPT=$(CURDIR)/scripts/hold_endpoints.tcl
+
 # Setup misses of a stage's database by unit and cause. A report, one thread.
 PATH_STAGE := 5_1_grt
 
