@@ -147,6 +147,15 @@ names  = ["acc_out_tdata[63]", "acc_out_tdata[62]", "acc_out_tdata[61]", "acc_ou
 reason = "bits 63 to 49 of each ray word are zero on output"
 
 # ---------------------------------------------------------------------------
+# Goals
+# ---------------------------------------------------------------------------
+# A chip that times the block flat reads its inner hold up to 6 ps worse than
+# the block alone, so the block keeps 6 ps in every mode at every corner.
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.006
+
+# ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
 # The GDS, netlist and SPEF are committed as checksums only, and the GDS and
