@@ -128,7 +128,19 @@ INPUTS_finish = flow/finish.tcl flow/supplies.tcl flow/layout_image.py $(FLOW_DI
 # The ECO stage mends slew by a faster flavour of the driver (swap) or by
 # buffers (buffer), and the choice is stamped with its inputs.
 ECO_SLEW_REPAIR ?= swap
-SETTINGS_eco     = ECO_SLEW_REPAIR=$(ECO_SLEW_REPAIR)
+
+# A chip that times the block flat reads its inner hold up to 6 ps worse, so
+# the block keeps 6 ps at every corner. On run 15's database the ECO stage's
+# view read every register, scan and SRAM endpoint within 0.01 ps of
+# sign-off's, but input port paths up to 0.49 ps better, and its repair's
+# estimate of new wires read up to 0.28 ps above their extraction. The stage
+# therefore aims 1 ps higher, in up to three rounds.
+ECO_HOLD_TARGET_PS := 7
+ECO_HOLD_ROUNDS    := 3
+
+ECO_SETTINGS = ECO_SLEW_REPAIR=$(ECO_SLEW_REPAIR) ECO_HOLD_TARGET_PS=$(ECO_HOLD_TARGET_PS) \
+	ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS)
+SETTINGS_eco = $(ECO_SETTINGS)
 
 $(FLOW_DIR)/clone.inputs:  $(FLOW_DIR)/3_place.odb
 $(FLOW_DIR)/stitch.inputs: $(FLOW_DIR)/4_1_clone.odb
@@ -163,7 +175,7 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/droute.inputs
 	$(call STAGE,5_2_route,droute.tcl)
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/eco.inputs
-	ECO_SLEW_REPAIR=$(ECO_SLEW_REPAIR) $(call STAGE,5_3_eco,eco.tcl)
+	$(ECO_SETTINGS) $(call STAGE,5_3_eco,eco.tcl)
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/finish.inputs
 	$(call STAGE,6_final,finish.tcl)

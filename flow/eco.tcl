@@ -2,7 +2,10 @@
 # eco.tcl  Hold and slew repair on the routed block's wires
 # ---------------------------------------------------------------------------
 
-read_db $::env(FLOW_DIR)/5_2_route.odb
+# A round reads the routed database or the round before's, and repairs it.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set input [expr {$round == 1 ? "$::env(FLOW_DIR)/5_2_route.odb" : "$::env(FLOW_DIR)/5_3_eco_round[expr {$round - 1}].odb"}]
+read_db $input
 
 set_thread_count $::env(NUM_CORES)
 set start [clock seconds]
@@ -78,7 +81,15 @@ proc worst_hold {} {
         [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
 }
 
-extract $::env(FLOW_DIR)/5_2_route.odb $::env(FLOW_DIR)/reports/5_3_eco_before.spef
+# ---------------------------------------------------------------------------
+# Hold target
+# ---------------------------------------------------------------------------
+# The target and the number of rounds are set and stamped in the Makefile.
+set hold_target   $::env(ECO_HOLD_TARGET_PS)
+set repair_rounds $::env(ECO_HOLD_ROUNDS)
+puts "eco: round $round of at most $repair_rounds on [file tail $input], hold target $hold_target ps"
+
+extract $input $::env(FLOW_DIR)/reports/5_3_eco_before.spef
 report_hold before
 repair_constraints
 set worst_before [worst_hold]
@@ -137,17 +148,17 @@ puts "eco: [llength [lsort -unique $swapped]] drivers swapped to a faster flavou
 # ---------------------------------------------------------------------------
 # Nothing to repair
 # ---------------------------------------------------------------------------
-if {$worst_before >= 0 && $slew_after_swap == 0 && [llength $swapped] > 0} {
-    puts "eco: no hold miss, 0 buffers added, 0 nets rerouted, [llength [lsort -unique $swapped]] drivers swapped"
+if {$worst_before >= $hold_target && $slew_after_swap == 0 && [llength $swapped] > 0} {
+    puts "eco: no hold under the target, 0 buffers added, 0 nets rerouted, [llength [lsort -unique $swapped]] drivers swapped"
     report_hold after
     repair_constraints
     puts [format "eco: worst hold with both modes' paths %.2f ps before, %.2f ps after" $worst_before [worst_hold]]
     puts "eco: $slew_before pins over the slew limit before, [sta::max_slew_violation_count] after"
 
-    # The swaps are made again on a fresh read of the routed database, so
-    # the stage's database differs from the routed one only in those masters.
+    # The swaps are made again on a fresh read of the round's input, so the
+    # stage's database differs from it only in those masters.
     set script [open $::env(FLOW_DIR)/5_3_eco_swaps.tcl w]
-    puts $script "read_db $::env(FLOW_DIR)/5_2_route.odb"
+    puts $script "read_db $input"
     puts $script "set block \[ord::get_db_block\]"
     puts $script "set db \[ord::get_db\]"
     foreach inst [lsort -unique $swapped] {
@@ -159,10 +170,10 @@ if {$worst_before >= 0 && $slew_after_swap == 0 && [llength $swapped] > 0} {
     puts [format "eco: %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
     exit
 }
-if {$worst_before >= 0 && $slew_after_swap == 0} {
-    puts "eco: no hold or slew miss, 0 buffers added, 0 nets rerouted, routed database copied through"
+if {$worst_before >= $hold_target && $slew_after_swap == 0} {
+    puts "eco: no hold under the target and no slew miss, 0 buffers added, 0 nets rerouted, [file tail $input] copied through"
     # The copy keeps the source's time, which make would take for a stale target.
-    file copy -force $::env(FLOW_DIR)/5_2_route.odb $::env(FLOW_DIR)/5_3_eco.odb
+    file copy -force $input $::env(FLOW_DIR)/5_3_eco.odb
     file mtime $::env(FLOW_DIR)/5_3_eco.odb [clock seconds]
     puts [format "eco: %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
     exit
@@ -184,9 +195,7 @@ foreach inst [$block getInsts] {
 # 320 ps slew limit once routed. The repair aims 3% under the limit.
 repair_design -slew_margin 3
 
-# This extraction read run 08's worst scan input 0.65 ps better than
-# sign-off's, and the margin covers that.
-repair_timing -hold -hold_margin 4
+repair_timing -hold -hold_margin $hold_target
 
 # Only the new cells are legalized: every other cell is locked meanwhile and
 # gets its own status back after.
@@ -313,7 +322,9 @@ proc route_again {net} {
 # output via and a passing net through every round, even with that net
 # routed again, because the other tracks over the cell stayed held. Every
 # net with a wire on M1 or M2 over a changed cell, or one M2 track beside
-# it, is therefore routed with the changed nets.
+# it, is therefore routed with the changed nets. Clock nets keep their wires,
+# since run 17's first trial routed 27 of them again and moved the skew of
+# the paths that they clock by up to a picosecond.
 proc nets_over_cells {cells} {
     global block changed
     set tech  [ord::get_db_tech]
@@ -334,7 +345,7 @@ proc nets_over_cells {cells} {
     set nets [dict create]
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $changed [$net getName]]} continue
-        if {[llength [$net getITerms]] == 0} continue
+        if {[llength [$net getITerms]] == 0 || [$net getSigType] eq "CLOCK"} continue
         foreach shape [wire_shapes [$net getWire]] {
             if {[llength $shape] == 3} {
                 lassign $shape via x1 y1
@@ -442,12 +453,37 @@ proc clear_pin_access {} {
 # Detailed route of the changed nets
 # ---------------------------------------------------------------------------
 # Every routed net also keeps its guides, and the router assigns tracks to
-# every net with guides, so the nets that keep their wires lose them.
+# every net with guides, so the nets that keep their wires lose them for the
+# route. They get them back after it, so that a later round's global router
+# starts from the whole block's guides, as the first round does.
+set saved_guides [dict create]
 proc drop_guides {} {
-    global block
+    global block saved_guides
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+        set guides [$net getGuides]
+        if {[llength $guides] == 0} continue
+        if {![dict exists $saved_guides [$net getName]]} {
+            dict set saved_guides [$net getName] [lmap guide $guides {
+                list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+                    [$guide isJumper] [$guide isConnectedToTerm]
+            }]
+        }
+        foreach guide $guides { odb::dbGuide_destroy $guide }
+    }
+}
+
+proc restore_guides {} {
+    global block saved_guides
+    dict for {name guides} $saved_guides {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [llength [$net getGuides]] > 0} continue
+        foreach entry $guides {
+            lassign $entry layer via box congested jumper term
+            set guide [odb::dbGuide_create $net $layer $via $box $congested]
+            $guide setIsJumper $jumper
+            $guide setIsConnectedToTerm $term
+        }
     }
 }
 
@@ -562,6 +598,7 @@ if {$failed} { error "eco: detailed route failed: $message" }
 set open [unrouted_nets $changed]
 if {[llength $open] > 0} { error "eco: [llength $open] nets left without a wire: [lrange $open 0 9]" }
 puts "eco: $violations routing violations left"
+restore_guides
 
 check_antennas
 
@@ -570,12 +607,13 @@ check_antennas
 # ---------------------------------------------------------------------------
 # The database takes its own name only once its reports are made, so that
 # make never takes a stage that failed for done.
-set routed $::env(FLOW_DIR)/5_3_eco_routed.odb
+set routed $::env(FLOW_DIR)/5_3_eco_round$round.odb
 write_db $routed
 extract $routed $::env(FLOW_DIR)/reports/5_3_eco_after.spef
 report_hold after
 repair_constraints
-puts [format "eco: worst hold with both modes' paths %.2f ps before, %.2f ps after" $worst_before [worst_hold]]
+set worst_after [worst_hold]
+puts [format "eco: worst hold with both modes' paths %.2f ps before, %.2f ps after" $worst_before $worst_after]
 puts "eco: $slew_before pins over the slew limit before, [sta::max_slew_violation_count] after"
 
 set timing $::env(FLOW_DIR)/reports/5_3_eco.rpt
@@ -584,7 +622,23 @@ report_checks -scenes slow -path_delay min -group_path_count 10 -digits 1 >> $ti
 report_checks -scenes slow -path_delay max -group_path_count 10 -digits 1 >> $timing
 
 report_design_area
-puts "eco: [llength $new_cells] cells added, [dict size $changed] nets rerouted in $rounds rounds, $violations routing violations left"
-puts [format "eco: %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+puts "eco: round $round, [llength $new_cells] cells added, [dict size $changed] nets rerouted in $rounds route rounds, $violations routing violations left"
+puts [format "eco: round %d, %.1f min" $round [expr {([clock seconds] - $start) / 60.0}]]
 
+# ---------------------------------------------------------------------------
+# Next round
+# ---------------------------------------------------------------------------
+# The extracted wires can read under the repair's estimate, mostly through
+# coupling onto clock nets beside the new wires. Another round then starts in
+# a session of its own on this round's database, as the first did on the
+# routed one.
+if {$worst_after < $hold_target && $round < $repair_rounds} {
+    set ::env(ECO_ROUND) [expr {$round + 1}]
+    exec [info nameofexecutable] -exit -no_init -no_splash -threads $::env(NUM_CORES) [info script] \
+        >@ stdout 2>@ stderr
+    exit
+}
+if {$worst_after < $hold_target} {
+    puts [format "eco: worst hold %.2f ps stays under the target of %s ps after %d rounds" $worst_after $hold_target $round]
+}
 file rename -force $routed $::env(FLOW_DIR)/5_3_eco.odb
