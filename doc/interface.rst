@@ -53,10 +53,11 @@ scan_out           16     out            scan chain outputs
 A beat transfers at a rising edge of clk where tvalid and tready are both high. Once
 the engine raises tvalid it holds tvalid, tdata, tlast and tuser until the transfer.
 The engine expects the same of its senders. Beat formats and order are given in
-sections 2.3, 3.6 and 4 of the block specification. voxel_tready, acc_in_tready and
-acc_out_tvalid fall just after the second or third clk edge that follows the
-assertion of rst_n, never between edges, and stay low while the core is in reset.
-cfg_ack behaves alike on reg_clk.
+sections 2.3, 3.6 and 4 of the block specification. Up to the second clk edge after
+the assertion of rst_n, voxel_tready, acc_in_tready and acc_out_tvalid are what the
+engine drives without the reset. They are low from that edge when the assertion is
+clear of an edge (section 8.1 of the block specification), never change between
+edges, and stay low while the core is in reset. cfg_ack behaves alike on reg_clk.
 
 2.2 Beats, rates and latency
 ----------------------------

@@ -466,11 +466,24 @@ asynchronously into a two-stage reset synchronizer, which releases it on the sec
 edge. Two more flops of the same clock without asynchronous clear retime the
 synchronizer's output, and the last of them is the domain's reset. It resets the logic
 synchronously and gates every tvalid and tready output of the domain, and cfg_ack,
-after its flop. A port output therefore changes only just after an edge of its own
-clock, and its neighbors never see it fall between edges. After the assertion, the
-outputs fall after the second or third edge, and the logic is reset from the edge
-after that. After the release, the domain leaves reset at the fourth edge. The clock
-gate wrapper ORs the domain's reset into the enable, so that gated banks see it.
+after its flop. cfg_ack is gated by both domains' resets, and under the core reset
+its edges are those of reg_clk. A port output therefore changes only just after an
+edge of its own clock, and its neighbors never see it fall between edges.
+
+Edge k is the k-th rising edge of the port's clock after the assertion. The reset
+reaches no port before the second retiming flop, so up to edge 2 every port is what
+the block drives without the reset, including a fall or rise by its own flow control
+at edge 1. An assertion lies clear of an edge when it comes after one edge of the
+domain's clock and at least 250 ps before the next, which covers the synchronizer's
+clear-to-output delay and the first retiming flop's setup time at the slow corner.
+The first retiming flop then takes the cleared synchronizer output at edge 1 and the
+second takes it at edge 2, so every gated output is low from edge 2. An assertion
+less than 250 ps before an edge can miss the first retiming flop there, and the
+outputs are then either as without the reset or low between edges 2 and 3, and low
+from edge 3. They stay low until the domain leaves reset, and the logic is reset one
+edge after they are gated. After the release, the domain leaves reset at the fourth
+edge. The clock gate wrapper ORs the domain's reset into the enable, so that gated
+banks see it.
 
 The retiming flops have no asynchronous clear, so at power-up the port outputs are
 undefined until the second edge of their clock with the reset asserted, and the logic

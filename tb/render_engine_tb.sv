@@ -68,6 +68,8 @@ module render_engine_tb;
   logic         reg_clk;
   logic         rst_n;
   logic         reg_rst_n;
+  logic         core_reset;
+  logic         reg_reset;
 
   logic [63:0]  voxel_tdata;
   logic         voxel_tvalid;
@@ -139,17 +141,27 @@ module render_engine_tb;
   bit     armed        = 1'b0;
 
   // reg_clk runs 0.14% slow of 10 ns, so its phase against clk drifts
-  // through every value instead of repeating one alignment.
-  initial begin
+  // through every value instead of repeating one alignment. Both clocks stop
+  // between passes and start again together, so that every pass sees the
+  // same phases.
+  bit clocks_running = 1'b0;
+
+  initial forever begin
+    wait (clocks_running);
     clk = 1'b0;
     #0.25;
-    forever #(clk_period / 2.0) clk = ~clk;
+    while (clocks_running)
+      #(clk_period / 2.0) clk = ~clk;
+    clk = 1'b0;
   end
 
-  initial begin
+  initial forever begin
+    wait (clocks_running);
     reg_clk = 1'b0;
     #(REG_PHASE_NS);
-    forever #(REG_HALF_NS) reg_clk = ~reg_clk;
+    while (clocks_running)
+      #(REG_HALF_NS) reg_clk = ~reg_clk;
+    reg_clk = 1'b0;
   end
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -181,15 +193,59 @@ module render_engine_tb;
            + register_protocol_errors + reset_timing_errors.sum();
   endfunction
 
+  // Passes
+  // A run with resets is simulated once in full and then once more for each
+  // reset, from the power-on reset of its episode up to that reset, which the
+  // rehearsal asserts on the bench's side alone. Every pass starts the clocks
+  // from the same phases, so the rehearsal repeats the run cycle for cycle and
+  // shows what the ports do without the reset.
+  localparam int SCOUT_PASS     = 0;
+  localparam int FULL_PASS      = 1;
+  localparam int REHEARSAL_PASS = 2;
+
+  // A run of several episodes starts each from its own power-on reset, so
+  // that a rehearsal replays only the episode of its reset.
+  int      episode         = 0;
+  int      pass_number     = 0;
+  int      pass_kind       = FULL_PASS;
+  int      rehearsed_reset = -1;
+  bit      pass_ended      = 1'b0;
+  bit      judged          = 1'b0;
+  bit      quiet           = 1'b0;
+  realtime pass_origin     = 0.0;
+
+  // Figures of the full passes, which the rehearsals leave alone
+  bit      full_done       = 1'b0;
+  int      full_bricks     = 0;
+  longint  full_checked    = 0;
+  longint  full_compared   = 0;
+  int      full_abandoned  = 0;
+  longint  full_cycles     = 0;
+
+  function automatic void add_full_figures();
+    full_bricks    += brick_total;
+    full_checked   += beats_checked;
+    full_compared  += beats_compared;
+    full_abandoned += abandoned_beats;
+    full_cycles    += cycle - run_start;
+  endfunction
+
+  function automatic void note(string message);
+    if (!quiet)
+      $display("%s", message);
+  endfunction
+
   function automatic void finish_run();
     if (finished)
       return;
     finished = 1'b1;
+    if (!full_done && pass_kind == FULL_PASS)
+      add_full_figures();
     $display("RUN %s: %0d bricks, %0d acc_out beats checked, %0d compared bit for bit, %0d errors, %0d cycles",
-             test_name, brick_total, beats_checked, beats_compared, error_total(), cycle - run_start);
-    if (abandoned_beats > 0)
-      $display("%0d acc_out beats of abandoned bricks", abandoned_beats);
-    $display("FIGURE cycles %0d", cycle - run_start);
+             test_name, full_bricks, full_checked, full_compared, error_total(), full_cycles);
+    if (full_abandoned > 0)
+      $display("%0d acc_out beats of abandoned bricks", full_abandoned);
+    $display("FIGURE cycles %0d", full_cycles);
     if (error_total() == 0)
       $display("BENCH PASS");
     else
@@ -201,12 +257,20 @@ module render_engine_tb;
   // so that the error path stays small at its many call sites.
   bit aborting = 1'b0;
 
+  // A rehearsal judges nothing after its own assertion, which leaves the
+  // block running where the bench expects it in reset.
+  bit unjudged = 1'b0;
+
   function automatic void report_error(string message);
+    if (unjudged)
+      return;
     bench_errors++;
     $display("ERROR [%0.3f ns] %s", $realtime, message);
   endfunction
 
   function automatic void abort_run(string message);
+    if (unjudged)
+      return;
     report_error(message);
     aborting = 1'b1;
   endfunction
@@ -561,8 +625,8 @@ module render_engine_tb;
     voxel_total   += voxels;
     ray_in_total  += rays_in;
     ray_out_total += rays_out;
-    $display("case %s: %0d register writes, %0d bricks, %0d voxel beats, %0d acc_in beats, %0d acc_out beats",
-             name, writes, bricks, voxels, rays_in, rays_out);
+    note($sformatf("case %s: %0d register writes, %0d bricks, %0d voxel beats, %0d acc_in beats, %0d acc_out beats",
+                   name, writes, bricks, voxels, rays_in, rays_out));
   endtask
 
   function automatic bit same_registers(int a, int b);
@@ -682,7 +746,7 @@ module render_engine_tb;
   // The fabric drops its beat at a core reset, unless it is told to hold it
   // and go on with the brick.
   always @(posedge clk) begin
-    if ((!rst_n || core_window) && !sources_hold_beats) begin
+    if ((core_reset || core_window) && !sources_hold_beats) begin
       voxel_tvalid <= 1'b0;
     end else begin
       if (voxel_tvalid && voxel_tready) begin
@@ -724,7 +788,7 @@ module render_engine_tb;
   bit acc_in_valid_seen = 1'b0;
 
   always @(posedge clk)
-    if (armed && rst_n && !core_window && !discard_expected && acc_in_tready
+    if (armed && !core_reset && !core_window && !discard_expected && acc_in_tready
         && (acc_in_next >= ray_in_total || brick_push_start[ray_in_brick[acc_in_next]] == NEVER))
       report_error("acc_in_tready high with no load pending");
 
@@ -733,7 +797,7 @@ module render_engine_tb;
       acc_in_valid_seen = 1'b1;
 
   always @(posedge clk) begin
-    if ((!rst_n || core_window) && !sources_hold_beats) begin
+    if ((core_reset || core_window) && !sources_hold_beats) begin
       acc_in_tvalid <= 1'b0;
     end else begin
       if (acc_in_tvalid && acc_in_tready) begin
@@ -815,7 +879,7 @@ module render_engine_tb;
 
   // Beats that a reset cuts short are not judged
   always @(posedge clk) begin
-    if (!rst_n || core_window)
+    if (core_reset || core_window)
       acc_out_in_brick = 0;
     else if (armed && acc_out_tvalid && acc_out_tready)
       note_acc_out_beat();
@@ -873,7 +937,7 @@ module render_engine_tb;
   logic ready_before = 1'b0;
 
   always @(posedge clk) begin
-    if (armed && check_stalls && rst_n && !core_window && !voxel_tready && (LANES == 4 || !ready_before))
+    if (armed && check_stalls && !core_reset && !core_window && !voxel_tready && (LANES == 4 || !ready_before))
       check_voxel_stall();
     ready_before <= voxel_tready;
   end
@@ -898,7 +962,7 @@ module render_engine_tb;
   // both readies are high. A faulty beat in the last slice with no successor
   // queued also ends its brick, so voxel_tready is low from E on.
   always @(posedge clk)
-    if (armed && rst_n && !core_window && framing_accept != NEVER) begin
+    if (armed && !core_reset && !core_window && framing_accept != NEVER) begin
       if (cycle == framing_accept + 1 && framing_ends && voxel_tready)
         report_error($sformatf("voxel_tready high after the beat that ended brick %0d with no successor queued",
                                framing_brick));
@@ -919,82 +983,194 @@ module render_engine_tb;
   // ---------------------------------------------------------------------------
   // Each checker holds its window from the assertion to the fourth edge after
   // the release. The core window also stands for a core reset wherever the
-  // bench's own streams and monitors must not act.
-  int   voxel_fell;
-  int   acc_in_fell;
-  int   acc_out_fell;
-  int   ack_fell;
-  int   ack_core_fell;
+  // bench's own streams and monitors must not act. core_reset and reg_reset
+  // are the bench's own levels, which follow the pins except in a rehearsal.
+  int   reset_index = 0;
+  logic rehearsing  = 1'b0;
 
   reset_port_checker #(.NAME("voxel_tready")) voxel_reset_checker (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .armed      (armed),
-    .bypass     (test_mode),
-    .port       (voxel_tready),
-    .errors     (reset_timing_errors[0]),
-    .window     (core_window),
-    .fell_after (voxel_fell)
+    .clk         (clk),
+    .rst_n       (!core_reset),
+    .armed       (armed),
+    .bypass      (test_mode),
+    .port        (voxel_tready),
+    .pass        (pass_number),
+    .reset_index (reset_index),
+    .rehearsing  (rehearsing),
+    .judged      (judged),
+    .errors      (reset_timing_errors[0]),
+    .window      (core_window)
   );
 
   reset_port_checker #(.NAME("acc_in_tready")) acc_in_reset_checker (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .armed      (armed),
-    .bypass     (test_mode),
-    .port       (acc_in_tready),
-    .errors     (reset_timing_errors[1]),
-    .window     (),
-    .fell_after (acc_in_fell)
+    .clk         (clk),
+    .rst_n       (!core_reset),
+    .armed       (armed),
+    .bypass      (test_mode),
+    .port        (acc_in_tready),
+    .pass        (pass_number),
+    .reset_index (reset_index),
+    .rehearsing  (rehearsing),
+    .judged      (judged),
+    .errors      (reset_timing_errors[1]),
+    .window      ()
   );
 
   reset_port_checker #(.NAME("acc_out_tvalid")) acc_out_reset_checker (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .armed      (armed),
-    .bypass     (test_mode),
-    .port       (acc_out_tvalid),
-    .errors     (reset_timing_errors[2]),
-    .window     (),
-    .fell_after (acc_out_fell)
+    .clk         (clk),
+    .rst_n       (!core_reset),
+    .armed       (armed),
+    .bypass      (test_mode),
+    .port        (acc_out_tvalid),
+    .pass        (pass_number),
+    .reset_index (reset_index),
+    .rehearsing  (rehearsing),
+    .judged      (judged),
+    .errors      (reset_timing_errors[2]),
+    .window      ()
   );
 
   reset_port_checker #(.NAME("cfg_ack")) ack_reset_checker (
-    .clk        (reg_clk),
-    .rst_n      (reg_rst_n),
-    .armed      (armed),
-    .bypass     (test_mode),
-    .port       (cfg_ack),
-    .errors     (reset_timing_errors[3]),
-    .window     (reg_window),
-    .fell_after (ack_fell)
+    .clk         (reg_clk),
+    .rst_n       (!reg_reset),
+    .armed       (armed),
+    .bypass      (test_mode),
+    .port        (cfg_ack),
+    .pass        (pass_number),
+    .reset_index (reset_index),
+    .rehearsing  (rehearsing),
+    .judged      (judged),
+    .errors      (reset_timing_errors[3]),
+    .window      (reg_window)
   );
 
   // cfg_ack under the core reset, which reaches reg_clk through its own
   // synchronizer. The check of changes at edges is made once, above.
-  reset_port_checker #(.NAME("cfg_ack under rst_n"), .EDGES(1'b0)) ack_core_reset_checker (
-    .clk        (reg_clk),
-    .rst_n      (rst_n),
-    .armed      (armed),
-    .bypass     (test_mode),
-    .port       (cfg_ack),
-    .errors     (reset_timing_errors[4]),
-    .window     (core_reg_window),
-    .fell_after (ack_core_fell)
+  reset_port_checker #(.NAME("cfg_ack"), .EDGES(1'b0)) ack_core_reset_checker (
+    .clk         (reg_clk),
+    .rst_n       (!core_reset),
+    .armed       (armed),
+    .bypass      (test_mode),
+    .port        (cfg_ack),
+    .pass        (pass_number),
+    .reset_index (reset_index),
+    .rehearsing  (rehearsing),
+    .judged      (judged),
+    .errors      (reset_timing_errors[4]),
+    .window      (core_reg_window)
   );
 
-  function automatic string fall_text(int edges);
-    if (edges == -1)
-      return "low at the assertion";
-    if (edges == -2)
-      return "still high";
-    return $sformatf("fell after edge %0d", edges);
+  // ---------------------------------------------------------------------------
+  // Reset assertion and rehearsal
+  // ---------------------------------------------------------------------------
+  // Every reset after the power-on reset is numbered in its pass. The full
+  // pass keeps a description and a signature of each, and the rehearsal of
+  // reset k must meet it at the same time, cycle and beats.
+  int    reset_count = 0;
+  int    reset_total = 0;
+  bit    reset_core      [int];
+  string reset_signature [int];
+
+  // The four gated ports over the last 16 clk edges
+  logic [63:0] port_history = '0;
+
+  always @(posedge clk)
+    port_history <= {port_history[59:0], voxel_tready, acc_in_tready, acc_out_tvalid, cfg_ack};
+
+  function automatic string pass_signature();
+    return $sformatf("%0.3f ns into the pass, clk cycle %0d, voxel beat %0d, acc_in beat %0d, acc_out beat %0d, ports %h",
+                     $realtime - pass_origin, cycle, voxel_next, acc_in_next, acc_out_next, port_history);
   endfunction
 
-  // The edges at which the port outputs fell, printed for every reset
-  task automatic report_core_fall();
-    $display("core reset: voxel_tready %s, acc_in_tready %s, acc_out_tvalid %s, cfg_ack %s",
-             fall_text(voxel_fell), fall_text(acc_in_fell), fall_text(acc_out_fell), fall_text(ack_core_fell));
+  // The pass ends once both clocks have passed edge 2 and its falling edge
+  // after the rehearsed assertion.
+  task automatic end_rehearsal(int k, bit core);
+    string pin;
+    #0.001;
+    armed = 1'b0;
+    repeat (3) @(posedge reg_clk);
+    unjudged = 1'b0;
+    if (!ack_reset_checker.has_rehearsal(k) && !core)
+      report_error($sformatf("rehearsal of reset %0d recorded no cfg_ack", k));
+    if (core && !(voxel_reset_checker.has_rehearsal(k) && acc_in_reset_checker.has_rehearsal(k)
+                  && acc_out_reset_checker.has_rehearsal(k) && ack_core_reset_checker.has_rehearsal(k)))
+      report_error($sformatf("rehearsal of reset %0d recorded the ports only in part", k));
+    pin = core ? "rst_n" : "reg_rst_n";
+    $display("rehearsal %0d: the episode again from its power-on reset up to reset %0d, which left %s high, %0d cycles",
+             k, k, pin, cycle - run_start);
+    pass_ended = 1'b1;
+  endtask
+
+  task automatic assert_reset(bit core, string what);
+    int k;
+    k = reset_count;
+    reset_count++;
+    reset_index = k;
+    rehearsing  = pass_kind == REHEARSAL_PASS && k == rehearsed_reset;
+    if (pass_kind == FULL_PASS) begin
+      reset_core[k]      = core;
+      reset_signature[k] = pass_signature();
+      note($sformatf("reset %0d: %s", k, what));
+    end else if (rehearsing && (!reset_signature.exists(k) || reset_signature[k] != pass_signature() || reset_core[k] != core)) begin
+      abort_run($sformatf("the rehearsal of reset %0d left the run: %s, against %s in the run", k, pass_signature(),
+                          reset_signature.exists(k) ? reset_signature[k] : "no such reset"));
+    end
+    if (core) begin
+      core_reset = 1'b1;
+      if (!rehearsing)
+        rst_n = 1'b0;
+    end else begin
+      reg_reset = 1'b1;
+      if (!rehearsing)
+        reg_rst_n = 1'b0;
+    end
+    if (rehearsing) begin
+      unjudged = 1'b1;
+      fork
+        end_rehearsal(k, core);
+      join_none
+    end
+  endtask
+
+  function automatic void release_reset(bit core);
+    if (core) begin
+      core_reset = 1'b0;
+      rst_n      = 1'b1;
+    end else begin
+      reg_reset = 1'b0;
+      reg_rst_n = 1'b1;
+    end
+  endfunction
+
+  // Judged once every rehearsal has run
+  int high_after_first [5];
+
+  task automatic judge_resets();
+    string what;
+    for (int p = 0; p < 5; p++)
+      high_after_first[p] = 0;
+    for (int k = 0; k < reset_total; k++) begin
+      what = $sformatf("reset %0d", k);
+      if (reset_core[k]) begin
+        voxel_reset_checker.judge(k, what);
+        acc_in_reset_checker.judge(k, what);
+        acc_out_reset_checker.judge(k, what);
+        ack_core_reset_checker.judge(k, what);
+        $display("reset %0d: %s; %s; %s; %s", k, voxel_reset_checker.describe(k), acc_in_reset_checker.describe(k),
+                 acc_out_reset_checker.describe(k), ack_core_reset_checker.describe(k));
+        high_after_first[0] += int'(voxel_reset_checker.high_without_reset(k, 1) === 1'b1);
+        high_after_first[1] += int'(acc_in_reset_checker.high_without_reset(k, 1) === 1'b1);
+        high_after_first[2] += int'(acc_out_reset_checker.high_without_reset(k, 1) === 1'b1);
+        high_after_first[4] += int'(ack_core_reset_checker.high_without_reset(k, 1) === 1'b1);
+      end else begin
+        ack_reset_checker.judge(k, what);
+        $display("reset %0d: %s", k, ack_reset_checker.describe(k));
+        high_after_first[3] += int'(ack_reset_checker.high_without_reset(k, 1) === 1'b1);
+      end
+    end
+    $display("resets with the port high after edge 1 without the reset: voxel_tready %0d, acc_in_tready %0d, %s %0d, %s",
+             high_after_first[0], high_after_first[1], "acc_out_tvalid", high_after_first[2],
+             $sformatf("cfg_ack %0d under reg_rst_n and %0d under rst_n", high_after_first[3], high_after_first[4]));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1002,7 +1178,7 @@ module render_engine_tb;
   // ---------------------------------------------------------------------------
   axis_protocol_checker #(.WIDTH(65), .NAME("voxel")) voxel_checker (
     .clk     (clk),
-    .rst_n   (rst_n && !core_window),
+    .rst_n   (!core_reset && !core_window),
     .armed   (armed),
     .tvalid  (voxel_tvalid),
     .tready  (voxel_tready),
@@ -1012,7 +1188,7 @@ module render_engine_tb;
 
   axis_protocol_checker #(.WIDTH(129), .NAME("acc_in")) acc_in_checker (
     .clk     (clk),
-    .rst_n   (rst_n && !core_window),
+    .rst_n   (!core_reset && !core_window),
     .armed   (armed),
     .tvalid  (acc_in_tvalid),
     .tready  (acc_in_tready),
@@ -1022,7 +1198,7 @@ module render_engine_tb;
 
   axis_protocol_checker #(.WIDTH(130), .NAME("acc_out")) acc_out_checker (
     .clk     (clk),
-    .rst_n   (rst_n && !core_window),
+    .rst_n   (!core_reset && !core_window),
     .armed   (armed),
     .tvalid  (acc_out_tvalid),
     .tready  (acc_out_tready),
@@ -1032,8 +1208,8 @@ module render_engine_tb;
 
   register_port_checker register_checker (
     .reg_clk      (reg_clk),
-    .reg_rst_n    (reg_rst_n),
-    .rst_n        (rst_n),
+    .reg_rst_n    (!reg_reset),
+    .rst_n        (!core_reset),
     .reset_window (reg_window || core_reg_window),
     .armed        (armed),
     .cfg_req      (cfg_req),
@@ -1106,14 +1282,14 @@ module render_engine_tb;
   int          host_issued   = 0;
   int          host_served   = 0;
 
-  initial begin : host
+  task automatic host_loop();
     forever begin
       wait (host_issued != host_served);
       raise_request(host_write, host_address, host_wdata);
       finish_request(host_address, host_rdata);
       host_served++;
     end
-  end
+  endtask
 
   task automatic register_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                                  output logic [31:0] read_data);
@@ -1153,7 +1329,7 @@ module render_engine_tb;
       if (ack_edges < ack_edges_min)
         ack_edges_min = ack_edges;
     end
-    $display("register port: cfg_ack seen %0d reg_clk edges after cfg_req at the earliest", ack_edges_min);
+    note($sformatf("register port: cfg_ack seen %0d reg_clk edges after cfg_req at the earliest", ack_edges_min));
     if (ack_edges_min < 3)
       abort_run("cfg_ack returns too soon to place a reset inside the handshake");
   endtask
@@ -1309,13 +1485,13 @@ module render_engine_tb;
     acc_in_stop = MAX_RAYS;
   endfunction
 
-  task automatic core_reset_pulse(real low_ns, int restart);
-    rst_n            = 1'b0;
+  task automatic core_reset_pulse(real low_ns, int restart, string what);
+    assert_reset(1'b1, what);
     discard_expected = 1'b1;
     bricks_drained   = 0;
     point_streams_at(restart);
     #(low_ns);
-    rst_n = 1'b1;
+    release_reset(1'b1);
   endtask
 
   task automatic assert_between_edges();
@@ -1324,15 +1500,15 @@ module render_engine_tb;
   endtask
 
   task automatic power_on_reset();
-    rst_n     = 1'b1;
-    reg_rst_n = 1'b1;
     #0.6;
-    rst_n     = 1'b0;
-    reg_rst_n = 1'b0;
+    rst_n      = 1'b0;
+    reg_rst_n  = 1'b0;
+    core_reset = 1'b1;
+    reg_reset  = 1'b1;
     #40.3;
-    reg_rst_n = 1'b1;
+    release_reset(1'b0);
     #2.9;
-    rst_n     = 1'b1;
+    release_reset(1'b1);
     repeat (6) @(posedge reg_clk);
     run_start        = cycle;
     discard_expected = 1'b1;
@@ -1518,9 +1694,8 @@ module render_engine_tb;
 
     // reset in mid-drain, then accesses in the first cycle after it
     assert_between_edges();
-    $display("core reset in the drain of brick 0 after %0d of its beats, %0d bricks queued", acc_out_next, 2);
-    core_reset_pulse(10.71 * clk_period, 4);
-    report_core_fall();
+    core_reset_pulse(10.71 * clk_period, 4,
+                     $sformatf("core reset in the drain of brick 0 after %0d of its beats, %0d bricks queued", acc_out_next, 2));
     gap_percent[ACC_OUT_STREAM] = 0;
     set_up_after_core_reset(0, "first access after the core reset");
     write_case_registers(4);
@@ -1537,9 +1712,8 @@ module render_engine_tb;
     push_bricks(5, 5);
     wait (acc_in_next >= brick_in_first[5] + BRICK_BEATS / 2);
     assert_between_edges();
-    $display("core reset in the load of brick 5 after %0d of its acc_in beats", acc_in_next - brick_in_first[5]);
-    core_reset_pulse(7.41 * clk_period, 6);
-    report_core_fall();
+    core_reset_pulse(7.41 * clk_period, 6,
+                     $sformatf("core reset in the load of brick 5 after %0d of its acc_in beats", acc_in_next - brick_in_first[5]));
     set_up_after_core_reset(5, "first access after the second core reset");
     view_case = -1;
     write_case_registers(6);
@@ -1569,14 +1743,13 @@ module render_engine_tb;
     sources_hold_beats = 1'b1;
     assert_between_edges();
     brick_abandoned[b] = 1'b1;
-    $display("core reset in brick %0d after %0d voxel and %0d acc_in beats, with both sources holding the rest",
-             b, voxel_next - brick_voxel_first[b], acc_in_next - brick_in_first[b]);
-    rst_n            = 1'b0;
+    assert_reset(1'b1, $sformatf("core reset in brick %0d after %0d voxel and %0d acc_in beats, %s", b,
+                                 voxel_next - brick_voxel_first[b], acc_in_next - brick_in_first[b],
+                                 "with both sources holding the rest"));
     discard_expected = 1'b1;
     bricks_drained   = 0;
     #(5.37 * clk_period);
-    rst_n = 1'b1;
-    report_core_fall();
+    release_reset(1'b1);
 
     check_reset_values(brick_case[b], 1'b1, "first access after the core reset with both sources busy");
     write_register(STATUS, 32'h1 << CORE_RESET);
@@ -1619,12 +1792,11 @@ module render_engine_tb;
     #(REG_HALF_NS);
     if (cfg_ack || acknowledges != acks_before)
       report_error("the push was acknowledged before the register-domain reset could fall");
-    $display("register-domain reset %0d reg_clk edges after the push request, before its acknowledge",
-             ack_edges_min - 2);
-    reg_rst_n = 1'b0;
-    cfg_req   = 1'b0;
+    assert_reset(1'b0, $sformatf("register-domain reset %0d reg_clk edges after the push request, before its acknowledge",
+                                 ack_edges_min - 2));
+    cfg_req = 1'b0;
     #(6.0 * REG_HALF_NS + 1.234);
-    reg_rst_n = 1'b1;
+    release_reset(1'b0);
 
     // retry in the first reg_clk cycle after the reset
     write_register(PUSH, push);
@@ -1653,7 +1825,7 @@ module render_engine_tb;
     test_mode = 1'b1;
 
     // register-domain reset
-    reg_rst_n   = 1'b0;
+    assert_reset(1'b0, "register-domain reset in test_mode, with a request raised under it");
     acks_before = acknowledges;
     raise_request(1'b0, STATUS, 32'h0);
     repeat (3 * ack_edges_min) @(posedge reg_clk);
@@ -1661,12 +1833,12 @@ module render_engine_tb;
       report_error("a request was acknowledged under reg_rst_n in test_mode");
     cfg_req = 1'b0;
     next_host_cycle();
-    reg_rst_n = 1'b1;
+    release_reset(1'b0);
     check_idle_status(1, 2);
 
     // core reset
     assert_between_edges();
-    core_reset_pulse(4.3 * clk_period, brick_total);
+    core_reset_pulse(4.3 * clk_period, brick_total, "core reset in test_mode with the engine idle");
     set_up_after_core_reset(0, "first access after a core reset in test_mode");
 
     next_host_cycle();
@@ -1677,7 +1849,7 @@ module render_engine_tb;
   // A read of CTRL (set to 1) with a core reset that falls while its
   // acknowledge crosses back to reg_clk, or while cfg_ack is already high.
   // Either way the request, still raised, is served once more after the
-  // reset, against reset values.
+  // reset, against reset values. The reset also falls clear of a clk edge.
   task automatic read_across_core_reset(bit acknowledged, int restart);
     logic [31:0] data;
     int          acks_before;
@@ -1693,7 +1865,9 @@ module render_engine_tb;
       if (cfg_ack || acknowledges != acks_before)
         report_error("the read was acknowledged before the core reset could fall");
     end
-    core_reset_pulse(5.0 * 2.0 * REG_HALF_NS + 3.3, restart);
+    assert_between_edges();
+    core_reset_pulse(5.0 * 2.0 * REG_HALF_NS + 3.3, restart,
+                     $sformatf("core reset in a read of CTRL with cfg_ack %0b", cfg_ack));
     finish_request(CTRL, data);
     if (data != 32'h0)
       report_error($sformatf("the read served after the core reset returned 0x%08h, expected the reset value 0", data));
@@ -1712,13 +1886,11 @@ module render_engine_tb;
 
     // reset before the acknowledge reaches the port, in mid-brick
     read_across_core_reset(1'b0, 1);
-    report_core_fall();
     set_up_after_core_reset(-1, "STATUS after the core reset");
 
     // reset with cfg_ack high
     write_register(CTRL, 32'h0000_0001);
     read_across_core_reset(1'b1, 1);
-    report_core_fall();
     set_up_after_core_reset(-1, "STATUS after the second core reset");
 
     write_case_registers(1);
@@ -1882,12 +2054,18 @@ module render_engine_tb;
   // Resets at random phases
   // ---------------------------------------------------------------------------
   // Each reset falls a random fraction of a period after an edge of its own
-  // clock and lasts up to 'periods' more whole periods.
+  // clock and lasts up to 'periods' more whole periods. The fraction is at
+  // most 0.70, which leaves at least 250 ps to the next edge at either clk
+  // period, so every assertion is clear of an edge.
+  function automatic real assertion_phase();
+    return 0.02 + 0.68 * real'(draw(RESET_DRAW) % 1000) / 1000.0;
+  endfunction
+
   function automatic real random_fraction();
     return 0.02 + 0.96 * real'(draw(RESET_DRAW) % 1000) / 1000.0;
   endfunction
 
-  // The release also falls clear of an edge, at a random phase of its own
+  // The release falls at a random phase of its own
   function automatic real random_length(real period, real phase, int periods);
     real release_phase;
     real length;
@@ -1896,6 +2074,21 @@ module render_engine_tb;
     if (length < 0.2)
       length += 1.0;
     return period * length;
+  endfunction
+
+  // After the release the inputs discard, with both readies high
+  task automatic expect_discard_readies();
+    repeat (6) @(posedge clk);
+    @(negedge clk);
+    if (!voxel_tready || !acc_in_tready)
+      report_error($sformatf("%s: voxel_tready %0b acc_in_tready %0b, expected both high in discard",
+                             "six edges after the core reset's release", voxel_tready, acc_in_tready));
+  endtask
+
+  function automatic void abandon_up_to(int b);
+    for (int k = epoch_first_brick; k <= b; k++)
+      if (brick_out_done[k] == NEVER)
+        brick_abandoned[k] = 1'b1;
   endfunction
 
   // A core reset while brick 'b' streams its voxels ('part' 0), loads ('part'
@@ -1925,37 +2118,120 @@ module render_engine_tb;
         where = $sformatf("at acc_out beat %0d", acc_out_next - brick_out_first[b]);
       end
     endcase
-    phase  = random_fraction();
+    phase  = assertion_phase();
     length = random_length(clk_period, phase, periods);
     @(posedge clk);
     #(phase * clk_period);
-    for (int k = epoch_first_brick; k <= b; k++)
-      if (brick_out_done[k] == NEVER)
-        brick_abandoned[k] = 1'b1;
-    $display("core reset in brick %0d %s, %0.2f of a period after an edge, for %0.2f ns", b, where, phase, length);
-    core_reset_pulse(length, b + 1);
-
-    // the readies of discard follow the fourth edge after the release
-    repeat (6) @(posedge clk);
-    @(negedge clk);
-    report_core_fall();
-    // A port that the stream holds high falls after edge 2 or 3. With two
-    // lanes voxel_tready also falls after edge 1 by its own pace.
-    if (part == 0 && voxel_fell >= 0 && voxel_fell < (LANES == 2 ? 1 : 2))
-      report_error($sformatf("voxel_tready fell after edge %0d of a core reset in mid-slice, expected edge 2 or 3",
-                             voxel_fell));
-    if (part == 1 && acc_in_fell >= 0 && acc_in_fell < 2)
-      report_error($sformatf("acc_in_tready fell after edge %0d of a core reset in mid-load, expected edge 2 or 3",
-                             acc_in_fell));
-    if (part == 2 && acc_out_fell >= 0 && acc_out_fell < 2)
-      report_error($sformatf("acc_out_tvalid fell after edge %0d of a core reset in mid-drain, expected edge 2 or 3",
-                             acc_out_fell));
-    if (!voxel_tready || !acc_in_tready)
-      report_error($sformatf("%s: voxel_tready %0b acc_in_tready %0b, expected both high in discard",
-                             "six edges after the core reset's release", voxel_tready, acc_in_tready));
+    abandon_up_to(b);
+    core_reset_pulse(length, b + 1,
+                     $sformatf("core reset in brick %0d %s, %0.2f of a period after an edge, for %0.2f ns", b, where,
+                               phase, length));
+    expect_discard_readies();
     set_up_after_core_reset(brick_case[b], "first access after a core reset at a random phase");
     view_case = -1;
   endtask
+
+  // A core reset one cycle before acc_in_tready falls by flow control, while
+  // an acc_in beat of brick 'b' waits behind the drain of brick b - 1, which a
+  // slow acc_out holds back. The scout pass finds that fall, and every later
+  // pass asserts the reset 0.37 of a period after the edge before it, so that
+  // the fall comes at edge 1. A second core reset follows in discard, where
+  // both readies are high.
+  longint load_stall_cycle  = NEVER;
+  int     load_stall_brick  = 0;
+  int     load_stall_beat   = 0;
+  int     load_stall_drain  = 0;
+  int     load_stall_reset  = -1;
+
+  task automatic scout_load_stall(int b);
+    logic was_ready;
+    int   taken;
+    int   drained;
+
+    wait (acc_in_next > brick_in_first[b]);
+    @(negedge clk);
+    was_ready = acc_in_tready;
+    forever begin
+      @(negedge clk);
+      taken   = acc_in_next - brick_in_first[b];
+      drained = acc_out_next - brick_out_first[b - 1];
+      if (was_ready && !acc_in_tready && acc_in_tvalid && taken < BRICK_BEATS - 2 && brick_first_out[b - 1] != NEVER
+          && brick_out_done[b - 1] == NEVER && taken >= drained) begin
+        load_stall_cycle = cycle;
+        load_stall_brick = b;
+        load_stall_beat  = taken;
+        load_stall_drain = drained;
+        $display("scout: acc_in_tready falls by flow control at clk cycle %0d, %s %0d of brick %0d, %s %0d of brick %0d",
+                 cycle, "with acc_in beats taken", taken, b, "behind the drain at acc_out beat", drained, b - 1);
+        return;
+      end
+      if (taken >= BRICK_BEATS - 2) begin
+        abort_run($sformatf("scout: acc_in_tready never fell behind the drain of brick %0d in the load of brick %0d",
+                            b - 1, b));
+        return;
+      end
+      was_ready = acc_in_tready;
+    end
+  endtask
+
+  task automatic core_reset_at_load_stall(int b);
+    // the scout pass ends at the fall
+    if (pass_kind == SCOUT_PASS) begin
+      scout_load_stall(b);
+      pass_ended = 1'b1;
+      wait (!pass_ended);
+    end
+    if (load_stall_cycle == NEVER || cycle >= load_stall_cycle - 1) begin
+      abort_run($sformatf("no place for the core reset at the load stall of brick %0d", b));
+      return;
+    end
+
+    wait (cycle == load_stall_cycle - 1);
+    #(0.37 * clk_period);
+    abandon_up_to(b);
+    load_stall_reset = reset_count;
+    core_reset_pulse(6.3 * clk_period, b + 1,
+                     $sformatf("core reset in brick %0d at acc_in beat %0d, 0.37 of a period before clk cycle %0d",
+                               b, acc_in_next - brick_in_first[b], load_stall_cycle));
+    expect_discard_readies();
+
+    wait (!core_window && !core_reg_window);
+    @(posedge clk);
+    #(0.37 * clk_period);
+    core_reset_pulse(4.6 * clk_period, b + 1, "core reset in discard, with voxel_tready and acc_in_tready high");
+    expect_discard_readies();
+    set_up_after_core_reset(brick_case[b], "first access after the core resets at the load stall and in discard");
+    view_case = -1;
+  endtask
+
+  // The fall at the load stall is the block's own, seen with the reset and
+  // without it
+  function automatic void judge_load_stall();
+    logic [1:0] seen;
+    logic [1:0] alone;
+    int         k;
+    k     = load_stall_reset;
+    seen  = {acc_in_reset_checker.seen_with_reset(k, 1), acc_in_reset_checker.seen_with_reset(k, 0)};
+    alone = {acc_in_reset_checker.high_without_reset(k, 1), acc_in_reset_checker.high_without_reset(k, 0)};
+    if (seen !== 2'b01 || alone !== 2'b01) begin
+      report_error($sformatf("%s %0d: acc_in_tready %b then %b with the reset and %b then %b without it, %s", "reset", k,
+                             seen[0], seen[1], alone[0], alone[1], "expected high before edge 1 and low after it"));
+      return;
+    end
+    $display("load stall: acc_in_tready fell after edge 1 of reset %0d by flow control, as in its rehearsal %s",
+             k, $sformatf("without the reset, while acc_in beat %0d of brick %0d waited behind the drain of brick %0d at acc_out beat %0d",
+                          load_stall_beat, load_stall_brick, load_stall_brick - 1, load_stall_drain));
+  endfunction
+
+  // Each gated port must be high after edge 1 without the reset in some
+  // reset of the run, or a port gated one edge early would pass.
+  function automatic void judge_reset_phases();
+    string names [4] = '{"voxel_tready", "acc_in_tready", "acc_out_tvalid", "cfg_ack"};
+    judge_load_stall();
+    for (int p = 0; p < 4; p++)
+      if (high_after_first[p] == 0)
+        report_error($sformatf("no reset of the run met %s high after edge 1 without the reset", names[p]));
+  endfunction
 
   // A register-domain reset at a random phase of a STATUS read, while brick
   // 'b' streams. The brick is not disturbed.
@@ -1966,25 +2242,25 @@ module render_engine_tb;
 
     wait (voxel_next >= brick_voxel_first[b] + 100);
     edges  = int'(draw(RESET_DRAW) % (ack_edges_min + 2));
-    phase  = random_fraction();
+    phase  = assertion_phase();
     length = random_length(2.0 * REG_HALF_NS, phase, periods);
     raise_request(1'b0, STATUS, 32'h0);
     repeat (edges) @(posedge reg_clk);
     #(phase * 2.0 * REG_HALF_NS);
-    $display("register-domain reset %0d reg_clk edges into a read with cfg_ack %0b, %0.2f of a period %s, for %0.2f ns",
-             edges, cfg_ack, phase, "after an edge", length);
-    reg_rst_n = 1'b0;
-    cfg_req   = 1'b0;
+    assert_reset(1'b0, $sformatf("register-domain reset %0d reg_clk edges into a read with cfg_ack %0b, %s, for %0.2f ns",
+                                 edges, cfg_ack, $sformatf("%0.2f of a period after an edge", phase), length));
+    cfg_req = 1'b0;
     #(length);
-    reg_rst_n = 1'b1;
-    $display("register-domain reset: cfg_ack %s", fall_text(ack_fell));
+    release_reset(1'b0);
 
     expect_status(32'h0000_03f0, 32'h0, "first access after a register-domain reset");
     wait_for_drain(b);
   endtask
 
-  // The last core reset and the first register-domain reset last less than
-  // two periods.
+  // Episode 0 holds the core resets at random phases, episode 1 the core
+  // resets at the load stall and in discard, and episode 2 the
+  // register-domain resets. The last random core reset and the first
+  // register-domain reset last less than two periods.
   task automatic run_reset_phases();
     int parts   [4] = '{0, 1, 2, 0};
     int periods [4] = '{20, 20, 20, 1};
@@ -1994,25 +2270,111 @@ module render_engine_tb;
     write_case_registers(0);
     calibrate_acknowledge();
 
-    // core resets, each after a clean brick
-    for (int k = 0; k < 4; k++) begin
-      push_bricks(2 * k, 2 * k + 1);
-      core_reset_at_random(2 * k + 1, parts[k], periods[k]);
-    end
-
-    // register-domain resets
-    for (int b = 8; b < 11; b++) begin
-      push_bricks(b, b);
-      register_reset_at_random(b, b == 8 ? 1 : 20);
-    end
-    check_idle_status(10, 3);
+    case (episode)
+      0: begin
+        for (int k = 0; k < 4; k++) begin
+          push_bricks(2 * k, 2 * k + 1);
+          core_reset_at_random(2 * k + 1, parts[k], periods[k]);
+        end
+      end
+      1: begin
+        gap_percent[ACC_OUT_STREAM] = 60;
+        push_bricks(0, 1);
+        core_reset_at_load_stall(1);
+        gap_percent[ACC_OUT_STREAM] = 30;
+        push_bricks(2, 2);
+        wait_for_drain(2);
+        check_idle_status(2, 1);
+      end
+      default: begin
+        for (int b = 0; b < 3; b++) begin
+          push_bricks(b, b);
+          register_reset_at_random(b, b == 0 ? 1 : 20);
+        end
+        check_idle_status(2, 3);
+      end
+    endcase
   endtask
 
   // ---------------------------------------------------------------------------
   // Main sequence
   // ---------------------------------------------------------------------------
-  initial begin : main
-    int unsigned seed;
+  // Every pass starts from the same state of the bench and its inputs
+  int unsigned seed = 1;
+
+  function automatic void begin_pass(int kind, int rehearsed, int first_index);
+    pass_number++;
+    pass_kind       = kind;
+    rehearsed_reset = rehearsed;
+    pass_ended      = 1'b0;
+    unjudged        = 1'b0;
+    judged          = kind == FULL_PASS;
+    quiet           = kind != FULL_PASS;
+    rehearsing      = 1'b0;
+    reset_index     = first_index;
+    reset_count     = first_index;
+
+    cycle     = 0;
+    run_start = 0;
+    watchdog  = 400000;
+    armed     = 1'b0;
+
+    beats_compared = 0;
+    beats_checked  = 0;
+    for (int s = 0; s < 4; s++) begin
+      random_state[s] = 32'h9e37_79b9 * (seed + 1) + 32'h7f4a_7c15 * (s + 1) + 32'h85eb_ca6b * episode;
+      gap_percent[s]  = 0;
+      gap_left[s]     = 0;
+    end
+
+    write_total   = 0;
+    case_total    = 0;
+    voxel_total   = 0;
+    ray_in_total  = 0;
+    ray_out_total = 0;
+    brick_total   = 0;
+    plan_total    = 0;
+
+    voxel_next         = 0;
+    voxel_stop         = MAX_VOXELS;
+    voxel_enable       = 1'b0;
+    sources_hold_beats = 1'b0;
+    discard_expected   = 1'b0;
+    discard_confirmed  = 1'b0;
+    voxel_accepted     = 0;
+    first_accept_cycle = NEVER;
+    last_out_cycle     = NEVER;
+    epoch_first_brick  = 0;
+    bricks_drained     = 0;
+    framing_accept     = NEVER;
+    framing_ends       = 1'b0;
+    framing_brick      = 0;
+    previous_accept    = NEVER;
+    acc_in_next        = 0;
+    acc_in_stop        = MAX_RAYS;
+    acc_in_enable      = 1'b0;
+    acc_in_valid_seen  = 1'b0;
+    acc_out_next       = 0;
+    acc_out_in_brick   = 0;
+    abandoned_beats    = 0;
+    check_stalls       = 1'b0;
+    ready_before       = 1'b0;
+    discard_reported   = 1'b0;
+
+    ack_edges     = 0;
+    ack_edges_min = 0;
+    sampled_ack   = 1'b0;
+    sampled_rdata = 32'h0;
+    host_write    = 1'b0;
+    host_address  = 8'h0;
+    host_wdata    = 32'h0;
+    host_rdata    = 32'h0;
+    host_issued   = 0;
+    host_served   = 0;
+    view_case     = -1;
+    irq_override  = -1;
+    next_sequence = 1;
+    last_accepted = 0;
 
     cfg_req        = 1'b0;
     cfg_write      = 1'b0;
@@ -2030,25 +2392,12 @@ module render_engine_tb;
     scan_in        = 16'h0;
     rst_n          = 1'b1;
     reg_rst_n      = 1'b1;
+    core_reset     = 1'b0;
+    reg_reset      = 1'b0;
+    port_history   = '0;
+  endfunction
 
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    if (!$value$plusargs("period_ns=%f", clk_period))
-      clk_period = 1.0;
-    // tests/cases/bench_bad holds the threshold and saturation cases with one
-    // bit of one expected threshold ray inverted, and +test=threshold
-    // +cases=tests/cases/bench_bad must end in BENCH FAIL on that ray alone.
-    if (!$value$plusargs("cases=%s", cases_root))
-      cases_root = "tests/cases";
-    recovery_checks = test_name inside {"core_reset", "reg_reset", "core_reset_cfg", "framing", "reset_phases"};
-    for (int s = 0; s < 4; s++) begin
-      random_state[s] = 32'h9e37_79b9 * (seed + 1) + 32'h7f4a_7c15 * (s + 1);
-      gap_percent[s]  = 0;
-      gap_left[s]     = 0;
-    end
-
+  task automatic scenario();
     // Every set-up leaves the discard of the reset with CTRL.resume. Runs that
     // test recovery also check that the discard was there.
     power_on_reset();
@@ -2093,7 +2442,7 @@ module render_engine_tb;
                           for (int k = 0; k < 4; k++) plan_case("small_load");
                           plan_case("small");
                         end
-      "reset_phases":   for (int k = 0; k < 11; k++) plan_case("small_load");
+      "reset_phases":   for (int k = 0; k < (episode == 0 ? 8 : 3); k++) plan_case("small_load");
       "reg_reset":      for (int k = 0; k < 3; k++) plan_case("small");
       "core_reset_cfg": for (int k = 0; k < 2; k++) plan_case("small");
       "framing":        begin
@@ -2124,6 +2473,91 @@ module render_engine_tb;
       "backpressure":   run_backpressure();
       default:          run_timed_cases();
     endcase
+  endtask
+
+  // The clocks stop for 20 ns between passes, long enough for a reg_clk
+  // half period, and start again together.
+  task automatic run_pass(int kind, int rehearsed, int first_index);
+    clocks_running = 1'b0;
+    #20;
+    begin_pass(kind, rehearsed, first_index);
+    pass_origin    = $realtime;
+    clocks_running = 1'b1;
+    fork
+      begin
+        scenario();
+        pass_ended = 1'b1;
+      end
+      host_loop();
+    join_none
+    wait (pass_ended);
+    disable fork;
+  endtask
+
+  function automatic bit scout_needed();
+    return test_name == "reset_phases" && episode == 1;
+  endfunction
+
+  int episode_total  = 1;
+  int episode_resets = 0;
+  int episode_first  = 0;
+  int stage          = 0;
+
+  initial begin : main
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 1.0;
+    // tests/cases/bench_bad holds the threshold and saturation cases with one
+    // bit of one expected threshold ray inverted, and +test=threshold
+    // +cases=tests/cases/bench_bad must end in BENCH FAIL on that ray alone.
+    if (!$value$plusargs("cases=%s", cases_root))
+      cases_root = "tests/cases";
+    recovery_checks = test_name inside {"core_reset", "reg_reset", "core_reset_cfg", "framing", "reset_phases"};
+
+    // Each episode has its full pass, then one rehearsal for each of its
+    // resets, and the episode at the load stall a scout pass first. run_pass
+    // is called from one place, since every call inlines the whole scenario.
+    episode_total = test_name == "reset_phases" ? 3 : 1;
+    episode_first = 0;
+    stage         = scout_needed() ? -1 : 0;
+    while (episode < episode_total && !aborting) begin
+      run_pass(stage < 0 ? SCOUT_PASS : stage == 0 ? FULL_PASS : REHEARSAL_PASS, episode_first + stage - 1, episode_first);
+      if (stage < 0 && load_stall_cycle == NEVER)
+        abort_run("the scout pass found no load stall");
+      if (stage == 0) begin
+        add_full_figures();
+        episode_resets = reset_count - episode_first;
+        if (error_total() > 0) begin
+          if (reset_count > 0)
+            $display("resets not rehearsed, since the run has failed");
+          break;
+        end
+      end
+      stage++;
+      if (stage > episode_resets) begin
+        episode_first += episode_resets;
+        reset_total    = episode_first;
+        episode++;
+        stage = scout_needed() ? -1 : 0;
+      end
+    end
+    full_done      = 1'b1;
+    clocks_running = 1'b0;
+    quiet          = 1'b0;
+
+    // verdicts, once every reset has its rehearsal
+    if (episode == episode_total && reset_total > 0 && error_total() == 0 && !aborting) begin
+      judge_resets();
+      if (test_name == "reset_phases")
+        judge_reset_phases();
+
+      // the checkers' error counts reach error_total() after an update
+      #1;
+    end
     finish_run();
   end
 
