@@ -146,6 +146,27 @@ names  = ["acc_out_tdata[63]", "acc_out_tdata[62]", "acc_out_tdata[61]", "acc_ou
 reason = "bits 63 to 49 of each ray word are zero on output"
 
 # ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+# Each gates one port by the first retiming flop, so that it falls one edge
+# early, after edge 1 of the reset.
+[[fault]]
+patch = "tests/cases/faults/early_gate_voxel_tready.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/early_gate_acc_in_tready.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/early_gate_acc_out_tvalid.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/early_gate_cfg_ack.patch"
+fails = "bench"
+
+# ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
 # The GDS, netlist and SPEF are committed as checksums only, and the GDS and
