@@ -508,7 +508,10 @@ raised then is served once, against reset values. The engine is then in discard
 A reg_clk reset returns the register port front end to idle with cfg_ack low. A
 write whose request has already crossed to clk is performed but not acknowledged. The
 host retries it after the reset. A repeated descriptor push is then refused by its
-sequence number, so each brick is cast once.
+sequence number, so each brick is cast once. An acknowledge already on its way can
+still rise at edge 1 of the reset, as section 8.1 allows, and falls at edge 2, so the
+host must ignore cfg_ack from the assertion of reg_rst_n until the domain leaves
+reset.
 
 8.4 Test
 --------
