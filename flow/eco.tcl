@@ -553,8 +553,83 @@ proc failed_nets {log} {
     return $nets
 }
 
+# The router takes the held wires for fixed shapes and misses the corner
+# spacing between them and its own, which left two M2 markers at sign-off on
+# run 17's first 1.1 GHz database. Once a round routes clean, the tiles that
+# the changed nets cross are therefore checked with every wire given back,
+# and the nets of each marker that names a changed net are routed again in
+# the next round. The check also marks shapes of release 1.1's routed
+# database that sign-off passes, and a check of the whole block at once
+# needed over 40 GB, so it keeps to 40 um tiles and to the changed nets.
+proc net_box {net} {
+    set boxes {}
+    foreach iterm [$net getITerms] { lappend boxes [[$iterm getInst] getBBox] }
+    foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] { lappend boxes [$pin getBBox] }
+    }
+    if {[llength $boxes] == 0} { return {} }
+    set left   [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+    set bottom [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+    set right  [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+    set top    [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+    return [list $left $bottom $right $top]
+}
+
+proc check_changed {report} {
+    global block changed
+    set unit   [$block getDbUnitsPerMicron]
+    set tile   [expr {40 * $unit}]
+    set margin [expr {2 * $unit}]
+    set die    [$block getDieArea]
+    set tiles  [dict create]
+    dict for {name net} $changed {
+        set box [net_box $net]
+        if {[llength $box] == 0} continue
+        lassign $box left bottom right top
+        for {set x [expr {($left - $margin) / $tile}]} {$x <= ($right + $margin) / $tile} {incr x} {
+            for {set y [expr {($bottom - $margin) / $tile}]} {$y <= ($top + $margin) / $tile} {incr y} {
+                dict set tiles "$x $y" 1
+            }
+        }
+    }
+
+    set markers {}
+    foreach key [dict keys $tiles] {
+        lassign $key x y
+        set box [list [expr {max([$die xMin], $x * $tile - $margin)}] [expr {max([$die yMin], $y * $tile - $margin)}] \
+                      [expr {min([$die xMax], ($x + 1) * $tile + $margin)}] [expr {min([$die yMax], ($y + 1) * $tile + $margin)}]]
+        set file $report.tile
+        file delete -force $file
+        drt::check_drc -box $box -output_file $file
+        if {![file exists $file]} continue
+        set stream [open $file]
+        set text [read $stream]
+        close $stream
+        foreach marker [regexp -all -inline {violation type:[^\n]*\n[^\n]*srcs:[^\n]*\n[^\n]*\n} $text] {
+            if {$marker in $markers} continue
+            foreach {all name} [regexp -all -inline {net:(\S+)} $marker] {
+                set net [$block findNet $name]
+                if {$net eq "NULL"} { set net [$block findNet [regsub -all {\\(.)} $name {\1}]] }
+                if {$net ne "NULL" && [dict exists $changed [$net getName]]} {
+                    lappend markers $marker
+                    break
+                }
+            }
+        }
+        file delete -force $file
+    }
+    foreach category [$block getMarkerCategories] { odb::dbMarkerCategory_destroy $category }
+
+    set stream [open $report w]
+    puts -nonewline $stream [join $markers ""]
+    close $stream
+    puts "eco: [dict size $tiles] tiles checked, [llength $markers] markers on changed nets"
+    return [llength $markers]
+}
+
 set rounds 0
 set report $::env(FLOW_DIR)/reports/5_3_eco_drc.rpt
+set check  $::env(FLOW_DIR)/reports/5_3_eco_check.rpt
 while 1 {
     incr rounds
     drop_guides
@@ -574,15 +649,21 @@ while 1 {
     } else {
         set violations [count_violations $report]
         puts "eco: route round $rounds, $violations routing violations"
-        if {$violations == 0} break
+        set faults_report $report
+        if {$violations == 0} {
+            set violations [check_changed $check]
+            puts "eco: route round $rounds, $violations violations in the check of the changed nets"
+            if {$violations == 0} break
+            set faults_report $check
+        }
         # A round that leaves exactly the faults of the one before gains
         # nothing.
-        set file [open $report]
+        set file [open $faults_report]
         set faults [read $file]
         close $file
         if {[info exists last_faults] && $faults eq $last_faults} break
         set last_faults $faults
-        set again [marked_nets $report]
+        set again [marked_nets $faults_report]
     }
     if {$rounds == 4} break
 
