@@ -557,10 +557,12 @@ proc failed_nets {log} {
 # spacing between them and its own, which left two M2 markers at sign-off on
 # run 17's first 1.1 GHz database. Once a round routes clean, the tiles that
 # the changed nets cross are therefore checked with every wire given back,
-# and the nets of each marker that names a changed net are routed again in
-# the next round. The check also marks shapes of release 1.1's routed
-# database that sign-off passes, and a check of the whole block at once
-# needed over 40 GB, so it keeps to 40 um tiles and to the changed nets.
+# and the nets of each marker between a changed net and another are routed
+# again in the next round. The router sees every wire of a net that it
+# routes, so a marker of one net alone is not its miss, and the check marks
+# such shapes on release 1.1's routed database too, which sign-off passes. A
+# check of the whole block at once needed over 40 GB, so it keeps to 40 um
+# tiles and to the changed nets.
 proc net_box {net} {
     set boxes {}
     foreach iterm [$net getITerms] { lappend boxes [[$iterm getInst] getBBox] }
@@ -606,8 +608,9 @@ proc check_changed {report} {
         set text [read $stream]
         close $stream
         foreach marker [regexp -all -inline {violation type:[^\n]*\n[^\n]*srcs:[^\n]*\n[^\n]*\n} $text] {
-            if {$marker in $markers} continue
-            foreach {all name} [regexp -all -inline {net:(\S+)} $marker] {
+            set names [lsort -unique [lmap {all name} [regexp -all -inline {net:(\S+)} $marker] { set name }]]
+            if {$marker in $markers || [llength $names] < 2} continue
+            foreach name $names {
                 set net [$block findNet $name]
                 if {$net eq "NULL"} { set net [$block findNet [regsub -all {\\(.)} $name {\1}]] }
                 if {$net ne "NULL" && [dict exists $changed [$net getName]]} {
