@@ -473,9 +473,10 @@ proc drop_guides {} {
     }
 }
 
-proc restore_guides {} {
+proc restore_guides {{names {}}} {
     global block saved_guides
     dict for {name guides} $saved_guides {
+        if {[llength $names] > 0 && $name ni $names} continue
         set net [$block findNet $name]
         if {$net eq "NULL" || [llength [$net getGuides]] > 0} continue
         foreach entry $guides {
@@ -677,6 +678,10 @@ while 1 {
         dict set changed $name $net
     }
     global_route -end_incremental
+
+    # The incremental global route gives no guides to a clock net, so one that
+    # a marker names takes back its own.
+    restore_guides [dict keys $again]
 }
 if {$failed} { error "eco: detailed route failed: $message" }
 set open [unrouted_nets $changed]
