@@ -7,10 +7,10 @@ hardened flat on ASAP7. It adds a 1.1 GHz speed grade, render_engine_1100, besid
 1.0 GHz grade, render_engine, which it keeps as released in 1.0.1. Section 1 gives
 release 1.1, section 2 the notes of release 1.0.1 and section 3 those of release 1.0.
 
-1 Release 1.1
+2 Release 1.1
 =============
 
-1.1 Release
+2.1 Release
 -----------
 
 Release 1.1 is built from commit 48fd6d2, whose VERSION file reads 1.1. Each grade was
@@ -48,7 +48,7 @@ The repository keeps no tags, so these notes name the run commit. The commit tha
 these notes, the two runs' records and the release builds' checksums changes nothing
 that a stage or a check reads.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 ==================  ==================================================  ==================================
@@ -73,7 +73,7 @@ pictures and every committed view are release 1.0.1's byte for byte, and its sig
 figures equal runs/signoff.csv (the record check passed 19 of 19 items). Only the GDS
 and SPEF checksums in handoff/render_engine.sha256 change, as their date stamps.
 
-1.3 The 1.1 GHz grade
+2.3 The 1.1 GHz grade
 ---------------------
 
 At 909 ps the 1.0 GHz flow reached global route with a worst setup slack of -0.2 ps and
@@ -104,7 +104,7 @@ measurement and not a change. SLVT on the critical cones, a faster mapping of th
 units, flop resizing and a lower cloning limit were weighed on the global route's paths
 and not needed (Run 13: the 1.1 GHz grade with its own repair margin, section 2).
 
-1.4 Figures
+2.4 Figures
 -----------
 
 ==================================  ==============  ==========================  ==========================
@@ -129,11 +129,11 @@ Both grades start from the frozen outline at 53.88% utilization. The 1.1 GHz gra
 views are in handoff/1100, and the integration notes (section 12) give its clocks and
 figures.
 
-1.5 Open items
+2.5 Open items
 --------------
 
 signoff/pending holds no row of render_engine, so no check of the 1.0 GHz grade is
-waived. The open items of releases 1.0.1 (section 2.4) and 1.0 (section 3.6) stand for
+waived. The open items of releases 1.0.1 (section 3.4) and 1.0 (section 4.6) stand for
 both grades, and these are added:
 
 - render_engine_1100 is not signed off. At 0.909 ns the locked testbench's
@@ -156,10 +156,10 @@ both grades, and these are added:
 - Run 16 repeats run 13's databases, final netlist and views byte for byte on six
   threads. The grade has not been built on another thread count.
 
-2 Release 1.0.1
+3 Release 1.0.1
 ===============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0.1 is built from commit b70fe96, whose VERSION file reads 1.0.1. Its run,
@@ -178,7 +178,7 @@ release bars, with nothing open and no check left out. The repository keeps no t
 so these notes name the run commit. The commit that adds these notes, run 14's record
 and the release build's checksums changes nothing that a stage or a check reads.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 Release 1.0 left three faults for chip integration and the block's next ECO. The
@@ -209,7 +209,7 @@ driver swap, the stage added 12 cells, routed 37 nets in one round with no viola
 left, and passed routing, DRC, LVS, electrical and slack. The release keeps the swap,
 which the stage still writes byte for byte as in release 1.0.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 No figure of the sign-off run moved. Run 14's routed database, ECO database and final
@@ -235,11 +235,11 @@ GDS, SPEF checksums                c688f70e..., 8631404f...    36434caa..., 0178
 The SRAM clock pins read at most 52.8 ps at SS and 31.2 ps at FF, lane 1's slice RAM
 being the slowest at every corner (integration notes, section 4).
 
-2.4 Open items
+3.4 Open items
 --------------
 
 signoff/pending holds no row of this configuration, so no check of the 1.0 GHz block
-is waived. The open items of release 1.0 (section 3.6) stand, less the three that this
+is waived. The open items of release 1.0 (section 4.6) stand, less the three that this
 release closes, and these are added:
 
 - The kit's technology LEF has no OVERLAP layer, so the abstract cannot state the
@@ -251,10 +251,10 @@ release closes, and these are added:
   both.
 - The ECO stage's buffering path has had no whole sign-off run and no hold-only case.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 of render_engine is the two-lane volume ray caster hardened flat on ASAP7
@@ -281,7 +281,7 @@ those of run 09, the closure run that the figures of the README were first taken
 (Run 10: release 1.0 from a clean checkout, section 5). The figures below are the
 release run's.
 
-3.2 Frozen values
+4.2 Frozen values
 -----------------
 
 The RTL of commit 30a19a8 is frozen with two lanes (the block specification, section
@@ -299,7 +299,7 @@ Die area               17,019.53 um2
 Starting utilization   53.88%
 =====================  =====================================================
 
-3.3 Verdict by check
+4.3 Verdict by check
 --------------------
 
 The table gives the verdict of every check in the release run (``--release``). Four
@@ -345,7 +345,7 @@ faults        n/a       0       no project fault is listed
 record        pass      19      main figures equal to runs/signoff.csv
 ============  ========  ======  ==========================================================
 
-3.4 Targets
+4.4 Targets
 -----------
 
 The table compares the targets with the release run's results. Figures that rest on
@@ -384,7 +384,7 @@ Power, 64-cube workload             none                    51.9 mW, SRAMs 30.1 
                                                             (estimate)
 ==================================  ======================  ==========================  ========
 
-3.5 Views delivered
+4.5 Views delivered
 -------------------
 
 The hand-off folder handoff/ holds the views of the release build. Sign-off's rebuilt
@@ -414,7 +414,7 @@ final database. The GDS and SPEF carry the time they were written, so a rebuild
 changes their checksums; the netlist's is the same in run 09 and the release run. The
 integration notes give the pin map, budgets, clocks, resets, scan, power and keep-out.
 
-3.6 Open items
+4.6 Open items
 --------------
 
 signoff/pending is empty, so no check is waived. The list gives what stays open or
