@@ -473,10 +473,9 @@ proc drop_guides {} {
     }
 }
 
-proc restore_guides {{names {}}} {
+proc restore_guides {} {
     global block saved_guides
     dict for {name guides} $saved_guides {
-        if {[llength $names] > 0 && $name ni $names} continue
         set net [$block findNet $name]
         if {$net eq "NULL" || [llength [$net getGuides]] > 0} continue
         foreach entry $guides {
@@ -668,6 +667,14 @@ while 1 {
         if {[info exists last_faults] && $faults eq $last_faults} break
         set last_faults $faults
         set again [marked_nets $faults_report]
+
+        # Clock nets keep their wires, and the incremental global route gives
+        # a clock net no guides to be routed again on (DRT-0218 on restored
+        # ones in the first 1.1 GHz run with the tile check), so only the
+        # other nets of a marker are routed again.
+        dict for {name net} $again {
+            if {[$net getSigType] eq "CLOCK"} { dict unset again $name }
+        }
     }
     if {$rounds == 4} break
 
@@ -679,9 +686,6 @@ while 1 {
     }
     global_route -end_incremental
 
-    # The incremental global route gives no guides to a clock net, so one that
-    # a marker names takes back its own.
-    restore_guides [dict keys $again]
 }
 if {$failed} { error "eco: detailed route failed: $message" }
 set open [unrouted_nets $changed]
