@@ -23,6 +23,10 @@ Findings C1 to C6 come from a review of run 08's reports and pictures, the first
 two-lane pass to GDS. Each is closed by run 09 (runs/09_closure.rst) with the figure
 given in the table.
 
+Findings H1 to H3 come from a review of what release 1.1 delivered, and Q1 to Q5 from
+a review, by reading, of the plan that corrects them in release 1.2. Run 17
+(runs/17_hold_margin.rst) and the corrected testbench cover them.
+
 =====  ========  ===================================================  ===================================================  ===========================================
 ID     Severity  Failing case                                         Fix                                                  Covered by
 =====  ========  ===================================================  ===================================================  ===========================================
@@ -134,4 +138,33 @@ C6     minor     The power figure of 52.1 mW gives 30.1 mW to the     Sign-off's
                                                                       it adds to each instance. The block's power on the   specification's assumption
                                                                       specification's assumption is given beside it, as
                                                                       an estimate.
+H1     serious   Hold at FF is +2.5 ps (1.0 GHz) and +3.8 ps (1.1     The ECO stage repairs hold to a target of 7 ps on    Run 17 and the 1.0 GHz grade's goals check;
+                 GHz) in shift, and a top that times the block flat   the extracted wires, and each grade's configuration  the 1.1 GHz grade's build is open on two
+                 reads its inner hold 4 to 6 ps worse, so the chip's  holds a goal of at least 6 ps of worst hold at
+                 flat timing finds hold misses inside it.             every corner in both modes.                          routing markers (run 17, section 5)
+H2     serious   The testbench fails a fall of acc_in_tready after    Up to edge 2 every port must be what the block       Bench runs reset_phases, core_reset,
+                 edge 1 of a core reset, which the swap's own flow    drives without the reset, learnt by a rehearsal of   core_reset_cfg and reg_reset at 1.0 and
+                 control makes at 909 ps, and excuses every such      each reset, and from edge 2 every gated port must    0.909 ns
+                 fall of voxel_tready at two lanes, so an early port  be low (specification section 8.1). No port or lane
+                 gate passes.                                         count is excused.
+H3     minor     The Makefile sets eight threads for both grades and  Each grade sets its own thread count in its grade    make -n GRADE=1100 signoff (NUM_CORES=6 and
+                 passes them to ORFS on its command line, so make     block (8 and 6), and every stage's input stamp       -j 6 throughout), run 17's stamps
+                 GRADE=1100 signoff routes on eight threads and does  holds it.
+                 not give the released six-thread layout.
+Q1     serious   A bench that holds no port to edge 2 cannot be       Four fault patches gate voxel_tready,                Faults check, 4 of 4 in each configuration;
+                 shown to catch an early gate.                        acc_in_tready, acc_out_tvalid and cfg_ack by the     release 1.1's bench passed the voxel_tready
+                                                                      first retiming flop, in both configurations.         patch
+Q2     serious   Replacing the failing reset case by one that passes  reset_phases keeps the random resets and adds a      Bench run reset_phases at 1.0 and 0.909 ns,
+                 would hide the flow-control fall that the old check  core reset whose edge 1 is the edge at which         its log line for the fall, and gatesim
+                 misread.                                             acc_in_tready falls behind the previous brick's
+                                                                      drain, and fails unless that fall is seen.
+Q3     minor     The ECO stage takes its exit without repair          The entry test reads the stage's hold target.        Run 17: the 1.0 GHz grade repaired from
+                 whenever the worst hold is positive, so the 1.0 GHz                                                       +2.51 ps
+                 grade left the stage at +2.5 ps.
+Q4     minor     The ECO repair's fixed 4 ps margin left +3.8 ps at   The repair reads the same target, and another round  Run 17: two rounds in each grade, +7.01 and
+                 sign-off, and new wires and coupling can read below  follows in a session of its own while the extracted  +7.00 ps in the stage's view
+                 the repair's estimate.                               worst hold stays under it, up to three rounds.
+Q5     minor     A thread count given on the command line is not      As H3, and the README gives the plain command for    As H3
+                 part of the released build, so the released layout   each grade.
+                 cannot be rebuilt from the README's command.
 =====  ========  ===================================================  ===================================================  ===========================================

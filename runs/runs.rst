@@ -6,7 +6,7 @@ render_engine runs
 ===========
 
 The table lists every run of the flow that decided something. Runs 01 to 07 are of the
-four-lane block (eight SRAMs) and runs 08 to 16 of the two-lane block that the project
+four-lane block (eight SRAMs) and runs 08 to 17 of the two-lane block that the project
 builds now. Setup slack is at the slow corner and hold slack at the fast corner, both
 with 5% OCV. Before the clock tree the clocks are ideal. Area is standard cell area
 without the SRAMs for run 01, and OpenROAD's design area with the SRAMs (2,247 um2 for
@@ -57,6 +57,9 @@ Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow
 16   GDS and whole sign-off,     30a19a8     +35.2     0      +3.8      0         0         56,681     9,381
      release 1.1, 1.1 GHz, from
      clean checkout of 48fd6d2
+17   ECO hold target 7 ps,       30a19a8     +16.2     0      +7.0      0         0         56,025     9,317
+     1.0 GHz, GDS and whole
+     sign-off
 ===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
 
 2 Records
@@ -78,3 +81,4 @@ Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow
 - 14_release_101.rst: release 1.0.1, built and signed off from a clean checkout.
 - 15_release_11_1000.rst: release 1.1's 1.0 GHz grade, built and signed off from a clean checkout.
 - 16_release_11_1100.rst: release 1.1's 1.1 GHz grade, built from a clean checkout, sign-off open on one bench item.
+- 17_hold_margin.rst: the ECO stage's hold target of 7 ps in both grades; the 1.0 GHz grade signed off, the 1.1 GHz grade's routing check open.
