@@ -164,10 +164,18 @@ g_lane[0].u_lane/_0066_ at (15.277, 30.609) um, and g_lane[1].u_lane/opacity[2] 
 g_lane[1].u_lane/u_opacity/_0895_ at (119.453, 97.875) um. It is the kind of marker
 that trial c left, and the stage's check of the changed nets' tiles did not report
 either; the marker that it did report, against a clock net, is not among sign-off's,
-which holds nets with a non-default rule to the LEF's spacing. Why the stage's check
-misses these two (whether their tiles were checked, and whether the router's check
-reports corner spacing there) has not been found yet, so the grade is not signed off
-with the hold target, and its views and records were not renewed. Every other check
+which holds nets with a non-default rule to the LEF's spacing. The router's check
+(drt::check_drc on a 10 um box round each marker, one session a database) reports
+both markers on the first round's database (5_3_eco_round1.odb) and on the final one,
+and neither on the routed database 5_2_route.odb, so the first round made them; it
+also reports a third corner-spacing marker, between g_lane[0].u_lane/_1561_ and _1565_
+at (16.80, 31.91) um, on all three, which sign-off passes. The first round checked 14
+of the die's 15 tiles, so the two markers lay in checked tiles, and the stage dropped
+them. Its filter keeps a marker only if one of its nets is among the nets that it
+routed; whether these four nets were routed in the round, or whether their wires
+changed when the held wires were given back after the route, has not been found yet.
+So the grade is not signed off with the hold target, and its views and records were
+not renewed. Every other check
 that had reported when this record was written passed, the slack check among them
 (42 of 42 items). The stage's own view gave +7.00 ps of worst hold after two rounds
 and 215 buffers; sign-off's figures by corner are to be read from a build that
