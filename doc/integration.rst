@@ -170,6 +170,18 @@ clk        1.0 GHz     100 MHz     30 ps setup, 8 ps hold    300 ps setup, 10 ps
 reg_clk    100 MHz     100 MHz     300 ps setup, 10 ps hold  300 ps setup, 10 ps hold
 =========  ==========  ==========  ========================  ========================
 
+Sign-off measures hold over the uncertainties of this table: 8 ps on clk in func, and
+10 ps on reg_clk and in shift. Over them, the 1.0 GHz grade's views in handoff/ (run 17,
+runs/17_hold_margin.rst, at commit 9714b50) leave at least +7.0 ps of worst hold slack
+at SS, TT and FF in both modes, port paths included: +7.00 ps in shift and +7.48 ps in
+func, both at FF. On this kit a chip's flat timing has read a block's inner hold 4 to 6
+ps worse than the block alone (the sign-off tool's notes on closing), which that margin
+covers if the chip times the block with at least the same hold uncertainty; a chip
+with less uncertainty gains the difference and one with more loses it. The 1.1 GHz
+grade's views in handoff/1100/ are still release 1.1's, with +3.8 ps (shift, FF) and
++5.8 ps (func, FF), since its build with the same hold target has not yet passed
+sign-off's routing check (section 12).
+
 clk feeds a balanced tree of BUFx12 leaves, with clock gates (ICG) ahead of most
 register banks, and reg_clk a small tree of its own. Both are routed on M4 to M7. The
 table gives each clock's latency, the mean arrival at its registers' clock pins, with
@@ -513,11 +525,12 @@ grade from a clean checkout, and section 12).
 
 The items below stand open, as far as known.
 
-- Hold at FF is +2.5 ps in the 1.0 GHz grade and +3.8 ps in the 1.1 GHz grade, both in
-  the shift mode inside the block. No chip has timed the block flat with its own
-  netlist and parasitics, and on this kit a block's internal hold has read 4 to 6 ps
-  worse in a top's flat timing than alone (the sign-off tool's notes on closing), so
-  the chip's flat timing may find hold misses inside the block.
+- Hold at FF is +7.0 ps in the 1.0 GHz grade's views since run 17 (section 4), but
+  +3.8 ps in the 1.1 GHz grade's, in the shift mode inside the block. No chip has timed
+  the block flat with its own netlist and parasitics, and on this kit a block's
+  internal hold has read 4 to 6 ps worse in a top's flat timing than alone (the
+  sign-off tool's notes on closing), so the chip's flat timing may find hold misses
+  inside the 1.1 GHz grade.
 
 - The port outputs are undefined at power-up until the second edge of their clock with
   the reset asserted (section 5).
