@@ -489,14 +489,15 @@ def test_beat_packing_round_trip():
 def generated(root, written):
     """Files under root, less the hand-written bad inputs.
 
-    Those are the top-level names ending in _bad that a fresh generation does
-    not write.
+    Those are the top-level names ending in _bad, and the fault patches under
+    faults/, that a fresh generation does not write.
     """
     names = []
     for path in root.rglob("*"):
         name = path.relative_to(root)
         top = name.parts[0]
-        if path.is_file() and (not Path(top).stem.endswith("_bad") or top in written):
+        hand_written = Path(top).stem.endswith("_bad") or top == "faults"
+        if path.is_file() and (not hand_written or top in written):
             names.append(name)
     return sorted(names)
 
