@@ -482,6 +482,13 @@ of ray (9, 8) of the threshold case inverted, for +test=threshold
 +cases=tests/cases/bench_bad. lanes4_bad holds lanes4_small with bit 0 of ray (20, 12)
 inverted. The others are written by hand, and the script of their check describes them.
 
+faults holds RTL patches for the faults of sign-off (signoff/render_engine.toml and
+signoff/render_engine_1100.toml). Each gates one of voxel_tready, acc_in_tready,
+acc_out_tvalid and cfg_ack by the first retiming flop of its reset, so that the port
+falls after edge 1 of a reset instead of edge 2, and the bench must fail on the ports'
+values up to edge 2 (block specification, section 8.1). The patches are written by
+hand, and the model's test leaves them out of its comparison with a fresh generation.
+
 lef_whole_die_bad.lef is the abstract of release 1.0, unchanged, as its views stage
 wrote it (``git show 757d39c:handoff/render_engine.lef``). It obstructs every layer over
 the whole die, the keep-out included, and ``make check-lef-bad`` requires the
