@@ -180,6 +180,84 @@ if {$worst_before >= $hold_target && $slew_after_swap == 0} {
 }
 
 # ---------------------------------------------------------------------------
+# The router's check before the repair
+# ---------------------------------------------------------------------------
+# The router takes the held wires for fixed shapes and misses the corner
+# spacing between them and its own, which left two M2 markers at sign-off on
+# run 17's first 1.1 GHz database. Once a round routes clean, the router's
+# check therefore runs over the whole die with every wire given back, and
+# each marker between two nets that the round's input did not have (the
+# baseline, checked in the same tiles when the session starts) has its nets
+# routed again in the next round. Run 17's stage kept a marker only if it
+# named a net among those routed, and dropped both sign-off markers, which
+# the router's check reports on the first round's database and not on the
+# routed one; a comparison with the input does not depend on which nets a
+# round routed. A marker of one net alone is not the router's miss, since it
+# sees every wire of a net that it routes, and the check marks such shapes
+# on release 1.1's routed database too, which sign-off passes. A check of the
+# whole block at once needed over 40 GB, so it runs in 40 um tiles.
+proc die_tiles {} {
+    global block
+    set unit   [$block getDbUnitsPerMicron]
+    set tile   [expr {40 * $unit}]
+    set margin [expr {2 * $unit}]
+    set die    [$block getDieArea]
+    set boxes  {}
+    for {set x [expr {[$die xMin] / $tile}]} {$x * $tile < [$die xMax]} {incr x} {
+        for {set y [expr {[$die yMin] / $tile}]} {$y * $tile < [$die yMax]} {incr y} {
+            lappend boxes [list [expr {max([$die xMin], $x * $tile - $margin)}] \
+                                [expr {max([$die yMin], $y * $tile - $margin)}] \
+                                [expr {min([$die xMax], ($x + 1) * $tile + $margin)}] \
+                                [expr {min([$die yMax], ($y + 1) * $tile + $margin)}]]
+        }
+    }
+    return $boxes
+}
+
+# Every marker of the router's check over the die, once each. A tile whose
+# check writes no report fails the stage, since a check that did not run
+# would read as a clean one.
+proc check_die {report} {
+    global block
+    set markers [dict create]
+    set tiles   [die_tiles]
+    foreach box $tiles {
+        set file $report.tile
+        file delete -force $file
+        drt::check_drc -box $box -output_file $file
+        if {![file exists $file]} { error "eco: the router's check of tile $box wrote no report" }
+        set stream [open $file]
+        set text [read $stream]
+        close $stream
+        file delete -force $file
+        set found [regexp -all -inline {violation type:[^\n]*\n[^\n]*srcs:[^\n]*\n[^\n]*\n} $text]
+        if {[llength $found] != [regexp -all {violation type:} $text]} {
+            error "eco: the router's check of tile $box wrote a marker that the stage cannot read"
+        }
+        foreach marker $found { dict set markers $marker 1 }
+    }
+    foreach category [$block getMarkerCategories] { odb::dbMarkerCategory_destroy $category }
+    puts "eco: [llength $tiles] tiles checked, [dict size $markers] markers"
+    return [dict keys $markers]
+}
+
+# A net as the router's report names it. The report may give a name with or
+# without the escapes of the database's hierarchical names.
+proc find_net {name} {
+    global block
+    foreach form [list $name [regsub -all {\\(.)} $name {\1}] [regsub -all {([][])} $name {\\\1}]] {
+        set net [$block findNet $form]
+        if {$net ne "NULL"} { return $net }
+    }
+    return "NULL"
+}
+
+# The baseline: the markers of the round's input. The driver swaps above
+# keep every cell's layout, so they leave the routing layers as they were.
+set baseline [dict create]
+foreach marker [check_die $::env(FLOW_DIR)/reports/5_3_eco_baseline.rpt] { dict set baseline $marker 1 }
+
+# ---------------------------------------------------------------------------
 # Hold repair
 # ---------------------------------------------------------------------------
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -532,8 +610,7 @@ proc marked_nets {report} {
     foreach line [split [read $file] \n] {
         if {![regexp {^\s*srcs:} $line]} continue
         foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} { set net [$block findNet [regsub -all {\\(.)} $name {\1}]] }
+            set net [find_net $name]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
         }
     }
@@ -553,81 +630,29 @@ proc failed_nets {log} {
     return $nets
 }
 
-# The router takes the held wires for fixed shapes and misses the corner
-# spacing between them and its own, which left two M2 markers at sign-off on
-# run 17's first 1.1 GHz database. Once a round routes clean, the tiles that
-# the changed nets cross are therefore checked with every wire given back,
-# and the nets of each marker between a changed net and another are routed
-# again in the next round. The router sees every wire of a net that it
-# routes, so a marker of one net alone is not its miss, and the check marks
-# such shapes on release 1.1's routed database too, which sign-off passes. A
-# check of the whole block at once needed over 40 GB, so it keeps to 40 um
-# tiles and to the changed nets.
-proc net_box {net} {
-    set boxes {}
-    foreach iterm [$net getITerms] { lappend boxes [[$iterm getInst] getBBox] }
-    foreach bterm [$net getBTerms] {
-        foreach pin [$bterm getBPins] { lappend boxes [$pin getBBox] }
-    }
-    if {[llength $boxes] == 0} { return {} }
-    set left   [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
-    set bottom [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
-    set right  [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
-    set top    [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
-    return [list $left $bottom $right $top]
+proc marker_nets {marker} {
+    return [lsort -unique [lmap {all name} [regexp -all -inline {net:(\S+)} $marker] { set name }]]
 }
 
-proc check_changed {report} {
-    global block changed
-    set unit   [$block getDbUnitsPerMicron]
-    set tile   [expr {40 * $unit}]
-    set margin [expr {2 * $unit}]
-    set die    [$block getDieArea]
-    set tiles  [dict create]
-    dict for {name net} $changed {
-        set box [net_box $net]
-        if {[llength $box] == 0} continue
-        lassign $box left bottom right top
-        for {set x [expr {($left - $margin) / $tile}]} {$x <= ($right + $margin) / $tile} {incr x} {
-            for {set y [expr {($bottom - $margin) / $tile}]} {$y <= ($top + $margin) / $tile} {incr y} {
-                dict set tiles "$x $y" 1
-            }
+# The markers of a clean round that the baseline lacks and that lie between
+# two nets, written to the report in the router's format, so that the nets
+# that they name are routed again. A net that the stage cannot find fails it.
+proc check_new {report} {
+    global baseline
+    set new {}
+    foreach marker [check_die $report.die] {
+        if {[dict exists $baseline $marker] || [llength [marker_nets $marker]] < 2} continue
+        foreach name [marker_nets $marker] {
+            if {[find_net $name] eq "NULL"} { error "eco: no net $name in the database, named by a marker" }
         }
+        lappend new $marker
     }
-
-    set markers {}
-    foreach key [dict keys $tiles] {
-        lassign $key x y
-        set box [list [expr {max([$die xMin], $x * $tile - $margin)}] [expr {max([$die yMin], $y * $tile - $margin)}] \
-                      [expr {min([$die xMax], ($x + 1) * $tile + $margin)}] [expr {min([$die yMax], ($y + 1) * $tile + $margin)}]]
-        set file $report.tile
-        file delete -force $file
-        drt::check_drc -box $box -output_file $file
-        if {![file exists $file]} continue
-        set stream [open $file]
-        set text [read $stream]
-        close $stream
-        foreach marker [regexp -all -inline {violation type:[^\n]*\n[^\n]*srcs:[^\n]*\n[^\n]*\n} $text] {
-            set names [lsort -unique [lmap {all name} [regexp -all -inline {net:(\S+)} $marker] { set name }]]
-            if {$marker in $markers || [llength $names] < 2} continue
-            foreach name $names {
-                set net [$block findNet $name]
-                if {$net eq "NULL"} { set net [$block findNet [regsub -all {\\(.)} $name {\1}]] }
-                if {$net ne "NULL" && [dict exists $changed [$net getName]]} {
-                    lappend markers $marker
-                    break
-                }
-            }
-        }
-        file delete -force $file
-    }
-    foreach category [$block getMarkerCategories] { odb::dbMarkerCategory_destroy $category }
-
     set stream [open $report w]
-    puts -nonewline $stream [join $markers ""]
+    puts -nonewline $stream [join $new ""]
     close $stream
-    puts "eco: [dict size $tiles] tiles checked, [llength $markers] markers on changed nets"
-    return [llength $markers]
+    puts "eco: [llength $new] markers between two nets that the round's input did not have"
+    foreach marker $new { puts -nonewline "eco: new marker $marker" }
+    return [llength $new]
 }
 
 set rounds 0
@@ -654,8 +679,8 @@ while 1 {
         puts "eco: route round $rounds, $violations routing violations"
         set faults_report $report
         if {$violations == 0} {
-            set violations [check_changed $check]
-            puts "eco: route round $rounds, $violations violations in the check of the changed nets"
+            set violations [check_new $check]
+            puts "eco: route round $rounds, $violations new markers in the check of the die"
             if {$violations == 0} break
             set faults_report $check
         }
