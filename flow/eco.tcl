@@ -194,51 +194,22 @@ if {$worst_before >= $hold_target && $slew_after_swap == 0} {
 # routed one; a comparison with the input does not depend on which nets a
 # round routed. A marker of one net alone is not the router's miss, since it
 # sees every wire of a net that it routes, and the check marks such shapes
-# on release 1.1's routed database too, which sign-off passes. A check of the
-# whole block at once needed over 40 GB, so it runs in 40 um tiles.
-proc die_tiles {} {
-    global block
-    set unit   [$block getDbUnitsPerMicron]
-    set tile   [expr {40 * $unit}]
-    set margin [expr {2 * $unit}]
-    set die    [$block getDieArea]
-    set boxes  {}
-    for {set x [expr {[$die xMin] / $tile}]} {$x * $tile < [$die xMax]} {incr x} {
-        for {set y [expr {[$die yMin] / $tile}]} {$y * $tile < [$die yMax]} {incr y} {
-            lappend boxes [list [expr {max([$die xMin], $x * $tile - $margin)}] \
-                                [expr {max([$die yMin], $y * $tile - $margin)}] \
-                                [expr {min([$die xMax], ($x + 1) * $tile + $margin)}] \
-                                [expr {min([$die yMax], ($y + 1) * $tile + $margin)}]]
-        }
-    }
-    return $boxes
-}
-
-# Every marker of the router's check over the die, once each. A tile whose
-# check writes no report fails the stage, since a check that did not run
-# would read as a clean one.
-proc check_die {report} {
-    global block
-    set markers [dict create]
-    set tiles   [die_tiles]
-    foreach box $tiles {
-        set file $report.tile
-        file delete -force $file
-        drt::check_drc -box $box -output_file $file
-        if {![file exists $file]} { error "eco: the router's check of tile $box wrote no report" }
-        set stream [open $file]
-        set text [read $stream]
-        close $stream
-        file delete -force $file
-        set found [regexp -all -inline {violation type:[^\n]*\n[^\n]*srcs:[^\n]*\n[^\n]*\n} $text]
-        if {[llength $found] != [regexp -all {violation type:} $text]} {
-            error "eco: the router's check of tile $box wrote a marker that the stage cannot read"
-        }
-        foreach marker $found { dict set markers $marker 1 }
-    }
-    foreach category [$block getMarkerCategories] { odb::dbMarkerCategory_destroy $category }
-    puts "eco: [llength $tiles] tiles checked, [dict size $markers] markers"
-    return [dict keys $markers]
+# on release 1.1's routed database too, which sign-off passes. Each check
+# runs on a written database in a session of its own (flow/eco_check.tcl),
+# since the router keeps the design that its check loads, and a later route
+# in the same session would take that stale copy.
+proc check_die {odb report} {
+    set ::env(ECO_CHECK_DB)     $odb
+    set ::env(ECO_CHECK_REPORT) $report
+    file delete -force $report
+    exec [info nameofexecutable] -no_init -no_splash -threads $::env(NUM_CORES) \
+        -exit flow/eco_check.tcl >@ stdout 2>@ stderr
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set markers [regexp -all -inline {violation type:[^\n]*\n[^\n]*srcs:[^\n]*\n[^\n]*\n} $text]
+    if {[llength $markers] != [regexp -all {violation type:} $text]} { error "eco: $report holds a marker that the stage cannot read" }
+    return $markers
 }
 
 # A net as the router's report names it. The report may give a name with or
@@ -252,10 +223,10 @@ proc find_net {name} {
     return "NULL"
 }
 
-# The baseline: the markers of the round's input. The driver swaps above
-# keep every cell's layout, so they leave the routing layers as they were.
+# The baseline: the markers of the round's input, checked in a session of
+# its own (flow/eco_check.tcl) on the input database.
 set baseline [dict create]
-foreach marker [check_die $::env(FLOW_DIR)/reports/5_3_eco_baseline.rpt] { dict set baseline $marker 1 }
+foreach marker [check_die $input $::env(FLOW_DIR)/reports/5_3_eco_baseline.rpt] { dict set baseline $marker 1 }
 
 # ---------------------------------------------------------------------------
 # Hold repair
@@ -640,7 +611,11 @@ proc marker_nets {marker} {
 proc check_new {report} {
     global baseline
     set new {}
-    foreach marker [check_die $report.die] {
+    set checked $::env(FLOW_DIR)/5_3_eco_check.odb
+    write_db $checked
+    set markers [check_die $checked $report.die]
+    file delete -force $checked
+    foreach marker $markers {
         if {[dict exists $baseline $marker] || [llength [marker_nets $marker]] < 2} continue
         foreach name [marker_nets $marker] {
             if {[find_net $name] eq "NULL"} { error "eco: no net $name in the database, named by a marker" }
