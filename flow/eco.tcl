@@ -522,17 +522,21 @@ proc drop_guides {} {
     }
 }
 
+proc restore_net_guides {net guides} {
+    foreach entry $guides {
+        lassign $entry layer via box congested jumper term
+        set guide [odb::dbGuide_create $net $layer $via $box $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $term
+    }
+}
+
 proc restore_guides {} {
     global block saved_guides
     dict for {name guides} $saved_guides {
         set net [$block findNet $name]
         if {$net eq "NULL" || [llength [$net getGuides]] > 0} continue
-        foreach entry $guides {
-            lassign $entry layer via box congested jumper term
-            set guide [odb::dbGuide_create $net $layer $via $box $congested]
-            $guide setIsJumper $jumper
-            $guide setIsConnectedToTerm $term
-        }
+        restore_net_guides $net $guides
     }
 }
 
@@ -685,6 +689,17 @@ while 1 {
         dict set changed $name $net
     }
     global_route -end_incremental
+
+    # The incremental global route gave no new guides to g_lane[0].u_lane/_0066_,
+    # one of the two nets of a corner-spacing marker in run 18's first 1.1 GHz
+    # try, whose pins had not changed. Such a net takes back the guides that
+    # the block's global route gave it, which still join its unchanged pins.
+    dict for {name net} $again {
+        if {[llength [$net getGuides]] > 0} continue
+        if {![dict exists $saved_guides $name]} { error "eco: $name has no guides, new or saved, to route on" }
+        puts "eco: $name has no new guides and takes back its own"
+        restore_net_guides $net [dict get $saved_guides $name]
+    }
 
 }
 if {$failed} { error "eco: detailed route failed: $message" }
