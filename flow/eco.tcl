@@ -531,6 +531,52 @@ proc restore_net_guides {net guides} {
     }
 }
 
+# A box widened to the gcell lines outside it, and one gcell more.
+proc gcell_box {left bottom right top xs ys die} {
+    set i [expr {max(0, [lsearch -integer -bisect $xs $left] - 1)}]
+    set j [expr {max(0, [lsearch -integer -bisect $ys $bottom] - 1)}]
+    set k [lsearch -integer -bisect $xs $right]
+    set l [lsearch -integer -bisect $ys $top]
+    set x2 [expr {$k + 2 < [llength $xs] ? [lindex $xs [expr {$k + 2}]] : [$die xMax]}]
+    set y2 [expr {$l + 2 < [llength $ys] ? [lindex $ys [expr {$l + 2}]] : [$die yMax]}]
+    return [odb::new_Rect [lindex $xs $i] [lindex $ys $j] $x2 $y2]
+}
+
+# Guides of the stage's own for a net that the incremental global route left
+# without any: on M1 and M2 over each pin's gcells and one more all round, so
+# that every access point that the router may choose lies inside, and on M2
+# and M3 over the gcells of the box round all its pins, which joins them.
+# The block's own guides of such a net did not serve: with its pins' access
+# points chosen afresh, three of _0066_'s pins lay outside them (DRT-0215)
+# and the router stopped (DRT-0218) in run 18's second 1.1 GHz try.
+proc own_guides {net} {
+    global block
+    set tech  [ord::get_db_tech]
+    set grid  [$block getGCellGrid]
+    set xs    [lsort -integer [$grid getGridX]]
+    set ys    [lsort -integer [$grid getGridY]]
+    set die   [$block getDieArea]
+    set boxes {}
+    foreach iterm [$net getITerms] { lappend boxes [$iterm getBBox] }
+    foreach bterm [$net getBTerms] { foreach pin [$bterm getBPins] { lappend boxes [$pin getBBox] } }
+    if {[llength $boxes] == 0} { error "eco: [$net getName] has no pins to give guides" }
+
+    set m1 [$tech findLayer M1]
+    set m2 [$tech findLayer M2]
+    set m3 [$tech findLayer M3]
+    foreach box $boxes {
+        set rect [gcell_box [$box xMin] [$box yMin] [$box xMax] [$box yMax] $xs $ys $die]
+        [odb::dbGuide_create $net $m1 $m2 $rect 0] setIsConnectedToTerm 1
+        odb::dbGuide_create $net $m2 $m3 $rect 0
+    }
+    set rect [gcell_box [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] \
+                        [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] \
+                        [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]] \
+                        [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]] $xs $ys $die]
+    odb::dbGuide_create $net $m2 $m3 $rect 0
+    odb::dbGuide_create $net $m3 $m3 $rect 0
+}
+
 proc restore_guides {} {
     global block saved_guides
     dict for {name guides} $saved_guides {
@@ -690,15 +736,14 @@ while 1 {
     }
     global_route -end_incremental
 
-    # The incremental global route gave no new guides to g_lane[0].u_lane/_0066_,
-    # one of the two nets of a corner-spacing marker in run 18's first 1.1 GHz
-    # try, whose pins had not changed. Such a net takes back the guides that
-    # the block's global route gave it, which still join its unchanged pins.
+    # The incremental global route gave no new guides to g_lane[0].u_lane/_0066_
+    # and g_lane[1].u_lane/opacity[2], two nets of the corner-spacing markers
+    # in run 18's first 1.1 GHz try, whose pins had not changed. Such a net
+    # gets guides of the stage's own.
     dict for {name net} $again {
         if {[llength [$net getGuides]] > 0} continue
-        if {![dict exists $saved_guides $name]} { error "eco: $name has no guides, new or saved, to route on" }
-        puts "eco: $name has no new guides and takes back its own"
-        restore_net_guides $net [dict get $saved_guides $name]
+        own_guides $net
+        puts "eco: $name has no new guides and gets [llength [$net getGuides]] of the stage's own"
     }
 
 }
