@@ -146,40 +146,6 @@ set slew_after_swap [sta::max_slew_violation_count]
 puts "eco: [llength [lsort -unique $swapped]] drivers swapped to a faster flavour, $slew_after_swap pins over the slew limit left"
 
 # ---------------------------------------------------------------------------
-# Nothing to repair
-# ---------------------------------------------------------------------------
-if {$worst_before >= $hold_target && $slew_after_swap == 0 && [llength $swapped] > 0} {
-    puts "eco: no hold under the target, 0 buffers added, 0 nets rerouted, [llength [lsort -unique $swapped]] drivers swapped"
-    report_hold after
-    repair_constraints
-    puts [format "eco: worst hold with both modes' paths %.2f ps before, %.2f ps after" $worst_before [worst_hold]]
-    puts "eco: $slew_before pins over the slew limit before, [sta::max_slew_violation_count] after"
-
-    # The swaps are made again on a fresh read of the round's input, so the
-    # stage's database differs from it only in those masters.
-    set script [open $::env(FLOW_DIR)/5_3_eco_swaps.tcl w]
-    puts $script "read_db $input"
-    puts $script "set block \[ord::get_db_block\]"
-    puts $script "set db \[ord::get_db\]"
-    foreach inst [lsort -unique $swapped] {
-        puts $script "\[\$block findInst [list [$inst getName]]\] swapMaster \[\$db findMaster [[$inst getMaster] getName]\]"
-    }
-    puts $script "write_db $::env(FLOW_DIR)/5_3_eco.odb"
-    close $script
-    exec [info nameofexecutable] -no_init -no_splash -exit $::env(FLOW_DIR)/5_3_eco_swaps.tcl >@ stdout 2>@ stderr
-    puts [format "eco: %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
-    exit
-}
-if {$worst_before >= $hold_target && $slew_after_swap == 0} {
-    puts "eco: no hold under the target and no slew miss, 0 buffers added, 0 nets rerouted, [file tail $input] copied through"
-    # The copy keeps the source's time, which make would take for a stale target.
-    file copy -force $input $::env(FLOW_DIR)/5_3_eco.odb
-    file mtime $::env(FLOW_DIR)/5_3_eco.odb [clock seconds]
-    puts [format "eco: %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
-    exit
-}
-
-# ---------------------------------------------------------------------------
 # The router's check before the repair
 # ---------------------------------------------------------------------------
 # The router takes the held wires for fixed shapes and misses the corner
@@ -223,10 +189,74 @@ proc find_net {name} {
     return "NULL"
 }
 
+proc marker_nets {marker} {
+    return [lsort -unique [lmap {all name} [regexp -all -inline {net:(\S+)} $marker] { set name }]]
+}
+
 # The baseline: the markers of the round's input, checked in a session of
 # its own (flow/eco_check.tcl) on the input database.
 set baseline [dict create]
 foreach marker [check_die $input $::env(FLOW_DIR)/reports/5_3_eco_baseline.rpt] { dict set baseline $marker 1 }
+
+# The new markers that the round before left (see the route below) are not
+# part of the baseline, and their nets are routed again in this round.
+set carried [dict create]
+set carried_file $::env(FLOW_DIR)/reports/5_3_eco_carried_round[expr {$round - 1}].rpt
+if {$round > 1 && [file exists $carried_file]} {
+    set stream [open $carried_file]
+    set text [read $stream]
+    close $stream
+    set markers [regexp -all -inline {violation type:[^\n]*\n[^\n]*srcs:[^\n]*\n[^\n]*\n} $text]
+    if {[llength $markers] != [regexp -all {violation type:} $text]} { error "eco: $carried_file holds a marker that the stage cannot read" }
+    foreach marker $markers {
+        if {![dict exists $baseline $marker]} {
+            puts -nonewline "eco: a marker that the round before left is no longer on its database: $marker"
+            continue
+        }
+        dict unset baseline $marker
+        foreach name [marker_nets $marker] {
+            set net [find_net $name]
+            if {$net eq "NULL"} { error "eco: no net $name in the database, named by a marker" }
+            # Clock nets keep their wires (see the route below).
+            if {[$net getSigType] ne "CLOCK"} { dict set carried [$net getName] $net }
+        }
+    }
+    puts "eco: [llength $markers] markers left by the round before, [dict size $carried] of their nets to route again"
+}
+
+# ---------------------------------------------------------------------------
+# Nothing to repair
+# ---------------------------------------------------------------------------
+if {$worst_before >= $hold_target && $slew_after_swap == 0 && [llength $swapped] > 0 && [dict size $carried] == 0} {
+    puts "eco: no hold under the target, 0 buffers added, 0 nets rerouted, [llength [lsort -unique $swapped]] drivers swapped"
+    report_hold after
+    repair_constraints
+    puts [format "eco: worst hold with both modes' paths %.2f ps before, %.2f ps after" $worst_before [worst_hold]]
+    puts "eco: $slew_before pins over the slew limit before, [sta::max_slew_violation_count] after"
+
+    # The swaps are made again on a fresh read of the round's input, so the
+    # stage's database differs from it only in those masters.
+    set script [open $::env(FLOW_DIR)/5_3_eco_swaps.tcl w]
+    puts $script "read_db $input"
+    puts $script "set block \[ord::get_db_block\]"
+    puts $script "set db \[ord::get_db\]"
+    foreach inst [lsort -unique $swapped] {
+        puts $script "\[\$block findInst [list [$inst getName]]\] swapMaster \[\$db findMaster [[$inst getMaster] getName]\]"
+    }
+    puts $script "write_db $::env(FLOW_DIR)/5_3_eco.odb"
+    close $script
+    exec [info nameofexecutable] -no_init -no_splash -exit $::env(FLOW_DIR)/5_3_eco_swaps.tcl >@ stdout 2>@ stderr
+    puts [format "eco: %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+    exit
+}
+if {$worst_before >= $hold_target && $slew_after_swap == 0 && [dict size $carried] == 0} {
+    puts "eco: no hold under the target and no slew miss, 0 buffers added, 0 nets rerouted, [file tail $input] copied through"
+    # The copy keeps the source's time, which make would take for a stale target.
+    file copy -force $input $::env(FLOW_DIR)/5_3_eco.odb
+    file mtime $::env(FLOW_DIR)/5_3_eco.odb [clock seconds]
+    puts [format "eco: %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+    exit
+}
 
 # ---------------------------------------------------------------------------
 # Hold repair
@@ -428,7 +458,22 @@ dict for {name net} $over {
     route_again $net
     dict set changed $name $net
 }
+dict for {name net} $carried {
+    puts "eco: $name is routed again for a marker that the round before left"
+    route_again $net
+    dict set changed $name $net
+}
 global_route -end_incremental
+
+# The incremental global route gave no new guides to g_lane[0].u_lane/_0066_
+# and g_lane[1].u_lane/opacity[2], two nets of the corner-spacing markers in
+# run 18's first 1.1 GHz try, whose pins had not changed. Such a net gets
+# guides of the stage's own.
+dict for {name net} $carried {
+    if {[llength [$net getGuides]] > 0} continue
+    own_guides $net
+    puts "eco: $name has no new guides and gets [llength [$net getGuides]] of the stage's own"
+}
 puts "eco: [llength $new_cells] buffers added, [llength $moved] other cells moved, [llength $resized] resized, [dict size $over] nets over them released, [dict size $changed] nets to route"
 
 # ---------------------------------------------------------------------------
@@ -651,9 +696,6 @@ proc failed_nets {log} {
     return $nets
 }
 
-proc marker_nets {marker} {
-    return [lsort -unique [lmap {all name} [regexp -all -inline {net:(\S+)} $marker] { set name }]]
-}
 
 # The markers of a clean round that the baseline lacks and that lie between
 # two nets, written to the report in the router's format, so that the nets
@@ -681,6 +723,9 @@ proc check_new {report} {
 }
 
 set rounds 0
+set carry 0
+set carry_file $::env(FLOW_DIR)/reports/5_3_eco_carried_round$round.rpt
+file delete -force $carry_file
 set report $::env(FLOW_DIR)/reports/5_3_eco_drc.rpt
 set check  $::env(FLOW_DIR)/reports/5_3_eco_check.rpt
 while 1 {
@@ -704,10 +749,19 @@ while 1 {
         puts "eco: route round $rounds, $violations routing violations"
         set faults_report $report
         if {$violations == 0} {
+            # New markers of the check are left to the next round, which
+            # routes their nets in a session of its own: the router keeps the
+            # design of its last route, and a second route in this session
+            # took that stale copy. With it, both nets of run 18's markers
+            # that had kept their wires in the first route failed the second
+            # with DRT-0218, on the block's own guides as on broad ones.
             set violations [check_new $check]
             puts "eco: route round $rounds, $violations new markers in the check of the die"
-            if {$violations == 0} break
-            set faults_report $check
+            if {$violations > 0} {
+                file copy -force $check $carry_file
+                set carry 1
+            }
+            break
         }
         # A round that leaves exactly the faults of the one before gains
         # nothing.
@@ -736,10 +790,7 @@ while 1 {
     }
     global_route -end_incremental
 
-    # The incremental global route gave no new guides to g_lane[0].u_lane/_0066_
-    # and g_lane[1].u_lane/opacity[2], two nets of the corner-spacing markers
-    # in run 18's first 1.1 GHz try, whose pins had not changed. Such a net
-    # gets guides of the stage's own.
+    # A net without new guides gets guides of the stage's own, as above.
     dict for {name net} $again {
         if {[llength [$net getGuides]] > 0} continue
         own_guides $net
@@ -785,7 +836,7 @@ puts [format "eco: round %d, %.1f min" $round [expr {([clock seconds] - $start) 
 # coupling onto clock nets beside the new wires. Another round then starts in
 # a session of its own on this round's database, as the first did on the
 # routed one.
-if {$worst_after < $hold_target && $round < $repair_rounds} {
+if {($worst_after < $hold_target || $carry) && $round < $repair_rounds} {
     set ::env(ECO_ROUND) [expr {$round + 1}]
     exec [info nameofexecutable] -exit -no_init -no_splash -threads $::env(NUM_CORES) [info script] \
         >@ stdout 2>@ stderr
@@ -793,5 +844,8 @@ if {$worst_after < $hold_target && $round < $repair_rounds} {
 }
 if {$worst_after < $hold_target} {
     puts [format "eco: worst hold %.2f ps stays under the target of %s ps after %d rounds" $worst_after $hold_target $round]
+}
+if {$carry} {
+    puts "eco: $violations new markers of the router's check left after the last round, for sign-off's routing check"
 }
 file rename -force $routed $::env(FLOW_DIR)/5_3_eco.odb
