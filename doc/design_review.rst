@@ -24,8 +24,9 @@ two-lane pass to GDS. Each is closed by run 09 (runs/09_closure.rst) with the fi
 given in the table.
 
 Findings H1 to H3 come from a review of what release 1.1 delivered, and Q1 to Q5 from
-a review, by reading, of the plan that corrects them in release 1.2. Run 17
-(runs/17_hold_margin.rst) and the corrected testbench cover them.
+a review, by reading, of the plan that corrects them in release 1.2. Runs 17 and 18
+(runs/17_hold_margin.rst, runs/18_eco_die_check.rst) and the corrected testbench cover
+them.
 
 =====  ========  ===================================================  ===================================================  ===========================================
 ID     Severity  Failing case                                         Fix                                                  Covered by
@@ -138,10 +139,10 @@ C6     minor     The power figure of 52.1 mW gives 30.1 mW to the     Sign-off's
                                                                       it adds to each instance. The block's power on the   specification's assumption
                                                                       specification's assumption is given beside it, as
                                                                       an estimate.
-H1     serious   Hold at FF is +2.5 ps (1.0 GHz) and +3.8 ps (1.1     The ECO stage repairs hold to a target of 7 ps on    Run 17 and the 1.0 GHz grade's goals check;
-                 GHz) in shift, and a top that times the block flat   the extracted wires, and each grade's configuration  the 1.1 GHz grade's build is open on two
-                 reads its inner hold 4 to 6 ps worse, so the chip's  holds a goal of at least 6 ps of worst hold at
-                 flat timing finds hold misses inside it.             every corner in both modes.                          routing markers (run 17, section 5)
+H1     serious   Hold at FF is +2.5 ps (1.0 GHz) and +3.8 ps (1.1     The ECO stage repairs hold to a target of 7 ps on    Run 18: each grade's goals check in its
+                 GHz) in shift, and a top that times the block flat   the extracted wires, and each grade's configuration  make signoff, 6 of 6 in each grade, and
+                 reads its inner hold 4 to 6 ps worse, so the chip's  holds a goal of at least 6 ps of worst hold at       make hold-endpoints on each final
+                 flat timing finds hold misses inside it.             every corner in both modes.                          database
 H2     serious   The testbench fails a fall of acc_in_tready after    Up to edge 2 every port must be what the block       Bench runs reset_phases, core_reset,
                  edge 1 of a core reset, which the swap's own flow    drives without the reset, learnt by a rehearsal of   core_reset_cfg and reg_reset at 1.0 and
                  control makes at 909 ps, and excuses every such      each reset, and from edge 2 every gated port must    0.909 ns

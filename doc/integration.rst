@@ -13,10 +13,11 @@ on the east edge, and the register port, both clocks, both resets and the scan p
 are on the north edge. Its function and registers are given in the block
 specification, and what is seen at its ports in the interface description.
 
-The block is released as 1.1 in two speed grades of the same RTL and layout plan: the
-1.0 GHz grade, signed off, whose layout is release 1.0's, and the 1.1 GHz grade,
-render_engine_1100, whose sign-off stands open on one testbench item (section 12).
-Sections 1 to 11 give the 1.0 GHz grade. Every
+The block is released as 1.2 in two speed grades of the same RTL and layout plan: the
+1.0 GHz grade and the 1.1 GHz grade, render_engine_1100 (section 12). Release 1.2 keeps
+release 1.1's routed databases and adds hold buffers in the ECO stage, so that each
+grade leaves at least 6 ps of hold at every corner for the chip's flat timing (section
+4). Sections 1 to 11 give the 1.0 GHz grade. Every
 figure in these notes is that of run 09, unless it is a limit. Run 09's database was built at commit 1e89072 from the
 RTL of commit 30a19a8, and its whole sign-off run, at commit 08ee5f3, gave SIGNOFF PASS
 with 29 of 29 checks. Run 10, the release run, built the block again from a clean
@@ -171,16 +172,14 @@ reg_clk    100 MHz     100 MHz     300 ps setup, 10 ps hold  300 ps setup, 10 ps
 =========  ==========  ==========  ========================  ========================
 
 Sign-off measures hold over the uncertainties of this table: 8 ps on clk in func, and
-10 ps on reg_clk and in shift. Over them, the 1.0 GHz grade's views in handoff/ (run 17,
-runs/17_hold_margin.rst, at commit 9714b50) leave at least +7.0 ps of worst hold slack
-at SS, TT and FF in both modes, port paths included: +7.00 ps in shift and +7.48 ps in
-func, both at FF. On this kit a chip's flat timing has read a block's inner hold 4 to 6
+10 ps on reg_clk and in shift. Over them, both grades' views of release 1.2 (run 18,
+runs/18_eco_die_check.rst) leave at least +7.0 ps of worst hold slack at SS, TT and FF
+in both modes, port paths included: in the 1.0 GHz grade (handoff/) +7.00 ps in shift
+and +7.48 ps in func, and in the 1.1 GHz grade (handoff/1100/) +7.00 ps in shift and
++8.26 ps in func, all at FF. On this kit a chip's flat timing has read a block's inner hold 4 to 6
 ps worse than the block alone (the sign-off tool's notes on closing), which that margin
 covers if the chip times the block with at least the same hold uncertainty; a chip
-with less uncertainty gains the difference and one with more loses it. The 1.1 GHz
-grade's views in handoff/1100/ are still release 1.1's, with +3.8 ps (shift, FF) and
-+5.8 ps (func, FF), since its build with the same hold target has not yet passed
-sign-off's routing check (section 12).
+with less uncertainty gains the difference and one with more loses it.
 
 clk feeds a balanced tree of BUFx12 leaves, with clock gates (ICG) ahead of most
 register banks, and reg_clk a small tree of its own. Both are routed on M4 to M7. The
@@ -471,23 +470,28 @@ its pins from outside the edge.
 10 Figures and estimates
 ========================
 
-The table gives the main figures of run 09's sign-off run, from its report. The SRAMs'
-views are typical only, so their arcs are derated by 10% instead of 5%, and every figure
-that rests on the macros (power, IR drop and the paths through the macros) is an
-estimate.
+The table gives the main figures of run 09's sign-off run and of run 18's, which adds
+release 1.2's hold repair in the ECO stage (Run 18: the ECO stage's check of the whole
+die, and both grades' views), from their reports. The SRAMs' views are typical only,
+so their arcs are derated by 10% instead of 5%, and every figure that rests on the
+macros (power, IR drop and the paths through the macros) is an estimate.
 
-==========================  ===============================================
-Figure                      Run 09
-==========================  ===============================================
-Verdict                     SIGNOFF PASS, 29 of 29 checks
-Setup slack, function       +16.1 ps at SS, +178.4 ps at TT, +240.4 ps at FF
-Setup slack, shift          +707.5 ps at SS
-Hold slack                  +2.5 ps (shift, FF), +4.5 ps (function, FF)
-Cells placed                55,830
-Utilization                 58.6%
-Static IR drop              1.01% (estimate)
-Power, 64-cube workload     51.9 mW, of which 30.1 mW in the SRAMs (estimate)
-==========================  ===============================================
+==========================  ==============================  ==============================
+Figure                      Run 09                          Run 18 (views of release 1.2)
+==========================  ==============================  ==============================
+Verdict                     SIGNOFF PASS, 29 of 29 checks   SIGNOFF PASS, 30 checks
+Setup slack, function       +16.1 ps at SS, +178.4 ps at    +16.2 ps at SS, +179.2 ps at
+                            TT, +240.4 ps at FF             TT, +240.3 ps at FF
+Setup slack, shift          +707.5 ps at SS                 +707.4 ps at SS
+Hold slack                  +2.5 ps (shift, FF), +4.5 ps    +7.0 ps (shift, FF), +7.5 ps
+                            (function, FF)                  (function, FF)
+Cells placed                55,830                          56,025
+Hold buffers                1,442                           1,637
+Utilization                 58.6%                           58.7%
+Static IR drop              1.01% (estimate)                1.01% (estimate)
+Power, 64-cube workload     51.9 mW, of which 30.1 mW in    51.9 mW, of which 30.1 mW in
+                            the SRAMs (estimate)            the SRAMs (estimate)
+==========================  ==============================  ==============================
 
 11 Status and open items
 ========================
@@ -523,14 +527,18 @@ and its routed and ECO databases, netlist and views are release 1.0.1's byte for
 make signoff gave SIGNOFF OPEN with 26 checks passing (Run 16: release 1.1, the 1.1 GHz
 grade from a clean checkout, and section 12).
 
+Release 1.2 keeps release 1.1's routed databases and repairs hold in the ECO stage to
+a target of 7 ps. Run 18 built both grades with it, and each grade's make signoff gave
+SIGNOFF PASS with 30 checks, the goal of at least 6 ps of worst hold among them (Run 18:
+the ECO stage's check of the whole die, and both grades' views). The clean-checkout
+release runs of release 1.2 are still to be made.
+
 The items below stand open, as far as known.
 
-- Hold at FF is +7.0 ps in the 1.0 GHz grade's views since run 17 (section 4), but
-  +3.8 ps in the 1.1 GHz grade's, in the shift mode inside the block. No chip has timed
-  the block flat with its own netlist and parasitics, and on this kit a block's
-  internal hold has read 4 to 6 ps worse in a top's flat timing than alone (the
-  sign-off tool's notes on closing), so the chip's flat timing may find hold misses
-  inside the 1.1 GHz grade.
+- Hold at FF is at least +7.0 ps in both grades' views of release 1.2 (section 4). No
+  chip has timed the block flat with its own netlist and parasitics; the 4 to 6 ps by
+  which a top's flat timing has read a block's inner hold worse on this kit is the
+  sign-off tool's figure (its notes on closing), not one measured on this block.
 
 - The port outputs are undefined at power-up until the second edge of their clock with
   the reset asserted (section 5).
@@ -560,7 +568,8 @@ render_engine as well, so a chip takes one grade or the other, never both. ``mak
 GRADE=1100 views`` writes them into build/1100/flow/views. Its one flow setting of its
 own is a setup repair margin of 20 ps in the clock tree and global route stages, where
 the 1.0 GHz grade repairs to 5 ps; its synthesized netlist is the 1.0 GHz grade's byte
-for byte. The figures in this section are those of run 16, the grade's release run.
+for byte. The clock figures in this section are those of run 16, release 1.1's run
+of the grade, whose clock tree release 1.2 keeps, and the others those of run 18.
 
 The pin map (section 2), the abstract's keep-out (section 8), the supply pins (section
 7) and the layers (section 9) are the same as the 1.0 GHz grade's, because the
@@ -588,28 +597,23 @@ and 13.7 to 23.8 ps at FF, and their slew is at most 38.57 ps at TT against 60 p
 (scripts/sram_clock.tcl as in section 4).
 
 =========================  =======================================================
-Figure                     Run 16
+Figure                     Run 18 (views of release 1.2)
 =========================  =======================================================
-Verdict                    SIGNOFF OPEN: 26 checks pass, and bench, coverage,
-                           mutants and gatesim stand open on one bench item
-                           (section 11 and below)
-Setup slack, function      +35.2 ps at SS, +144.8 ps at TT, +190.3 ps at FF
+Verdict                    SIGNOFF PASS, 30 checks
+Setup slack, function      +35.2 ps at SS, +145.2 ps at TT, +188.7 ps at FF
 Setup slack, shift         +710.6 ps at SS
-Hold slack                 +3.8 ps (shift, FF), +5.8 ps (function, FF)
-Cells placed               56,681
+Hold slack                 +7.0 ps (shift, FF), +8.3 ps (function, FF)
+Cells placed               56,850
 Utilization                59.1%
-Hold buffers               1,360: SRAM inputs 9, port registers 537, scan links
-                           274, other registers 83, logic 457
-Static IR drop             1.09% (estimate), on VSS at lane 1's slice RAM
-Power, 64-cube workload    56.3 mW at TT, of which 32.2 mW in the SRAMs (estimate)
-Wire                       269,102 um
+Hold buffers               1,529: SRAM inputs 9, port registers 537, scan links
+                           321, other registers 83, logic 579
+Static IR drop             1.09% (estimate)
+Power, 64-cube workload    56.4 mW at TT, of which 32.2 mW in the SRAMs (estimate)
+Wire                       269,385 um
 =========================  =======================================================
 
-The one open item is the locked testbench's reset_phases run at 909 ps: after a core
-reset in mid-load, acc_in_tready falls one edge after the assertion, where the bench
-expects two or three. acc_in_tready is the ready flop of the accumulator swap's input
-gated by the synchronized reset, and at edge 1 the synchronized reset has not yet
-acted, so the fall comes from the flop's own flow control (its next input entry still
-busy), which the bench's check excuses for voxel_tready at two lanes but not for
-acc_in_tready. The port still accepts no transfer in reset. The same RTL and bench pass
-at 1.0 ns.
+Release 1.1 left the grade's sign-off open on the old testbench's reset_phases run at
+909 ps, where acc_in_tready falls one edge after a core reset by the accumulator swap's
+own flow control. The corrected reset check of release 1.2 passes that fall (it is what
+the block drives without the reset) and still fails a port gated one edge early
+(section 5).

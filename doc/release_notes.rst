@@ -2,10 +2,207 @@
 render_engine: release notes
 =====================================
 
-Release 1.1 is the current release of render_engine, the two-lane volume ray caster
-hardened flat on ASAP7. It adds a 1.1 GHz speed grade, render_engine_1100, beside the
-1.0 GHz grade, render_engine, which it keeps as released in 1.0.1. Section 1 gives
-release 1.1, section 2 the notes of release 1.0.1 and section 3 those of release 1.0.
+Release 1.2 is the current release of render_engine, the two-lane volume ray caster
+hardened flat on ASAP7, in two speed grades of the same RTL: render_engine at 1.0 GHz
+and render_engine_1100 at 1.1 GHz. It keeps release 1.1's routed databases and adds
+hold buffers in the ECO stage, so that both grades leave at least 6 ps of hold for a
+chip's flat timing. Section 1 gives release 1.2, section 2 the notes of release 1.1,
+section 3 those of release 1.0.1 and section 4 those of release 1.0.
+
+1 Release 1.2
+=============
+
+1.1 Release
+-----------
+
+Release 1.2 is marked on the commit that sets VERSION to 1.2 and adds this section.
+The repository keeps no tags, so the records of its release runs will name that
+commit. Those runs have not been made yet: ``make signoff`` and ``make GRADE=1100
+signoff`` from a clean checkout of the commit with an empty build folder for each
+grade, ``signoff run --release`` for each configuration and make check-delivered-sdc
+for each grade, with their verdicts, times and thread counts and a comparison of their
+routed databases with release 1.1's. Until they are recorded here, the figures of this
+section are run 18's, whose builds began from an empty build folder on a new machine,
+from the working tree at the commits that section 1.5 names.
+
+1.2 Changes
+-----------
+
+The RTL, the floorplan and every stage up to the routed database are release 1.1's,
+and each grade's routed database (5_2_route.odb) equals release 1.1's byte for byte
+(run 18). The table lists what changed and why.
+
+==================  ==================================================  ==================================
+Item                Change                                              Reason
+==================  ==================================================  ==================================
+Hold margin         the ECO stage repairs hold on the extracted wires   a chip that times the block flat
+                    to a target of 7 ps (ECO_HOLD_TARGET_PS in the      has read a block's inner hold 4 to
+                    Makefile, stamped), which both its entry test and   6 ps worse on this kit; release
+                    its repair read, in up to three rounds, each a      1.1 left +2.5 ps (1.0 GHz) and
+                    session of its own (ECO_HOLD_ROUNDS)                +3.8 ps (1.1 GHz) at FF in shift
+Hold goal           each grade's sign-off configuration holds a goal    so that sign-off judges the 6 ps
+                    of at least 6 ps of worst hold slack                that the chip needs
+ECO route check     once a route round is clean, the router's check     run 17's check of the changed
+                    over the whole die is compared with the same check  nets' tiles dropped two M2
+                    of the round's input, and the nets of each new      corner-spacing markers that its
+                    marker between two nets are routed again            first 1.1 GHz round made
+ECO clock nets      clock nets keep their wires: none is released       run 17's first trial routed 27
+                    beside a new cell or routed again for a marker      clock nets again and moved the
+                                                                        skew of their paths
+Reset check         up to edge 2 after an assertion every port must be  the old check failed a flow-
+                    what the block drives without the reset, learnt by  control fall of acc_in_tready at
+                    a rehearsal of each reset; from edge 2 every gated  909 ps and excused any early
+                    port must be low; no port or lane count excused     voxel_tready at two lanes
+                    (specification section 8.1)
+Directed reset      reset_phases adds a core reset at the edge where    the failing case stays in the
+                    acc_in_tready falls behind the previous brick's     bench, and its log shows the fall
+                    drain, and fails unless that fall is seen
+Fault patches       four [[fault]] patches in each configuration gate   a bench must be seen to fail an
+                    voxel_tready, acc_in_tready, acc_out_tvalid and     early gate
+                    cfg_ack by the first retiming flop
+Thread count        each grade's block of the Makefile sets THREADS     make GRADE=1100 signoff built on
+                    (8 and 6), and every stage's input stamp holds it   eight threads, not the released six
+Hold endpoints      make hold-endpoints counts the endpoints under a    to count what the repair must
+                    hold margin by mode, corner and what they feed,     mend, and to show what it left
+                    with their setup slack at SS
+==================  ==================================================  ==================================
+
+1.3 Hold before the repair
+--------------------------
+
+``make hold-endpoints`` on release 1.1's final databases (runs 15 and 16) counted the
+endpoints under 6 ps of hold by mode, corner and what they feed, with the worst setup
+slack at SS of the paths into them (Run 17: 6 ps of hold for the chip's flat timing,
+section 2). None lay under 6 ps at SS or TT.
+
+=======  =====  ======  =====  ====  ========  ====  ========  ===========
+Grade    Mode   Corner  Total  SRAM  Port      Scan  Other     Worst setup
+                                     register        register  at SS
+=======  =====  ======  =====  ====  ========  ====  ========  ===========
+1.0 GHz  func   FF         10     7         0     0         3     +710.0 ps
+1.0 GHz  shift  FF         90    14         0    12        64     +584.4 ps
+1.1 GHz  func   FF          2     1         0     0         1     +116.4 ps
+1.1 GHz  shift  FF         81    13         2    15        51     +116.4 ps
+=======  =====  ======  =====  ====  ========  ====  ========  ===========
+
+Sign-off's own table of run 15 lists 93 shift endpoints under 6 ps; the other three are
+voxel_tdata input paths that the script reads 0.49 ps higher.
+
+1.4 The ECO stage's hold target
+-------------------------------
+
+The target is 7 ps (ECO_HOLD_TARGET_PS), the goal of 6 ps plus the gap between the
+stage's own view and sign-off's, rounded up. On run 15's database the stage's view
+(both modes at once, clk at 10 ps of hold uncertainty, SPEF from its own extraction)
+read every register, scan and SRAM endpoint within 0.01 ps of sign-off's, but input
+port paths up to 0.49 ps better, and its repair's estimate of new wires read up to
+0.96 ps above their extraction in run 17's trial b. The extracted worst hold decides
+whether another round follows, so the estimate's gap is taken up by rounds, and the
+target keeps the port paths' gap. The stage leaves without repair only when the worst
+hold already reaches the target.
+
+1.5 Figures
+-----------
+
+Run 18 (Run 18: the ECO stage's check of the whole die, and both grades' views) built
+both grades from the RTL on the final settings; their views and rows of
+runs/signoff.csv are renewed from those builds. The routed databases are release
+1.1's byte for byte.
+
+The 1.0 GHz grade (release 1.1: run 15; release 1.2: run 18 at commit e2a293b, whose
+ECO stage at commit 09f84c2 wrote the same database byte for byte):
+
+==================================  ==============  ==========================  ==========================
+Figure                              Limit           Release 1.1                 Release 1.2
+==================================  ==============  ==========================  ==========================
+Verdict, make signoff               SIGNOFF PASS    PASS, 30 checks             PASS, 30 checks
+Setup, func at SS, TT and FF        0 ps            +16.1, +178.4, +240.4 ps    +16.2, +179.2, +240.3 ps
+Setup, shift at SS                  0 ps            +707.5 ps                   +707.4 ps
+Hold, func at SS, TT and FF         6 ps (goal)     +23.4, +13.5, +4.5 ps       +23.4, +14.9, +7.5 ps
+Hold, shift at SS, TT and FF        6 ps (goal)     +21.4, +11.5, +2.5 ps       +21.4, +12.9, +7.0 ps
+Hold buffers                        none            1,442                       1,637
+Placed cells, final utilization     none            55,830, 58.6%               56,025, 58.7%
+Cell area                           none            8,120.17 um2                8,134.39 um2
+SLVT share                          32% or less     19.0%                       18.9%
+Power, 64-cube workload at TT       none            51.9 mW (estimate)          51.9 mW (estimate)
+Wire length                         none            268,037 um                  268,316 um
+==================================  ==============  ==========================  ==========================
+
+The 1.1 GHz grade (release 1.1: run 16; release 1.2: run 18 at commit 09f84c2):
+
+==================================  ==============  ==========================  ==========================
+Figure                              Limit           Release 1.1                 Release 1.2
+==================================  ==============  ==========================  ==========================
+Verdict, make signoff               SIGNOFF PASS    OPEN, 26 pass, 4 open on    PASS, 30 checks
+                                                    the old reset check
+Setup, func at SS, TT and FF        0 ps            +35.2, +144.8, +190.3 ps    +35.2, +145.2, +188.7 ps
+Setup, shift at SS                  0 ps            +710.6 ps                   +710.6 ps
+Hold, func at SS, TT and FF         6 ps (goal)     +19.6, +12.1, +5.8 ps       +18.8, +15.2, +8.3 ps
+Hold, shift at SS, TT and FF        6 ps (goal)     +17.6, +10.1, +3.8 ps       +16.8, +13.2, +7.0 ps
+Hold buffers                        none            1,360                       1,529
+Placed cells, final utilization     none            56,681, 59.1%               56,850, 59.1%
+SLVT share                          32% or less     19.1%                       19.0%
+Power, 64-cube workload at TT       none            56.3 mW (estimate)          56.4 mW (estimate)
+Wire length                         none            269,102 um                  269,385 um
+==================================  ==============  ==========================  ==========================
+
+Worst setup at SS moved by +0.1 ps (1.0 GHz) and 0.0 ps (1.1 GHz), and no setup figure
+lost more than 1.6 ps (the 1.1 GHz grade's func at FF). In the ECO stage the 1.0 GHz
+grade took 187 buffers and 540 routed nets in round 1 (+2.51 to +6.68 ps in the
+stage's view) and 8 buffers and 24 nets in round 2 (to +7.01 ps); the 1.1 GHz grade
+took 214 cells and 607 nets in round 1 (-0.94 to +6.86 ps) and 1 cell and 7 nets in
+round 2 (to +7.00 ps), the 7 including the four nets of two corner-spacing markers
+that round 1's route made and its check of the die found. The stage took about 30
+minutes in each grade on this machine. The 1.1 GHz grade's final database holds 169
+more placed cells and hold buffers than release 1.1's, where its ECO stage reported
+215 added cells; the stage's log does not count cells taken out, so the difference
+of 46 is not traced. make hold-endpoints on each final database counts no endpoint
+under 6 ps at any corner in either mode (run 18).
+
+1.6 The reset check
+-------------------
+
+Specification section 8.1 now states the rule that the testbench holds. Up to edge 2
+after an assertion every port is what the block would drive without the reset, which
+the testbench learns by rehearsing each reset from the power-on reset of its episode
+with the same random draws and clock phases. Every gated port is low from edge 3 until
+the domain leaves reset, and from edge 2 when the assertion lies clear of an edge, as
+in every bench case. No port and no lane count is excused.
+
+- reset_phases adds a core reset at the edge where acc_in_tready falls by flow control
+  behind the previous brick's drain, placed by a scout pass, and fails unless that fall
+  is seen. At 1.0 ns its log reads "load stall: acc_in_tready fell after edge 1 of reset
+  4 by flow control, as in its rehearsal without the reset, while acc_in beat 8 of
+  brick 1 waited behind the drain of brick 0 at acc_out beat 3" on the RTL and in
+  gatesim (run 18's 1.0 GHz sign-off run), and at 0.909 ns "... while acc_in beat 9 of brick 1 waited
+  behind the drain of brick 0 at acc_out beat 4" on the RTL and in gatesim (run 18's
+  1.1 GHz sign-off run).
+- Four [[fault]] patches in each configuration (tests/cases/faults) gate voxel_tready,
+  acc_in_tready, acc_out_tvalid and cfg_ack by the first retiming flop, so that the
+  port falls after edge 1. The bench fails each on the ports' values up to edge 2, and
+  sign-off's faults check passed 4 of 4 in each configuration (run 18's sign-off runs of both grades).
+- Release 1.1's bench, run once against the voxel_tready patch, passed all its twelve
+  runs: it did not catch the early gate.
+- Mutants 30 of 30 and 19 of 20 and coverage 100% of lines and 99% of branches in both
+  configurations, as in release 1.1's 1.0 GHz grade, read in run 18's sign-off runs of both grades.
+- The four render_engine_1100 rows left signoff/pending, which holds no row.
+
+1.7 Open items
+--------------
+
+The open items of release 1.1 (section 2.5) stand, less the first two, which this
+release closes, and these are added:
+
+- No chip has timed either grade flat, so the 4 to 6 ps by which a top's flat timing
+  has read a block's inner hold worse on this kit is the sign-off tool's figure, not
+  one measured on this block.
+- The ECO stage acts only on markers between two nets that the round's input lacks;
+  markers of one net alone, which sign-off passed in runs 17 and 18, are left.
+- A net that the ECO stage routes again for a marker and that the incremental global
+  route leaves without guides gets broad guides of the stage's own. In run 18 the incremental global route
+  gave every such net guides in the round's own session, so the broad guides were
+  tried only on the flow's small example design.
+
 
 2 Release 1.1
 =============
