@@ -90,3 +90,4 @@ Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow
 - 16_release_11_1100.rst: release 1.1's 1.1 GHz grade, built from a clean checkout, sign-off open on one bench item.
 - 17_hold_margin.rst: the ECO stage's hold target of 7 ps in both grades; the 1.0 GHz grade signed off, the 1.1 GHz grade's routing check open.
 - 18_eco_die_check.rst: the ECO stage's check of the whole die and its markers left to the next round; both grades signed off with at least 7.0 ps of hold, and their views renewed.
+- 19_release_12_1000.rst: release 1.2's 1.0 GHz grade from a clean checkout of b27fb2d, SIGNOFF PASS with the lock check not applicable, so to be made again.
