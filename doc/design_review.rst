@@ -26,7 +26,7 @@ given in the table.
 Findings H1 to H3 come from a review of what release 1.1 delivered, and Q1 to Q5 from
 a review, by reading, of the plan that corrects them in release 1.2. Runs 17 and 18
 (runs/17_hold_margin.rst, runs/18_eco_die_check.rst) and the corrected testbench cover
-them.
+them, and release 1.2's clean-checkout runs 20 and 21 repeated them.
 
 =====  ========  ===================================================  ===================================================  ===========================================
 ID     Severity  Failing case                                         Fix                                                  Covered by
@@ -165,7 +165,8 @@ Q3     minor     The ECO stage takes its exit without repair          The entry 
 Q4     minor     The ECO repair's fixed 4 ps margin left +3.8 ps at   The repair reads the same target, and another round  Run 17: two rounds in each grade, +7.01 and
                  sign-off, and new wires and coupling can read below  follows in a session of its own while the extracted  +7.00 ps in the stage's view
                  the repair's estimate.                               worst hold stays under it, up to three rounds.
-Q5     minor     A thread count given on the command line is not      As H3, and the README gives the plain command for    As H3
-                 part of the released build, so the released layout   each grade.
-                 cannot be rebuilt from the README's command.
+Q5     minor     A thread count given on the command line is not      As H3, and the README gives the plain command for    As H3, and run 21: the plain make
+                 part of the released build, so the released layout   each grade.                                          GRADE=1100 signoff from a clean checkout
+                 cannot be rebuilt from the README's command.                                                              routed on six threads to release 1.1's
+                                                                                                                           database byte for byte
 =====  ========  ===================================================  ===================================================  ===========================================

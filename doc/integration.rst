@@ -530,8 +530,13 @@ grade from a clean checkout, and section 12).
 Release 1.2 keeps release 1.1's routed databases and repairs hold in the ECO stage to
 a target of 7 ps. Run 18 built both grades with it, and each grade's make signoff gave
 SIGNOFF PASS with 30 checks, the goal of at least 6 ps of worst hold among them (Run 18:
-the ECO stage's check of the whole die, and both grades' views). The clean-checkout
-release runs of release 1.2 are still to be made.
+the ECO stage's check of the whole die, and both grades' views). Release 1.2 built
+both grades from a clean checkout of commit b27fb2d. Each grade's ``make signoff`` and
+``--release`` run gave SIGNOFF PASS with 31 checks, the lock and record checks among
+them, and make check-delivered-sdc passed; each grade's routed database is release
+1.1's byte for byte, and its ECO database, netlist and views are run 18's (Run 20:
+release 1.2, the 1.0 GHz grade from a clean checkout; Run 21: release 1.2, the 1.1 GHz
+grade from a clean checkout).
 
 The items below stand open, as far as known.
 
@@ -616,4 +621,7 @@ Release 1.1 left the grade's sign-off open on the old testbench's reset_phases r
 909 ps, where acc_in_tready falls one edge after a core reset by the accumulator swap's
 own flow control. The corrected reset check of release 1.2 passes that fall (it is what
 the block drives without the reset) and still fails a port gated one edge early
-(section 5).
+(section 5). Run 21, release 1.2's run of the grade from a clean checkout of commit
+b27fb2d, repeated the figures of the table with SIGNOFF PASS in ``make GRADE=1100
+signoff`` and in its ``--release`` run (Run 21: release 1.2, the 1.1 GHz grade from a
+clean checkout).

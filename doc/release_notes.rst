@@ -15,15 +15,50 @@ section 3 those of release 1.0.1 and section 4 those of release 1.0.
 1.1 Release
 -----------
 
-Release 1.2 is marked on the commit that sets VERSION to 1.2 and adds this section.
-The repository keeps no tags, so the records of its release runs will name that
-commit. Those runs have not been made yet: ``make signoff`` and ``make GRADE=1100
-signoff`` from a clean checkout of the commit with an empty build folder for each
-grade, ``signoff run --release`` for each configuration and make check-delivered-sdc
-for each grade, with their verdicts, times and thread counts and a comparison of their
-routed databases with release 1.1's. Until they are recorded here, the figures of this
-section are run 18's, whose builds began from an empty build folder on a new machine,
-from the working tree at the commits that section 1.5 names.
+Release 1.2 is built from commit b27fb2d, whose VERSION file reads 1.2. Each grade was
+built from a fresh clone of that commit, placed beside the project's folder so that
+sign-off finds the locked limits and testbench, with no uncommitted file and no build
+folder, both at once on 14 of the machine's 15 cores.
+
+- Run 20 (Run 20: release 1.2, the 1.0 GHz grade from a clean checkout): ``make
+  signoff`` on the eight threads of the Makefile's block for the grade built render_engine
+  from the RTL to the GDS and the hand-off views, ran the whole `signoff` run and the
+  project's own checks, and ended with exit 0 after 2 hours 34 minutes 11 seconds
+  (detailed route 1 hour 10 minutes, ECO stage 31 minutes, its sign-off run 21
+  minutes). ``signoff run signoff/render_engine.toml --release -j 4`` on the same
+  build took 31 minutes 50 seconds, and ``make check-delivered-sdc`` 2 minutes 43
+  seconds (42 of 42 slack items equal; its bad SDC differs as it should). Both
+  sign-off runs gave::
+
+     SIGNOFF PASS render_engine: 31 passed; not applicable: frozen, antenna, levels
+
+- Run 21 (Run 21: release 1.2, the 1.1 GHz grade from a clean checkout): ``make
+  GRADE=1100 signoff``, with no other setting, on the six threads of the Makefile's
+  block for the grade, built render_engine_1100 in build/1100 and ended with exit 0
+  after 2 hours 57 minutes 8 seconds (detailed route 1 hour 24 minutes, ECO stage 33
+  minutes, its sign-off run 26 minutes). ``signoff run
+  signoff/render_engine_1100.toml --release -j 4`` took 35 minutes 13 seconds, and
+  ``make GRADE=1100 check-delivered-sdc`` 3 minutes 36 seconds (42 of 42 slack items
+  equal; its bad SDC differs as it should). Both sign-off runs gave::
+
+     SIGNOFF PASS render_engine_1100: 31 passed; not applicable: frozen, antenna, levels
+
+Each grade's routed database (5_2_route.odb) equals release 1.1's byte for byte (1.0
+GHz a04ece42..., 1.1 GHz 28de5920...), and so do its synthesized netlist and its
+placement, clock-tree and global-route databases with run 18's. Each ECO database and
+final netlist equals run 18's, and the built abstract, Liberty, SDC, cloning table and
+chain file equal the committed views of the grade; the GDS and SPEF carry the time
+they were written, so only their checksums differ. The record check held every main
+figure to runs/signoff.csv (19 of 19 items in each run), and the lock check passed in
+all four sign-off runs. The figures of section 1.5 are run 18's and were repeated by
+runs 20 and 21.
+
+Run 19 (Run 19: release 1.2, the 1.0 GHz grade from a clean checkout) was a first
+clean-checkout run of the 1.0 GHz grade at b27fb2d with the same verdict and databases,
+but its clone lay outside the folder beside which sign-off finds the lock, so its lock
+check was not applicable, and make check-delivered-sdc was not run. Run 20 replaces
+it. Continuous integration passed at b27fb2d in a fresh clone with an empty HOME in
+555 s.
 
 1.2 Changes
 -----------

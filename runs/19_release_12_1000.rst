@@ -29,3 +29,6 @@ Misses of this run, written down plainly:
 - Continuous integration ran beside it (555 s, passed).
 
 The 1.1 GHz grade's release run was not started.
+
+Runs 20 and 21 (runs/20_release_12_1000.rst, runs/21_release_12_1100.rst) are release
+1.2's release runs of both grades, from clones beside the project's folder.

@@ -6,14 +6,14 @@ render_engine runs
 ===========
 
 The table lists every run of the flow that decided something. Runs 01 to 07 are of the
-four-lane block (eight SRAMs) and runs 08 to 18 of the two-lane block that the project
+four-lane block (eight SRAMs) and runs 08 to 21 of the two-lane block that the project
 builds now. Setup slack is at the slow corner and hold slack at the fast corner, both
 with 5% OCV. Before the clock tree the clocks are ideal. Area is standard cell area
 without the SRAMs for run 01, and OpenROAD's design area with the SRAMs (2,247 um2 for
 four lanes, 1,123.6 um2 for two) from run 03 on. Run 06's, run 08's and run 09's
-figures are those of the whole sign-off run, those of runs 10, 14 and 15 come from their
-release sign-off run, and run 12's from its partial sign-off run (routing, DRC, LVS,
-electrical and slack). Runs 11, 13 and 16 and the second row of run 18 are of the 1.1 GHz
+figures are those of the whole sign-off run, those of runs 10, 14, 15, 19, 20 and 21 come
+from their release sign-off run, and run 12's from its partial sign-off run (routing, DRC, LVS,
+electrical and slack). Runs 11, 13, 16 and 21 and the second row of run 18 are of the 1.1 GHz
 grade, timed at 909 ps, and the figures of runs 13, 16, 17 and 18 are those of their
 whole sign-off run.
 
@@ -67,6 +67,16 @@ Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow
 18   ECO check of the die,       30a19a8     +35.2     0      +7.0      0         0         56,850     9,393
      1.1 GHz, GDS and whole
      sign-off
+19   GDS and whole sign-off,     30a19a8     +16.2     0      +7.0      0         0         56,025     9,317
+     1.0 GHz, clean checkout
+     of b27fb2d, lock check
+     not applicable
+20   GDS and whole sign-off,     30a19a8     +16.2     0      +7.0      0         0         56,025     9,317
+     1.0 GHz, clean checkout
+     of b27fb2d
+21   GDS and whole sign-off,     30a19a8     +35.2     0      +7.0      0         0         56,850     9,393
+     1.1 GHz, clean checkout
+     of b27fb2d
 ===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
 
 2 Records
@@ -90,4 +100,6 @@ Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow
 - 16_release_11_1100.rst: release 1.1's 1.1 GHz grade, built from a clean checkout, sign-off open on one bench item.
 - 17_hold_margin.rst: the ECO stage's hold target of 7 ps in both grades; the 1.0 GHz grade signed off, the 1.1 GHz grade's routing check open.
 - 18_eco_die_check.rst: the ECO stage's check of the whole die and its markers left to the next round; both grades signed off with at least 7.0 ps of hold, and their views renewed.
-- 19_release_12_1000.rst: release 1.2's 1.0 GHz grade from a clean checkout of b27fb2d, SIGNOFF PASS with the lock check not applicable, so to be made again.
+- 19_release_12_1000.rst: release 1.2's 1.0 GHz grade from a clean checkout of b27fb2d, SIGNOFF PASS with the lock check not applicable, made again in run 20.
+- 20_release_12_1000.rst: release 1.2's 1.0 GHz grade, built and signed off from a clean checkout of b27fb2d.
+- 21_release_12_1100.rst: release 1.2's 1.1 GHz grade, built and signed off from a clean checkout of b27fb2d.
