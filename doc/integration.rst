@@ -30,7 +30,8 @@ netlist are run 10's byte for byte, its abstract leaves the keep-out open below 
 (section 8), and its ``make signoff`` and ``--release`` run each gave SIGNOFF PASS with
 30 checks (Run 14: release 1.0.1 from a clean checkout).
 Figures that rest on the SRAMs' views are estimates, because those views are typical
-only (section 10).
+only (section 10). Release 1.3 adds a drain interrupt by a functional ECO on each
+grade's release 1.2 database, and section 13 gives what it changes for the chip.
 
 ``make views`` writes the hand-off views into build/flow/views from the final database,
 and ``make handoff`` copies those that are committed into handoff/. The table lists
@@ -307,7 +308,8 @@ handoff/render_engine.chains. ``make scan-chains`` writes it with
 scripts/scan_chains.tcl, which traces every chain in the final database from
 scan_in[i] through each flop's SI and QN, and through the buffers on the links, to
 scan_out[i], and each flop's clock pin back through the tree and the clock gates to
-its port. The file says that it is generated and by which script.
+its port. The file says that it is generated and by which script. The chain file of
+release 1.3 is traced again from the ECO's database (section 13.2).
 
 The file is plain text with one record a line and fields separated by spaces. A line
 that starts with # is a comment, and blank lines separate the chains. The header gives
@@ -625,3 +627,46 @@ the block drives without the reset) and still fails a port gated one edge early
 b27fb2d, repeated the figures of the table with SIGNOFF PASS in ``make GRADE=1100
 signoff`` and in its ``--release`` run (Run 21: release 1.2, the 1.1 GHz grade from a
 clean checkout).
+
+13 Release 1.3, drain interrupt
+===============================
+
+13.1 Registers
+--------------
+
+Release 1.3 adds a drain interrupt. STATUS bit 10 (drained, W1C) is set at every drain
+that is counted in BRICK_COUNT, and IRQ_ENABLE bit 3 makes it a cause of cfg_irq (the
+block specification, section 6.2). Before release 1.3 both bits read zero, and a write
+of 1 to IRQ_ENABLE bit 3 was ignored. Software that writes all ones to IRQ_ENABLE
+therefore gets the new source, and cfg_irq then stays high from the first counted
+drain until STATUS.drained is cleared or the enable is written to 0. The ports, pins,
+outline, port budgets, latency and throughput are those of release 1.2. The change is
+made on each grade's released database, and its estimate is given in the block
+specification, section 13.
+
+13.2 Views
+----------
+
+The delivered views of release 1.3 are the ECO's, with the file names of section 1.
+handoff/ and handoff/1100/ keep release 1.2's views, because the frozen configurations
+compare the views that they build again against them. The table gives the folder of
+each release and grade.
+
+=========================  =========  =======
+Folder                     Grade      Release
+=========================  =========  =======
+handoff/                   1.0 GHz    1.2
+handoff/1100/              1.1 GHz    1.2
+handoff/drain_irq/         1.0 GHz    1.3
+handoff/1100/drain_irq/    1.1 GHz    1.3
+=========================  =========  =======
+
+The ECO clones no register, so its cloning table is that of the released database.
+Its chain file is traced again from the ECO's database by the script of section 6.2.
+It gains two flops, u_register_file/drained_flag and u_register_file/irq_enable[3],
+in the clk chain of the ungated group nearest them, between two ungated register file
+flops. That chain is two flops longer, and since every SDFH flop inverts, its inversion
+is unchanged.
+
+The figures of sections 1 to 12 are those of release 1.2 and its earlier runs. No
+figure of release 1.3's own runs is given yet in these notes.

@@ -115,7 +115,9 @@ acknowledge each pass a two-stage synchronizer.
 
 The register map and the status bits are those of section 6 of the block
 specification. Every register resets to zero on a core reset, and STATUS.core_reset is
-then set.
+then set. STATUS.drained (bit 10) and IRQ_ENABLE bit 3, which makes it a cause of
+cfg_irq, are new in release 1.3 and read zero in earlier releases (the integration
+notes, section 13).
 
 4 Requests that meet
 ====================
@@ -141,6 +143,16 @@ CTRL.run cleared while a brick runs         The running brick completes and is d
                                             further descriptor is taken.
 W1C write to a STATUS bit in the cycle in   The bit stays set. The event wins over the clear.
 which its event sets it
+W1C write to STATUS.drained in the cycle    The bit stays set. The drain wins over the clear.
+in which a drain is counted
+Core reset during a drain, or in the        The reset wins. A drain that is not counted by the
+cycle in which a drain is counted           time the register file enters reset is never
+                                            counted, and STATUS.drained and IRQ_ENABLE read
+                                            zero after the reset.
+Write to IRQ_ENABLE in the cycle of an      Both take place. IRQ_ENABLE is a plain register
+event or of a W1C write                     that no event changes, and an event sets its
+                                            STATUS bit whatever its enable. The interrupt is
+                                            formed with the new enables from the next cycle.
 Read and write of one RAM address in one    Never occurs. The slice RAM is read at least 97
 cycle                                       steps after the word's last write, and the ray
                                             RAM's compositing, drain and load are apart in
@@ -155,8 +167,9 @@ Beats on either input in discard            acc_in_tready and voxel_tready are h
                                             every beat is dropped (specification 4.4).
 Framing error while the previous brick      The drain completes with tlast. The running
 drains                                      brick and the queue are abandoned.
-Framing error before the previous brick's   That brick is abandoned as well, and is neither
-last composited step is written             drained nor counted (specification 4.4).
+Framing error before the previous brick's   That brick is abandoned as well, is neither
+last composited step is written             drained nor counted, and does not set
+                                            STATUS.drained (specification 4.4).
 Push in the cycle in which the engine       The push is queued after the queue is emptied,
 enters discard                              unless the queue was full before that cycle.
 Framing error in the cycle of a             The engine stays in discard.
@@ -176,8 +189,11 @@ crossed                                     has no effect. The host retries.
 5 Interrupt
 ===========
 
-cfg_irq is high while any enabled cause holds (section 6.2 of the block
-specification). It is a level that reaches reg_clk through a two-stage synchronizer,
-so it follows its causes two to three reg_clk cycles late. The host clears an error
-cause by writing 1 to its STATUS bit, and the slot-free cause clears itself when the
-queue fills.
+cfg_irq is high while any of its four causes holds with its IRQ_ENABLE bit set
+(section 6.2 of the block specification). The causes are slot_free, voxel_error,
+acc_in_error and drained. cfg_irq is a level formed in the clk domain that reaches
+reg_clk through a two-stage synchronizer, so it follows its causes two to three
+reg_clk cycles late. The host clears an error cause or drained by writing 1 to its
+STATUS bit, and the slot-free cause clears itself when the queue fills. STATUS.drained
+holds one bit for any number of drains, so the host counts drained bricks by
+BRICK_COUNT and takes the last one's sequence number from done_sequence.

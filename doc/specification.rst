@@ -397,7 +397,8 @@ Address  Name          Access  Fields
 0x00     CTRL          RW      [0] run: the engine starts queued bricks while set,
                                [1] resume: write 1 to leave discard, reads zero
 0x01     STATUS        R/W1C   see 6.2
-0x02     IRQ_ENABLE    RW      [0] slot free, [1] voxel framing, [2] acc_in framing
+0x02     IRQ_ENABLE    RW      [0] slot free, [1] voxel framing, [2] acc_in framing,
+                               [3] drained
 0x03     BRICK_COUNT   R       bricks drained since the core reset
 0x04     SHEAR         RW      [9:0] s_u, [25:16] s_v (two's complement, -256 to 256)
 0x05     SAMPLE        RW      [7:0] w_z, [27:16] threshold
@@ -427,13 +428,21 @@ Bits     Field          Access  Meaning
 7        push_full      W1C     a push found the queue full and was dropped
 8        push_repeat    W1C     a push repeated the last accepted sequence number
 9        discard        R       the inputs discard until CTRL.resume (section 4.4)
+10       drained        W1C     a brick was drained and counted in BRICK_COUNT
 23:16    last_sequence  R       sequence number of the last accepted push
 31:24    done_sequence  R       sequence number of the last drained brick
 =======  =============  ======  ==========================================================
 
-cfg_irq is the OR of the three IRQ_ENABLE bits with slot_free, voxel_error and
-acc_in_error. It is formed in the clk domain and reaches the port through a two-stage
-synchronizer on reg_clk.
+drained is set at the clk edge at which BRICK_COUNT counts a brick and done_sequence
+takes its sequence number, which is the edge after the one that transfers the brick's
+last acc_out beat. A brick that discard or a core reset abandons is not counted and
+never sets it (sections 4.4 and 8.2). A core reset clears drained and IRQ_ENABLE bit 3
+with the other bits. Where a W1C write, a drain and a core reset meet on the bit, the
+outcome is given in the interface description, section 4.
+
+cfg_irq is the OR of the four enabled events, slot_free, voxel_error, acc_in_error and
+drained, each taken with its IRQ_ENABLE bit (bits 0 to 3). It is formed in the clk
+domain and reaches the port through a two-stage synchronizer on reg_clk.
 
 6.3 Descriptor queue
 --------------------
@@ -719,7 +728,8 @@ top's default value of LANES, because the synthesis count of section 12.1 was ne
 twice the block size that the requirements give. The outline, LATENCY and DRAIN_START
 are frozen again with the two-lane RTL, from its first synthesis (section 9.1), once
 its placement and global route are judged. A later RTL change needs a reason from a
-report, a review or a failing test, recorded with the change.
+report, a review or a failing test, recorded with the change. Release 1.3 changes the
+register file by a functional ECO on the frozen databases (section 13).
 
 12.3 Frozen values at two lanes
 -------------------------------
@@ -742,3 +752,74 @@ Die area               17,019.53 um2
 Starting utilization   53.88% (7,434.3 um2 of cells, 1,123.6 um2 of SRAM)
 =====================  =====================================================
 
+13 Drain interrupt ECO
+======================
+
+13.1 Change
+-----------
+
+In release 1.2 the host learns that a brick has drained only by polling STATUS.busy,
+BRICK_COUNT or done_sequence, while slot free and the framing errors raise cfg_irq.
+Release 1.3 adds the drain interrupt of section 6.2, STATUS.drained and IRQ_ENABLE bit
+3, as a functional ECO on each grade's release 1.2 database. The frozen RTL, flow
+scripts and databases stay as they are, so that make still builds release 1.2. The
+RTL change is a patch to the register file, which make applies to a copy of the RTL.
+That copy is synthesized for the equivalence check only, and its netlist is not the
+ECO's result. The ECO script makes the change on a copy of the released final database
+by explicit commands that create, connect and place cells, and the frozen flow's hold
+repair, finish and view steps then run on the ECO's own folder. LATENCY, DRAIN_START
+and the outline keep their frozen values (section 12.3), and the throughput and every
+other register are unchanged.
+
+13.2 Estimate of the change
+---------------------------
+
+The change was counted from the released netlist before the first try, and the
+existing cells and nets below are named as in that netlist. The two new flops are scan
+flops (SDFHx1_ASAP7_75t_L) on the ungated clk tree. They are joined to an existing
+leaf net of that tree, which gains two sinks and no cell. They are placed beside the
+register file and join the scan chain of the ungated group nearest them, between two
+ungated register file flops. The table gives the new flops.
+
+==============================  ==============================================
+Instance                        Function
+==============================  ==============================================
+u_register_file/drained_flag    STATUS.drained, the sticky bit
+u_register_file/irq_enable[3]   IRQ_ENABLE bit 3
+==============================  ==============================================
+
+The new logic cells take the released nets access, access_write, access_address[7:0]
+(the inverted outputs of the address flops), access_data[3], access_data[10],
+drain_done and rst. The table gives them by function.
+
+==============================  ==============================================  =====
+Function                        Cells                                           Count
+==============================  ==============================================  =====
+Address decode                  2 INV (true address bits 0 and 1), 2 AND3           6
+                                (bits 7 to 5 and 4 to 2 zero), 2 AND4 (STATUS
+                                and IRQ_ENABLE)
+Write strobe                    AND2 of access and access_write                     1
+Reset                           INV of rst to rst_n                                 1
+drained next state              AND3 (W1C of bit 10), NOR2 (hold unless             3
+                                cleared), OA21 (set by drain_done, cleared by
+                                reset)
+irq_enable[3] next state        NAND2 (inverted write select), NAND2 (hold),        3
+                                OA211 (data or hold, cleared by reset)
+True outputs of the new flops   2 INV, because the SDFH cell has only QN            2
+Added terms                     3 AO31 in the next state of irq, read_data[10]      3
+                                (STATUS) and read_data[3] (IRQ_ENABLE)
+Total                                                                              19
+==============================  ==============================================  =====
+
+Each AO31 ORs the product of rst_n, its select and the new bit into the old D net of
+its flop, and the flop's D pin is reconnected to the AO31 output. Three pins are
+reconnected in this way, the D pins of u_register_file/irq,
+u_register_file/read_data[10] and u_register_file/read_data[3]. One scan link moves,
+because the SI pin of the ungated flop that followed the insertion point is now driven
+by the QN of the second new flop. No start cell is moved or removed. Fill gives way to
+the new cells, and the finish step fills again.
+
+The estimate is therefore 19 logic cells and 2 flops, 21 cells in all, against the
+first estimate of about 15 logic cells and 2 flops. The ECO's targets are at most 40
+added logic cells and flops and at most 20 hold buffers. These counts are an estimate
+made before the ECO was run.
