@@ -19,6 +19,7 @@ BUILD          := build
 FLOW_CONFIG    := flow/config.mk
 FLOW_SETTINGS  := flow/config.mk
 SIGNOFF_CONFIG := signoff/render_engine.toml
+ECO_CONFIG     := signoff/render_engine_drain_irq.toml
 HANDOFF        := handoff
 THREADS        := 8
 else ifeq ($(GRADE),1100)
@@ -26,6 +27,7 @@ BUILD          := build/1100
 FLOW_CONFIG    := flow/config_1100.mk
 FLOW_SETTINGS  := flow/config.mk flow/config_1100.mk
 SIGNOFF_CONFIG := signoff/render_engine_1100.toml
+ECO_CONFIG     := signoff/render_engine_1100_drain_irq.toml
 HANDOFF        := handoff/1100
 THREADS        := 6
 else
@@ -371,6 +373,10 @@ ci-rtl:
 	time $(MAKE) GRADE=1100 test CHECK_CORES=$(RTL_CORES)
 	time $(MAKE) mutants CHECK_CORES=$(RTL_CORES)
 	time $(MAKE) coverage CHECK_CORES=$(RTL_CORES)
+	time $(MAKE) eco-test CHECK_CORES=$(RTL_CORES)
+	time $(MAKE) GRADE=1100 eco-test CHECK_CORES=$(RTL_CORES)
+	time $(MAKE) eco-mutants CHECK_CORES=$(RTL_CORES)
+	time $(MAKE) eco-coverage CHECK_CORES=$(RTL_CORES)
 	time $(MAKE) model-test
 
 # The early run holds at most six single-thread timing jobs at once, so the
@@ -460,8 +466,176 @@ check-sram-clock-bad:
 	test $$(grep -c "^FAIL" $(FLOW_DIR)/reports/check_sram_clock_bad.log) -eq 2
 
 # The whole block from a clean checkout to GDS, the signoff command and the
-# project's own checks. It takes hours and runs outside continuous integration.
+# project's own checks, then the drain interrupt ECO on the released database
+# and its sign-off. It takes hours and runs outside continuous integration.
 signoff: views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS)
 	$(MAKE) check-floorplan-final check-floorplan-bad check-floorplan-final-bad lanes4 xcheck scan-shift check-vt \
 		check-fanout hold-buffers check-lef check-lef-bad check-sdc check-sdc-bad check-sram-clock check-sram-clock-bad
+	$(MAKE) eco-signoff
+
+# ---------------------------------------------------------------------------
+# Drain interrupt ECO
+# ---------------------------------------------------------------------------
+# Release 1.3 adds the drain interrupt as a functional ECO on each grade's
+# released database, which the targets above still build unchanged. The
+# patched RTL and testbench are copies under the ECO's build folder. Its
+# synthesis serves the equivalence check alone, and its layout is the
+# released one with the change made by eco/drain_irq/eco.tcl, followed by
+# the frozen flow's hold repair, finish and view steps on the ECO's folder.
+ECO          := eco/drain_irq
+ECO_DIR      := $(BUILD)/drain_irq
+ECO_SOURCES  := $(ECO_DIR)/src
+ECO_SYNTH    := $(ECO_DIR)/synth
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_VIEWS    := $(ECO_FLOW_DIR)/views
+ECO_HANDOFF  := $(HANDOFF)/drain_irq
+
+.PHONY: eco-sources eco-synth eco-change eco-repair eco-finish eco-views eco-handoff eco-signoff
+
+# The copies are renewed only where their content changes, so that the
+# stamps below see the same files after every make.
+eco-sources:
+	@rm -rf $(ECO_DIR)/src.new && mkdir -p $(ECO_DIR)/src.new/rtl $(ECO_DIR)/src.new/tb
+	@cp rtl/*.sv $(ECO_DIR)/src.new/rtl/
+	@cp tb/*.sv $(ECO_DIR)/src.new/tb/
+	@patch -s -p1 -d $(ECO_DIR)/src.new --no-backup-if-mismatch < $(ECO)/rtl.patch
+	@patch -s -p1 -d $(ECO_DIR)/src.new --no-backup-if-mismatch < $(ECO)/tb.patch
+	@mkdir -p $(ECO_SOURCES)
+	@rsync -rc --delete $(ECO_DIR)/src.new/ $(ECO_SOURCES)/
+	@rm -rf $(ECO_DIR)/src.new
+
+ECO_RTL = $(sort $(wildcard $(ECO_SOURCES)/rtl/*.sv))
+
+$(ECO_DIR)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(ECO_INPUTS_$*); echo "THREADS=$(THREADS)"; $(if $(ECO_SETTINGS_$*),echo "$(ECO_SETTINGS_$*)";) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis of the patched RTL
+ECO_INPUTS_synth = $(ECO_RTL) $(FLOW_SETTINGS) constraints/func.sdc
+ECO_ORFS_SYNTH   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(ECO_SYNTH)/orfs \
+	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(abspath $(ECO_RTL))"
+
+$(ECO_DIR)/synth.inputs: eco-sources
+
+eco-synth: $(ECO_SYNTH)/1_synth.v
+
+$(ECO_SYNTH)/1_synth.v: $(ECO_DIR)/synth.inputs
+	$(ECO_ORFS_SYNTH) clean_synth
+	$(ECO_ORFS_SYNTH) synth
+	cp $(ECO_SYNTH)/orfs/results/asap7/render_engine/base/1_2_yosys.v $@
+
+# Layout stages, run in ORFS's environment on the ECO's own folder
+ECO_ORFS  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(ECO_FLOW_DIR)/orfs \
+	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+ECO_STAGE = FLOW_DIR=$(ECO_FLOW_DIR) $(ECO_ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/$(2)
+
+# The change writes its routed database under the name that the frozen hold
+# repair reads.
+ECO_INPUTS_change = $(ECO)/eco.tcl $(ECO)/change.tcl $(ECO)/route.tcl flow/eco_check.tcl flow/padding.tcl flow/supplies.tcl \
+	$(FLOW_SETTINGS) $(FLOW_DIR)/6_final.odb
+ECO_INPUTS_repair = flow/eco.tcl flow/eco_check.tcl flow/extract.tcl flow/padding.tcl flow/supplies.tcl \
+	constraints/func.sdc constraints/shift.sdc $(FLOW_SETTINGS) $(ECO_FLOW_DIR)/5_2_route.odb
+ECO_INPUTS_finish = flow/finish.tcl flow/supplies.tcl flow/layout_image.py $(ECO_FLOW_DIR)/5_3_eco.odb
+ECO_INPUTS_views  = flow/views.tcl flow/keepout_layers.tcl flow/views_sdc.tcl constraints/func.sdc \
+	constraints/shift.sdc $(FLOW_SETTINGS) $(FLOW_DIR)/clones.tsv $(ECO_FLOW_DIR)/6_final.gds
+ECO_SETTINGS_repair = $(ECO_SETTINGS)
+
+$(ECO_DIR)/change.inputs: $(FLOW_DIR)/6_final.gds
+$(ECO_DIR)/repair.inputs: $(ECO_FLOW_DIR)/5_2_route.odb
+$(ECO_DIR)/finish.inputs: $(ECO_FLOW_DIR)/5_3_eco.odb
+$(ECO_DIR)/views.inputs:  $(ECO_FLOW_DIR)/6_final.gds
+
+eco-change: $(ECO_FLOW_DIR)/5_2_route.odb
+eco-repair: $(ECO_FLOW_DIR)/5_3_eco.odb
+eco-finish: $(ECO_FLOW_DIR)/6_final.gds
+eco-views:  $(ECO_VIEWS)/render_engine.sha256 $(ECO_VIEWS)/render_engine.chains
+
+$(ECO_FLOW_DIR)/5_2_route.odb: $(ECO_DIR)/change.inputs
+	mkdir -p $(ECO_FLOW_DIR)
+	ECO_START=$(FLOW_DIR)/6_final.odb $(call ECO_STAGE,5_2_change,$(ECO)/eco.tcl)
+
+$(ECO_FLOW_DIR)/5_3_eco.odb: $(ECO_DIR)/repair.inputs
+	$(ECO_SETTINGS) $(call ECO_STAGE,5_3_eco,flow/eco.tcl)
+
+$(ECO_FLOW_DIR)/6_final.gds: $(ECO_DIR)/finish.inputs
+	$(call ECO_STAGE,6_final,flow/finish.tcl)
+
+$(ECO_VIEWS)/render_engine.sha256: $(ECO_DIR)/views.inputs
+	cp $(FLOW_DIR)/clones.tsv $(ECO_FLOW_DIR)/clones.tsv
+	VIEW_CORNER=slow    $(call ECO_STAGE,6_views_slow,flow/views.tcl)
+	VIEW_CORNER=typical $(call ECO_STAGE,6_views_typical,flow/views.tcl)
+	VIEW_CORNER=fast    $(call ECO_STAGE,6_views_fast,flow/views.tcl)
+	VIEW_MODE=func  VIEW_CORNER=slow    $(call ECO_STAGE,6_views_func_slow,flow/views_sdc.tcl)
+	VIEW_MODE=func  VIEW_CORNER=typical $(call ECO_STAGE,6_views_func_typical,flow/views_sdc.tcl)
+	VIEW_MODE=func  VIEW_CORNER=fast    $(call ECO_STAGE,6_views_func_fast,flow/views_sdc.tcl)
+	VIEW_MODE=shift VIEW_CORNER=slow    $(call ECO_STAGE,6_views_shift_slow,flow/views_sdc.tcl)
+	VIEW_MODE=shift VIEW_CORNER=typical $(call ECO_STAGE,6_views_shift_typical,flow/views_sdc.tcl)
+	VIEW_MODE=shift VIEW_CORNER=fast    $(call ECO_STAGE,6_views_shift_fast,flow/views_sdc.tcl)
+	cd $(ECO_VIEWS) && sha256sum render_engine.gds render_engine.v render_engine.spef > render_engine.sha256
+
+# The chain file is traced again from the ECO's database.
+$(ECO_VIEWS)/render_engine.chains: $(ECO_FLOW_DIR)/6_final.gds scripts/scan_chains.tcl
+	mkdir -p $(ECO_VIEWS)
+	CHAIN_DB=$(ECO_FLOW_DIR)/6_final.odb CHAIN_FILE=$@ openroad -exit -no_splash -no_init -threads 1 scripts/scan_chains.tcl
+
+eco-handoff:
+	mkdir -p $(ECO_HANDOFF)
+	cp $(addprefix $(ECO_VIEWS)/,$(HANDOFF_VIEWS)) $(ECO_HANDOFF)/
+
+# Sign-off of the ECO and the project's own checks on its database, views
+# and patched RTL
+ECO_CHECKS := $(ECO_DIR)/checks
+
+.PHONY: eco-checks eco-check-delivered-sdc eco-test eco-mutants eco-coverage eco-hold-endpoints
+
+eco-signoff: eco-synth eco-views
+	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(ECO_DIR)/signoff $(SIGNOFF_ARGS)
+	$(MAKE) eco-checks
+
+eco-checks: $(ECO_FLOW_DIR)/6_final.gds $(ECO_VIEWS)/render_engine.chains
+	FLOW_SETTINGS="$(FLOW_SETTINGS)" ROUTED_DB=$(ECO_FLOW_DIR)/6_final.odb $(CHECK_FLOORPLAN)
+	CHECK_BUILD=$(ECO_CHECKS) RTL_DIR=$(ECO_SOURCES)/rtl scripts/lanes4.sh
+	CHECK_BUILD=$(ECO_CHECKS) RTL_DIR=$(ECO_SOURCES)/rtl scripts/lanes4.sh --bad
+	CHECK_BUILD=$(ECO_CHECKS) RTL_DIR=$(ECO_SOURCES)/rtl scripts/xcheck.sh
+	CHECK_BUILD=$(ECO_CHECKS) RTL_DIR=$(ECO_SOURCES)/rtl scripts/xcheck.sh --bad
+	CHECK_BUILD=$(ECO_CHECKS) THREADS=$(THREADS) scripts/scan_shift.sh $(ECO_FLOW_DIR)/6_final.odb $(ECO_VIEWS)/render_engine.chains
+	CHECK_BUILD=$(ECO_CHECKS) THREADS=$(THREADS) scripts/scan_shift.sh --bad $(ECO_FLOW_DIR)/6_final.odb $(ECO_VIEWS)/render_engine.chains
+	CHECK_BUILD=$(ECO_CHECKS) THREADS=$(THREADS) scripts/scan_shift.sh --bad-order $(ECO_FLOW_DIR)/6_final.odb $(ECO_VIEWS)/render_engine.chains
+	CHECK_BUILD=$(ECO_CHECKS) THREADS=$(THREADS) scripts/scan_shift.sh --bad-clock $(ECO_FLOW_DIR)/6_final.odb $(ECO_VIEWS)/render_engine.chains
+	CHECK_BUILD=$(ECO_CHECKS) scripts/check_vt.sh $(ECO_FLOW_DIR)/6_final.odb
+	CHECK_BUILD=$(ECO_CHECKS) scripts/check_vt.sh --bad
+	FANOUT_DB=$(ECO_FLOW_DIR)/6_final.odb openroad -exit -no_splash -no_init -threads 1 scripts/check_fanout.tcl
+	! FANOUT_DB=$(FLOW_DIR)/3_place.odb openroad -exit -no_splash -no_init -threads 1 scripts/check_fanout.tcl
+	HOLD_DB=$(ECO_FLOW_DIR)/6_final.odb openroad -exit -no_splash -no_init -threads 1 scripts/hold_buffers.tcl
+	$(MAKE) eco-hold-endpoints
+	LEF_FILE=$(ECO_VIEWS)/render_engine.lef LEF_DB=$(ECO_FLOW_DIR)/6_final.odb \
+		openroad -no_init -no_splash -exit -threads 1 scripts/check_lef.tcl
+	tclsh scripts/check_sdc.tcl $(ECO_VIEWS)/render_engine_func_*.sdc $(ECO_VIEWS)/render_engine_shift_*.sdc
+	tclsh scripts/check_sram_clock.tcl $(ECO_DIR)/signoff
+
+eco-hold-endpoints:
+	HOLD_ENDPOINT_DB=$(ECO_FLOW_DIR)/6_final.odb HOLD_ENDPOINT_SPEF=$(ECO_VIEWS)/render_engine.spef \
+		HOLD_ENDPOINT_PS=$(HOLD_ENDPOINT_PS) HOLD_ENDPOINT_TABLE=$(ECO_FLOW_DIR)/reports/hold_endpoints_6_final.tsv \
+		FLOW_DIR=$(ECO_FLOW_DIR) $(ECO_ORFS) NUM_CORES=1 run RUN_LOG_NAME_STEM=hold_endpoints_6_final \
+		RUN_SCRIPT=$(CURDIR)/scripts/hold_endpoints.tcl
+
+ECO_DELIVERED_SDC_SLACK = CHECK_BUILD=$(ECO_CHECKS) THREADS=$(THREADS) SIGNOFF_CONFIG=$(ECO_CONFIG) \
+	SIGNOFF_DIR=$(ECO_DIR)/signoff scripts/delivered_sdc_slack.sh
+
+eco-check-delivered-sdc:
+	$(ECO_DELIVERED_SDC_SLACK) $(ECO_VIEWS)
+	$(ECO_DELIVERED_SDC_SLACK) --bad $(ECO_VIEWS)
+
+# The ECO configuration's RTL checks, as for the frozen design
+eco-test: eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(CHECK_CORES) --out $(ECO_DIR)/signoff_test
+
+eco-mutants: eco-sources
+	signoff run $(ECO_CONFIG) --only mutants -j $(CHECK_CORES) --out $(ECO_DIR)/signoff_mutants
+
+eco-coverage: eco-sources
+	signoff run $(ECO_CONFIG) --only coverage -j $(CHECK_CORES) --out $(ECO_DIR)/signoff_coverage

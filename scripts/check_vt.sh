@@ -20,7 +20,7 @@ for argument in "$@"; do
   esac
 done
 
-BUILD=build/ownchecks/vt_$mode
+BUILD=${CHECK_BUILD:-build/ownchecks}/vt_$mode
 rm -rf "$BUILD"
 mkdir -p "$BUILD"
 

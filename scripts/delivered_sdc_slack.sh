@@ -25,7 +25,7 @@ done
 root=$PWD
 build=$(readlink -f build)
 report=$SIGNOFF_DIR/report.json
-work=build/ownchecks/delivered_sdc_$mode
+work=${CHECK_BUILD:-build/ownchecks}/delivered_sdc_$mode
 rm -rf "$work"
 mkdir -p "$work"
 log=$work/compare.log

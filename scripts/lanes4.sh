@@ -9,9 +9,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 mode=${1:-}
-BUILD=build/checks/lanes4
+BUILD=${CHECK_BUILD:-build/checks}/lanes4
 LIBRARY=$FLOW_HOME/platforms/asap7/lib/NLDM
-SOURCES=(rtl/render_pkg.sv $(ls rtl/*.sv | grep -v render_pkg.sv))
+RTL=${RTL_DIR:-rtl}
+SOURCES=("$RTL/render_pkg.sv" $(ls "$RTL"/*.sv | grep -v render_pkg.sv))
 CASES=(lanes4_small lanes4_signed)
 failures=()
 

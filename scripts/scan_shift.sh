@@ -34,7 +34,7 @@ for argument in "$@"; do
   esac
 done
 
-BUILD=build/ownchecks/scan
+BUILD=${CHECK_BUILD:-build/ownchecks}/scan
 CASES=tests/cases/scan_bad
 LIBRARY=$FLOW_HOME/platforms/asap7/lib/NLDM
 CLOCK_GATE_MODEL=tests/models/ICGx1_ASAP7_75t_R.sv

@@ -14,8 +14,8 @@ LIBRARY=$FLOW_HOME/platforms/asap7/lib/NLDM
 BENCH=(tb/models/fakeregfile_128x64.sv "$KIT_CELLS" tests/xcheck/xcheck_tb.sv)
 
 case "$mode" in
-  "")    BUILD=build/checks/xcheck/good ;;
-  --bad) BUILD=build/checks/xcheck/bad ;;
+  "")    BUILD=${CHECK_BUILD:-build/checks}/xcheck/good ;;
+  --bad) BUILD=${CHECK_BUILD:-build/checks}/xcheck/bad ;;
   *)     echo "usage: $0 [--bad]"; exit 2 ;;
 esac
 rm -rf "$BUILD"
@@ -24,11 +24,10 @@ mkdir -p "$BUILD"
 # ---------------------------------------------------------------------------
 # Sources
 # ---------------------------------------------------------------------------
-RTL=rtl
+RTL=${RTL_DIR:-rtl}
 if [ "$mode" = "--bad" ]; then
+  cp -r "$RTL" "$BUILD/rtl"
   RTL=$BUILD/rtl
-  mkdir -p "$RTL"
-  cp rtl/*.sv "$RTL/"
   for patch in tests/cases/xcheck_bad/*.patch; do
     if ! patch -s -p2 -d "$RTL" < "$patch"; then
       echo "XCHECK BAD FAIL: $patch does not apply to the RTL"
