@@ -57,8 +57,17 @@ Run 19 (Run 19: release 1.2, the 1.0 GHz grade from a clean checkout) was a firs
 clean-checkout run of the 1.0 GHz grade at b27fb2d with the same verdict and databases,
 but its clone lay outside the folder beside which sign-off finds the lock, so its lock
 check was not applicable, and make check-delivered-sdc was not run. Run 20 replaces
-it. Continuous integration passed at b27fb2d in a fresh clone with an empty HOME in
-555 s.
+it.
+
+Continuous integration failed at commit 0350b36 (fresh clone, empty HOME, 1,095 s),
+where its model test found the hand-written fault patches under tests/cases/faults and
+a hand-edited tests/cases/README.rst that make cases did not write. Commit 694032c
+leaves the patches out of that comparison, and commit 5baf01d has make cases write
+their paragraph of tests/cases/README.rst. Continuous integration then passed in a
+fresh clone with an empty HOME at 5ffac5a in 579 s, beside the 1.1 GHz grade's ECO
+stage on six threads, at b27fb2d in 555 s, beside the 1.0 GHz grade's clean-checkout
+make signoff on eight threads, and at 55cf2a4, which adds the records of runs 20 and
+21, in 653 s on an otherwise idle machine.
 
 1.2 Changes
 -----------
@@ -158,6 +167,7 @@ Hold, shift at SS, TT and FF        6 ps (goal)     +21.4, +11.5, +2.5 ps       
 Hold buffers                        none            1,442                       1,637
 Placed cells, final utilization     none            55,830, 58.6%               56,025, 58.7%
 Cell area                           none            8,120.17 um2                8,134.39 um2
+Clock slew, register clock pins     60 ps           32.3 ps                     32.9 ps
 SLVT share                          32% or less     19.0%                       18.9%
 Power, 64-cube workload at TT       none            51.9 mW (estimate)          51.9 mW (estimate)
 Wire length                         none            268,037 um                  268,316 um
@@ -190,9 +200,29 @@ round 2 (to +7.00 ps), the 7 including the four nets of two corner-spacing marke
 that round 1's route made and its check of the die found. The stage took about 30
 minutes in each grade on this machine. The 1.1 GHz grade's final database holds 169
 more placed cells and hold buffers than release 1.1's, where its ECO stage reported
-215 added cells; the stage's log does not count cells taken out, so the difference
-of 46 is not traced. make hold-endpoints on each final database counts no endpoint
-under 6 ps at any corner in either mode (run 18).
+215 added cells. The 46 are release 1.1's own ECO cells. Both releases' stages start
+from the same routed database (1,320 hold buffers among 56,635 placed cells), and
+release 1.1's stage had added 46 cells to it (40 hold buffers and 6 slew buffers),
+which release 1.2's databases do not hold. A comparison of build/1100/flow/5_3_eco.odb
+with its input build/1100/flow/5_2_route.odb, cell by cell in one OpenROAD session,
+lists the 215 as 209 hold buffers (hold5930 to hold6138, BUFx2_ASAP7_75t_R, 208 in
+round 1 and one in round 2) and 6 slew buffers from repair_design on three nets
+(load_slew5924, load_slew5925, wire5926, load_slew5927, wire5928 and load_slew5929),
+and no cell removed or resized. 215 less 46 gives 169, as does 209 less 40. make
+hold-buffers counts only cells named hold, so it leaves the slew buffers out. make
+hold-endpoints on each final database counts no endpoint under 6 ps at any corner in
+either mode (run 18).
+
+make hold-buffers sorts the 1.0 GHz grade's 1,637 hold buffers by what they feed: port
+input registers 560, scan inputs 294, other registers 32 and logic ahead of registers
+751, none an SRAM input. Release 1.1 had 1,442 (554, 248, 32 and 608), and the ECO
+stage's repair added the other 195 (specification section 10.3 gives the budget).
+
+The 1.0 GHz grade's build in run 18 wrote the views and rows of runs/signoff.csv of run
+17 (commit 9714b50) again, and commit 299f95b renewed only its GDS and SPEF checksums.
+The 1.1 GHz grade's views were renewed from run 18's build at commit f1b7eea. Its
+Liberty and SDC changed, because the hold buffers moved its timing, while its LEF,
+cloning table and chain file stay run 13's byte for byte.
 
 1.6 The reset check
 -------------------
@@ -237,6 +267,23 @@ release closes, and these are added:
   route leaves without guides gets broad guides of the stage's own. In run 18 the incremental global route
   gave every such net guides in the round's own session, so the broad guides were
   tried only on the flow's small example design.
+- A marker against a clock net can only be mended on its other net, because clock nets
+  keep their wires. The stage's check runs in 40 um tiles, each in a session of its own
+  apart from the route, since the router's check of the whole die at once needed over
+  40 GB, and a route after a check in the same session took the check's stale copy of
+  the design (run 18).
+- The ECO stage reads shift hold with scan_en free, since OpenSTA times no register
+  behind a clock gate whose SE is held at 1, so its shift port budgets count from a
+  later mean clock arrival than sign-off's. Its repair uses the functional SDC with both
+  enables free, which finds sign-off's shift misses, and its shift report reads
+  cfg_wdata paths about 1.4 ps under that merged view.
+- The testbench learns the ports' values without a reset by rehearsing each reset from
+  the power-on reset of its episode, which takes the twelve runs from about 15 s to
+  about 22 s of simulation. The rehearsal is exact only while nothing but the reset
+  differs, and the testbench checks that each rehearsal meets its reset at the same
+  time, cycle, beats and port history. An early gate is seen only where the port would
+  be high after edge 1 without the reset, and reset_phases fails unless every gated
+  port is so in one of its resets.
 
 
 2 Release 1.1
@@ -279,6 +326,32 @@ folder, both at once on the machine's 15 cores.
 The repository keeps no tags, so these notes name the run commit. The commit that adds
 these notes, the two runs' records and the release builds' checksums changes nothing
 that a stage or a check reads.
+
+Continuous integration passed in a fresh clone with an empty HOME at 48fd6d2 in
+1,113 s, beside both grades' release runs, which held 14 of the machine's 15 cores, and
+at 0a008c7, which adds release 1.1's records, in 1,039 s on an otherwise idle machine.
+At 384244c, which runs the same steps, it passed in 977 s on an otherwise idle
+machine. The table gives the time of each step at 384244c.
+
+=============================================  ============  ===========
+Step                                           Branch        Time
+=============================================  ============  ===========
+Synthesis                                      flow          4 min 56 s
+Scan swap and floorplan                        flow          7 s
+Power grid                                     flow          54 s
+Timing-driven placement                        flow          8 min 57 s
+Early sign-off run and floorplan checks        flow          1 min 20 s
+1.0 GHz grade's test (lock, design, bench)     RTL checks    50 s
+1.1 GHz grade's test                           RTL checks    50 s
+Mutants                                        RTL checks    3 min 10 s
+Coverage                                       RTL checks    47 s
+Model tests                                    RTL checks    17 s
+Whole run, with tool installation              both          16 min 17 s
+=============================================  ============  ===========
+
+The RTL checks run on 7 cores beside synthesis and placement, which take the flow's 8
+threads of the machine's 15 cores, and the early sign-off run beside the floorplan
+checks. The RTL checks' log is printed when both branches have ended.
 
 2.2 Changes
 -----------
@@ -387,6 +460,8 @@ both grades, and these are added:
 - Both grades' views carry the cell name render_engine, so a chip takes one grade.
 - Run 16 repeats run 13's databases, final netlist and views byte for byte on six
   threads. The grade has not been built on another thread count.
+- The scan shift and SLVT checks keep their scratch files in build/ownchecks for both
+  grades, so the two grades' own checks must not run at the same time.
 
 3 Release 1.0.1
 ===============
@@ -409,6 +484,8 @@ run 42 minutes). Its sign-off run gave::
 release bars, with nothing open and no check left out. The repository keeps no tags,
 so these notes name the run commit. The commit that adds these notes, run 14's record
 and the release build's checksums changes nothing that a stage or a check reads.
+Continuous integration passed in 17.8 minutes at commit 3de659a and at b70fe96, each
+beside other flow runs.
 
 3.2 Changes
 -----------
@@ -482,6 +559,12 @@ release closes, and these are added:
   query as the abstract's writer, so a layer that the query missed would be missed by
   both.
 - The ECO stage's buffering path has had no whole sign-off run and no hold-only case.
+- The ECO stage holds every unchanged wire as a special wire while it routes, so a new
+  wire beside a clock net that stays held keeps only the default spacing. Slew is still
+  mended by a faster flavour of the driver first, which changes no wire. A stopped ECO
+  stage leaves its child extraction running.
+- make check-sram-clock expects the pins of two lanes by name (slice and ray RAM of
+  each lane), so a change of LANES must change it.
 
 4 Release 1.0
 =============
@@ -639,12 +722,17 @@ render_engine_clones.tsv           260 cloned registers with fanout and placed s
 render_engine.sha256               checksums of the GDS, netlist and SPEF
 =================================  =========================================================
 
-The GDS (83 MB), the gate-level netlist and the SPEF are not committed, because the
-repository holds no layout, netlist or parasitics. render_engine.sha256 holds the
-checksums of the release build's files, and ``make views`` writes them again from the
-final database. The GDS and SPEF carry the time they were written, so a rebuild
-changes their checksums; the netlist's is the same in run 09 and the release run. The
-integration notes give the pin map, budgets, clocks, resets, scan, power and keep-out.
+Each timing model is written without the SDC's driving cells, so that the chip's own
+drivers time the ports. Every exception of the delivered SDC keeps the reason written
+above it in the project's SDC, as its -comment or, for case analysis, as a comment.
+
+The GDS (83 MB, 10.7 MB compressed), the gate-level netlist and the SPEF are not
+committed, because the repository holds no layout, netlist or parasitics.
+render_engine.sha256 holds the checksums of the release build's files, and ``make
+views`` writes them again from the final database. The GDS and SPEF carry the time
+they were written, so a rebuild changes their checksums; the netlist's is the same in
+run 09 and the release run. The integration notes give the pin map, budgets, clocks,
+resets, scan, power and keep-out.
 
 4.6 Open items
 --------------
@@ -659,8 +747,9 @@ unmeasured, with its figure and reason.
   draws about 29.8 mW. The static drop of 1.01% rests on the same power.
 - One control mutant of 20 survives: the compositor's ray RAM read guard
   (rtl/compositor.sv, line 40) cannot act for any legal input since a framing error
-  flushes the lanes. Coverage misses two branches, of the accumulator swap's pair
-  select and of the voxel input, that serve four lanes only.
+  flushes the lanes, and neither can the slice RAM read restart in the lane. Coverage
+  misses two branches, of the accumulator swap's pair select and of the voxel input,
+  that serve four lanes only.
 - The abstract obstructs M1 to M9 over the whole die, the keep-out included, so the
   chip's placer cannot take the keep-out from the abstract alone (integration notes,
   section 8).
@@ -675,5 +764,13 @@ unmeasured, with its figure and reason.
   (the block specification, section 8.1).
 - The scan shift simulation runs both clocks in phase. Each flop's clock is checked by
   tracing its clock pin to its port in the database, not by simulation.
-- The four-state reset simulation runs on a synthesized netlist, and the LANES = 4
-  simulation holds acc_out_tready high, so backpressure at four lanes is not tested.
+- The four-state reset simulation runs on a synthesized netlist, because Icarus cannot
+  parse the RTL's packed array parameters, and the LANES = 4 simulation holds
+  acc_out_tready high, so backpressure at four lanes is not tested.
+- The clock-tree and global-route stages print a hold-buffer count that leaves out
+  buffers inside the lanes' hierarchy. make hold-buffers gives the whole count.
+- The register file's placement region guides only the global placer, because the
+  detailed placer crashes on grouped cells with padding.
+- Continuous integration stops at placement, so its floorplan check reports the
+  keep-out's six routed items as not run. They run on the final database in make
+  check-floorplan-final, which make signoff calls.

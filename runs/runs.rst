@@ -79,6 +79,20 @@ Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow
      of b27fb2d
 ===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
 
+Several runs repeat an earlier one's databases byte for byte. Run 09 closed the frozen
+two-lane block with the register file's region sized to its cells, the clk pin inside
+the die with no pin near it, scan chains ordered by clock-gate group, a correction of
+the tree builder's delay buffers and a flow-only hold margin on scan inputs across
+clock branches. Its ECO stage found no hold miss and mended 18 pins over the slew limit
+by a faster flavour of their driver. Run 10 repeated it from committed files alone,
+with the same final netlist, abstract, Liberty, SDC, cloning table, chain file and
+sign-off figures. Run 14 repeated run 10 with the changes of release 1.0.1, and run 15
+repeated run 14 at the release commit of 1.1. Run 16 repeated run 13's databases,
+netlist and views on six threads. Runs 17 and 18 added release 1.2's hold repair in the
+ECO stage on release 1.1's routed databases, and run 18's 1.0 GHz figures, at commit
+e2a293b, equal run 17's. Runs 20 and 21 repeated run 18's ECO databases, netlists and
+views in both grades, and run 20 replaces run 19.
+
 2 Records
 =========
 
