@@ -28,6 +28,10 @@ a review, by reading, of the plan that corrects them in release 1.2. Runs 17 and
 (runs/17_hold_margin.rst, runs/18_eco_die_check.rst) and the corrected testbench cover
 them, and release 1.2's clean-checkout runs 20 and 21 repeated them.
 
+Findings E1 to E6 come from a review, by reading, of the plan for release 1.3's drain
+interrupt ECO, and K1 and K2 from a review of release 1.2 as it landed. Run 22
+(runs/22_drain_irq_eco.rst) covers them.
+
 =====  ========  ===================================================  ===================================================  ===========================================
 ID     Severity  Failing case                                         Fix                                                  Covered by
 =====  ========  ===================================================  ===================================================  ===========================================
@@ -169,4 +173,34 @@ Q5     minor     A thread count given on the command line is not      As H3, and
                  part of the released build, so the released layout   each grade.                                          GRADE=1100 signoff from a clean checkout
                  cannot be rebuilt from the README's command.                                                              routed on six threads to release 1.1's
                                                                                                                            database byte for byte
+E1     serious   The released final database holds fill in every      The script takes the fill out, locks every start     Run 22: sign-off's frozen check keeps
+                 free site, so the ECO's new cells have nowhere to    cell and legalizes only the new cells. The finish    placement in both ECO configurations, 0
+                 go, and fill that gives way would read as a removed  step fills again, and fill names follow their site.  cells moved or removed
+                 start cell.
+E2     serious   The ECO's views written over handoff/ would make     The ECO's views go to handoff/drain_irq/ and         Run 22: rebuilt 12 of 12 in all four
+                 the frozen configurations' rebuilt check compare     handoff/1100/drain_irq/, and handoff/ and            configurations
+                 release 1.2's build with release 1.3's views.        handoff/1100/ keep release 1.2's.
+E3     serious   The hold repair's die check takes its input's        The change's script checks the die against the       Run 22: tries 1 and 2 stopped on new
+                 markers as its baseline, so a marker that the        released database's markers in a session of its      markers, try 3 and the build after them
+                 change's route makes would pass through it.          own, routes the nets of new markers again in         left none
+                                                                      rounds of their own, and stops on any new marker
+                                                                      between two nets that is left.
+E4     minor     The reset fault patches change rtl/, which the ECO   Each fault's build applies the ECO's patch again     Run 22: faults 5 of 5 in each ECO
+                 bench does not read, and nothing shows that          over the faulted RTL, and a fault that cuts the      configuration
+                 equivalence sees a lost ECO connection.              ECO's irq term in a copy of its database must fail
+                                                                      equivalence.
+E5     minor     Sign-off's cells_added could count fill, and         The goals hold cells_moved and cells_removed at 0    Run 22: goals 9 of 9; make eco-checks,
+                 counts the change's cells and the hold buffers       and cells_added to the sum of both targets, fill     whose bad input (release 1.2's hold
+                 together, so it cannot hold either target alone.     left out, and scripts/check_eco_cells.tcl holds      repair) fails on 195 hold buffers
+                                                                      each target apart.
+E6     minor     The own checks run on the frozen RTL and database    make eco-checks runs the scan shift, four-state,     Run 22: make eco-checks in both grades
+                 only, so the ECO's chains, reset and fanout would    LANES = 4, chain, floorplan, fanout, SLVT and
+                 go unchecked.                                        hold-endpoint checks on each ECO, the simulations
+                                                                      on the patched RTL.
+K1     minor     The README is 32,000 characters, mostly run and CI   The README keeps what a user needs, and the history  README at about 11,000 characters
+                 history, so a new user digs for the build commands   moves to the release notes and the run table.
+                 and the status.
+K2     minor     Release 1.2's 1.1 GHz ECO stage reported 215 added   The 46 are release 1.1's own ECO cells (40 hold and  Release notes section 2.5, from a cell
+                 cells while the hold buffers rose by 169, and 46     6 slew buffers), which release 1.2's stage, started  by cell comparison of 5_2_route.odb and
+                 cells were not traced.                               again from the same routed database, does not hold.  5_3_eco.odb
 =====  ========  ===================================================  ===================================================  ===========================================

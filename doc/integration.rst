@@ -664,9 +664,10 @@ handoff/1100/drain_irq/    1.1 GHz    1.3
 The ECO clones no register, so its cloning table is that of the released database.
 Its chain file is traced again from the ECO's database by the script of section 6.2.
 It gains two flops, u_register_file/drained_flag and u_register_file/irq_enable[3],
-in the clk chain of the ungated group nearest them, between two ungated register file
-flops. That chain is two flops longer, and since every SDFH flop inverts, its inversion
-is unchanged.
+in chain 10 of the clk domain, between push_repeat_flag and irq_enable[1], in both
+grades. That chain grows from 553 to 555 flops, and since every SDFH flop inverts, its
+inversion is unchanged.
 
-The figures of sections 1 to 12 are those of release 1.2 and its earlier runs. No
-figure of release 1.3's own runs is given yet in these notes.
+The figures of sections 1 to 12 are those of release 1.2 and its earlier runs. Release
+1.3's timing, power and cell figures are given in the release notes, section 1.4
+(run 22). Its worst hold is +7.0 ps in both grades, as in release 1.2.

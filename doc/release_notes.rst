@@ -2,17 +2,166 @@
 render_engine: release notes
 =====================================
 
-Release 1.2 is the current release of render_engine, the two-lane volume ray caster
+Release 1.3 is the current release of render_engine, the two-lane volume ray caster
 hardened flat on ASAP7, in two speed grades of the same RTL: render_engine at 1.0 GHz
-and render_engine_1100 at 1.1 GHz. It keeps release 1.1's routed databases and adds
-hold buffers in the ECO stage, so that both grades leave at least 6 ps of hold for a
-chip's flat timing. Section 1 gives release 1.2, section 2 the notes of release 1.1,
-section 3 those of release 1.0.1 and section 4 those of release 1.0.
+and render_engine_1100 at 1.1 GHz. It adds a drain interrupt, made as a functional
+ECO on each grade's release 1.2 database, which make still builds unchanged. Section 1
+gives release 1.3, section 2 the notes of release 1.2, section 3 those of release 1.1,
+section 4 those of release 1.0.1 and section 5 those of release 1.0.
 
-1 Release 1.2
+1 Release 1.3
 =============
 
 1.1 Release
+-----------
+
+Release 1.3 is marked by the commit whose VERSION file first reads 1.3. Its views and
+rows of runs/signoff.csv come from run 22 (runs/22_drain_irq_eco.rst), whose ECO build
+used the scripts of the commit that records it, just before the release commit. Both
+ECO configurations gave SIGNOFF PASS with 31 checks in run 22, and make eco-checks
+passed in both grades. The clean-checkout release runs of both grades (make signoff,
+--release for the four configurations and check-delivered-sdc for each ECO) have not
+been made yet, so release 1.3 is not yet signed off as a release.
+
+1.2 Changes
+-----------
+
+The table lists what changed and why.
+
+====================  ==================================================  ==========================================
+Item                  Change                                              Reason
+====================  ==================================================  ==========================================
+Drain interrupt       STATUS bit 10 (drained, W1C) is set by every        The host learnt of a drained brick only
+                      counted drain, and IRQ_ENABLE bit 3 adds it to      by polling STATUS.busy, BRICK_COUNT or
+                      cfg_irq (specification section 6.2)                 done_sequence
+RTL and testbench     eco/drain_irq/rtl.patch and tb.patch, which make    rtl/ and tb/ stay as released, so make
+                      applies to copies under each grade's build folder   still builds release 1.2
+ECO script            eco/drain_irq/eco.tcl, change.tcl and route.tcl     A released block takes a functional change
+                      make the change on the released final database      on its frozen database
+                      by explicit commands, then the frozen hold repair,
+                      finish and view steps run on the ECO's folder
+Configurations        signoff/render_engine_drain_irq.toml and            Each ECO is signed off in its own
+                      signoff/render_engine_1100_drain_irq.toml, with     configuration, with its grade's locked
+                      [frozen], goals on moved, removed and added cells   limits unchanged
+                      and a fault that cuts the ECO's irq term
+Views                 handoff/drain_irq/ and handoff/1100/drain_irq/      handoff/ and handoff/1100/ keep release
+                                                                          1.2's views, which the frozen
+                                                                          configurations compare
+Own checks            scripts/check_eco_cells.tcl holds the added logic   Sign-off's cells_added counts both kinds
+                      cells and hold buffers apart, and the four-state,   together, and the own checks must run on
+                      LANES = 4, scan shift and SLVT scripts take the     the ECO's RTL and database
+                      patched RTL and their own build folders
+Continuous            make ci also runs both ECO configurations' lock,    As for the frozen configurations
+integration           design and bench, and the 1.0 GHz ECO's mutants
+                      and coverage
+README                cut from 32,153 to about 11,000 characters, the     A user had to dig for the build commands
+                      history moved here and to runs/runs.rst             and the status
+====================  ==================================================  ==========================================
+
+1.3 The ECO's cells
+-------------------
+
+The change is the same list in both grades, 23 logic cells and 2 flops. It has four
+more cells than the estimate of specification section 13.2, because the core reset is
+inverted once for each of its five uses, each from another copy of its register, so
+that no register drives more than 24 sinks. The table gives the cells that it
+creates, all named under u_register_file/.
+
+=============================  ===================  ===========================================
+Cell                           Master               Function
+=============================  ===================  ===========================================
+drained_flag$_SDFF_PP0_        SDFHx1_ASAP7_75t_L   STATUS.drained
+irq_enable[3]$_SDFFE_PP0P_     SDFHx1_ASAP7_75t_L   IRQ_ENABLE bit 3
+drain_irq_address_0_inv        INVx1_ASAP7_75t_R    address bit 0
+drain_irq_address_1_inv        INVx1_ASAP7_75t_R    address bit 1
+drain_irq_high_decode          AND3x1_ASAP7_75t_R   address bits 7 to 5 zero
+drain_irq_low_decode           AND3x1_ASAP7_75t_R   address bits 4 to 2 zero
+drain_irq_status_decode        AND4x1_ASAP7_75t_R   address of STATUS
+drain_irq_enable_decode        AND4x1_ASAP7_75t_R   address of IRQ_ENABLE
+drain_irq_write_and            AND2x2_ASAP7_75t_R   write strobe
+drain_irq_reset_inv_drained    INVx1_ASAP7_75t_R    core reset, inverted for drained
+drain_irq_reset_inv_enable     INVx1_ASAP7_75t_R    core reset, inverted for IRQ_ENABLE bit 3
+drain_irq_reset_inv_irq        INVx1_ASAP7_75t_R    core reset, inverted for the irq term
+drain_irq_reset_inv_read_10    INVx1_ASAP7_75t_R    core reset, inverted for read_data[10]
+drain_irq_reset_inv_read_3     INVx1_ASAP7_75t_R    core reset, inverted for read_data[3]
+drain_irq_clear_and            AND3x1_ASAP7_75t_R   W1C of bit 10
+drain_irq_drained_keep         NOR2x1_ASAP7_75t_R   drained held unless cleared
+drain_irq_drained_next         OA21x2_ASAP7_75t_R   drained next state
+drain_irq_enable_write         NAND2x1_ASAP7_75t_R  write to IRQ_ENABLE, inverted
+drain_irq_enable_keep          NAND2x1_ASAP7_75t_R  enable held unless written
+drain_irq_enable_next          OA211x2_ASAP7_75t_R  IRQ_ENABLE bit 3 next state
+drain_irq_drained_inv          INVx1_ASAP7_75t_R    drained, true
+drain_irq_enable_inv           INVx1_ASAP7_75t_R    IRQ_ENABLE bit 3, true
+drain_irq_irq_term             AO31x2_ASAP7_75t_R   fourth term of the registered irq
+drain_irq_read_10_term         AO31x2_ASAP7_75t_R   STATUS bit 10 in read_data[10]
+drain_irq_read_3_term          AO31x2_ASAP7_75t_R   IRQ_ENABLE bit 3 in read_data[3]
+=============================  ===================  ===========================================
+
+No start cell was moved, removed or resized. The D pins of irq, read_data[10] and
+read_data[3] moved to the AO31 outputs, and the SI pin of irq_enable[1] to the QN of
+irq_enable[3], so that both flops join scan chain 10 (553 to 555 flops) behind
+push_repeat_flag. Both flops hang on one leaf net of the ungated tree
+(clknet_leaf_7_clk_regs at 1.0 GHz, clknet_leaf_4_clk_regs at 1.1 GHz), which gains two
+sinks and no cell. The frozen hold repair then added 8 hold buffers in each grade, and
+6 slew buffers (load_slew4791 to load_slew4796) at 1.0 GHz, on paths that the nets
+routed again had moved. Sign-off counts 39 and 33 added cells, 0 moved, removed or
+resized, and 333 and 165 nets routed again. Fill is not among them. make eco-checks
+counts 31 and 25 logic cells and flops (the slew buffers among them) against the
+target of 40, and 8 hold buffers in each grade against the target of 20.
+
+1.4 Figures
+-----------
+
+The table compares each grade's ECO with its release 1.2 database, both from their
+whole sign-off runs (runs 18 and 22). The 1.0 GHz grade's worst setup fell by 4 ps at
+SS, on a path that the nets routed again had moved, and stays met. Slacks are the worse of register and port
+items, in ps.
+
+===========================  ==================  ==================  ==================  ==================
+Figure                       1.0 GHz, 1.2        1.0 GHz, 1.3        1.1 GHz, 1.2        1.1 GHz, 1.3
+===========================  ==================  ==================  ==================  ==================
+Setup, func SS, TT, FF       +16.2, +179.2,      +12.2, +178.9,      +35.2, +145.2,      +35.2, +145.5,
+                             +240.3              +240.4              +188.7              +189.8
+Hold, func SS, TT, FF        +23.4, +14.9, +7.5  +22.1, +14.9, +7.5  +18.8, +15.2, +8.3  +20.5, +15.5, +8.3
+Setup, shift SS, TT, FF      +707.4, +797.6,     +708.2, +798.0,     +710.6, +800.3,     +703.3, +795.5,
+                             +848.4              +848.8              +851.4              +847.3
+Hold, shift SS, TT, FF       +21.4, +12.9, +7.0  +20.1, +12.9, +7.0  +16.8, +13.2, +7.0  +18.5, +13.5, +7.0
+Placed cells                 56,025              56,064              56,850              56,883
+Cell area                    8,134.4 um2         8,138.4 um2         8,209.9 um2         8,213.4 um2
+Utilization                  58.67%              58.69%              59.14%              59.16%
+Wire length                  268,316 um          269,048 um          269,385 um          270,078 um
+Power, workload at TT        51.92 mW            51.93 mW            56.36 mW            56.36 mW
+Static IR drop               1.01%               1.01%               1.09%               1.09%
+Timed endpoints              34,515              34,523              34,515              34,523
+===========================  ==================  ==================  ==================  ==================
+
+Power and IR drop are estimates, because the SRAM views are typical only. The patched
+RTL synthesizes to 52,551 cells against the frozen RTL's 52,804. That netlist serves
+the equivalence check alone, and the difference comes from synthesis, not from the
+change.
+
+1.5 Open items
+--------------
+
+The open items of release 1.2 (section 2.7) stand. The ECO adds these.
+
+- The directed case measures the register port's latency in the bench, because the
+  specification gives no cycle count for it. It does not test a core reset in the cycle
+  of a counted drain, or a write to IRQ_ENABLE in the cycle of an event, whose outcomes
+  the interface description states.
+- The change routes again every net that crosses a new cell, and every net near a
+  marker that a round leaves, so its wires reach far beyond the register file (333
+  and 165 nets routed again with the hold repair's) and moved other paths by a few
+  picoseconds. The router misses corner spacing against the wires that it holds, so
+  each grade needed two or three rounds of the change before its check of the die
+  found no new marker.
+- The ECO has no spare cells. A later functional change is again made by new cells on
+  the database, with fill taken out and put back.
+
+2 Release 1.2
+=============
+
+2.1 Release
 -----------
 
 Release 1.2 is built from commit b27fb2d, whose VERSION file reads 1.2. Each grade was
@@ -50,7 +199,7 @@ final netlist equals run 18's, and the built abstract, Liberty, SDC, cloning tab
 chain file equal the committed views of the grade; the GDS and SPEF carry the time
 they were written, so only their checksums differ. The record check held every main
 figure to runs/signoff.csv (19 of 19 items in each run), and the lock check passed in
-all four sign-off runs. The figures of section 1.5 are run 18's and were repeated by
+all four sign-off runs. The figures of section 2.5 are run 18's and were repeated by
 runs 20 and 21.
 
 Run 19 (Run 19: release 1.2, the 1.0 GHz grade from a clean checkout) was a first
@@ -69,7 +218,7 @@ stage on six threads, at b27fb2d in 555 s, beside the 1.0 GHz grade's clean-chec
 make signoff on eight threads, and at 55cf2a4, which adds the records of runs 20 and
 21, in 653 s on an otherwise idle machine.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The RTL, the floorplan and every stage up to the routed database are release 1.1's,
@@ -111,7 +260,7 @@ Hold endpoints      make hold-endpoints counts the endpoints under a    to count
                     with their setup slack at SS
 ==================  ==================================================  ==================================
 
-1.3 Hold before the repair
+2.3 Hold before the repair
 --------------------------
 
 ``make hold-endpoints`` on release 1.1's final databases (runs 15 and 16) counted the
@@ -132,7 +281,7 @@ Grade    Mode   Corner  Total  SRAM  Port      Scan  Other     Worst setup
 Sign-off's own table of run 15 lists 93 shift endpoints under 6 ps; the other three are
 voxel_tdata input paths that the script reads 0.49 ps higher.
 
-1.4 The ECO stage's hold target
+2.4 The ECO stage's hold target
 -------------------------------
 
 The target is 7 ps (ECO_HOLD_TARGET_PS), the goal of 6 ps plus the gap between the
@@ -145,7 +294,7 @@ whether another round follows, so the estimate's gap is taken up by rounds, and 
 target keeps the port paths' gap. The stage leaves without repair only when the worst
 hold already reaches the target.
 
-1.5 Figures
+2.5 Figures
 -----------
 
 Run 18 (Run 18: the ECO stage's check of the whole die, and both grades' views) built
@@ -224,7 +373,7 @@ The 1.1 GHz grade's views were renewed from run 18's build at commit f1b7eea. It
 Liberty and SDC changed, because the hold buffers moved its timing, while its LEF,
 cloning table and chain file stay run 13's byte for byte.
 
-1.6 The reset check
+2.6 The reset check
 -------------------
 
 Specification section 8.1 now states the rule that the testbench holds. Up to edge 2
@@ -252,10 +401,10 @@ in every bench case. No port and no lane count is excused.
   configurations, as in release 1.1's 1.0 GHz grade, read in run 18's sign-off runs of both grades.
 - The four render_engine_1100 rows left signoff/pending, which holds no row.
 
-1.7 Open items
+2.7 Open items
 --------------
 
-The open items of release 1.1 (section 2.5) stand, less the first two, which this
+The open items of release 1.1 (section 3.5) stand, less the first two, which this
 release closes, and these are added:
 
 - No chip has timed either grade flat, so the 4 to 6 ps by which a top's flat timing
@@ -286,10 +435,10 @@ release closes, and these are added:
   port is so in one of its resets.
 
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1 is built from commit 48fd6d2, whose VERSION file reads 1.1. Each grade was
@@ -353,7 +502,7 @@ The RTL checks run on 7 cores beside synthesis and placement, which take the flo
 threads of the machine's 15 cores, and the early sign-off run beside the floorplan
 checks. The RTL checks' log is printed when both branches have ended.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 ==================  ==================================================  ==================================
@@ -378,7 +527,7 @@ pictures and every committed view are release 1.0.1's byte for byte, and its sig
 figures equal runs/signoff.csv (the record check passed 19 of 19 items). Only the GDS
 and SPEF checksums in handoff/render_engine.sha256 change, as their date stamps.
 
-2.3 The 1.1 GHz grade
+3.3 The 1.1 GHz grade
 ---------------------
 
 At 909 ps the 1.0 GHz flow reached global route with a worst setup slack of -0.2 ps and
@@ -409,7 +558,7 @@ measurement and not a change. SLVT on the critical cones, a faster mapping of th
 units, flop resizing and a lower cloning limit were weighed on the global route's paths
 and not needed (Run 13: the 1.1 GHz grade with its own repair margin, section 2).
 
-2.4 Figures
+3.4 Figures
 -----------
 
 ==================================  ==============  ==========================  ==========================
@@ -434,11 +583,11 @@ Both grades start from the frozen outline at 53.88% utilization. The 1.1 GHz gra
 views are in handoff/1100, and the integration notes (section 12) give its clocks and
 figures.
 
-2.5 Open items
+3.5 Open items
 --------------
 
 signoff/pending holds no row of render_engine, so no check of the 1.0 GHz grade is
-waived. The open items of releases 1.0.1 (section 3.4) and 1.0 (section 4.6) stand for
+waived. The open items of releases 1.0.1 (section 4.4) and 1.0 (section 5.6) stand for
 both grades, and these are added:
 
 - render_engine_1100 is not signed off. At 0.909 ns the locked testbench's
@@ -463,10 +612,10 @@ both grades, and these are added:
 - The scan shift and SLVT checks keep their scratch files in build/ownchecks for both
   grades, so the two grades' own checks must not run at the same time.
 
-3 Release 1.0.1
+4 Release 1.0.1
 ===============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0.1 is built from commit b70fe96, whose VERSION file reads 1.0.1. Its run,
@@ -487,7 +636,7 @@ and the release build's checksums changes nothing that a stage or a check reads.
 Continuous integration passed in 17.8 minutes at commit 3de659a and at b70fe96, each
 beside other flow runs.
 
-3.2 Changes
+4.2 Changes
 -----------
 
 Release 1.0 left three faults for chip integration and the block's next ECO. The
@@ -518,7 +667,7 @@ driver swap, the stage added 12 cells, routed 37 nets in one round with no viola
 left, and passed routing, DRC, LVS, electrical and slack. The release keeps the swap,
 which the stage still writes byte for byte as in release 1.0.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 No figure of the sign-off run moved. Run 14's routed database, ECO database and final
@@ -544,11 +693,11 @@ GDS, SPEF checksums                c688f70e..., 8631404f...    36434caa..., 0178
 The SRAM clock pins read at most 52.8 ps at SS and 31.2 ps at FF, lane 1's slice RAM
 being the slowest at every corner (integration notes, section 4).
 
-3.4 Open items
+4.4 Open items
 --------------
 
 signoff/pending holds no row of this configuration, so no check of the 1.0 GHz block
-is waived. The open items of release 1.0 (section 4.6) stand, less the three that this
+is waived. The open items of release 1.0 (section 5.6) stand, less the three that this
 release closes, and these are added:
 
 - The kit's technology LEF has no OVERLAP layer, so the abstract cannot state the
@@ -566,10 +715,10 @@ release closes, and these are added:
 - make check-sram-clock expects the pins of two lanes by name (slice and ray RAM of
   each lane), so a change of LANES must change it.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 of render_engine is the two-lane volume ray caster hardened flat on ASAP7
@@ -596,7 +745,7 @@ those of run 09, the closure run that the figures of the README were first taken
 (Run 10: release 1.0 from a clean checkout, section 5). The figures below are the
 release run's.
 
-4.2 Frozen values
+5.2 Frozen values
 -----------------
 
 The RTL of commit 30a19a8 is frozen with two lanes (the block specification, section
@@ -614,7 +763,7 @@ Die area               17,019.53 um2
 Starting utilization   53.88%
 =====================  =====================================================
 
-4.3 Verdict by check
+5.3 Verdict by check
 --------------------
 
 The table gives the verdict of every check in the release run (``--release``). Four
@@ -660,7 +809,7 @@ faults        n/a       0       no project fault is listed
 record        pass      19      main figures equal to runs/signoff.csv
 ============  ========  ======  ==========================================================
 
-4.4 Targets
+5.4 Targets
 -----------
 
 The table compares the targets with the release run's results. Figures that rest on
@@ -699,7 +848,7 @@ Power, 64-cube workload             none                    51.9 mW, SRAMs 30.1 
                                                             (estimate)
 ==================================  ======================  ==========================  ========
 
-4.5 Views delivered
+5.5 Views delivered
 -------------------
 
 The hand-off folder handoff/ holds the views of the release build. Sign-off's rebuilt
@@ -734,7 +883,7 @@ they were written, so a rebuild changes their checksums; the netlist's is the sa
 run 09 and the release run. The integration notes give the pin map, budgets, clocks,
 resets, scan, power and keep-out.
 
-4.6 Open items
+5.6 Open items
 --------------
 
 signoff/pending is empty, so no check is waived. The list gives what stays open or

@@ -823,3 +823,10 @@ The estimate is therefore 19 logic cells and 2 flops, 21 cells in all, against t
 first estimate of about 15 logic cells and 2 flops. The ECO's targets are at most 40
 added logic cells and flops and at most 20 hold buffers. These counts are an estimate
 made before the ECO was run.
+
+The ECO as made has 23 logic cells and 2 flops. Every copy of the core reset register
+and of the address registers already drives 22 to 24 sinks, and no register may drive
+more than 24 (section 10.2). The single reset inverter would have given one copy 28
+sinks, so the core reset is inverted five times, once for each use, each inverter
+from another copy of the register, and every new address sink takes the copy with the
+most room. The release notes list the cells that each grade's ECO added.

@@ -141,7 +141,7 @@ stays 59.1%, power reads 56.36 mW against 56.34 (estimate), SLVT 19.0% and wire
 269,385 um against 269,102. The stage reported 215 added cells, 46 more than the
 placed cells gained. The 46 are release 1.1's ECO cells (40 hold buffers and 6 slew
 buffers), since both releases' stages start from the same routed database (release
-notes, section 1.5). The directed core reset of reset_phases at 909 ps logged
+notes, section 2.5). The directed core reset of reset_phases at 909 ps logged
 "load stall: acc_in_tready fell after edge 1 of reset 4 by flow control, as in its
 rehearsal without the reset, while acc_in beat 9 of brick 1 waited behind the drain of
 brick 0 at acc_out beat 4" on the RTL and in gatesim; at 1.0 ns the same line names

@@ -6,7 +6,7 @@ render_engine runs
 ===========
 
 The table lists every run of the flow that decided something. Runs 01 to 07 are of the
-four-lane block (eight SRAMs) and runs 08 to 21 of the two-lane block that the project
+four-lane block (eight SRAMs) and runs 08 to 22 of the two-lane block that the project
 builds now. Setup slack is at the slow corner and hold slack at the fast corner, both
 with 5% OCV. Before the clock tree the clocks are ideal. Area is standard cell area
 without the SRAMs for run 01, and OpenROAD's design area with the SRAMs (2,247 um2 for
@@ -77,6 +77,10 @@ Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow
 21   GDS and whole sign-off,     30a19a8     +35.2     0      +7.0      0         0         56,850     9,393
      1.1 GHz, clean checkout
      of b27fb2d
+22   drain interrupt ECO, whole  30a19a8 +   +12.2     0      +7.0      0         0         56,064     9,321
+     sign-off, 1.0 GHz           ECO patch
+22   drain interrupt ECO, whole  30a19a8 +   +35.2     0      +7.0      0         0         56,883     9,396
+     sign-off, 1.1 GHz           ECO patch
 ===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
 
 Several runs repeat an earlier one's databases byte for byte. Run 09 closed the frozen
@@ -117,3 +121,4 @@ views in both grades, and run 20 replaces run 19.
 - 19_release_12_1000.rst: release 1.2's 1.0 GHz grade from a clean checkout of b27fb2d, SIGNOFF PASS with the lock check not applicable, made again in run 20.
 - 20_release_12_1000.rst: release 1.2's 1.0 GHz grade, built and signed off from a clean checkout of b27fb2d.
 - 21_release_12_1100.rst: release 1.2's 1.1 GHz grade, built and signed off from a clean checkout of b27fb2d.
+- 22_drain_irq_eco.rst: release 1.3's drain interrupt ECO on both grades' release 1.2 databases, its five tries and both ECO configurations' sign-off.

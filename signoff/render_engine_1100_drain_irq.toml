@@ -22,6 +22,10 @@ start  = "build/1100/flow/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the drain interrupt is a functional ECO on release 1.2's database"
 
+# The two new flops are the only new sinks of the clock tree, on one leaf net
+# of its ungated branch, and the tree gains no cell.
+except = ["u_register_file.drained_flag$_SDFF_PP0_", "u_register_file.irq_enable[3]$_SDFFE_PP0P_"]
+
 # ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
@@ -166,6 +170,22 @@ reason = "bits 63 to 49 of each ray word are zero on output"
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.006
+
+# No start cell of the released database moves or goes.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+# cells_added counts the change's cells and the hold buffers together, fill
+# left out, so it is held to the sum of the two targets (40 logic cells and
+# flops, 20 hold buffers). make eco-checks holds each target apart.
+[[goal]]
+figure = "cells_added"
+max    = 60
 
 # ---------------------------------------------------------------------------
 # Faults

@@ -41,17 +41,64 @@ proc pin_net {inst pin} {
     return $net
 }
 
-# The address flops' inverted outputs stand for the address bits, since
-# cloning renamed some of the bits' own nets.
-for {set bit 0} {$bit < 8} {incr bit} {
-    set address_n($bit) [pin_net [inst_of "u_config_port/access_address\\\[$bit\\\]\$_SDFF_PP0_"] QN]
+# Sinks of a register's output, counted at the ends of buffer and inverter
+# trees as the fanout check counts them
+proc sink_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            incr count
+            continue
+        }
+        set output [[$inst getFirstOutput] getNet]
+        if {$output ne "NULL"} { incr count [sink_count $output] }
+    }
+    return $count
 }
+
+# The inverted output of a register or of its clone with the fewest sinks,
+# counting the sinks that the change has given each copy. No register may
+# drive more than 24 sinks after cloning, and every copy of the address and
+# core reset registers drives 22 to 24. In the first build of the change one
+# copy took every new sink, and the core reset's reached 28 and address bit
+# 1's 25, so each new sink takes the copy with the most room.
+set base_sinks  [dict create]
+set added_sinks [dict create]
+proc register_output {name} {
+    global block base_sinks added_sinks
+    set copies [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getName] eq $name || [string first "${name}_clone" [$inst getName]] == 0} {
+            dict set copies [$inst getName] $inst
+        }
+    }
+    set best ""
+    foreach copy [lsort [dict keys $copies]] {
+        set net [[[dict get $copies $copy] findITerm QN] getNet]
+        if {$net eq "NULL"} continue
+        if {![dict exists $base_sinks $copy]} { dict set base_sinks $copy [sink_count $net] }
+        set sinks [dict get $base_sinks $copy]
+        if {[dict exists $added_sinks $copy]} { incr sinks [dict get $added_sinks $copy] }
+        if {$best eq "" || $sinks < [lindex $best 1]} { set best [list $net $sinks $copy] }
+    }
+    if {$best eq ""} { error "eco: no register $name in the released database" }
+    lassign $best net sinks copy
+    dict incr added_sinks $copy
+    puts "eco: $copy gains a sink, [expr {$sinks + 1}] in all"
+    return $net
+}
+
+# The address registers' inverted outputs stand for the address bits, since
+# cloning renamed some of the bits' own nets.
 set access       [net_of access]
 set access_write [net_of access_write]
 set data_3       [net_of {access_data\[3\]}]
 set data_10      [net_of {access_data\[10\]}]
 set drain_done   [net_of drain_done]
-set rst          [net_of rst]
+proc address_n {bit} { return [register_output "u_config_port/access_address\\\[$bit\\\]\$_SDFF_PP0_"] }
+proc reset {} { return [register_output {core_reset_n$_DFF_P_}] }
 
 set irq_flop  [inst_of {u_register_file/irq$_SDFF_PP0_}]
 set read_10   [inst_of {u_register_file/read_data\[10\]$_SDFF_PP0_}]
@@ -97,32 +144,35 @@ set high_zero  [wire drain_irq_high_zero]
 set low_zero   [wire drain_irq_low_zero]
 set status_sel [wire drain_irq_status_select]
 set enable_sel [wire drain_irq_enable_select]
-connect [cell INVx1_ASAP7_75t_R  drain_irq_address_0_inv]  [list A $address_n(0) Y $address_0]
-connect [cell INVx1_ASAP7_75t_R  drain_irq_address_1_inv]  [list A $address_n(1) Y $address_1]
-connect [cell AND3x1_ASAP7_75t_R drain_irq_high_decode]    [list A $address_n(7) B $address_n(6) C $address_n(5) Y $high_zero]
-connect [cell AND3x1_ASAP7_75t_R drain_irq_low_decode]     [list A $address_n(4) B $address_n(3) C $address_n(2) Y $low_zero]
-connect [cell AND4x1_ASAP7_75t_R drain_irq_status_decode]  [list A $high_zero B $low_zero C $address_n(1) D $address_0 Y $status_sel]
-connect [cell AND4x1_ASAP7_75t_R drain_irq_enable_decode]  [list A $high_zero B $low_zero C $address_1 D $address_n(0) Y $enable_sel]
+connect [cell INVx1_ASAP7_75t_R  drain_irq_address_0_inv]  [list A [address_n 0] Y $address_0]
+connect [cell INVx1_ASAP7_75t_R  drain_irq_address_1_inv]  [list A [address_n 1] Y $address_1]
+connect [cell AND3x1_ASAP7_75t_R drain_irq_high_decode]    [list A [address_n 7] B [address_n 6] C [address_n 5] Y $high_zero]
+connect [cell AND3x1_ASAP7_75t_R drain_irq_low_decode]     [list A [address_n 4] B [address_n 3] C [address_n 2] Y $low_zero]
+connect [cell AND4x1_ASAP7_75t_R drain_irq_status_decode]  [list A $high_zero B $low_zero C [address_n 1] D $address_0 Y $status_sel]
+connect [cell AND4x1_ASAP7_75t_R drain_irq_enable_decode]  [list A $high_zero B $low_zero C $address_1 D [address_n 0] Y $enable_sel]
 
-# Write strobe and reset
-set write   [wire drain_irq_write]
-set reset_n [wire drain_irq_reset_n]
+# Write strobe, and the core reset inverted once for each of its five uses,
+# each from another copy of its register
+set write [wire drain_irq_write]
 connect [cell AND2x2_ASAP7_75t_R drain_irq_write_and] [list A $access B $access_write Y $write]
-connect [cell INVx1_ASAP7_75t_R  drain_irq_reset_inv] [list A $rst Y $reset_n]
+foreach use {drained enable irq read_10 read_3} {
+    set reset_n($use) [wire drain_irq_reset_n_$use]
+    connect [cell INVx1_ASAP7_75t_R drain_irq_reset_inv_$use] [list A [reset] Y $reset_n($use)]
+}
 
 # drained: set by a counted drain, which wins against a W1C in the same cycle
 set clear_10 [wire drain_irq_clear_10]
 set kept     [wire drain_irq_drained_kept]
 connect [cell AND3x1_ASAP7_75t_R drain_irq_clear_and]    [list A $write B $status_sel C $data_10 Y $clear_10]
 connect [cell NOR2x1_ASAP7_75t_R drain_irq_drained_keep] [list A $drained_n B $clear_10 Y $kept]
-connect [cell OA21x2_ASAP7_75t_R drain_irq_drained_next] [list A1 $drain_done A2 $kept B $reset_n Y $drained_next]
+connect [cell OA21x2_ASAP7_75t_R drain_irq_drained_next] [list A1 $drain_done A2 $kept B $reset_n(drained) Y $drained_next]
 
 # irq_enable[3]: loaded by a write to IRQ_ENABLE
 set enable_write_n [wire drain_irq_enable_write_n]
 set enable_kept    [wire drain_irq_enable_kept]
 connect [cell NAND2x1_ASAP7_75t_R drain_irq_enable_write] [list A $write B $enable_sel Y $enable_write_n]
 connect [cell NAND2x1_ASAP7_75t_R drain_irq_enable_keep]  [list A $enable_n B $enable_write_n Y $enable_kept]
-connect [cell OA211x2_ASAP7_75t_R drain_irq_enable_next]  [list A1 $data_3 A2 $enable_write_n B $enable_kept C $reset_n Y $enable_next]
+connect [cell OA211x2_ASAP7_75t_R drain_irq_enable_next]  [list A1 $data_3 A2 $enable_write_n B $enable_kept C $reset_n(enable) Y $enable_next]
 
 # True outputs
 set drained [wire drain_irq_drained]
@@ -140,9 +190,9 @@ proc add_term {flop name inputs} {
     [$flop findITerm D] connect $new
     puts "eco: [$flop getName]/D moved from [$old getName] to [$new getName]"
 }
-add_term $irq_flop drain_irq_irq     [list $reset_n $enable $drained]
-add_term $read_10  drain_irq_read_10 [list $reset_n $status_sel $drained]
-add_term $read_3   drain_irq_read_3  [list $reset_n $enable_sel $enable]
+add_term $irq_flop drain_irq_irq     [list $reset_n(irq) $enable $drained]
+add_term $read_10  drain_irq_read_10 [list $reset_n(read_10) $status_sel $drained]
+add_term $read_3   drain_irq_read_3  [list $reset_n(read_3) $enable_sel $enable]
 
 puts "eco: [llength $new_cells] cells added"
 
@@ -159,9 +209,37 @@ foreach inst $new_cells {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }
+
+# Clock nets keep their wires, so a new cell under a clock wire on M1 or M2
+# can be left without access to a pin. In the first 1.1 GHz try the SE net of
+# drained_flag shorted a gated leaf's M2 wire across the flop, and the router
+# did not report it. The sites within one M2 track of such wires near the
+# new cells are blocked while the new cells are legalized.
+set pitch  [[[ord::get_db_tech] findLayer M2] getPitch]
+set reach  [expr {20 * [$block getDbUnitsPerMicron]}]
+set blockages {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    foreach shape [wire_shapes [$net getWire]] {
+        if {[llength $shape] == 3} {
+            lassign $shape via x1 y1
+            if {[[$via getBottomLayer] getName] ni {M1 M2}} continue
+            lassign [list $x1 $y1] x2 y2
+        } else {
+            lassign $shape layer x1 y1 x2 y2
+            if {[$layer getName] ni {M1 M2}} continue
+        }
+        if {$x2 < $x - $reach || $x1 > $x + $reach || $y2 < $y - $reach || $y1 > $y + $reach} continue
+        lappend blockages [odb::dbBlockage_create $block [expr {$x1 - $pitch}] [expr {$y1 - $pitch}] \
+            [expr {$x2 + $pitch}] [expr {$y2 + $pitch}]]
+    }
+}
+puts "eco: [llength $blockages] clock wire shapes on M1 and M2 blocked near the new cells"
+
 source flow/supplies.tcl
 source flow/padding.tcl
 detailed_placement
+foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
 
 set moved {}
 foreach inst [$block getInsts] {

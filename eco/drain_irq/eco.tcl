@@ -44,20 +44,52 @@ if {$round > 1} {
     # -----------------------------------------------------------------------
     # Nets of the markers left
     # -----------------------------------------------------------------------
-    # Clock nets keep their wires, as in the hold repair.
+    # Clock nets keep their wires, as in the hold repair. Routed again alone,
+    # the two long nets of a corner-spacing marker on M3 in the 1.1 GHz grade
+    # took the same wires and the same marker, so every other net with a wire
+    # within 1 um of a marker is routed again with them.
     set changed [dict create]
     set again   [dict create]
+    set unit    [$block getDbUnitsPerMicron]
+    set areas   {}
     foreach marker [read_markers $flow/reports/5_2_change_new_round[expr {$round - 1}].rpt] {
         foreach name [marker_nets $marker] {
             set net [find_net $name]
             if {$net eq "NULL"} { error "eco: no net $name in the database, named by a marker" }
             if {[$net getSigType] ne "CLOCK"} { dict set again [$net getName] $net }
         }
+        if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $marker all x1 y1 x2 y2]} {
+            error "eco: a marker without a box: $marker"
+        }
+        lappend areas [lmap value [list [expr {$x1 - 1}] [expr {$y1 - 1}] [expr {$x2 + 1}] [expr {$y2 + 1}]] {
+            expr {round($value * $unit)}
+        }]
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+        if {[dict exists $again [$net getName]] || [llength [$net getITerms]] == 0} continue
+        foreach shape [wire_shapes [$net getWire]] {
+            if {[llength $shape] == 3} {
+                lassign $shape via x1 y1
+                lassign [list $x1 $y1] x2 y2
+            } else {
+                lassign $shape layer x1 y1 x2 y2
+            }
+            set hit 0
+            foreach area $areas {
+                lassign $area left bottom right top
+                if {$x1 <= $right && $x2 >= $left && $y1 <= $top && $y2 >= $bottom} { set hit 1 }
+            }
+            if {$hit} {
+                dict set again [$net getName] $net
+                break
+            }
+        }
     }
     set_routing_layers -signal M2-M7 -clock M4-M7
     global_route -start_incremental
     dict for {name net} $again {
-        puts "eco: $name is routed again for a marker that the round before left"
+        puts "eco: $name is routed again for a marker that the round before left, or beside one"
         route_again $net
         dict set changed $name $net
     }
