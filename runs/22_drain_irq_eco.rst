@@ -129,11 +129,13 @@ The directed case of the testbench patch, in the core_reset run, logged among ot
 drained stays set: ok" at 1.0 GHz, and the same case met the access at +22 at 1.1
 GHz.
 
-5 Not run or open
-=================
+5 Checks after sign-off, and what stays open
+============================================
 
 - The clean-checkout release runs of release 1.3 were not made in this run.
-- make eco-check-delivered-sdc ran only on try 3's 1.0 GHz build (42 of 42, its bad
-  SDC differing as it should), not on the build of section 2.
+- make eco-check-delivered-sdc, after the sign-off runs, on the build of section 2:
+  42 of 42 slack items equal in both grades, and the bad SDC differs on hold/func/SS
+  and output_hold/func/SS alone, as it should. The frozen design's make xcheck and make
+  lanes4 passed again with the scripts' new folder and RTL settings at their defaults.
 - The directed case does not test a core reset in the cycle of a counted drain, or a
   write to IRQ_ENABLE in the cycle of an event.
