@@ -21,7 +21,10 @@ used the scripts of the commit that records it, just before the release commit. 
 ECO configurations gave SIGNOFF PASS with 31 checks in run 22, and make eco-checks
 passed in both grades. The clean-checkout release runs of both grades (make signoff,
 --release for the four configurations and check-delivered-sdc for each ECO) have not
-been made yet, so release 1.3 is not yet signed off as a release.
+been made yet, so release 1.3 is not yet signed off as a release. Continuous
+integration passed at the release commit 7bdcbe0 in a fresh clone with an empty HOME
+in 482 s, with both ECO configurations' lock, design and bench and the 1.0 GHz ECO's
+mutants and coverage.
 
 1.2 Changes
 -----------
