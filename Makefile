@@ -505,7 +505,9 @@ eco-sources:
 	@rsync -rc --delete $(ECO_DIR)/src.new/ $(ECO_SOURCES)/
 	@rm -rf $(ECO_DIR)/src.new
 
-ECO_RTL = $(sort $(wildcard $(ECO_SOURCES)/rtl/*.sv))
+# The copies' names are taken from rtl/, because in a clean checkout the
+# copies do not exist yet when make reads this file.
+ECO_RTL = $(addprefix $(ECO_SOURCES)/,$(sort $(wildcard rtl/*.sv)))
 
 $(ECO_DIR)/%.inputs: FORCE
 	@mkdir -p $(@D)

@@ -15,16 +15,20 @@ section 4 those of release 1.0.1 and section 5 those of release 1.0.
 1.1 Release
 -----------
 
-Release 1.3 is marked by the commit whose VERSION file first reads 1.3. Its views and
+Release 1.3 is marked by the commit that follows 0e2084f, whose VERSION file reads
+1.3. Commit 7bdcbe0 first set VERSION to 1.3, but in a clean checkout its make
+signoff would have synthesized the ECO's RTL from an empty file list, since the
+Makefile named the copies by a wildcard that make reads before they exist. Its views and
 rows of runs/signoff.csv come from run 22 (runs/22_drain_irq_eco.rst), whose ECO build
 used the scripts of the commit that records it, just before the release commit. Both
 ECO configurations gave SIGNOFF PASS with 31 checks in run 22, and make eco-checks
 passed in both grades. The clean-checkout release runs of both grades (make signoff,
 --release for the four configurations and check-delivered-sdc for each ECO) have not
 been made yet, so release 1.3 is not yet signed off as a release. Continuous
-integration passed at the release commit 7bdcbe0 in a fresh clone with an empty HOME
-in 482 s, with both ECO configurations' lock, design and bench and the 1.0 GHz ECO's
-mutants and coverage.
+integration passed at 7bdcbe0 in a fresh clone with an empty HOME in 482 s, with both
+ECO configurations' lock, design and bench and the 1.0 GHz ECO's mutants and
+coverage. The release commit's make eco-synth was run once from an empty build folder
+in a fresh clone and wrote the ECO netlist.
 
 1.2 Changes
 -----------
