@@ -598,15 +598,15 @@ eco-signoff: eco-synth eco-views
 	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(ECO_DIR)/signoff $(SIGNOFF_ARGS)
 	$(MAKE) eco-checks
 
-# The ECO's added cells against its targets. Release 1.2's hold repair, with
-# its 195 hold buffers in the 1.0 GHz grade, is the bad input and must fail
-# on the hold buffers alone.
+# The ECO's added cells against its targets. The grade's own release 1.2 hold
+# repair, with its 195 or 209 hold buffers, is the bad input and must fail on
+# the hold buffers alone.
 CHECK_ECO_CELLS = openroad -no_init -no_splash -exit -threads 1 scripts/check_eco_cells.tcl
 
 eco-checks: $(ECO_FLOW_DIR)/6_final.gds $(ECO_VIEWS)/render_engine.chains
 	START_DB=$(FLOW_DIR)/6_final.odb FINAL_DB=$(ECO_FLOW_DIR)/6_final.odb $(CHECK_ECO_CELLS)
 	mkdir -p $(ECO_CHECKS)
-	START_DB=build/flow/5_2_route.odb FINAL_DB=build/flow/5_3_eco.odb $(CHECK_ECO_CELLS) \
+	START_DB=$(FLOW_DIR)/5_2_route.odb FINAL_DB=$(FLOW_DIR)/5_3_eco.odb $(CHECK_ECO_CELLS) \
 		> $(ECO_CHECKS)/check_eco_cells_bad.log 2>&1; test $$? -eq 1
 	grep "^FAIL  cells/hold " $(ECO_CHECKS)/check_eco_cells_bad.log
 	test $$(grep -c "^FAIL" $(ECO_CHECKS)/check_eco_cells_bad.log) -eq 1

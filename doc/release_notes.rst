@@ -15,11 +15,13 @@ section 4 those of release 1.0.1 and section 5 those of release 1.0.
 1.1 Release
 -----------
 
-Release 1.3 is marked by the commit that follows 0e2084f, whose VERSION file reads
-1.3. Commit 7bdcbe0 first set VERSION to 1.3, but in a clean checkout its make
-signoff would have synthesized the ECO's RTL from an empty file list, since the
-Makefile named the copies by a wildcard that make reads before they exist. Its views and
-rows of runs/signoff.csv come from run 22 (runs/22_drain_irq_eco.rst), whose ECO build
+Release 1.3 is marked by the commit that follows e9f1ab9, whose VERSION file reads
+1.3. Commits 7bdcbe0 and e9f1ab9 read VERSION 1.3 too, but would have failed a clean
+checkout's make signoff. At 7bdcbe0 the Makefile named the ECO's RTL copies by a
+wildcard that make reads before they exist, so the ECO's synthesis would have had no
+RTL. At e9f1ab9 the bad input of the ECO's cell check named the 1.0 GHz grade's
+databases, which a 1.1 GHz clean checkout does not build. Its views and rows of
+runs/signoff.csv come from run 22 (runs/22_drain_irq_eco.rst), whose ECO build
 used the scripts of the commit that records it, just before the release commit. Both
 ECO configurations gave SIGNOFF PASS with 31 checks in run 22, and make eco-checks
 passed in both grades. The clean-checkout release runs of both grades (make signoff,
