@@ -27,9 +27,9 @@ ECO configurations gave SIGNOFF PASS with 31 checks in run 22, and make eco-chec
 passed in both grades. The clean-checkout release runs of both grades (make signoff,
 --release for the four configurations and check-delivered-sdc for each ECO) have not
 been made yet, so release 1.3 is not yet signed off as a release. Continuous
-integration passed at 7bdcbe0 in a fresh clone with an empty HOME in 482 s, with both
-ECO configurations' lock, design and bench and the 1.0 GHz ECO's mutants and
-coverage. The release commit's make eco-synth was run once from an empty build folder
+integration passed at 7bdcbe0 in 482 s, and at the release commit e898053 in 511 s,
+each in a fresh clone with an empty HOME, with both ECO configurations' lock, design
+and bench and the 1.0 GHz ECO's mutants and coverage. The release commit's make eco-synth was run once from an empty build folder
 in a fresh clone and wrote the ECO netlist.
 
 1.2 Changes
