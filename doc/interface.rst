@@ -91,8 +91,10 @@ accepts its last composited beam, the beam of slice D + 2 that holds ray
 edge, so that the beat transfers exactly 26 cycles after it (LATENCY + DRAIN_START =
 22 + 4) when acc_out_tready is high. When u_hi mod 4 is 2 or 3 the ray is in the
 second step of its beam, and every one of these times is one cycle later. The first
-beam of a brick's slice 3 is accepted only after the brick's load is complete, and
-voxel_tready stays low while it waits.
+beam of a brick's slice 3, or the final beam of a brick of depth 0, is accepted only
+after the brick's load is complete, and voxel_tready stays low while it waits. It is
+accepted at most five cycles after the later of the load's last acc_in beat and the
+previous brick's last acc_out beat, when the fabric offers it.
 
 2.3 Register port
 -----------------
@@ -107,8 +109,8 @@ is as follows.
 3. The host drops cfg_req.
 4. The engine drops cfg_ack. The host may raise cfg_req again once cfg_ack is low.
 
-An access takes about four reg_clk cycles to acknowledge, since the request and the
-acknowledge each pass a two-stage synchronizer.
+cfg_ack rises at the fourth reg_clk edge after the first edge that samples cfg_req
+high, since the request and the acknowledge each pass a two-stage synchronizer.
 
 3 Registers
 ===========
@@ -140,7 +142,11 @@ runs                                        by samples of the running brick. The
 Write to WINDOW or SLAB while a brick       No effect on queued or running bricks. The values
 runs                                        are taken by the next push.
 CTRL.run cleared while a brick runs         The running brick completes and is drained. No
-                                            further descriptor is taken.
+                                            further descriptor is taken. If the write lands
+                                            in the brick's last cycles, the first beam of the
+                                            next queued brick can already be taken. That
+                                            brick stays queued and holds the beam until
+                                            CTRL.run is set again.
 W1C write to a STATUS bit in the cycle in   The bit stays set. The event wins over the clear.
 which its event sets it
 W1C write to STATUS.drained in the cycle    The bit stays set. The drain wins over the clear.
@@ -172,6 +178,8 @@ last composited step is written             drained nor counted, and does not se
                                             STATUS.drained (specification 4.4).
 Push in the cycle in which the engine       The push is queued after the queue is emptied,
 enters discard                              unless the queue was full before that cycle.
+Framing errors on both inputs before the     The engine enters discard once, and whether the
+entry                                       later error sets its own STATUS bit is free.
 Framing error in the cycle of a             The engine stays in discard.
 CTRL.resume write
 Push while the inputs discard               Queued as usual. No brick starts before

@@ -204,7 +204,9 @@ samples and gradients are defined can a ray be composited, so the window must li
 within 2 <= u <= W - 3 when s_u >= 0 and within 3 <= u <= W - 2 when s_u < 0.
 Likewise v must lie within 2 to 13 when s_v >= 0 and within 3 to 14 when s_v < 0. With
 W = 16 the largest window is therefore 12 x 12 rays for either sign, 2 to 13 in u and
-v, moved by one to 3 to 14 along an axis whose shear is negative.
+v, moved by one to 3 to 14 along an axis whose shear is negative. A window with
+u_lo = u_hi + 1 or v_lo = v_hi + 1 composites no ray, and its drain is timed by ray
+(u_hi, v_hi) as for any window.
 
 3.6 Ray words and fresh rays
 ----------------------------
@@ -271,12 +273,12 @@ is high. The last composited step is the step of slice D + 2 that holds ray
 (u_hi, v_hi). It is the second step of its beam when u_hi mod 4 is 2 or 3, and its
 write then comes one cycle later than that of a first step (section 5.3). A brick of
 depth 0 drains DRAIN_START cycles after the write slot of the second step of its final
-beam.
+beam (with LANES = 4, of its final beam).
 
 The next brick's rays are loaded during its three priming slices, which do not use the
 ray RAM. The load of a ray address may take place only after the drain has read it.
 The first step of slice 3 waits until the load is complete, and voxel_tready falls
-while it waits. The priming slices take 384 cycles, and the first acc_out transfer
+while it waits. A brick of depth 0 has no slice 3, and its final beam waits instead. The priming slices take 384 cycles, and the first acc_out transfer
 can take place within the first 25 of them, so about 360 cycles remain for the 128
 beats of each stream, which the drain and the load each move at up to one beat a
 clock. A neighbor that holds acc_out_tready low or withholds acc_in_tvalid for most of
@@ -288,9 +290,11 @@ that time therefore stalls the voxel stream, and nothing else does.
 A framing error on either input, and every core reset, put the engine in discard.
 The beat with a framing error is not used, and the engine enters discard at the
 clock edge after the one that takes it. It enters later when that beat waits, a voxel
-beam at slice 3 for the swap or an acc_in beat behind the previous brick's drain. On
-entry the running brick is abandoned, along with its load and every queued
-descriptor. A push in the cycle of the entry is kept.
+beam at slice 3, or with tlast in the last slice of a brick of depth 0, for the swap,
+or an acc_in beat behind the previous brick's drain, at the latest at the edge after
+that drain's beat of the same number transfers. On entry the running brick is
+abandoned, unless its last composited step is already written (below), along with its
+load and every queued descriptor. A push in the cycle of the entry is kept.
 
 A brick whose last composited step (section 4.3) is written to the ray RAM at or
 before the edge at which the engine enters discard is drained in full with its tlast,
@@ -298,10 +302,11 @@ so the neighbor downstream always sees whole bricks. Every later brick is neithe
 drained nor counted in BRICK_COUNT or done_sequence. A core reset abandons a drain as
 well (section 8.2).
 
-In discard, STATUS.discard is set and every beat on either input is dropped.
-voxel_tready and acc_in_tready are high from the clock edge after the entry until
-the engine leaves discard. In the cycle between the entry and that edge voxel_tready
-is low, since no brick runs. Pushes are queued as usual, but no brick starts.
+In discard, STATUS.discard is set and every beat on either input is dropped unchecked,
+so it sets no error bit. voxel_tready and acc_in_tready are high from the clock edge
+after the entry until the engine leaves discard. In the cycle between the entry and
+that edge voxel_tready can still be high, and a beat taken then is dropped. Pushes are
+queued as usual, but no brick starts.
 
 The host stops the memory fabric and the neighbor upstream, waits until both have
 sent their last beat, and then writes CTRL.resume. The engine leaves discard at that
@@ -390,6 +395,7 @@ exactly LATENCY cycles after its step entered the lane.
 
 The register file sits in the clk domain. Addresses are word addresses of 32-bit
 registers. Reads of unused addresses return zero, and writes to them are ignored.
+Bits outside the fields below read zero and ignore writes.
 
 =======  ============  ======  ==============================================================
 Address  Name          Access  Fields
@@ -509,7 +515,8 @@ uses before writing. The core reset also enters the reg_clk domain through its o
 reset synchronizer and two retiming flops, which hold cfg_ack low and clear the
 acknowledge synchronizer until four reg_clk edges after the release. A request still
 raised then is served once, against reset values. The engine is then in discard
-(section 4.4).
+(section 4.4), with voxel_tready and acc_in_tready high from the edge after the domain
+leaves reset.
 
 8.3 Register-domain reset alone
 -------------------------------
@@ -520,7 +527,8 @@ host retries it after the reset. A repeated descriptor push is then refused by i
 sequence number, so each brick is cast once. An acknowledge already on its way can
 still rise at edge 1 of the reset, as section 8.1 allows, and falls at edge 2, so the
 host must ignore cfg_ack from the assertion of reg_rst_n until the domain leaves
-reset.
+reset. cfg_irq is as without the reset up to edge 2, low from edge 3, and follows its
+causes again from edge 6 after the release.
 
 8.4 Test
 --------
