@@ -19,17 +19,17 @@ BUILD          := build
 FLOW_CONFIG    := flow/config.mk
 FLOW_SETTINGS  := flow/config.mk
 SIGNOFF_CONFIG := signoff/render_engine.toml
-ECO_CONFIG     := signoff/render_engine_drain_irq.toml
 HANDOFF        := handoff
 THREADS        := 8
+CLK_PERIOD_PS  := 1000
 else ifeq ($(GRADE),1100)
 BUILD          := build/1100
 FLOW_CONFIG    := flow/config_1100.mk
 FLOW_SETTINGS  := flow/config.mk flow/config_1100.mk
 SIGNOFF_CONFIG := signoff/render_engine_1100.toml
-ECO_CONFIG     := signoff/render_engine_1100_drain_irq.toml
 HANDOFF        := handoff/1100
 THREADS        := 6
+CLK_PERIOD_PS  := 909
 else
 $(error GRADE is 1000 or 1100, not $(GRADE))
 endif
@@ -322,6 +322,39 @@ check-delivered-sdc:
 	$(DELIVERED_SDC_SLACK) $(VIEWS)
 	$(DELIVERED_SDC_SLACK) --bad $(VIEWS)
 
+# The delivered shift SDCs in plain OpenSTA, on the final netlist: every scan
+# flop clocked and every scan link timed. The script first runs its small
+# case, whose bad SDC holds scan_en and must fail on the two gated flops.
+.PHONY: check-shift-sdc check-reset-path check-reset-path-bad
+check-shift-sdc:
+	CHECK_BUILD=$(BUILD)/checks scripts/check_shift_sdc.sh $(VIEWS)/render_engine.v $(VIEWS)/render_engine_shift_*.sdc
+
+# The reset assertion path of specification section 8.1, from each reset
+# through the synchronizer's clear to the first retiming flop, at SS on the
+# delivered SPEF, and the bound in the delivered functional SDCs. The bad
+# inputs are the SDCs with release 1.3's 1 ns bound and a bound of 100 ps,
+# which the layout cannot meet.
+RESET_PATH = RESET_PATH_DB=$(FLOW_DIR)/6_final.odb RESET_PATH_SPEF=$(VIEWS)/render_engine.spef \
+	$(ORFS) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/scripts/check_reset_path.tcl
+RESET_PATH_BAD := $(FLOW_DIR)/reports/reset_path_bad
+
+check-reset-path:
+	RESET_PATH_PS=250 RESET_PATH_VIEWS=$(VIEWS) $(RESET_PATH) RUN_LOG_NAME_STEM=check_reset_path
+
+check-reset-path-bad:
+	rm -rf $(RESET_PATH_BAD) && mkdir -p $(RESET_PATH_BAD)/views
+	for corner in slow typical fast; do \
+		sed -f tests/cases/reset_path_bad.sed $(VIEWS)/render_engine_func_$$corner.sdc \
+			> $(RESET_PATH_BAD)/views/render_engine_func_$$corner.sdc || exit 1; \
+	done
+	RESET_PATH_PS=250 RESET_PATH_VIEWS=$(RESET_PATH_BAD)/views $(RESET_PATH) RUN_LOG_NAME_STEM=check_reset_path_bad \
+		> $(RESET_PATH_BAD)/sdc.log 2>&1; test $$? -ne 0
+	test $$(grep -c "^FAIL  bound/" $(RESET_PATH_BAD)/sdc.log) -eq 3
+	test $$(grep -c "^FAIL" $(RESET_PATH_BAD)/sdc.log) -eq 3
+	RESET_PATH_PS=100 RESET_PATH_VIEWS=$(VIEWS) $(RESET_PATH) RUN_LOG_NAME_STEM=check_reset_path_tight \
+		> $(RESET_PATH_BAD)/tight.log 2>&1; test $$? -ne 0
+	test $$(grep -c "^FAIL  path/" $(RESET_PATH_BAD)/tight.log) -eq 3
+
 # ---------------------------------------------------------------------------
 # Function
 # ---------------------------------------------------------------------------
@@ -329,16 +362,54 @@ check-delivered-sdc:
 
 CHECK_CORES := 4
 
-# The project's test command: the locked limits, the design description and
-# every bench run on the RTL.
-test:
+# The project's test command: the locked limits, the design description,
+# every bench run on the RTL and the register port bench.
+test: bench-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(CHECK_CORES) --out $(BUILD)/signoff_test
+	$(MAKE) reset-port reset-port-bad
 
-mutants:
+mutants: bench-sources
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(CHECK_CORES) --out $(BUILD)/signoff_mutants
 
-coverage:
+coverage: bench-sources
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(CHECK_CORES) --out $(BUILD)/signoff_coverage
+
+# tb/ is locked, so the bench's own cases are patches applied to a copy. The
+# copy is renewed only where its content changes, and both grades share it.
+BENCH_SOURCES := build/src
+BENCH_PATCHES := tests/bench/drain_irq.patch
+
+.PHONY: bench-sources reset-port reset-port-bad
+bench-sources:
+	@rm -rf $(BENCH_SOURCES).new && mkdir -p $(BENCH_SOURCES).new/tb
+	@cp tb/*.sv $(BENCH_SOURCES).new/tb/
+	@for patch in $(BENCH_PATCHES); do \
+		patch -s -p1 -d $(BENCH_SOURCES).new --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@mkdir -p $(BENCH_SOURCES)
+	@rsync -rc --delete $(BENCH_SOURCES).new/ $(BENCH_SOURCES)/
+	@rm -rf $(BENCH_SOURCES).new
+
+# Register port accesses met by a short core reset, at the grade's period
+RESET_PORT = scripts/reset_port.sh --period $(CLK_PERIOD_PS)
+
+reset-port:
+	CHECK_BUILD=$(BUILD)/checks $(RESET_PORT)
+
+# Each bad input puts back one cause of release 1.3's faults, and the bench
+# must then fail on its case alone.
+RESET_PORT_FAULTS := read_data_cleared:1 access_without_wait:2
+
+reset-port-bad:
+	for fault in $(RESET_PORT_FAULTS); do \
+		name=$${fault%:*}; case=$${fault#*:}; folder=$(BUILD)/checks/bad_$$name; \
+		rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/ || exit 1; \
+		patch -s -p1 -d $$folder < tests/cases/faults/$$name.patch || exit 1; \
+		CHECK_BUILD=$$folder RTL_DIR=$$folder/rtl $(RESET_PORT) > $$folder/run.log 2>&1; \
+		test $$? -eq 1 || { echo "reset-port-bad: $$name did not fail"; exit 1; }; \
+		grep -E "^RUN case $$case, .*: [1-9][0-9]* of [0-9]+ offsets fail" $$folder/run.log || exit 1; \
+		test $$(grep -c "^ERROR .* case $$case offset" $$folder/run.log) -eq $$(grep -c "^ERROR" $$folder/run.log) || exit 1; \
+	done
 
 cases:
 	python3 model/make_cases.py
@@ -373,10 +444,6 @@ ci-rtl:
 	time $(MAKE) GRADE=1100 test CHECK_CORES=$(RTL_CORES)
 	time $(MAKE) mutants CHECK_CORES=$(RTL_CORES)
 	time $(MAKE) coverage CHECK_CORES=$(RTL_CORES)
-	time $(MAKE) eco-test CHECK_CORES=$(RTL_CORES)
-	time $(MAKE) GRADE=1100 eco-test CHECK_CORES=$(RTL_CORES)
-	time $(MAKE) eco-mutants CHECK_CORES=$(RTL_CORES)
-	time $(MAKE) eco-coverage CHECK_CORES=$(RTL_CORES)
 	time $(MAKE) model-test
 
 # The early run holds at most six single-thread timing jobs at once, so the
@@ -466,189 +533,9 @@ check-sram-clock-bad:
 	test $$(grep -c "^FAIL" $(FLOW_DIR)/reports/check_sram_clock_bad.log) -eq 2
 
 # The whole block from a clean checkout to GDS, the signoff command and the
-# project's own checks, then the drain interrupt ECO on the released database
-# and its sign-off. It takes hours and runs outside continuous integration.
-signoff: views
+# project's own checks. It takes hours and runs outside continuous integration.
+signoff: views bench-sources
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS)
 	$(MAKE) check-floorplan-final check-floorplan-bad check-floorplan-final-bad lanes4 xcheck scan-shift check-vt \
-		check-fanout hold-buffers check-lef check-lef-bad check-sdc check-sdc-bad check-sram-clock check-sram-clock-bad
-	$(MAKE) eco-signoff
-
-# ---------------------------------------------------------------------------
-# Drain interrupt ECO
-# ---------------------------------------------------------------------------
-# Release 1.3 adds the drain interrupt as a functional ECO on each grade's
-# released database, which the targets above still build unchanged. The
-# patched RTL and testbench are copies under the ECO's build folder. Its
-# synthesis serves the equivalence check alone, and its layout is the
-# released one with the change made by eco/drain_irq/eco.tcl, followed by
-# the frozen flow's hold repair, finish and view steps on the ECO's folder.
-ECO          := eco/drain_irq
-ECO_DIR      := $(BUILD)/drain_irq
-ECO_SOURCES  := $(ECO_DIR)/src
-ECO_SYNTH    := $(ECO_DIR)/synth
-ECO_FLOW_DIR := $(ECO_DIR)/flow
-ECO_VIEWS    := $(ECO_FLOW_DIR)/views
-ECO_HANDOFF  := $(HANDOFF)/drain_irq
-
-.PHONY: eco-sources eco-synth eco-change eco-repair eco-finish eco-views eco-handoff eco-signoff
-
-# The copies are renewed only where their content changes, so that the
-# stamps below see the same files after every make.
-eco-sources:
-	@rm -rf $(ECO_DIR)/src.new && mkdir -p $(ECO_DIR)/src.new/rtl $(ECO_DIR)/src.new/tb
-	@cp rtl/*.sv $(ECO_DIR)/src.new/rtl/
-	@cp tb/*.sv $(ECO_DIR)/src.new/tb/
-	@patch -s -p1 -d $(ECO_DIR)/src.new --no-backup-if-mismatch < $(ECO)/rtl.patch
-	@patch -s -p1 -d $(ECO_DIR)/src.new --no-backup-if-mismatch < $(ECO)/tb.patch
-	@mkdir -p $(ECO_SOURCES)
-	@rsync -rc --delete $(ECO_DIR)/src.new/ $(ECO_SOURCES)/
-	@rm -rf $(ECO_DIR)/src.new
-
-# The copies' names are taken from rtl/, because in a clean checkout the
-# copies do not exist yet when make reads this file.
-ECO_RTL = $(addprefix $(ECO_SOURCES)/,$(sort $(wildcard rtl/*.sv)))
-
-$(ECO_DIR)/%.inputs: FORCE
-	@mkdir -p $(@D)
-	@{ sha256sum $(ECO_INPUTS_$*); echo "THREADS=$(THREADS)"; $(if $(ECO_SETTINGS_$*),echo "$(ECO_SETTINGS_$*)";) } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-# Synthesis of the patched RTL
-ECO_INPUTS_synth = $(ECO_RTL) $(FLOW_SETTINGS) constraints/func.sdc
-ECO_ORFS_SYNTH   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(ECO_SYNTH)/orfs \
-	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(abspath $(ECO_RTL))"
-
-$(ECO_DIR)/synth.inputs: eco-sources
-
-eco-synth: $(ECO_SYNTH)/1_synth.v
-
-$(ECO_SYNTH)/1_synth.v: $(ECO_DIR)/synth.inputs
-	$(ECO_ORFS_SYNTH) clean_synth
-	$(ECO_ORFS_SYNTH) synth
-	cp $(ECO_SYNTH)/orfs/results/asap7/render_engine/base/1_2_yosys.v $@
-
-# Layout stages, run in ORFS's environment on the ECO's own folder
-ECO_ORFS  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(ECO_FLOW_DIR)/orfs \
-	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
-ECO_STAGE = FLOW_DIR=$(ECO_FLOW_DIR) $(ECO_ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/$(2)
-
-# The change writes its routed database under the name that the frozen hold
-# repair reads.
-ECO_INPUTS_change = $(ECO)/eco.tcl $(ECO)/change.tcl $(ECO)/route.tcl flow/eco_check.tcl flow/padding.tcl flow/supplies.tcl \
-	$(FLOW_SETTINGS) $(FLOW_DIR)/6_final.odb
-ECO_INPUTS_repair = flow/eco.tcl flow/eco_check.tcl flow/extract.tcl flow/padding.tcl flow/supplies.tcl \
-	constraints/func.sdc constraints/shift.sdc $(FLOW_SETTINGS) $(ECO_FLOW_DIR)/5_2_route.odb
-ECO_INPUTS_finish = flow/finish.tcl flow/supplies.tcl flow/layout_image.py $(ECO_FLOW_DIR)/5_3_eco.odb
-ECO_INPUTS_views  = flow/views.tcl flow/keepout_layers.tcl flow/views_sdc.tcl constraints/func.sdc \
-	constraints/shift.sdc $(FLOW_SETTINGS) $(FLOW_DIR)/clones.tsv $(ECO_FLOW_DIR)/6_final.gds
-ECO_SETTINGS_repair = $(ECO_SETTINGS)
-
-$(ECO_DIR)/change.inputs: $(FLOW_DIR)/6_final.gds
-$(ECO_DIR)/repair.inputs: $(ECO_FLOW_DIR)/5_2_route.odb
-$(ECO_DIR)/finish.inputs: $(ECO_FLOW_DIR)/5_3_eco.odb
-$(ECO_DIR)/views.inputs:  $(ECO_FLOW_DIR)/6_final.gds
-
-eco-change: $(ECO_FLOW_DIR)/5_2_route.odb
-eco-repair: $(ECO_FLOW_DIR)/5_3_eco.odb
-eco-finish: $(ECO_FLOW_DIR)/6_final.gds
-eco-views:  $(ECO_VIEWS)/render_engine.sha256 $(ECO_VIEWS)/render_engine.chains
-
-$(ECO_FLOW_DIR)/5_2_route.odb: $(ECO_DIR)/change.inputs
-	mkdir -p $(ECO_FLOW_DIR)
-	ECO_START=$(FLOW_DIR)/6_final.odb $(call ECO_STAGE,5_2_change,$(ECO)/eco.tcl)
-
-$(ECO_FLOW_DIR)/5_3_eco.odb: $(ECO_DIR)/repair.inputs
-	$(ECO_SETTINGS) $(call ECO_STAGE,5_3_eco,flow/eco.tcl)
-
-$(ECO_FLOW_DIR)/6_final.gds: $(ECO_DIR)/finish.inputs
-	$(call ECO_STAGE,6_final,flow/finish.tcl)
-
-$(ECO_VIEWS)/render_engine.sha256: $(ECO_DIR)/views.inputs
-	cp $(FLOW_DIR)/clones.tsv $(ECO_FLOW_DIR)/clones.tsv
-	VIEW_CORNER=slow    $(call ECO_STAGE,6_views_slow,flow/views.tcl)
-	VIEW_CORNER=typical $(call ECO_STAGE,6_views_typical,flow/views.tcl)
-	VIEW_CORNER=fast    $(call ECO_STAGE,6_views_fast,flow/views.tcl)
-	VIEW_MODE=func  VIEW_CORNER=slow    $(call ECO_STAGE,6_views_func_slow,flow/views_sdc.tcl)
-	VIEW_MODE=func  VIEW_CORNER=typical $(call ECO_STAGE,6_views_func_typical,flow/views_sdc.tcl)
-	VIEW_MODE=func  VIEW_CORNER=fast    $(call ECO_STAGE,6_views_func_fast,flow/views_sdc.tcl)
-	VIEW_MODE=shift VIEW_CORNER=slow    $(call ECO_STAGE,6_views_shift_slow,flow/views_sdc.tcl)
-	VIEW_MODE=shift VIEW_CORNER=typical $(call ECO_STAGE,6_views_shift_typical,flow/views_sdc.tcl)
-	VIEW_MODE=shift VIEW_CORNER=fast    $(call ECO_STAGE,6_views_shift_fast,flow/views_sdc.tcl)
-	cd $(ECO_VIEWS) && sha256sum render_engine.gds render_engine.v render_engine.spef > render_engine.sha256
-
-# The chain file is traced again from the ECO's database.
-$(ECO_VIEWS)/render_engine.chains: $(ECO_FLOW_DIR)/6_final.gds scripts/scan_chains.tcl
-	mkdir -p $(ECO_VIEWS)
-	CHAIN_DB=$(ECO_FLOW_DIR)/6_final.odb CHAIN_FILE=$@ openroad -exit -no_splash -no_init -threads 1 scripts/scan_chains.tcl
-
-eco-handoff:
-	mkdir -p $(ECO_HANDOFF)
-	cp $(addprefix $(ECO_VIEWS)/,$(HANDOFF_VIEWS)) $(ECO_HANDOFF)/
-
-# Sign-off of the ECO and the project's own checks on its database, views
-# and patched RTL
-ECO_CHECKS := $(ECO_DIR)/checks
-
-.PHONY: eco-checks eco-check-delivered-sdc eco-test eco-mutants eco-coverage eco-hold-endpoints
-
-eco-signoff: eco-synth eco-views
-	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(ECO_DIR)/signoff $(SIGNOFF_ARGS)
-	$(MAKE) eco-checks
-
-# The ECO's added cells against its targets. The grade's own release 1.2 hold
-# repair, with its 195 or 209 hold buffers, is the bad input and must fail on
-# the hold buffers alone.
-CHECK_ECO_CELLS = openroad -no_init -no_splash -exit -threads 1 scripts/check_eco_cells.tcl
-
-eco-checks: $(ECO_FLOW_DIR)/6_final.gds $(ECO_VIEWS)/render_engine.chains
-	START_DB=$(FLOW_DIR)/6_final.odb FINAL_DB=$(ECO_FLOW_DIR)/6_final.odb $(CHECK_ECO_CELLS)
-	mkdir -p $(ECO_CHECKS)
-	START_DB=$(FLOW_DIR)/5_2_route.odb FINAL_DB=$(FLOW_DIR)/5_3_eco.odb $(CHECK_ECO_CELLS) \
-		> $(ECO_CHECKS)/check_eco_cells_bad.log 2>&1; test $$? -eq 1
-	grep "^FAIL  cells/hold " $(ECO_CHECKS)/check_eco_cells_bad.log
-	test $$(grep -c "^FAIL" $(ECO_CHECKS)/check_eco_cells_bad.log) -eq 1
-	FLOW_SETTINGS="$(FLOW_SETTINGS)" ROUTED_DB=$(ECO_FLOW_DIR)/6_final.odb $(CHECK_FLOORPLAN)
-	CHECK_BUILD=$(ECO_CHECKS) RTL_DIR=$(ECO_SOURCES)/rtl scripts/lanes4.sh
-	CHECK_BUILD=$(ECO_CHECKS) RTL_DIR=$(ECO_SOURCES)/rtl scripts/lanes4.sh --bad
-	CHECK_BUILD=$(ECO_CHECKS) RTL_DIR=$(ECO_SOURCES)/rtl scripts/xcheck.sh
-	CHECK_BUILD=$(ECO_CHECKS) RTL_DIR=$(ECO_SOURCES)/rtl scripts/xcheck.sh --bad
-	CHECK_BUILD=$(ECO_CHECKS) THREADS=$(THREADS) scripts/scan_shift.sh $(ECO_FLOW_DIR)/6_final.odb $(ECO_VIEWS)/render_engine.chains
-	CHECK_BUILD=$(ECO_CHECKS) THREADS=$(THREADS) scripts/scan_shift.sh --bad $(ECO_FLOW_DIR)/6_final.odb $(ECO_VIEWS)/render_engine.chains
-	CHECK_BUILD=$(ECO_CHECKS) THREADS=$(THREADS) scripts/scan_shift.sh --bad-order $(ECO_FLOW_DIR)/6_final.odb $(ECO_VIEWS)/render_engine.chains
-	CHECK_BUILD=$(ECO_CHECKS) THREADS=$(THREADS) scripts/scan_shift.sh --bad-clock $(ECO_FLOW_DIR)/6_final.odb $(ECO_VIEWS)/render_engine.chains
-	CHECK_BUILD=$(ECO_CHECKS) scripts/check_vt.sh $(ECO_FLOW_DIR)/6_final.odb
-	CHECK_BUILD=$(ECO_CHECKS) scripts/check_vt.sh --bad
-	FANOUT_DB=$(ECO_FLOW_DIR)/6_final.odb openroad -exit -no_splash -no_init -threads 1 scripts/check_fanout.tcl
-	! FANOUT_DB=$(FLOW_DIR)/3_place.odb openroad -exit -no_splash -no_init -threads 1 scripts/check_fanout.tcl
-	HOLD_DB=$(ECO_FLOW_DIR)/6_final.odb openroad -exit -no_splash -no_init -threads 1 scripts/hold_buffers.tcl
-	$(MAKE) eco-hold-endpoints
-	LEF_FILE=$(ECO_VIEWS)/render_engine.lef LEF_DB=$(ECO_FLOW_DIR)/6_final.odb \
-		openroad -no_init -no_splash -exit -threads 1 scripts/check_lef.tcl
-	tclsh scripts/check_sdc.tcl $(ECO_VIEWS)/render_engine_func_*.sdc $(ECO_VIEWS)/render_engine_shift_*.sdc
-	tclsh scripts/check_sram_clock.tcl $(ECO_DIR)/signoff
-
-eco-hold-endpoints:
-	HOLD_ENDPOINT_DB=$(ECO_FLOW_DIR)/6_final.odb HOLD_ENDPOINT_SPEF=$(ECO_VIEWS)/render_engine.spef \
-		HOLD_ENDPOINT_PS=$(HOLD_ENDPOINT_PS) HOLD_ENDPOINT_TABLE=$(ECO_FLOW_DIR)/reports/hold_endpoints_6_final.tsv \
-		FLOW_DIR=$(ECO_FLOW_DIR) $(ECO_ORFS) NUM_CORES=1 run RUN_LOG_NAME_STEM=hold_endpoints_6_final \
-		RUN_SCRIPT=$(CURDIR)/scripts/hold_endpoints.tcl
-
-ECO_DELIVERED_SDC_SLACK = CHECK_BUILD=$(ECO_CHECKS) THREADS=$(THREADS) SIGNOFF_CONFIG=$(ECO_CONFIG) \
-	SIGNOFF_DIR=$(ECO_DIR)/signoff scripts/delivered_sdc_slack.sh
-
-eco-check-delivered-sdc:
-	$(ECO_DELIVERED_SDC_SLACK) $(ECO_VIEWS)
-	$(ECO_DELIVERED_SDC_SLACK) --bad $(ECO_VIEWS)
-
-# The ECO configuration's RTL checks, as for the frozen design
-eco-test: eco-sources
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(CHECK_CORES) --out $(ECO_DIR)/signoff_test
-
-eco-mutants: eco-sources
-	signoff run $(ECO_CONFIG) --only mutants -j $(CHECK_CORES) --out $(ECO_DIR)/signoff_mutants
-
-eco-coverage: eco-sources
-	signoff run $(ECO_CONFIG) --only coverage -j $(CHECK_CORES) --out $(ECO_DIR)/signoff_coverage
+		check-fanout hold-buffers check-lef check-lef-bad check-sdc check-sdc-bad check-sram-clock check-sram-clock-bad \
+		check-shift-sdc check-reset-path check-reset-path-bad reset-port reset-port-bad

@@ -48,10 +48,10 @@
   "bench": {
     "top": "render_engine_tb",
     "files": [
-      "tb/axis_protocol_checker.sv",
-      "tb/register_port_checker.sv",
-      "tb/reset_port_checker.sv",
-      "tb/render_engine_tb.sv"
+      "build/src/tb/axis_protocol_checker.sv",
+      "build/src/tb/register_port_checker.sv",
+      "build/src/tb/reset_port_checker.sv",
+      "build/src/tb/render_engine_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -109,10 +109,13 @@ set_output_delay {*}$register -min 0    [get_ports {scan_out[15]}]
 # Asynchronous resets
 # ---------------------------------------------------------------------------
 # rst_n and reg_rst_n are asserted at any time and released through reset
-# synchronizers. Bound them, and their path through the synchronizer's clear to
-# the first retiming flop, to 1 ns without regard to clock latency.
+# synchronizers. An assertion 250 ps before an edge must reach the first
+# retiming flop through the synchronizer's clear, setup included, by that edge,
+# so every path from them is bounded to 250 ps without regard to clock latency.
+# The timer follows the clear arcs only when told to.
+set ::sta_preset_clear_arcs_enabled 1
 set resets [get_ports {rst_n reg_rst_n}]
-set_max_delay 1000 -ignore_clock_latency -from $resets
+set_max_delay 250 -ignore_clock_latency -from $resets
 # Their assertion has no hold relation to either clock.
 set_false_path -hold -from $resets
 

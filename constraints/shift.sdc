@@ -30,8 +30,10 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # ---------------------------------------------------------------------------
 # Mode
 # ---------------------------------------------------------------------------
-# Scan flops shift and the clock gates pass every edge.
-set_case_analysis 1 [get_ports scan_en]
+# Scan flops shift. Their SE pins are held rather than scan_en, which is also
+# the clock gates' test enable: with it held at 1 the kit's clock gate passes
+# no edge in the timer, though every gate passes every edge in shift.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 
 # The reset synchronizers are bypassed, so that the tester controls both resets.
 set_case_analysis 1 [get_ports test_mode]
@@ -100,6 +102,17 @@ set resets [get_ports {rst_n reg_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $resets
 # Their changes have no hold relation to either clock.
 set_false_path -hold -from $resets
+
+# ---------------------------------------------------------------------------
+# Scan enable
+# ---------------------------------------------------------------------------
+# scan_en is steady while the tester shifts and changes only between shift
+# and capture, so its paths to the clock gates' test enables are bounded to
+# 1 ns without regard to clock latency, like the resets.
+set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en] -to $gate_enables
+# Its changes have no hold relation to either clock.
+set_false_path -hold -from [get_ports scan_en]
 
 # ---------------------------------------------------------------------------
 # Crossings between clk and reg_clk

@@ -47,14 +47,10 @@ proc extract {odb spef} {
 # ---------------------------------------------------------------------------
 # Hold by mode and corner
 # ---------------------------------------------------------------------------
-# Each mode's SDC is read in turn. In shift, scan_en is left free: OpenSTA
-# passes no rising edge through an ICG whose SE is held at 1, so every
-# register behind a clock gate would go untimed. Free, it still enables
-# every shift path.
+# Each mode's SDC is read in turn.
 proc report_hold {label} {
     foreach mode {func shift} {
         read_sdc constraints/$mode.sdc
-        if {$mode eq "shift"} { unset_case_analysis [get_ports scan_en] }
         foreach corner {slow fast} {
             set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
             set misses [find_timing_paths -path_delay min -scenes $corner \

@@ -60,7 +60,15 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_rem
 source flow/hold_margin.tcl
 repair_timing -hold -hold_margin 8
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/reports/5_1_congestion_repair.rpt
+
+# The incremental route reroutes only the nets that the repair touched, and
+# can stop with congestion that a full route of the same placement does not
+# have, so the routes for detailed routing come from a full route.
+global_route -end_incremental -allow_congestion
+global_route \
+    -congestion_iterations   50 \
+    -congestion_report_file  $::env(FLOW_DIR)/reports/5_1_congestion_repair.rpt \
+    -verbose
 
 # ASAP7's technology LEF has no antenna rules, so both commands find nothing
 # there. They run so that a kit update that adds rules is seen.

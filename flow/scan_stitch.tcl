@@ -270,14 +270,26 @@ proc source_port {net} {
     return [[lindex [$net getBTerms] 0] getName]
 }
 
+# No net may drive both, since the clock gates' test enables keep a tree of
+# their own.
 set enables [dict create SDFH 0 ICG 0]
+set enable_nets [dict create SDFH {} ICG {}]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^(SDFH|ICG)} $master -> kind]} continue
-    if {[source_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
+    set net [[$inst findITerm SE] getNet]
+    if {[source_port $net] ne "scan_en"} {
         error "scan_stitch: [$inst getName]/SE is not driven from scan_en"
     }
     dict incr enables $kind
+    dict lappend enable_nets $kind [$net getName]
+}
+set shared {}
+foreach net [lsort -unique [dict get $enable_nets ICG]] {
+    if {$net in [dict get $enable_nets SDFH]} { lappend shared $net }
+}
+if {[llength $shared]} {
+    error "scan_stitch: clock gates and scan flops share the enable nets $shared"
 }
 puts "scan_stitch: [dict get $enables SDFH] scan flops and [dict get $enables ICG] clock gates take scan_en"
 

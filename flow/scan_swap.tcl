@@ -8,6 +8,14 @@ set db          [ord::get_db]
 set block       [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
 
+# The flops' SE pins take scan_en through a buffer of their own, so that the
+# clock gates' test enables keep a short tree from the port. Shift mode holds
+# the SE pins and bounds the path to the test enables to 1 ns.
+set flop_enable [odb::dbNet_create $block scan_en_flops]
+set enable_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] scan_en_flops_buffer]
+[$enable_buffer findITerm A] connect $scan_enable
+[$enable_buffer findITerm Y] connect $flop_enable
+
 # ---------------------------------------------------------------------------
 # Scan twins
 # ---------------------------------------------------------------------------
@@ -50,7 +58,7 @@ foreach inst [$block getInsts] {
     set scan [odb::dbInst_create $block $twin $name]
     [$scan findITerm CLK] connect $clock
     [$scan findITerm D]   connect $data
-    [$scan findITerm SE]  connect $scan_enable
+    [$scan findITerm SE]  connect $flop_enable
 
     if {$function eq "DFFHQx4"} {
         set inverted [odb::dbNet_create $block "${name}_qn"]

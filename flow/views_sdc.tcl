@@ -69,29 +69,24 @@ foreach command {set_false_path set_max_delay set_min_delay set_multicycle_path}
     } $command]
 }
 
-# With its test enable held at 1, the kit's clock gate passes no rising edge
-# in the timer, though it passes every edge in silicon, and in shift the
-# registers behind the gates would drop out of the mean (290 of 8,303 clk
-# registers kept a rising edge on run 08). Case analysis is therefore applied
-# once the SDC has found its reference registers.
-set case_analysis {}
+# Case analysis has no -comment option, so its reason goes back into the
+# written file as a comment, above each port's line and above the first of
+# the pins' lines.
+set case_reasons {}
 rename set_case_analysis sdc_set_case_analysis
 proc set_case_analysis {args} {
-    lappend ::case_analysis [list [reason] $args]
+    set reason [reason]
+    foreach object [lindex $args 1] {
+        if {[sta::object_type $object] eq "Port"} {
+            dict set ::case_reasons [get_full_name $object] $reason
+        } else {
+            dict set ::case_reasons pins $reason
+        }
+    }
+    uplevel 1 [linsert $args 0 sdc_set_case_analysis]
 }
 
 source $sdc
-
-rename set_case_analysis {}
-rename sdc_set_case_analysis set_case_analysis
-set case_reasons {}
-foreach entry $case_analysis {
-    lassign $entry reason arguments
-    set_case_analysis {*}$arguments
-    foreach port [get_ports [lindex $arguments 1]] {
-        dict set case_reasons [get_full_name $port] $reason
-    }
-}
 
 # ---------------------------------------------------------------------------
 # Delivered SDC
@@ -113,6 +108,10 @@ puts $file "set_units -time ps -capacitance fF"
 foreach line [lrange $lines 0 end-1] {
     if {[regexp {^set_case_analysis \S+ \[get_ports \{([^\}]*)\}\]$} $line -> port] && [dict exists $case_reasons $port]} {
         puts $file "# [dict get $case_reasons $port]"
+    }
+    if {[regexp {^set_case_analysis \S+ \[get_pins } $line] && [dict exists $case_reasons pins]} {
+        puts $file "# [dict get $case_reasons pins]"
+        dict unset case_reasons pins
     }
     puts $file $line
 }

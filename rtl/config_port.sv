@@ -8,6 +8,7 @@ module config_port (
   input  logic        reg_reset_n,
   input  logic        core_reset_reg_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        cfg_req,
   input  logic        cfg_write,
   input  logic [7:0]  cfg_addr,
@@ -95,12 +96,12 @@ module config_port (
     .data_out (acknowledge_sync)
   );
 
-  // Read data, qualified by the synchronized acknowledge
+  // Read data, qualified by the synchronized acknowledge of a read
   logic rdata_clk;
 
   clock_gate u_rdata_gate (
     .clk         (reg_clk),
-    .enable      (request_level && acknowledge_sync),
+    .enable      (request_level && acknowledge_sync && !held_write),
     .reset       (front_end_reset),
     .test_enable (scan_en),
     .gated_clk   (rdata_clk)
@@ -126,11 +127,19 @@ module config_port (
   // ---------------------------------------------------------------------------
   // Access on clk
   // ---------------------------------------------------------------------------
-  // The request synchronizer has no reset, and request_seen resets high: a
-  // request that is still raised when the core leaves reset is served only
-  // after the front end has dropped and raised it again.
+  // After a core reset no access starts until the front end has entered and
+  // left the reset too. A short reset ends in clk before it reaches the front
+  // end, and a request raised in between would otherwise be served, then
+  // dropped by the front end's reset and served again. The front end leaves a
+  // core reset several reg_clk cycles after clk does, so clk always sees it.
+  // In test_mode the front end can miss a short core reset, because the
+  // synchronizers are bypassed, so the access side stops waiting.
   logic request_sync;
   logic request_seen;
+  logic front_end_ready;
+  logic front_end_reset_seen;
+  logic front_end_wait;
+  logic waiting;
   logic start;
   logic access_done;
 
@@ -141,7 +150,15 @@ module config_port (
     .data_out (request_sync)
   );
 
-  assign start = request_sync && !request_seen;
+  synchronizer u_front_end_sync (
+    .clk      (clk),
+    .rst      (1'b0),
+    .data_in  (core_reset_reg_n),
+    .data_out (front_end_ready)
+  );
+
+  assign waiting = front_end_wait && !test_mode;
+  assign start   = request_sync && !request_seen && !waiting;
 
   logic access_clk;
 
@@ -167,15 +184,19 @@ module config_port (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      request_seen      <= 1'b1;
-      access            <= 1'b0;
-      access_done       <= 1'b0;
-      acknowledge_level <= 1'b0;
+      request_seen         <= 1'b0;
+      front_end_reset_seen <= 1'b0;
+      front_end_wait       <= 1'b1;
+      access               <= 1'b0;
+      access_done          <= 1'b0;
+      acknowledge_level    <= 1'b0;
     end else begin
-      request_seen      <= request_sync;
-      access            <= start;
-      access_done       <= access;
-      acknowledge_level <= request_sync && (acknowledge_level || access_done);
+      request_seen         <= request_sync && !waiting;
+      front_end_reset_seen <= front_end_reset_seen || !front_end_ready;
+      front_end_wait       <= waiting && !(front_end_reset_seen && front_end_ready);
+      access               <= start;
+      access_done          <= access;
+      acknowledge_level    <= request_sync && (acknowledge_level || access_done);
     end
   end
 

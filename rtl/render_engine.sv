@@ -133,6 +133,7 @@ module render_engine
     .reg_reset_n      (reg_reset_n),
     .core_reset_reg_n (core_reset_reg_n),
     .scan_en          (scan_en),
+    .test_mode        (test_mode),
     .cfg_req          (cfg_req),
     .cfg_write        (cfg_write),
     .cfg_addr         (cfg_addr),

@@ -55,14 +55,10 @@ proc endpoint_class {pin} {
 # ---------------------------------------------------------------------------
 # Endpoints
 # ---------------------------------------------------------------------------
-# In shift, scan_en is left free as in the ECO stage: OpenSTA passes no rising
-# edge through the kit's ICG with SE held at 1, so the registers behind clock
-# gates would go untimed.
 set classes {sram port_register scan register logic output}
 set ends {}
 foreach mode {func shift} {
     read_sdc constraints/$mode.sdc
-    if {$mode eq "shift"} { unset_case_analysis [get_ports scan_en] }
     foreach corner {SS TT FF} {
         set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000000 \
             -endpoint_path_count 1 -slack_max $margin]

@@ -94,6 +94,11 @@ from   = ["u_config_port/request_level$*"]
 reason = "four-phase request level from reg_clk to clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["core_reset_reg_n$*"]
+reason = "the front end's core reset level from reg_clk to clk, which holds off accesses after a core reset until the front end has been through it"
+
+[[crossing]]
 scheme   = "synchroniser"
 from     = ["u_config_port/acknowledge_level$*"]
 gated_by = ["reg_reset_n$*", "core_reset_reg_n$*"]
@@ -112,7 +117,7 @@ reason = "write flag, address and data are held by the handshake and captured on
 [[crossing]]
 scheme = "qualified"
 from   = ["u_register_file/read_data*"]
-reason = "read data is held until the acknowledge and captured on reg_clk after the synchronized acknowledge"
+reason = "read data is held, through a core reset too, and captured on reg_clk after the synchronized acknowledge of a read"
 
 # ---------------------------------------------------------------------------
 # Structure
