@@ -69,12 +69,12 @@ foreach corner {slow typical fast} {
 # The delivered slow SDC gives clocks and derates. The check bounds the path
 # from each reset through the synchronizer's clear to the first retiming flop
 # itself, so the figure does not rest on the SDC's own bound.
+set missing {}
 foreach file [list $database $spef] {
-    if {![file exists $file]} {
-        judge inputs 0 "$file does not exist"
-    }
+    if {![file exists $file]} { lappend missing $file }
 }
-if {$failures} {
+judge inputs [expr {![llength $missing]}] [expr {[llength $missing] ? "missing: $missing" : "database and SPEF read"}]
+if {[llength $missing]} {
     puts "check_reset_path: $passes passed, $failures failed"
     exit 1
 }
@@ -104,12 +104,12 @@ foreach {flop pin} $endpoints {
         continue
     }
     set path     [lindex $paths 0]
-    set arrival  [sta::time_sta_ui [$path arrival]]
-    set required [sta::time_sta_ui [$path required]]
+    set arrival  [sta::time_sta_ui [$path data_arrival_time]]
+    set setup    [sta::time_sta_ui [$path margin]]
     set slack    [sta::time_sta_ui [$path slack]]
-    set start    [get_full_name [$path startpoint]]
+    set start    [get_full_name [[[$path path] start_path] pin]]
     judge path/$flop [expr {$slack >= 0}] [format "from %s %.1f ps, setup %.1f ps, bound %s ps, slack %.1f ps" \
-        $start $arrival [expr {$bound_ps - $required}] $bound_ps $slack]
+        $start $arrival $setup $bound_ps $slack]
 }
 
 puts "check_reset_path: $passes passed, $failures failed"
