@@ -32,16 +32,21 @@ Findings E1 to E6 come from a review, by reading, of the plan for release 1.3's 
 interrupt ECO, and K1 and K2 from a review of release 1.2 as it landed. Run 22
 (runs/22_drain_irq_eco.rst) covers them.
 
+Findings P1 to P4 are faults of release 1.3, each shown by a test or check that fails
+on its RTL or delivered files. Release 1.4 mends them in the RTL, the constraints and
+the flow, and lays the block out again (runs/25_release_14_layout.rst).
+
 =====  ========  ===================================================  ===================================================  ===========================================
 ID     Severity  Failing case                                         Fix                                                  Covered by
 =====  ========  ===================================================  ===================================================  ===========================================
 R1     serious   reg_rst_n after a descriptor write has crossed but   The write is performed but not acknowledged.         Bench run reg_reset
                  before cfg_ack: the host retries and the brick is    Pushes carry a sequence number, and a repeat is
                  cast twice.                                          refused.
-R2     serious   rst_n while a read's acknowledge is in the reg_clk   The core reset enters reg_clk through its own        Bench run core_reset_cfg
-                 synchronizer: cfg_ack rises during the reset with    synchronizer, which holds cfg_ack low and clears
+R2     serious   rst_n while a read's acknowledge is in the reg_clk   The core reset enters reg_clk through its own        Bench run core_reset_cfg, and make
+                 synchronizer: cfg_ack rises during the reset with    synchronizer, which holds cfg_ack low and clears     reset-port (P1)
                  torn data and the read is served twice.              the acknowledge synchronizer until four edges
-                                                                      after release.
+                                                                      after release. The read data is held through the
+                                                                      reset (P1).
 R3     serious   A bank that is not loaded during a synchronous       The clock gate wrapper ORs the reset into the        Four-state reset simulation, bench run
                  reset gets no clock edge, so the queue keeps its     enable.                                              core_reset (reset with a full queue)
                  count after a reset.
@@ -203,4 +208,19 @@ K1     minor     The README is 32,000 characters, mostly run and CI   The README
 K2     minor     Release 1.2's 1.1 GHz ECO stage reported 215 added   The 46 are release 1.1's own ECO cells (40 hold and  Release notes section 2.5, from a cell
                  cells while the hold buffers rose by 169, and 46     6 slew buffers), which release 1.2's stage, started  by cell comparison of 5_2_route.odb and
                  cells were not traced.                               again from the same routed database, does not hold.  5_3_eco.odb
+P1     serious   A read acknowledged at reg_clk edge 1 of a core      read_data has no reset and is loaded by reads only,  make reset-port, read case, 91 offsets at
+                 reset returns 0: the core reset clears read_data     and cfg_rdata is loaded only at the acknowledge of   1.0 and 0.909 ns; its bad input puts the
+                 while the acknowledge is in the synchronizer, so     a read, so it stays defined in the four-state        clear back and fails 8 offsets
+                 the held data of the crossing changes under its      simulation.
+                 qualifier (release 1.3).
+P2     serious   A write raised within 14 cycles before a 3-cycle     After a core reset no access starts until the clk    make reset-port, write case, 41 offsets;
+                 core reset is performed twice: the reset ends in     side has seen the front end's core reset level go    its bad input, release 1.3's access side,
+                 clk before the front end enters it (release 1.3).    low and high again, except in test_mode.             fails 15 offsets
+P3     serious   The delivered shift SDCs hold scan_en, the clock     The shift SDCs hold the scan flops' SE pins, leave   make check-shift-sdc on each grade's
+                 gates' test enable, so plain OpenSTA clocks 295 of   scan_en free, and bound it to the clock gates,       views; its bad input, a three-flop case
+                 8,397 flops and times no link between gated banks    which take it by a tree of their own.                that holds scan_en, fails on the two
+                 (release 1.3).                                                                                            gated flops
+P4     serious   The reset path that specification section 8.1        Every path from the reset pins is bounded to 250     make check-reset-path on each grade's
+                 relies on is bounded to 1 ns, not 250 ps             ps in function, the clear arcs followed.             views; its bad inputs are release 1.3's
+                 (release 1.3).                                                                                            1 ns bound and a 100 ps bound
 =====  ========  ===================================================  ===================================================  ===========================================

@@ -147,8 +147,13 @@ acc_out_tready also pass a few gates before their flops (the interface descripti
 section 1). The register port is a four-phase handshake whose request and acknowledge
 cross between reg_clk and clk through two-stage synchronizers, with address and data
 held by the handshake (the block specification, section 7). rst_n and reg_rst_n may be
-asserted at any time. Every path from them is bounded to 1.0 ns without regard to clock
-latency and has no hold relation to either clock. In scan shift every scan port has
+asserted at any time. In function every path from them is bounded to 250 ps without
+regard to clock latency, which takes in the path through each reset synchronizer's
+clear to the first retiming flop with that flop's setup time (the block
+specification, section 8.1), and has no hold relation to either clock. A timer follows
+that path only with preset and clear arcs enabled (OpenSTA:
+sta_preset_clear_arcs_enabled), which the delivered SDCs cannot set, so the chip sets
+it. In scan shift every path from the resets is bounded to 1.0 ns, every scan port has
 half of the 10 ns period, and the stream and register ports keep their functional
 budgets.
 
@@ -257,6 +262,9 @@ u_reg_reset                        reg_rst_n           reg_clk   reg_reset_n, af
 u_core_reset_reg                   rst_n               reg_clk   core_reset_reg_n, after two
                                                                  retiming flops
 u_config_port/u_request_sync       request, reg_clk    clk       the start of an access
+u_config_port/u_front_end_sync     core_reset_reg_n,   clk       no access until the front
+                                   reg_clk                       end has been through a core
+                                                                 reset
 u_config_port/u_acknowledge_sync   acknowledge, clk    reg_clk   cfg_ack
 u_config_port/u_irq_sync           interrupt, clk      reg_clk   cfg_irq
 =================================  ==================  ========  ================================
@@ -266,7 +274,7 @@ At power-up the port outputs are undefined until the second edge of their clock 
 the reset asserted, because the retiming flops have no asynchronous clear (the block
 specification, section 8.1). No port accepts a transfer while the logic behind it is
 in reset. What each reset does alone is given in the block specification, sections 8.2
-and 8.3. The six synchronizer stages and the six reset synchronizer stages are plain
+and 8.3. The eight synchronizer stages and the six reset synchronizer stages are plain
 flops and are in no scan chain. In test_mode the reset synchronizers are bypassed, so
 that the tester drives the resets directly.
 
@@ -293,6 +301,13 @@ Chains                      Clock    Length  scan_out against scan_in
 
 The chains shift with scan_en and test_mode at 1 and both clocks at 100 MHz. scan_en is
 also the test enable of every clock gate, so every gated bank sees each edge. The
+shift SDCs hold the scan flops' SE pins at 1 and leave scan_en free, because with a
+test enable held at 1 the kit's clock gate passes no edge in OpenSTA. scan_en reaches
+the clock gates' test enables by a tree of its own, bounded to 1.0 ns without regard to
+clock latency, and the flops' SE pins through a buffer (scan_en_flops_buffer).
+``make check-shift-sdc`` times each delivered shift SDC in plain OpenSTA on the final
+netlist and fails unless every scan flop is clocked and every SI pin and scan_out port
+is timed. The
 resets are held steady while the chains shift, and released in the shift simulation.
 scan_en and test_mode are 0 in function. ``make scan-shift`` simulates the netlist of the
 final database with both clocks in phase and checks every chain's length and inversion

@@ -187,9 +187,13 @@ Push while the inputs discard               Queued as usual. No brick starts bef
 CTRL.resume written outside discard         No effect.
 Register request during a core reset        cfg_ack stays low while the core is in reset and
                                             for four reg_clk edges after. The request is then
-                                            served once, against reset values.
-Core reset during a register access         As above. If cfg_ack was already high, it falls,
-                                            and the still raised request is served again.
+                                            served once, against reset values, also when a
+                                            short reset ends in clk before the front end
+                                            enters it.
+Core reset during a register access         As above. An acknowledge that rises at edge 1 of
+                                            the reset carries the data read before it. If
+                                            cfg_ack was already high, it falls, and the still
+                                            raised request is served again.
 Register-domain reset after a request has   A write is performed but not acknowledged. A read
 crossed                                     has no effect. The host retries.
 ==========================================  ===================================================

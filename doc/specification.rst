@@ -468,7 +468,8 @@ cfg_req with cfg_write, cfg_addr and cfg_wdata stable. The engine performs the a
 in the clk domain and raises cfg_ack, with cfg_rdata valid for a read. The host then
 drops cfg_req, and the engine drops cfg_ack. The request crosses to clk through a
 two-stage synchronizer, address and data cross as qualified data held by the
-handshake, and the acknowledge and read data return the same way.
+handshake, and the acknowledge and read data return the same way. cfg_rdata is loaded
+only at the acknowledge of a read, and writes leave it unchanged.
 
 8 Resets and test
 =================
@@ -491,6 +492,9 @@ the block drives without the reset, including a fall or rise by its own flow con
 at edge 1. An assertion lies clear of an edge when it comes after one edge of the
 domain's clock and at least 250 ps before the next, which covers the synchronizer's
 clear-to-output delay and the first retiming flop's setup time at the slow corner.
+The functional constraints bound the path from each reset pin through the
+synchronizer's clear to the first retiming flop to those 250 ps, setup included and
+without regard to clock latency.
 The first retiming flop then takes the cleared synchronizer output at edge 1 and the
 second takes it at edge 2, so every gated output is low from edge 2. An assertion
 less than 250 ps before an edge can miss the first retiming flop there, and the
@@ -509,12 +513,17 @@ clock with the clock running.
 --------------------
 
 A core reset clears the lanes, the sequencer, the stream interfaces and the register
-file, and sets STATUS.core_reset. Open bricks on all three streams are abandoned, so
+file, except the read data held for the register port, and sets STATUS.core_reset. Open bricks on all three streams are abandoned, so
 acc_out can stop without tlast. The memories keep their contents, which no later brick
 uses before writing. The core reset also enters the reg_clk domain through its own
 reset synchronizer and two retiming flops, which hold cfg_ack low and clear the
-acknowledge synchronizer until four reg_clk edges after the release. A request still
-raised then is served once, against reset values. The engine is then in discard
+acknowledge synchronizer until four reg_clk edges after the release. An acknowledge
+already in that synchronizer can still rise at edge 1, as section 8.1 allows, and then
+carries the data read before the reset. After a core reset no access starts in the
+clk domain until the front end has entered and left its own reset, so a request
+raised after a short reset has ended in clk waits as well. In test_mode, where the
+synchronizers are bypassed, the clk domain does not wait. A request still raised
+then is served once, against reset values. The engine is then in discard
 (section 4.4), with voxel_tready and acc_in_tready high from the edge after the domain
 leaves reset.
 
@@ -736,8 +745,11 @@ top's default value of LANES, because the synthesis count of section 12.1 was ne
 twice the block size that the requirements give. The outline, LATENCY and DRAIN_START
 are frozen again with the two-lane RTL, from its first synthesis (section 9.1), once
 its placement and global route are judged. A later RTL change needs a reason from a
-report, a review or a failing test, recorded with the change. Release 1.3 changes the
-register file by a functional ECO on the frozen databases (section 13).
+report, a review or a failing test, recorded with the change. Release 1.3 changed the
+register file by a functional ECO on the frozen databases (section 13). Release 1.4
+changes the register port and the register file for findings P1 and P2 of the design
+review, each shown by a failing test, and the block is laid out again from that RTL,
+which holds the drain interrupt.
 
 12.3 Frozen values at two lanes
 -------------------------------
@@ -768,16 +780,19 @@ Starting utilization   53.88% (7,434.3 um2 of cells, 1,123.6 um2 of SRAM)
 
 In release 1.2 the host learns that a brick has drained only by polling STATUS.busy,
 BRICK_COUNT or done_sequence, while slot free and the framing errors raise cfg_irq.
-Release 1.3 adds the drain interrupt of section 6.2, STATUS.drained and IRQ_ENABLE bit
-3, as a functional ECO on each grade's release 1.2 database. The frozen RTL, flow
-scripts and databases stay as they are, so that make still builds release 1.2. The
-RTL change is a patch to the register file, which make applies to a copy of the RTL.
-That copy is synthesized for the equivalence check only, and its netlist is not the
-ECO's result. The ECO script makes the change on a copy of the released final database
-by explicit commands that create, connect and place cells, and the frozen flow's hold
-repair, finish and view steps then run on the ECO's own folder. LATENCY, DRAIN_START
-and the outline keep their frozen values (section 12.3), and the throughput and every
-other register are unchanged.
+Release 1.3 added the drain interrupt of section 6.2, STATUS.drained and IRQ_ENABLE
+bit 3, as a functional ECO on each grade's release 1.2 database. This section gives
+that ECO, whose scripts and patch in eco/drain_irq/ run at commit e898053. From
+release 1.4 the RTL holds the drain interrupt, and the block is laid out from it.
+
+At commit e898053 the frozen RTL, flow scripts and databases stay as they are, so that
+make still builds release 1.2. The RTL change is a patch to the register file, which
+make applies to a copy of the RTL. That copy is synthesized for the equivalence check
+only, and its netlist is not the ECO's result. The ECO script makes the change on a
+copy of the released final database by explicit commands that create, connect and
+place cells, and the frozen flow's hold repair, finish and view steps then run on the
+ECO's own folder. LATENCY, DRAIN_START and the outline keep their frozen values
+(section 12.3), and the throughput and every other register are unchanged.
 
 13.2 Estimate of the change
 ---------------------------

@@ -73,7 +73,7 @@ set missing {}
 foreach file [list $database $spef] {
     if {![file exists $file]} { lappend missing $file }
 }
-judge inputs [expr {![llength $missing]}] [expr {[llength $missing] ? "missing: $missing" : "database and SPEF read"}]
+judge inputs [expr {![llength $missing]}] [expr {[llength $missing] ? "missing: $missing" : "database and SPEF found"}]
 if {[llength $missing]} {
     puts "check_reset_path: $passes passed, $failures failed"
     exit 1
