@@ -489,6 +489,18 @@ falls after edge 1 of a reset instead of edge 2, and the bench must fail on the 
 values up to edge 2 (block specification, section 8.1). The patches are written by
 hand, and the model's test leaves them out of its comparison with a fresh generation.
 
+faults also holds two patches for make reset-port-bad, which put back the two causes
+of release 1.3's register port faults under a core reset: read_data_cleared.patch
+clears the read data on the core reset, and access_without_wait.patch lets the access
+side start before the front end has been through the reset. The register port bench
+(tests/reset_port) must then fail on its read case and on its write case alone.
+
+shift_sdc_bad holds a netlist of three scan flops, two behind the kit's clock gate,
+with a shift SDC that holds scan_en (shift_bad.sdc) and one that holds the flops' SE
+pins (shift_good.sdc), for make check-shift-sdc. reset_path_bad.sed gives the
+delivered functional SDCs release 1.3's bound of 1 ns on the reset ports, for make
+check-reset-path-bad.
+
 lef_whole_die_bad.lef is the abstract of release 1.0, unchanged, as its views stage
 wrote it (``git show 757d39c:handoff/render_engine.lef``). It obstructs every layer over
 the whole die, the keep-out included, and ``make check-lef-bad`` requires the
