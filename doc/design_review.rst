@@ -216,11 +216,11 @@ P1     serious   A read acknowledged at reg_clk edge 1 of a core      read_data 
 P2     serious   A write raised within 14 cycles before a 3-cycle     After a core reset no access starts until the clk    make reset-port, write case, 41 offsets;
                  core reset is performed twice: the reset ends in     side has seen the front end's core reset level go    its bad input, release 1.3's access side,
                  clk before the front end enters it (release 1.3).    low and high again, except in test_mode.             fails 15 offsets
-P3     serious   The delivered shift SDCs hold scan_en, the clock     The shift SDCs hold the scan flops' SE pins, leave   make check-shift-sdc on each grade's
-                 gates' test enable, so plain OpenSTA clocks 295 of   scan_en free, and bound it to the clock gates,       views; its bad input, a three-flop case
-                 8,397 flops and times no link between gated banks    which take it by a tree of their own.                that holds scan_en, fails on the two
-                 (release 1.3).                                                                                            gated flops
-P4     serious   The reset path that specification section 8.1        Every path from the reset pins is bounded to 250     make check-reset-path on each grade's
-                 relies on is bounded to 1 ns, not 250 ps             ps in function, the clear arcs followed.             views; its bad inputs are release 1.3's
-                 (release 1.3).                                                                                            1 ns bound and a 100 ps bound
+P3     serious   The delivered shift SDCs hold scan_en, the clock     The shift SDCs hold the scan flops' SE pins, leave   make check-shift-sdc; on run 23's final
+                 gates' test enable, so plain OpenSTA clocks 295 of   scan_en free, and bound it to the clock gates,       netlist release 1.3's SDC fails (295 of
+                 8,397 flops and times no link between gated banks    which take it by a tree of their own.                8,381 scan flops clocked), and its small
+                 (release 1.3).                                                                                            case fails on the two gated flops
+P4     serious   The reset path that specification section 8.1        Every path from the reset pins is bounded to 250     make check-reset-path; release 1.3's
+                 relies on is bounded to 1 ns, not 250 ps             ps in function, the clear arcs followed.             SDCs fail its bound, and run 23's layout
+                 (release 1.3).                                                                                            takes 155.9 ps with 19.4 ps of setup
 =====  ========  ===================================================  ===================================================  ===========================================

@@ -32,6 +32,9 @@ netlist are run 10's byte for byte, its abstract leaves the keep-out open below 
 Figures that rest on the SRAMs' views are estimates, because those views are typical
 only (section 10). Release 1.3 adds a drain interrupt by a functional ECO on each
 grade's release 1.2 database, and section 13 gives what it changes for the chip.
+Release 1.4, in progress, changes the bound on the reset paths (section 3), adds a
+synchronizer to the register port (section 5) and changes the shift SDCs (section
+6.1). Section 14 gives its state, and how release 1.3's delivered files differ.
 
 ``make views`` writes the hand-off views into build/flow/views from the final database,
 and ``make handoff`` copies those that are committed into handoff/. The table lists
@@ -686,3 +689,26 @@ inversion is unchanged.
 The figures of sections 1 to 12 are those of release 1.2 and its earlier runs. Release
 1.3's timing, power and cell figures are given in the release notes, section 1.4
 (run 22). Its worst hold is +7.0 ps in both grades, as in release 1.2.
+
+14 Release 1.4
+==============
+
+Release 1.4 mends four faults of release 1.3, findings P1 to P4 of the design review,
+and lays the block out again from RTL that holds the drain interrupt. Its ports,
+registers, pins, outline, budgets, latency and throughput are release 1.3's. For the
+chip it changes three things.
+
+- A read acknowledged at reg_clk edge 1 of a core reset carries the data read before
+  the reset, where release 1.3 gave 0, and a request raised just before a short core
+  reset is served once, where release 1.3 could perform it twice (the block
+  specification, section 8.2).
+- The functional SDCs bound every path from rst_n and reg_rst_n to 250 ps, where
+  release 1.3's bound them to 1.0 ns (section 3).
+- The shift SDCs hold the scan flops' SE pins at 1 and leave scan_en free, bounded to
+  1.0 ns to the clock gates' test enables. Release 1.3's shift SDCs hold scan_en at 1,
+  so a chip that times the block in shift with them in plain OpenSTA clocks only the
+  ungated registers, 295 of 8,397 flops (section 6.1).
+
+Release 1.4 has reached global route in both grades (run 25). Its detailed route,
+views and sign-off have not been run, so it delivers no views yet, and release 1.3's
+views in handoff/drain_irq/ and handoff/1100/drain_irq/ are the delivered ones.

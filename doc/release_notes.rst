@@ -7,7 +7,9 @@ hardened flat on ASAP7, in two speed grades of the same RTL: render_engine at 1.
 and render_engine_1100 at 1.1 GHz. It adds a drain interrupt, made as a functional
 ECO on each grade's release 1.2 database, which make still builds unchanged. Section 1
 gives release 1.3, section 2 the notes of release 1.2, section 3 those of release 1.1,
-section 4 those of release 1.0.1 and section 5 those of release 1.0.
+section 4 those of release 1.0.1 and section 5 those of release 1.0. Release 1.4, which
+mends findings P1 to P4 of the design review and lays the block out again, is in
+progress and not yet released (README, section 1).
 
 1 Release 1.3
 =============
@@ -24,9 +26,17 @@ databases, which a 1.1 GHz clean checkout does not build. Its views and rows of
 runs/signoff.csv come from run 22 (runs/22_drain_irq_eco.rst), whose ECO build
 used the scripts of the commit that records it, just before the release commit. Both
 ECO configurations gave SIGNOFF PASS with 31 checks in run 22, and make eco-checks
-passed in both grades. The clean-checkout release runs of both grades (make signoff,
---release for the four configurations and check-delivered-sdc for each ECO) have not
-been made yet, so release 1.3 is not yet signed off as a release. Continuous
+passed in both grades. Runs 23 and 24 built both grades from clean checkouts of
+e898053 with empty build folders. Each make signoff gave SIGNOFF PASS with 31 checks
+for the frozen design and 32 for its ECO, the lock and record checks among them, and
+its own checks passed. Each --release run of the four configurations gave SIGNOFF
+PASS, and make check-delivered-sdc and eco-check-delivered-sdc passed 42 of 42 slack
+items in both grades. The routed, ECO stage and final databases of the frozen design
+are release 1.2's byte for byte, and the ECO's views and netlists are run 22's. The
+1.0 GHz grade's make signoff stopped once in the ECO's change, when the kernel ended
+its check of the die for want of memory, and its ECO part (make eco-signoff) was run
+again in the same checkout (runs/23_release_13_1000.rst). Release 1.3 is signed off.
+Continuous
 integration passed at 7bdcbe0 in 482 s, and at the release commit e898053 in 511 s,
 each in a fresh clone with an empty HOME, with both ECO configurations' lock, design
 and bench and the 1.0 GHz ECO's mutants and coverage. The release commit's make eco-synth was run once from an empty build folder

@@ -6,16 +6,16 @@ render_engine runs
 ===========
 
 The table lists every run of the flow that decided something. Runs 01 to 07 are of the
-four-lane block (eight SRAMs) and runs 08 to 22 of the two-lane block that the project
+four-lane block (eight SRAMs) and runs 08 to 25 of the two-lane block that the project
 builds now. Setup slack is at the slow corner and hold slack at the fast corner, both
 with 5% OCV. Before the clock tree the clocks are ideal. Area is standard cell area
 without the SRAMs for run 01, and OpenROAD's design area with the SRAMs (2,247 um2 for
 four lanes, 1,123.6 um2 for two) from run 03 on. Run 06's, run 08's and run 09's
 figures are those of the whole sign-off run, those of runs 10, 14, 15, 19, 20 and 21 come
 from their release sign-off run, and run 12's from its partial sign-off run (routing, DRC, LVS,
-electrical and slack). Runs 11, 13, 16 and 21 and the second row of run 18 are of the 1.1 GHz
-grade, timed at 909 ps, and the figures of runs 13, 16, 17 and 18 are those of their
-whole sign-off run.
+electrical and slack). Runs 11, 13, 16, 21 and 24 and the second rows of runs 18, 22 and
+25 are of the 1.1 GHz grade, timed at 909 ps, and the figures of runs 13, 16, 17, 18, 22,
+23 and 24 are those of their whole sign-off run.
 
 ===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
 Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow  DRC       Cells      Area um2
@@ -81,6 +81,18 @@ Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow
      sign-off, 1.0 GHz           ECO patch
 22   drain interrupt ECO, whole  30a19a8 +   +35.2     0      +7.0      0         0         56,883     9,396
      sign-off, 1.1 GHz           ECO patch
+23   GDS and whole sign-off,     30a19a8 +   +12.2     0      +7.0      0         0         56,064     9,321
+     release 1.3, 1.0 GHz, from  ECO patch
+     clean checkout of e898053
+24   GDS and whole sign-off,     30a19a8 +   +35.2     0      +7.0      0         0         56,883     9,396
+     release 1.3, 1.1 GHz, from  ECO patch
+     clean checkout of e898053
+25   global route, release 1.4   e0f9770     +4.1      0      +7.5      0         n/a       55,276     9,166
+     RTL and constraints,
+     1.0 GHz
+25   global route, release 1.4   e0f9770     +14.1     0      +4.9      0         n/a       55,923     9,238
+     RTL and constraints,
+     1.1 GHz
 ===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
 
 Several runs repeat an earlier one's databases byte for byte. Run 09 closed the frozen
@@ -95,7 +107,9 @@ repeated run 14 at the release commit of 1.1. Run 16 repeated run 13's databases
 netlist and views on six threads. Runs 17 and 18 added release 1.2's hold repair in the
 ECO stage on release 1.1's routed databases, and run 18's 1.0 GHz figures, at commit
 e2a293b, equal run 17's. Runs 20 and 21 repeated run 18's ECO databases, netlists and
-views in both grades, and run 20 replaces run 19.
+views in both grades, and run 20 replaces run 19. Runs 23 and 24 repeated release
+1.2's databases and run 22's ECO views and netlists from a clean checkout of release
+1.3's commit.
 
 2 Records
 =========
@@ -122,3 +136,6 @@ views in both grades, and run 20 replaces run 19.
 - 20_release_12_1000.rst: release 1.2's 1.0 GHz grade, built and signed off from a clean checkout of b27fb2d.
 - 21_release_12_1100.rst: release 1.2's 1.1 GHz grade, built and signed off from a clean checkout of b27fb2d.
 - 22_drain_irq_eco.rst: release 1.3's drain interrupt ECO on both grades' release 1.2 databases, its five tries and both ECO configurations' sign-off.
+- 23_release_13_1000.rst: release 1.3's 1.0 GHz grade and its ECO, built and signed off from a clean checkout of e898053.
+- 24_release_13_1100.rst: release 1.3's 1.1 GHz grade and its ECO, built and signed off from a clean checkout of e898053.
+- 25_release_14_layout.rst: release 1.4's RTL and constraints in both grades to global route; scan_en's bound in shift and the full route after the repair.
