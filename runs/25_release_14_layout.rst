@@ -10,8 +10,7 @@ and lays the block out again from RTL that also holds the drain interrupt. Run 2
 both grades from that RTL to global route, on their own thread counts (8 and 6), and
 decides the constraints for scan_en in shift and the global route after the repair.
 It was run beside the clean-checkout release runs of release 1.3 (runs 23 and 24) on
-the same machine. Its detailed routes were stopped twice, and then not started again,
-because the three layouts together needed more than the machine's 47 GB (section 5).
+the same machine, whose 47 GB did not hold the three layouts at once (section 5).
 
 2 RTL and checks
 ================
@@ -84,12 +83,33 @@ Release 1.2's 1.0 GHz build read +4.0 ps at the same stage (run 23's log) and en
 +16.2 ps in sign-off. The reset path of P4, bounded to 250 ps, reads 162.5 ps with
 19.9 ps of setup at the 1.0 GHz grade's global route, 68.0 ps of slack.
 
-5 Not run
-=========
+5 Detailed route and ECO stage
+==============================
 
 The detailed routes of both grades started after global route, beside runs 23 and 24,
-and a watch on the machine's free memory stopped them twice (at 00:48 and 01:12),
-when it fell under 2.5 GB. Release 1.3's ECO stage took 16.8 GB and its detailed route
-17.7 GB, and this run's detailed route grows to about 19 GB. Detailed route, the ECO
-stage, the views, sign-off and the own checks of release 1.4 were not run, so no
-figure of this record is a sign-off figure, and release 1.4 is not signed off.
+and a watch on the machine's free memory stopped them three times, the last at 05:47,
+when it fell under 2.5 GB. Release 1.3's ECO stage took 16.8 GB, its detailed route
+17.7 GB, and this run's detailed route grows to about 19 GB. The 1.0 GHz grade's
+detailed route had ended before the last stop::
+
+   [INFO DRT-0267] cpu time = 07:05:31, elapsed time = 00:58:33, memory = 16821.01 (MB), peak = 19126.01 (MB)
+   droute: 0 violations left
+
+Its ECO stage was then run again alone, and repaired hold in two rounds::
+
+   eco: before shift fast hold  -2.34 ps, 4 endpoints below 0 g_lane[0].u_lane/g_carry[11].sample[2]$_DFF_P_/D
+   eco: worst hold with both modes' paths -2.34 ps before, 6.29 ps after
+   eco: round 1, 244 cells added, 736 nets rerouted in 1 route rounds, 0 routing violations left
+   eco: worst hold with both modes' paths 6.29 ps before, 7.00 ps after
+   eco: round 2, 11 cells added, 33 nets rerouted in 1 route rounds, 0 routing violations left
+
+The stage's shift hold now counts the registers behind the clock gates in its own
+view, since the shift SDC no longer holds their test enables.
+
+6 Not run
+=========
+
+The 1.1 GHz grade's detailed route was stopped at 05:47 and not run again. For the
+1.0 GHz grade, the views, sign-off and the own checks had not ended when this record
+was written, so no figure of this record is a sign-off figure, and release 1.4 is not
+signed off.
