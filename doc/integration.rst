@@ -709,7 +709,7 @@ chip it changes three things.
   so a chip that times the block in shift with them in plain OpenSTA clocks only the
   ungated registers, 295 of 8,397 flops (section 6.1).
 
-Release 1.4 has reached the ECO stage in the 1.0 GHz grade and global route in the
-1.1 GHz grade (run 25). Its views and sign-off have not been made, so it delivers no
-views yet, and release 1.3's
+Release 1.4 has reached its views in the 1.0 GHz grade, where plain OpenSTA clocks
+all 8,345 scan flops with each shift SDC, and global route in the 1.1 GHz grade (run
+25). Its sign-off has not been made, so it delivers no views yet, and release 1.3's
 views in handoff/drain_irq/ and handoff/1100/drain_irq/ are the delivered ones.

@@ -106,10 +106,27 @@ Its ECO stage was then run again alone, and repaired hold in two rounds::
 The stage's shift hold now counts the registers behind the clock gates in its own
 view, since the shift SDC no longer holds their test enables.
 
+The views were then written, and make check-shift-sdc check-reset-path
+check-reset-path-bad passed on them, each bad input failing as it should. In plain
+sta each of the three delivered shift SDCs read without a warning and clocked every
+scan flop::
+
+   PASS  scan/clock  8345 of 8345 take a rising clock edge at CLK
+   PASS  scan/si  8345 of 8345 SI pins timed for setup and hold
+   PASS  scan/scan_out  16 of 16 scan_out ports timed
+
+The three D pins left untimed are the first retiming flops', which only the resets
+drive in shift. The reset path, at SS on the delivered SPEF::
+
+   PASS  bound/slow  set_max_delay from the resets 250.0000 ps, bound 250 ps
+   PASS  path/core_retimed_n  from rst_n 155.3 ps, setup 18.4 ps, bound 250 ps, slack 76.3 ps
+   PASS  path/core_reg_retimed_n  from rst_n 156.3 ps, setup 19.6 ps, bound 250 ps, slack 74.1 ps
+   PASS  path/reg_retimed_n  from reg_rst_n 147.7 ps, setup 19.6 ps, bound 250 ps, slack 82.6 ps
+
 6 Not run
 =========
 
 The 1.1 GHz grade's detailed route was stopped at 05:47 and not run again. For the
-1.0 GHz grade, the views, sign-off and the own checks had not ended when this record
-was written, so no figure of this record is a sign-off figure, and release 1.4 is not
+1.0 GHz grade, sign-off and the other own checks had not ended when this record was
+written, so no figure of this record is a sign-off figure, and release 1.4 is not
 signed off.
