@@ -314,7 +314,7 @@ check-sdc-bad:
 
 # Sign-off's slack check again, with the delivered SDC of each corner in place
 # of the project's, against the sign-off folder of the last make signoff. The
-# bad SDC drops clk's hold uncertainty at the slow corner.
+# bad SDC drops both clocks' hold uncertainty at the slow corner.
 DELIVERED_SDC_SLACK = THREADS=$(THREADS) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_DIR=$(BUILD)/signoff \
 	scripts/delivered_sdc_slack.sh
 

@@ -94,6 +94,10 @@ source $sdc
 # write_sdc gives plain SDC commands, with each budget held to the register's
 # clock pin by -reference_pin.
 set written $views/render_engine_${mode}_$corner.sdc
+
+# write_sdc would carry the timer's preset and clear setting as a set command,
+# which is not SDC. The chip's timer enables those arcs itself.
+set ::sta_preset_clear_arcs_enabled 0
 write_sdc -no_timestamp -digits 4 $written.body
 
 set body [open $written.body]

@@ -1,21 +1,21 @@
 name,figure,value
 render_engine,bench_composited_pct,51.41
-render_engine,bench_cycles,382395
+render_engine,bench_cycles,382495
 render_engine,bench_latency_cycles,23
 render_engine,bench_throughput_pct,99.96
-render_engine,cell_area_um2,8134.39
+render_engine,cell_area_um2,8001.84
 render_engine,core_area_um2,15881.8
 render_engine,die_area_um2,17019.5
-render_engine,excepted_endpoints,460
-render_engine,exceptions,16
-render_engine,hold_slack_ns,0.007005
-render_engine,max_delays_ns,1
+render_engine,excepted_endpoints,656
+render_engine,exceptions,18
+render_engine,hold_slack_ns,0.007017
+render_engine,max_delays_ns,1.25
 render_engine,period_ns,1
-render_engine,power_mw,51.9248
-render_engine,setup_slack_ns,0.016218
-render_engine,synth_cells,52804
-render_engine,timed_endpoints,34515
-render_engine,wire_length_um,268316
+render_engine,power_mw,51.8998
+render_engine,setup_slack_ns,0.02726
+render_engine,synth_cells,52557
+render_engine,timed_endpoints,34467
+render_engine,wire_length_um,272174
 render_engine_1100,bench_composited_pct,51.41
 render_engine_1100,bench_cycles,382987
 render_engine_1100,bench_latency_cycles,23

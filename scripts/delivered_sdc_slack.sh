@@ -57,10 +57,13 @@ fi
 
 # Corner switch
 # Sign-off sets SIGNOFF_ROLE to slow, typical or fast in each timing session.
+# The delivered SDCs cannot enable the timer's preset and clear arcs, which the
+# reset bound in func follows, so the chip sets them as constraints/func.sdc does.
 for mode_name in func shift; do
   echo "read_sdc $project/delivered/render_engine_${mode_name}_\$::env(SIGNOFF_ROLE).sdc" \
     > "$project/delivered/${mode_name}_by_corner.sdc"
 done
+sed -i '1i set ::sta_preset_clear_arcs_enabled 1' "$project/delivered/func_by_corner.sdc"
 toml=$project/$SIGNOFF_CONFIG
 sed -i -e 's#^sdc  = \["constraints/func.sdc"\]#sdc  = ["delivered/func_by_corner.sdc"]#' \
        -e 's#^sdc  = \["constraints/shift.sdc"\]#sdc  = ["delivered/shift_by_corner.sdc"]#' "$toml"
@@ -109,8 +112,8 @@ for name in delivered.keys() - project.keys():
     differing.append(name)
 
 if mode == "bad":
-    # The edit removes clk's hold uncertainty at the slow corner only, which
-    # moves the register and output hold items of func at SS.
+    # The edit removes both clocks' hold uncertainty at the slow corner only,
+    # which moves the register and output hold items of func at SS.
     expected = {"hold/func/SS", "output_hold/func/SS"}
     if set(differing) == expected:
         print(f"DELIVERED SDC BAD PASS: the comparison fails on {', '.join(sorted(expected))} alone")
