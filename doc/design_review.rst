@@ -34,7 +34,9 @@ interrupt ECO, and K1 and K2 from a review of release 1.2 as it landed. Run 22
 
 Findings P1 to P4 are faults of release 1.3, each shown by a test or check that fails
 on its RTL or delivered files. Release 1.4 mends them in the RTL, the constraints and
-the flow, and lays the block out again (runs/25_release_14_layout.rst).
+the flow, and lays the block out again (runs/25_release_14_layout.rst). Each test and
+check of the table passes on release 1.4's views in both grades, and its bad input
+fails (runs/26_release_14_signoff.rst).
 
 =====  ========  ===================================================  ===================================================  ===========================================
 ID     Severity  Failing case                                         Fix                                                  Covered by
@@ -205,7 +207,7 @@ E6     minor     The own checks run on the frozen RTL and database    make eco-c
 K1     minor     The README is 32,000 characters, mostly run and CI   The README keeps what a user needs, and the history  README at about 11,000 characters
                  history, so a new user digs for the build commands   moves to the release notes and the run table.
                  and the status.
-K2     minor     Release 1.2's 1.1 GHz ECO stage reported 215 added   The 46 are release 1.1's own ECO cells (40 hold and  Release notes section 2.5, from a cell
+K2     minor     Release 1.2's 1.1 GHz ECO stage reported 215 added   The 46 are release 1.1's own ECO cells (40 hold and  Release notes section 3.5, from a cell
                  cells while the hold buffers rose by 169, and 46     6 slew buffers), which release 1.2's stage, started  by cell comparison of 5_2_route.odb and
                  cells were not traced.                               again from the same routed database, does not hold.  5_3_eco.odb
 P1     serious   A read acknowledged at reg_clk edge 1 of a core      read_data has no reset and is loaded by reads only,  make reset-port, read case, 91 offsets at

@@ -13,33 +13,21 @@ on the east edge, and the register port, both clocks, both resets and the scan p
 are on the north edge. Its function and registers are given in the block
 specification, and what is seen at its ports in the interface description.
 
-The block is released as 1.2 in two speed grades of the same RTL and layout plan: the
-1.0 GHz grade and the 1.1 GHz grade, render_engine_1100 (section 12). Release 1.2 keeps
-release 1.1's routed databases and adds hold buffers in the ECO stage, so that each
-grade leaves at least 6 ps of hold at every corner for the chip's flat timing (section
-4). Sections 1 to 11 give the 1.0 GHz grade. Every
-figure in these notes is that of run 09, unless it is a limit. Run 09's database was built at commit 1e89072 from the
-RTL of commit 30a19a8, and its whole sign-off run, at commit 08ee5f3, gave SIGNOFF PASS
-with 29 of 29 checks. Run 10, the release run, built the block again from a clean
-checkout of commit 9f55472 with an empty build folder: its final netlist and every
-committed view are equal byte for byte to run 09's, its sign-off figures are run 09's,
-and its whole sign-off run and its ``--release`` run each gave SIGNOFF PASS with 30
-checks (Run 10: release 1.0 from a clean checkout). Run 14, the release run of 1.0.1, built the
-block again from a clean checkout of commit b70fe96: its routed database and final
-netlist are run 10's byte for byte, its abstract leaves the keep-out open below M5
-(section 8), and its ``make signoff`` and ``--release`` run each gave SIGNOFF PASS with
-30 checks (Run 14: release 1.0.1 from a clean checkout).
-Figures that rest on the SRAMs' views are estimates, because those views are typical
-only (section 10). Release 1.3 adds a drain interrupt by a functional ECO on each
-grade's release 1.2 database, and section 13 gives what it changes for the chip.
-Release 1.4, in progress, changes the bound on the reset paths (section 3), adds a
-synchronizer to the register port (section 5) and changes the shift SDCs (section
-6.1). Section 14 gives its state, and how release 1.3's delivered files differ.
+The block is released as 1.4 in two speed grades of the same RTL and layout plan: the
+1.0 GHz grade and the 1.1 GHz grade, render_engine_1100 (section 12). Release 1.4 lays
+the block out again from RTL that holds release 1.3's drain interrupt (section 13) and
+the mends of section 14, and each grade leaves at least 6 ps of hold at every corner
+for the chip's flat timing (section 4). Sections 1 to 11 give the 1.0 GHz grade. Every
+figure in these notes is that of run 26, release 1.4's layout of both grades, unless it
+is a limit. Its whole sign-off run gave SIGNOFF PASS with 30 checks in each grade
+(Run 26: release 1.4's layout to sign-off). Section 11 gives the release runs. Figures
+that rest on the SRAMs' views are estimates, because those views are typical only
+(section 10).
 
 ``make views`` writes the hand-off views into build/flow/views from the final database,
 and ``make handoff`` copies those that are committed into handoff/. The table lists
 them. The GDS, netlist and SPEF are not committed. Their checksums in
-render_engine.sha256 identify run 14's files, and ``make views`` writes them again from
+render_engine.sha256 identify run 26's files, and ``make views`` writes them again from
 the final database.
 
 ===============================  ========================================  ========
@@ -66,11 +54,10 @@ render_engine.spef               extracted parasitics                      no
 Each SDC holds only commands of the SDC standard and stands alone. Its port budgets
 count from the clock pin of the register whose arrival is nearest the mean at that
 corner, so each mode has a file for each corner. With these files in place of the
-project's SDC, sign-off's slack check gave all 42 slack items of run 09's and run 10's
-sign-off runs unchanged, setup and hold in both modes at every corner (``make
-check-delivered-sdc``). The cloning table gives each of the 260 cloned registers of
-run 09 with its clone count (533 clones in all), its data sinks
-before cloning and the most that it or a clone drives after, and its slow-corner setup
+project's SDC, sign-off's slack check gave all 42 slack items of run 26's sign-off run
+unchanged, setup and hold in both modes at every corner (``make
+check-delivered-sdc``). The cloning table gives each of the 240 cloned registers with
+its clone count (493 clones in all), its data sinks before cloning and the most that it or a clone drives after, and its slow-corner setup
 slack on placement parasitics before and after cloning.
 
 2 Outline and pins
@@ -91,7 +78,7 @@ Every signal pin is on the west, north or east edge, and the south edge has none
 on the west and east edges are on the horizontal layers M4 and M6, and pins on the
 north edge on the vertical layer M5. Pins on one layer stand at least 0.192 um apart,
 centre to centre. The table gives each interface's pins, with their centres in um along
-the edge from the die's southwest corner (scripts/pin_map.tcl on run 09's final
+the edge from the die's southwest corner (scripts/pin_map.tcl on run 26's final
 database).
 
 ==================  ====  =====  ======  =======  =======
@@ -162,9 +149,9 @@ budgets.
 
 The budgets assume a BUFx2_ASAP7_75t_L driving every input, 5 fF on every accumulator
 output and 10 fF on every other output. Every switching port has a buffer of its own
-next to its pin. At the port registers the clock arrives within 24.8 ps of the mean at
-SS, 18.8 ps at TT and 16.1 ps at FF on clk, and within 9.4 ps on reg_clk, against
-sign-off's 50 ps and 500 ps (the clocks check of run 09's sign-off run, 447 port
+next to its pin. At the port registers the clock arrives within 27.7 ps of the mean at
+SS, 19.6 ps at TT and 16.5 ps at FF on clk, and within 8.5 ps on reg_clk, against
+sign-off's 50 ps and 500 ps (the clocks check of run 26's sign-off run, 447 port
 registers on clk and 79 on reg_clk).
 
 4 Clocks
@@ -180,32 +167,35 @@ clk        1.0 GHz     100 MHz     30 ps setup, 8 ps hold    300 ps setup, 10 ps
 reg_clk    100 MHz     100 MHz     300 ps setup, 10 ps hold  300 ps setup, 10 ps hold
 =========  ==========  ==========  ========================  ========================
 
-Sign-off measures hold over the uncertainties of this table: 8 ps on clk in func, and
-10 ps on reg_clk and in shift. Over them, both grades' views of release 1.2 (run 18,
-runs/18_eco_die_check.rst) leave at least +7.0 ps of worst hold slack at SS, TT and FF
-in both modes, port paths included: in the 1.0 GHz grade (handoff/) +7.00 ps in shift
-and +7.48 ps in func, and in the 1.1 GHz grade (handoff/1100/) +7.00 ps in shift and
-+8.26 ps in func, all at FF. On this kit a chip's flat timing has read a block's inner hold 4 to 6
-ps worse than the block alone (the sign-off tool's notes on closing), which that margin
-covers if the chip times the block with at least the same hold uncertainty; a chip
-with less uncertainty gains the difference and one with more loses it.
+Sign-off measures hold over the uncertainties of this table: 8 ps on clk in func, and 10
+ps on reg_clk and in shift. Over them, both grades' views of release 1.4 (run 26) leave
+at least +6.6 ps of worst hold slack at SS, TT and FF in both modes, port paths
+included: in the 1.0 GHz grade (handoff/) +7.02 ps in shift and +7.40 ps in func, and in
+the 1.1 GHz grade (handoff/1100/) +6.61 ps in shift and +7.38 ps in func, all at FF. The
+ECO stage repairs to 7 ps by its own reading, and the 1.1 GHz grade's worst path, from
+the input acc_in_tdata[71], reads 0.4 ps less in sign-off. On this kit a chip's flat
+timing has read a block's inner hold 4 to 6 ps worse than the block alone (the sign-off
+tool's notes on closing), which that margin covers if the chip times the block with at
+least the same hold uncertainty; a chip with less uncertainty gains the difference and
+one with more loses it.
 
 clk feeds a balanced tree of BUFx12 leaves, with clock gates (ICG) ahead of most
-register banks, and reg_clk a small tree of its own. Both are routed on M4 to M7. The
-table gives each clock's latency, the mean arrival at its registers' clock pins, with
-the earliest and the latest register and the skew between them, in ps, at each corner
-of run 09's sign-off run (scripts/clock_figures.sh on its timing listings). The figures
-are the same in both modes.
+register banks, and reg_clk a small tree of its own. Both are routed preferably on M4
+to M7, and the detailed router takes 11,034 um of the 26,494 um of clock wire down to
+M2 and M3 near the pins. The table gives each clock's latency, the mean arrival at its
+registers' clock pins, with the earliest and the latest register and the skew between
+them, in ps, at each corner of run 26's sign-off run (scripts/clock_figures.sh on its
+timing listings). The figures are the same in both modes.
 
 =======  ======  =======  ========  =======  ======  =========
 Clock    Corner  Latency  Earliest  Latest   Skew    Registers
 =======  ======  =======  ========  =======  ======  =========
-clk      SS        293.3     266.4    319.6    53.2       8303
-clk      TT        213.7     194.3    233.2    39.0       8303
-clk      FF        168.9     151.8    186.1    34.3       8303
-reg_clk  SS        140.5     131.0    145.4    14.3         90
-reg_clk  TT        102.2      96.9    105.3     8.4         90
-reg_clk  FF         80.5      77.4     82.7     5.3         90
+clk      SS        309.5     278.8    352.4    73.6       8269
+clk      TT        226.0     202.2    258.0    55.8       8269
+clk      FF        178.9     158.5    205.1    46.5       8269
+reg_clk  SS        138.5     129.7    141.4    11.8         90
+reg_clk  TT        100.8      95.9    102.8     6.9         90
+reg_clk  FF         79.5      76.5     80.9     4.4         90
 =======  ======  =======  ========  =======  ======  =========
 
 The SRAMs are clocked early on purpose, so that their inputs gain margin against the
@@ -220,29 +210,29 @@ figures of the table above.
 ================  ========  ========  ========  ========
 SRAM              rclk, SS  wclk, SS  rclk, FF  wclk, FF
 ================  ========  ========  ========  ========
-lane 0 ray RAM        46.1      46.2      25.6      25.7
-lane 0 slice RAM      29.3      30.3      13.3      14.2
-lane 1 ray RAM        37.3      37.2      23.6      23.4
-lane 1 slice RAM      35.7      35.8      17.7      17.8
+lane 0 ray RAM        37.9      38.1      22.1      22.3
+lane 0 slice RAM      45.9      46.8      21.7      22.5
+lane 1 ray RAM        59.6      59.4      32.5      32.4
+lane 1 slice RAM      41.5      41.5      17.7      17.6
 ================  ========  ========  ========  ========
 
-The clock tree stage's own measure gives 12.8 to 33.3 ps at SS, because it compares a
+The clock tree stage's own measure gives 17.9 to 46.5 ps at SS, because it compares a
 late arrival with the mean (Run 09: closure of the frozen two-lane block, section 4.3).
-In the sign-off run's TT timing listing, clock-pin slew is at most 32.3 ps at the 8,393
+In the sign-off run's TT timing listing, clock-pin slew is at most 32.0 ps at the 8,359
 register clock pins, against sign-off's limit of 60 ps. Sign-off's check leaves out the
 eight SRAM clock pins, and ``make check-sram-clock`` holds them to the same 60 ps at TT
 (scripts/check_sram_clock.tcl, each corner in a session of its own on the sign-off
 run's final database, parasitics and functional constraints). The table gives their
-slew, the worse of rise and fall, in ps, on release 1.0's sign-off run. The slow and
+slew, the worse of rise and fall, in ps, on run 26's sign-off run. The slow and
 fast corners are figures without a limit.
 
 ================  ========  ========  ========  ========  ========  ========
 SRAM              rclk, TT  wclk, TT  rclk, SS  wclk, SS  rclk, FF  wclk, FF
 ================  ========  ========  ========  ========  ========  ========
-lane 0 ray RAM       34.08     34.01     48.45     48.40     26.71     26.63
-lane 0 slice RAM     34.85     34.32     49.11     48.75     27.61     26.94
-lane 1 ray RAM       34.41     34.48     48.74     48.79     27.06     27.15
-lane 1 slice RAM     38.54     38.47     52.83     52.78     31.16     31.08
+lane 0 ray RAM       34.05     33.99     48.38     48.34     26.65     26.57
+lane 0 slice RAM     35.83     35.18     50.00     49.54     28.62     27.81
+lane 1 ray RAM       34.12     34.19     48.50     48.55     26.73     26.82
+lane 1 slice RAM     35.89     35.92     50.29     50.31     28.46     28.49
 ================  ========  ========  ========  ========  ========  ========
 
 5 Resets
@@ -291,14 +281,14 @@ The block has full scan with 16 chains. scan_in[i] starts chain i and scan_out[i
 it. Chains 0 to 14 hold the flops of clk and chain 15 those of reg_clk, so no chain
 crosses a clock. Every scan flop is an SDFHx1, whose only output is QN, so every flop
 inverts the shifted bit, and a chain of odd length shows the complement of its input at
-scan_out. The table gives the chains of run 09, 8,381 flops in all, from its chain file
+scan_out. The table gives the chains of run 26, 8,345 flops in all, from its chain file
 (section 6.2).
 
 ==========================  =======  ======  ================================
 Chains                      Clock    Length  scan_out against scan_in
 ==========================  =======  ======  ================================
-0-2, 4-6, 8-10, 12 and 13   clk      553     inverted
-3, 7, 11 and 14             clk      554     true
+1-6 and 8-14                clk      551     inverted
+0 and 7                     clk      550     true
 15                          reg_clk  82      true
 ==========================  =======  ======  ================================
 
@@ -315,7 +305,7 @@ resets are held steady while the chains shift, and released in the shift simulat
 scan_en and test_mode are 0 in function. ``make scan-shift`` simulates the netlist of the
 final database with both clocks in phase and checks every chain's length and inversion
 and every flop's position and parity against the chain file, and traces every flop's
-clock pin to its chain's clock port. On run 09's database all 16 chains passed from
+clock pin to its chain's clock port. On run 26's database all 16 chains passed from
 three random starts, and every flop was in its place.
 
 6.2 Chain file
@@ -326,8 +316,7 @@ handoff/render_engine.chains. ``make scan-chains`` writes it with
 scripts/scan_chains.tcl, which traces every chain in the final database from
 scan_in[i] through each flop's SI and QN, and through the buffers on the links, to
 scan_out[i], and each flop's clock pin back through the tree and the clock gates to
-its port. The file says that it is generated and by which script. The chain file of
-release 1.3 is traced again from the ECO's database (section 13.2).
+its port. The file says that it is generated and by which script.
 
 The file is plain text with one record a line and fields separated by spaces. A line
 that starts with # is a comment, and blank lines separate the chains. The header gives
@@ -339,18 +328,18 @@ Record     Fields                                   Example
 =========  =======================================  ==================================
 design     block name                               design render_engine
 chains     number of chains                         chains 16
-flops      number of scan flops in all chains       flops 8381
+flops      number of scan flops in all chains       flops 8345
 shift      ports and values that shift              shift scan_en 1 test_mode 1
-chain      chain index                              chain 0
+chain      chain index                              chain 1
 clock      clock port of every flop of the chain    clock clk
-scan_in    input port                               scan_in scan_in[0]
-scan_out   output port                              scan_out scan_out[0]
-length     number of flops                          length 553
+scan_in    input port                               scan_in scan_in[1]
+scan_out   output port                              scan_out scan_out[1]
+length     number of flops                          length 551
 inversion  1 when scan_out shows the complement     inversion 1
            of the bit scanned in length cycles
            earlier, else 0
 flop       position, cell, QN, parity, instance     see below
-end        chain index                              end 0
+end        chain index                              end 1
 =========  =======================================  ==================================
 
 The flop records of a chain follow its header in shift order, position 0 next to
@@ -368,7 +357,7 @@ the brackets with a backslash).
 The block has one supply, VDD, and its ground, VSS. Its pins are the grid's straps on M8
 and M9, 1.6 um wide at a pitch of 10.8 um for each net, and the chip connects to the M9
 straps. The table gives the straps by their centres from the die's southwest corner, as
-run 09's abstract gives them.
+the abstract gives them.
 
 =====  =====  ==========  ======  =================  ======================
 Net    Layer  Direction   Straps  Centres (um)       Extent (um)
@@ -407,8 +396,9 @@ The chip's thermal monitor takes a keep-out of 20 x 20 um at the southeast corne
 the die, from x = 143.728 to 163.728 um and y = 0 to 20.000 um. The block places no cell
 there and draws nothing there on M1 to M4 or on the cuts between them. Its rows and its
 M1 and M2 rails end at x = 143.694 um beside the keep-out and begin at y = 20.241 um
-above it. The block's grid straps on M5 to M9 cross the keep-out, and six signal wires
-on M5 and M6 enter its west side by at most 0.4 um (scripts/keepout_wires.py on the
+above it. The block's grid straps on M5 to M9 cross the keep-out, and five signal nets
+cross its northwest corner, entering on M6 from the west by at most 3.60 um and leaving
+on M5 through the north side from at most 3.22 um deep (scripts/keepout_wires.py on the
 final DEF).
 
 The abstract of release 1.0.1 leaves the keep-out open on M1 to M4 and on the cell and
@@ -424,8 +414,8 @@ Layer                      Abstract      What the block draws in the keep-out
 Vt implants (LVT, RVT,     open          nothing, no cell
 SLVT, N and P)
 M1 to M4                   open          nothing
-M5                         obstructed    3 VDD and 3 VSS straps, 6 signal wire ends
-M6                         obstructed    4 VDD and 4 VSS straps, 6 signal wire ends
+M5                         obstructed    3 VDD and 3 VSS straps, 5 signal wires
+M6                         obstructed    4 VDD and 4 VSS straps, 5 signal wires
 M7                         obstructed    2 VDD and 2 VSS straps
 M8                         obstructed    2 VDD and 2 VSS straps, supply pins
 M9                         obstructed    2 VDD and 2 VSS straps, supply pins
@@ -469,18 +459,18 @@ on M1 to M4 through the south or east edge.
 ================
 
 The block uses M1 for its cells and rails only, M2 to M7 for signals and M4 to M7 for
-clocks. M8 and M9 carry power only. The table gives run 09's signal wire on each layer,
-268,037 um in all, from the routing check of its sign-off run.
+clocks. M8 and M9 carry power only. The table gives run 26's signal wire on each layer,
+272,174 um in all, from the routing check of its sign-off run.
 
 =====  ===========  =====================================
 Layer  Wire (um)    Use
 =====  ===========  =====================================
-M2     58,104       signals
-M3     94,296       signals
-M4     76,226       signals, clocks
-M5     27,240       signals, clocks
-M6     11,171       signals, clocks
-M7     999          signals, clocks
+M2     58,753       signals, clock pins
+M3     96,415       signals, clock pins
+M4     77,705       signals, clocks
+M5     28,028       signals, clocks
+M6     10,607       signals, clocks
+M7     665          signals, clocks
 =====  ===========  =====================================
 
 The abstract obstructs M1 to M9 over the whole block apart from the keep-out, where M1
@@ -490,77 +480,49 @@ its pins from outside the edge.
 10 Figures and estimates
 ========================
 
-The table gives the main figures of run 09's sign-off run and of run 18's, which adds
-release 1.2's hold repair in the ECO stage (Run 18: the ECO stage's check of the whole
-die, and both grades' views), from their reports. The SRAMs' views are typical only,
-so their arcs are derated by 10% instead of 5%, and every figure that rests on the
-macros (power, IR drop and the paths through the macros) is an estimate.
+The table gives the main figures of run 26's sign-off run, from its report. The SRAMs'
+views are typical only, so their arcs are derated by 10% instead of 5%, and every
+figure that rests on the macros (power, IR drop and the paths through the macros) is
+an estimate. At TT and FF the worst functional setup slack is that of the reset bound
+of section 3 (rst_n to the core reset's retiming flop in the reg_clk domain).
 
-==========================  ==============================  ==============================
-Figure                      Run 09                          Run 18 (views of release 1.2)
-==========================  ==============================  ==============================
-Verdict                     SIGNOFF PASS, 29 of 29 checks   SIGNOFF PASS, 30 checks
-Setup slack, function       +16.1 ps at SS, +178.4 ps at    +16.2 ps at SS, +179.2 ps at
-                            TT, +240.4 ps at FF             TT, +240.3 ps at FF
-Setup slack, shift          +707.5 ps at SS                 +707.4 ps at SS
-Hold slack                  +2.5 ps (shift, FF), +4.5 ps    +7.0 ps (shift, FF), +7.5 ps
-                            (function, FF)                  (function, FF)
-Cells placed                55,830                          56,025
-Hold buffers                1,442                           1,637
-Utilization                 58.6%                           58.7%
-Static IR drop              1.01% (estimate)                1.01% (estimate)
-Power, 64-cube workload     51.9 mW, of which 30.1 mW in    51.9 mW, of which 30.1 mW in
-                            the SRAMs (estimate)            the SRAMs (estimate)
-==========================  ==============================  ==============================
+==========================  ================================================
+Figure                      Run 26 (views of release 1.4)
+==========================  ================================================
+Verdict                     SIGNOFF PASS, 30 checks
+Setup slack, function       +27.3 ps at SS, +127.8 ps at TT, +155.3 ps at FF
+Setup slack, shift          +627.9 ps at SS, +730.8 ps at TT, +789.3 ps at FF
+Hold slack, function        +28.0 ps at SS, +15.5 ps at TT, +7.4 ps at FF
+Hold slack, shift           +26.0 ps at SS, +13.5 ps at TT, +7.0 ps at FF
+Cells placed                55,532
+Hold buffers                1,940: SRAM inputs 11, port registers 607, scan
+                            links 305, other registers 78, logic 939
+Utilization                 57.8%
+Static IR drop              1.01% (estimate)
+Power, 64-cube workload     51.9 mW at TT, of which 30.1 mW in the SRAMs
+                            (estimate)
+Wire                        272,174 um
+==========================  ================================================
 
 11 Status and open items
 ========================
 
-Run 09 is signed off. Its whole sign-off run gave SIGNOFF PASS with all 29 checks
-passing, and the project's own checks then passed on its final database, among them
-the floorplan and keep-out check (50 of 50 items), the abstract against the database
-(25 of 25), the delivered SDC in standard commands (30 of 30), the scan shift of all 16
-chains, the SLVT share (19.0%) and the fanout after cloning (at most 24 sinks). Run 09
-closed what run 08 had left open, namely hold (now at worst +2.5 ps, shift at FF), the
-M5 spacing fault between the cfg_wdata[19] and clk pins and the clk pin that reached
-0.24 um beyond the die's edge. The 18 register file D pins that its own first sign-off
-run found up to 2.6 ps over the slew limit at SS were mended in the ECO stage by a
-faster flavour of their driver, which changes no wire (Run 09: closure of the frozen
-two-lane block, section 7.2).
-
-Release 1.0 was built again from a clean checkout of commit 9f55472 with an empty build
-folder (run 10). Its ``make signoff`` and its ``signoff run --release`` each gave
-SIGNOFF PASS with 30 checks, the record check among them, its own checks gave run 09's
-results, and its netlist and committed views are run 09's byte for byte (Run 10:
-release 1.0 from a clean checkout).
-
-Release 1.0.1 was built from a clean checkout of commit b70fe96 with an empty build
-folder (run 14). Its ``make signoff`` and ``--release`` run each gave SIGNOFF PASS with
-30 checks, its routed database and netlist are run 10's byte for byte, and its own
-checks passed, the abstract's 41 items and the SRAM clock pins' 16 among them (Run 14:
-release 1.0.1 from a clean checkout).
-
-Release 1.1 built both grades from a clean checkout of commit 48fd6d2. The 1.0 GHz
-grade's ``make signoff`` and ``--release`` run each gave SIGNOFF PASS with 30 checks,
-and its routed and ECO databases, netlist and views are release 1.0.1's byte for byte
-(Run 15: release 1.1, the 1.0 GHz grade from a clean checkout). The 1.1 GHz grade's
-make signoff gave SIGNOFF OPEN with 26 checks passing (Run 16: release 1.1, the 1.1 GHz
-grade from a clean checkout, and section 12).
-
-Release 1.2 keeps release 1.1's routed databases and repairs hold in the ECO stage to
-a target of 7 ps. Run 18 built both grades with it, and each grade's make signoff gave
-SIGNOFF PASS with 30 checks, the goal of at least 6 ps of worst hold among them (Run 18:
-the ECO stage's check of the whole die, and both grades' views). Release 1.2 built
-both grades from a clean checkout of commit b27fb2d. Each grade's ``make signoff`` and
-``--release`` run gave SIGNOFF PASS with 31 checks, the lock and record checks among
-them, and make check-delivered-sdc passed; each grade's routed database is release
-1.1's byte for byte, and its ECO database, netlist and views are run 18's (Run 20:
-release 1.2, the 1.0 GHz grade from a clean checkout; Run 21: release 1.2, the 1.1 GHz
-grade from a clean checkout).
+Release 1.4 is built from commit 7b488c0. Run 26 laid out both grades, and each
+grade's ``make signoff`` gave SIGNOFF PASS, with 31 checks at 1.0 GHz and 30 at 1.1
+GHz, where the run that recorded the figures had no record to compare. The project's
+own checks then passed on each grade's final database, among them the floorplan and
+keep-out check (50 of 50 items), the abstract against the database (41 of 41), the
+delivered SDCs in standard commands (30 of 30), the shift SDCs in plain OpenSTA (all
+8,345 scan flops clocked), the reset path (at worst +74.1 ps at 1.0 GHz and +69.5 ps
+at 1.1 GHz against 250 ps), the register port bench, the scan shift of all 16 chains,
+the SLVT share (19.1%), the fanout after cloning (at most 24 sinks) and the SRAM clock
+pins (16 of 16). With the delivered SDCs, sign-off's slack check gave the 42 slack
+items of the 1.0 GHz grade's run unchanged (section 1). The clean-checkout release
+runs 27 and 28 are open. The runs of earlier releases are given in the release notes.
 
 The items below stand open, as far as known.
 
-- Hold at FF is at least +7.0 ps in both grades' views of release 1.2 (section 4). No
+- Hold at FF is at least +6.6 ps in both grades' views of release 1.4 (section 4). No
   chip has timed the block flat with its own netlist and parasitics; the 4 to 6 ps by
   which a top's flat timing has read a block's inner hold worse on this kit is the
   sign-off tool's figure (its notes on closing), not one measured on this block.
@@ -572,10 +534,11 @@ The items below stand open, as far as known.
   the SRAMs is the macro Liberty's own power (22.1 mW for the four) plus the 2 mW that
   sign-off adds to each instance. On the specification's assumption of 2 mW for each
   SRAM the block draws about 29.8 mW.
-- The ECO stage's buffering path routed clean on run 10's database with 12 new cells
-  and passed routing, DRC, LVS, electrical and slack (Run 12: the ECO stage's buffering
-  path on run 10's database), but has had no whole
-  sign-off run. The release keeps the driver swap, which changes no wire.
+- The ECO stage mends slew by a faster flavour of the driver, which changes no wire,
+  and neither grade of release 1.4 needed it. Its buffering path routed clean on run
+  10's database with 12 new cells and passed routing, DRC, LVS, electrical and slack
+  (Run 12: the ECO stage's buffering path on run 10's database), but has had no whole
+  sign-off run.
 - The kit has no OVERLAP layer, so the abstract cannot give the block a notched
   outline, and the chip places the thermal monitor inside the block's box by its own
   floorplan (section 8.1).
@@ -592,124 +555,99 @@ Its views are in handoff/1100/ under the same file names, and its cell is named
 render_engine as well, so a chip takes one grade or the other, never both. ``make
 GRADE=1100 views`` writes them into build/1100/flow/views. Its one flow setting of its
 own is a setup repair margin of 20 ps in the clock tree and global route stages, where
-the 1.0 GHz grade repairs to 5 ps; its synthesized netlist is the 1.0 GHz grade's byte
-for byte. The clock figures in this section are those of run 16, release 1.1's run
-of the grade, whose clock tree release 1.2 keeps, and the others those of run 18.
+the 1.0 GHz grade repairs to 5 ps, and its synthesized netlist is the 1.0 GHz grade's
+byte for byte. The figures in this section are those of run 26.
 
-The pin map (section 2), the abstract's keep-out (section 8), the supply pins (section
-7) and the layers (section 9) are the same as the 1.0 GHz grade's, because the
-floorplan and pin placement read no timing; the abstract is written from the grade's
-own database. The port budgets of section 3 are absolute times and stay as they are, so
-the block keeps 359 ps of the voxel stream's 909 ps period and 509 ps of the
-accumulators', less the clock uncertainty. At the port registers the clock arrives
-within 24.1 ps of the mean at SS, 17.1 ps at TT and 12.7 ps at FF on clk, against
-sign-off's 45.45 ps at this period, and within 9.2 ps on reg_clk.
+The pin map (section 2), the abstract (sections 7 and 8), the scan chains' lengths and
+inversions (section 6.1) and the layers (section 9) are the same as the 1.0 GHz
+grade's, because the floorplan, pin placement and chain order read no timing. In this
+grade nine signal nets cross the keep-out's northwest corner on M5 and M6, entering
+on M6 from the west by at most 12.81 um and leaving on M5 through the north side from
+at most 9.74 um deep, where the abstract obstructs both layers. The port budgets of
+section 3 are absolute times and stay as they are, so the block keeps 359 ps of the
+voxel stream's 909 ps period and 509 ps of the accumulators', less the clock
+uncertainty. At the port registers the clock arrives within 26.5 ps of the mean at SS,
+21.4 ps at TT and 18.8 ps at FF on clk, against sign-off's 45.45 ps at this period,
+and within 7.4 ps on reg_clk (447 and 78 port registers). The table gives the clock
+latencies as section 4 does.
 
 =======  ======  =======  ========  =======  ======  =========
 Clock    Corner  Latency  Earliest  Latest   Skew    Registers
 =======  ======  =======  ========  =======  ======  =========
-clk      SS        291.2     267.6    323.9    56.3       8303
-clk      TT        212.6     194.5    236.2    41.7       8303
-clk      FF        167.7     153.2    186.1    32.9       8303
-reg_clk  SS        139.5     130.3    142.5    12.2         90
-reg_clk  TT        101.5      96.3    103.5     7.2         90
-reg_clk  FF         80.0      76.9     81.4     4.6         90
+clk      SS        309.7     281.8    344.0    62.1       8269
+clk      TT        226.5     202.8    252.6    49.8       8269
+clk      FF        179.4     158.1    201.4    43.4       8269
+reg_clk  SS        138.5     130.5    141.4    10.9         90
+reg_clk  TT        100.8      96.4    102.8     6.4         90
+reg_clk  FF         79.5      76.9     80.9     4.0         90
 =======  ======  =======  ========  =======  ======  =========
 
-The SRAMs' clock pins lie 28.8 to 43.6 ps before the mean of the clk registers at SS
-and 13.7 to 23.8 ps at FF, and their slew is at most 38.57 ps at TT against 60 ps
-(52.92 ps at SS, 31.17 ps at FF), lane 1's slice RAM being the slowest
-(scripts/sram_clock.tcl as in section 4).
+The SRAMs' clock pins lie 19.9 to 38.2 ps before the mean of the clk registers at SS
+and 9.6 to 23.4 ps at FF, lane 0's slice RAM being the latest and lane 1's ray RAM the
+earliest. Their slew is at most 38.48 ps at TT against 60 ps (52.82 ps at SS, 31.08
+ps at FF), at lane 1's slice RAM (scripts/sram_clock.tcl and ``make
+check-sram-clock`` as in section 4). The table gives the grade's main figures from run
+26's sign-off run. At TT and FF the worst functional setup is the reset bound's path
+from rst_n to the core reset's first retiming flop.
 
 =========================  =======================================================
-Figure                     Run 18 (views of release 1.2)
+Figure                     Run 26 (views of release 1.4)
 =========================  =======================================================
 Verdict                    SIGNOFF PASS, 30 checks
-Setup slack, function      +35.2 ps at SS, +145.2 ps at TT, +188.7 ps at FF
-Setup slack, shift         +710.6 ps at SS
-Hold slack                 +7.0 ps (shift, FF), +8.3 ps (function, FF)
-Cells placed               56,850
-Utilization                59.1%
-Hold buffers               1,529: SRAM inputs 9, port registers 537, scan links
-                           321, other registers 83, logic 579
+Setup slack, function      +33.1 ps at SS, +123.3 ps at TT, +152.3 ps at FF
+Setup slack, shift         +623.1 ps at SS, +726.3 ps at TT, +780.9 ps at FF
+Hold slack, function       +20.3 ps at SS, +15.4 ps at TT, +7.4 ps at FF
+Hold slack, shift          +18.3 ps at SS, +13.4 ps at TT, +6.6 ps at FF
+Cells placed               56,201
+Utilization                58.3%
+Hold buffers               1,546: SRAM inputs 13, port registers 491, scan links
+                           299, other registers 4, logic 739
 Static IR drop             1.09% (estimate)
 Power, 64-cube workload    56.4 mW at TT, of which 32.2 mW in the SRAMs (estimate)
-Wire                       269,385 um
+Wire                       272,841 um
 =========================  =======================================================
 
-Release 1.1 left the grade's sign-off open on the old testbench's reset_phases run at
-909 ps, where acc_in_tready falls one edge after a core reset by the accumulator swap's
-own flow control. The corrected reset check of release 1.2 passes that fall (it is what
-the block drives without the reset) and still fails a port gated one edge early
-(section 5). Run 21, release 1.2's run of the grade from a clean checkout of commit
-b27fb2d, repeated the figures of the table with SIGNOFF PASS in ``make GRADE=1100
-signoff`` and in its ``--release`` run (Run 21: release 1.2, the 1.1 GHz grade from a
-clean checkout).
+13 Drain interrupt
+==================
 
-13 Release 1.3, drain interrupt
-===============================
-
-13.1 Registers
---------------
-
-Release 1.3 adds a drain interrupt. STATUS bit 10 (drained, W1C) is set at every drain
-that is counted in BRICK_COUNT, and IRQ_ENABLE bit 3 makes it a cause of cfg_irq (the
-block specification, section 6.2). Before release 1.3 both bits read zero, and a write
-of 1 to IRQ_ENABLE bit 3 was ignored. Software that writes all ones to IRQ_ENABLE
-therefore gets the new source, and cfg_irq then stays high from the first counted
-drain until STATUS.drained is cleared or the enable is written to 0. The ports, pins,
-outline, port budgets, latency and throughput are those of release 1.2. The change is
-made on each grade's released database, and its estimate is given in the block
-specification, section 13.
-
-13.2 Views
-----------
-
-The delivered views of release 1.3 are the ECO's, with the file names of section 1.
-handoff/ and handoff/1100/ keep release 1.2's views, because the frozen configurations
-compare the views that they build again against them. The table gives the folder of
-each release and grade.
+Release 1.3 added a drain interrupt, which release 1.4 keeps in its RTL. STATUS bit 10
+(drained, W1C) is set at every drain that is counted in BRICK_COUNT, and IRQ_ENABLE
+bit 3 makes it a cause of cfg_irq (the block specification, section 6.2). Before
+release 1.3 both bits read zero, and a write of 1 to IRQ_ENABLE bit 3 was ignored.
+Software that writes all ones to IRQ_ENABLE therefore gets the new source, and
+cfg_irq then stays high from the first counted drain until STATUS.drained is cleared
+or the enable is written to 0. Release 1.3 made the change as an ECO on each grade's
+release 1.2 database, and its views stay in handoff/drain_irq/ and
+handoff/1100/drain_irq/. The table gives the folder of each release and grade.
 
 =========================  =========  =======
 Folder                     Grade      Release
 =========================  =========  =======
-handoff/                   1.0 GHz    1.2
-handoff/1100/              1.1 GHz    1.2
+handoff/                   1.0 GHz    1.4
+handoff/1100/              1.1 GHz    1.4
 handoff/drain_irq/         1.0 GHz    1.3
 handoff/1100/drain_irq/    1.1 GHz    1.3
 =========================  =========  =======
-
-The ECO clones no register, so its cloning table is that of the released database.
-Its chain file is traced again from the ECO's database by the script of section 6.2.
-It gains two flops, u_register_file/drained_flag and u_register_file/irq_enable[3],
-in chain 10 of the clk domain, between push_repeat_flag and irq_enable[1], in both
-grades. That chain grows from 553 to 555 flops, and since every SDFH flop inverts, its
-inversion is unchanged.
-
-The figures of sections 1 to 12 are those of release 1.2 and its earlier runs. Release
-1.3's timing, power and cell figures are given in the release notes, section 1.4
-(run 22). Its worst hold is +7.0 ps in both grades, as in release 1.2.
 
 14 Release 1.4
 ==============
 
 Release 1.4 mends four faults of release 1.3, findings P1 to P4 of the design review,
 and lays the block out again from RTL that holds the drain interrupt. Its ports,
-registers, pins, outline, budgets, latency and throughput are release 1.3's. For the
-chip it changes three things.
+registers, pins, outline, abstract, budgets, latency and throughput are release 1.3's.
+Its clock tree, chains, cloning table and timing models are new, with the figures of
+sections 1 to 12. For the chip it changes three things.
 
 - A read acknowledged at reg_clk edge 1 of a core reset carries the data read before
   the reset, where release 1.3 gave 0, and a request raised just before a short core
   reset is served once, where release 1.3 could perform it twice (the block
   specification, section 8.2).
 - The functional SDCs bound every path from rst_n and reg_rst_n to 250 ps, where
-  release 1.3's bound them to 1.0 ns (section 3).
+  release 1.3's bound them to 1.0 ns, and the chip enables the timer's preset and
+  clear arcs to follow them (section 3).
 - The shift SDCs hold the scan flops' SE pins at 1 and leave scan_en free, bounded to
   1.0 ns to the clock gates' test enables. Release 1.3's shift SDCs hold scan_en at 1,
   so a chip that times the block in shift with them in plain OpenSTA clocks only the
-  ungated registers, 295 of 8,397 flops (section 6.1).
-
-Release 1.4 has reached its views in the 1.0 GHz grade, where plain OpenSTA clocks
-all 8,345 scan flops with each shift SDC, and global route in the 1.1 GHz grade (run
-25). Its sign-off has not been made, so it delivers no views yet, and release 1.3's
-views in handoff/drain_irq/ and handoff/1100/drain_irq/ are the delivered ones.
+  ungated registers, 295 of 8,397 flops (section 6.1). With release 1.4's shift SDCs
+  plain OpenSTA clocks all 8,345 scan flops and times every SI pin and scan_out port
+  in both grades (``make check-shift-sdc``, run 26).

@@ -2,19 +2,127 @@
 render_engine: release notes
 =====================================
 
-Release 1.3 is the current release of render_engine, the two-lane volume ray caster
+Release 1.4 is the current release of render_engine, the two-lane volume ray caster
 hardened flat on ASAP7, in two speed grades of the same RTL: render_engine at 1.0 GHz
-and render_engine_1100 at 1.1 GHz. It adds a drain interrupt, made as a functional
-ECO on each grade's release 1.2 database, which make still builds unchanged. Section 1
-gives release 1.3, section 2 the notes of release 1.2, section 3 those of release 1.1,
-section 4 those of release 1.0.1 and section 5 those of release 1.0. Release 1.4, which
-mends findings P1 to P4 of the design review and lays the block out again, is in
-progress and not yet released (README, section 1).
+and render_engine_1100 at 1.1 GHz. It mends findings P1 to P4 of the design review and
+lays both grades out again from RTL that holds release 1.3's drain interrupt. Section
+1 gives release 1.4, section 2 the notes of release 1.3, section 3 those of release
+1.2, section 4 those of release 1.1, section 5 those of release 1.0.1 and section 6
+those of release 1.0.
 
-1 Release 1.3
+1 Release 1.4
 =============
 
 1.1 Release
+-----------
+
+Release 1.4 is built from commit 7b488c0, whose VERSION file reads 1.4. Its views and
+rows of runs/signoff.csv come from run 26 (runs/26_release_14_signoff.rst), which laid
+out both grades from run 25's databases with the scripts of that commit. Each grade's
+make signoff gave SIGNOFF PASS in run 26, and every own check passed. The
+clean-checkout release runs 27 and 28 of both grades are open.
+
+1.2 Changes
+-----------
+
+The table lists what changed and why. Findings P1 to P4 of the design review give
+each fault with the test or check that covers it.
+
+====================  ==================================================  ==========================================
+Item                  Change                                              Reason
+====================  ==================================================  ==========================================
+Read data (P1)        register_file's read_data has no reset and is       A read acknowledged at reg_clk edge 1 of
+                      loaded by reads only, and config_port loads         a core reset returned 0, because the
+                      cfg_rdata only at the acknowledge of a read         reset cleared the held data while its
+                                                                          acknowledge was in the synchronizer
+Access after a core   config_port starts no access after a core reset     A write raised just before a 3-cycle
+reset (P2)            until it has seen core_reset_reg_n, through a new   core reset was performed twice, because
+                      two-stage synchronizer (u_front_end_sync), go low   the reset ended in clk before the front
+                      and high again, except in test_mode                 end entered it
+Shift SDC (P3)        constraints/shift.sdc holds the scan flops' SE      Plain OpenSTA clocked 295 of 8,397 flops
+                      pins at 1 and leaves scan_en free, bounded to 1 ns  with the delivered shift SDCs, since the
+                      to the clock gates' test enables, which take it by  kit's clock gate passes no edge with its
+                      a tree of their own (scan_en_flops_buffer feeds     test enable held at 1
+                      the flops); flow/views_sdc.tcl writes the pins
+Reset bound (P4)      constraints/func.sdc bounds every path from the     Specification section 8.1 relies on 250
+                      reset pins to 250 ps and lets the timer follow the  ps from the pin through the clear to the
+                      synchronizers' clear arcs                           first retiming flop, setup included
+Drain interrupt       rtl/ holds release 1.3's drain interrupt, and the   The block is laid out once with all
+                      block is laid out again from the RTL                changes; the ECO's scripts stay in
+                                                                          eco/drain_irq/ and run at e898053
+Global route          flow/groute.tcl routes in full after the repair     The incremental route stopped with
+                                                                          congestion at 1.1 GHz that a full route
+                                                                          of the same placement did not have
+Bench                 tests/bench/drain_irq.patch (release 1.3's          tb/ is locked
+                      eco/drain_irq/tb.patch) is applied by make
+                      bench-sources to a copy in build/src, which both
+                      grades' bench reads; tests/reset_port holds a
+                      bench of its own for P1 and P2 (make reset-port)
+Own checks            make check-shift-sdc and check-reset-path, and      Each fault of release 1.3 has a check that
+                      make reset-port-bad, each with bad inputs           fails on its files
+Delivered SDCs        flow/views_sdc.tcl clears the timer's preset and    write_sdc carried the setting into the
+                      clear setting before write_sdc, and make            functional SDCs as a set command, which
+                      check-delivered-sdc enables the arcs ahead of the   is not SDC (make check-sdc failed 3 of 30
+                      delivered SDCs, as the chip must; its bad input     items), and release 1.4's worst output
+                      drops both clocks' hold uncertainty at SS           hold at SS is on reg_clk
+====================  ==================================================  ==========================================
+
+1.3 Figures
+-----------
+
+The table compares release 1.4's layout (run 26) with release 1.3's ECO databases
+(run 22), both from their whole sign-off runs. Slacks are the worse of register and
+port items, in ps. At TT and FF the worst functional setup of release 1.4 is the reset
+bound of 250 ps, which release 1.3 bounded to 1 ns, and the worst shift setup is
+scan_en's bound of 1 ns to the clock gates, which release 1.3 held by case analysis.
+
+===========================  ==================  ==================  ==================  ==================
+Figure                       1.0 GHz, 1.3        1.0 GHz, 1.4        1.1 GHz, 1.3        1.1 GHz, 1.4
+===========================  ==================  ==================  ==================  ==================
+Setup, func SS, TT, FF       +12.2, +178.9,      +27.3, +127.8,      +35.2, +145.5,      +33.1, +123.3,
+                             +240.4              +155.3              +189.8              +152.3
+Hold, func SS, TT, FF        +22.1, +14.9, +7.5  +28.0, +15.5, +7.4  +20.5, +15.5, +8.3  +20.3, +15.4, +7.4
+Setup, shift SS, TT, FF      +708.2, +798.0,     +627.9, +730.8,     +703.3, +795.5,     +623.1, +726.3,
+                             +848.8              +789.3              +847.3              +780.9
+Hold, shift SS, TT, FF       +20.1, +12.9, +7.0  +26.0, +13.5, +7.0  +18.5, +13.5, +7.0  +18.3, +13.4, +6.6
+Placed cells                 56,064              55,532              56,883              56,201
+Cell area                    8,138.4 um2         8,001.8 um2         8,213.4 um2         8,074.9 um2
+Utilization                  58.69%              57.83%              59.16%              58.29%
+Wire length                  269,048 um          272,174 um          270,078 um          272,841 um
+Power, workload at TT        51.93 mW            51.90 mW            56.36 mW            56.45 mW
+Static IR drop               1.01%               1.01%               1.09%               1.09%
+Timed endpoints              34,523              34,467              34,523              34,467
+Scan flops                   8,383               8,345               8,383               8,345
+===========================  ==================  ==================  ==================  ==================
+
+Power and IR drop are estimates, because the SRAM views are typical only. The RTL
+synthesizes to 52,557 cells, and the final databases hold 1,940 hold buffers at 1.0 GHz
+and 1,546 at 1.1 GHz (make hold-buffers). The new placement has its own clock tree,
+whose skew at the clk registers is 73.6 ps at SS in the 1.0 GHz grade, against 53.2 ps
+in the tree of releases 1.0 to 1.3 (integration notes, section 4). The 1.1 GHz grade's
+worst hold, +6.6 ps in shift at FF on the input acc_in_tdata[71], lies 0.4 ps under
+the ECO stage's own reading of 7.01 ps and above the goal of 6 ps.
+
+1.4 Open items
+--------------
+
+The open items of release 1.3 (section 2.5) stand, less the shift SDCs and the reset
+bound that this release mends. It adds these.
+
+- The access side's wait after a core reset relies on the front end leaving the reset
+  after the clk domain, which holds because reg_clk is ten times slower than clk. A
+  reg_clk faster than clk could end the front end's reset unseen and hold off every
+  access.
+- Sign-off's mutants and faults do not run the register port bench (make
+  reset-port), which is a bench of its own.
+- The delivered functional SDCs bound the reset path, but a timer follows it through
+  the synchronizers' clear only with preset and clear arcs enabled, which no SDC
+  command sets. The chip enables them (integration notes, section 3).
+
+2 Release 1.3
+=============
+
+2.1 Release
 -----------
 
 Release 1.3 is marked by the commit that follows e9f1ab9, whose VERSION file reads
@@ -42,7 +150,7 @@ each in a fresh clone with an empty HOME, with both ECO configurations' lock, de
 and bench and the 1.0 GHz ECO's mutants and coverage. The release commit's make eco-synth was run once from an empty build folder
 in a fresh clone and wrote the ECO netlist.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The table lists what changed and why.
@@ -77,7 +185,7 @@ README                cut from 32,153 to about 11,000 characters, the     A user
                       history moved here and to runs/runs.rst             and the status
 ====================  ==================================================  ==========================================
 
-1.3 The ECO's cells
+2.3 The ECO's cells
 -------------------
 
 The change is the same list in both grades, 23 logic cells and 2 flops. It has four
@@ -128,7 +236,7 @@ resized, and 333 and 165 nets routed again. Fill is not among them. make eco-che
 counts 31 and 25 logic cells and flops (the slew buffers among them) against the
 target of 40, and 8 hold buffers in each grade against the target of 20.
 
-1.4 Figures
+2.4 Figures
 -----------
 
 The table compares each grade's ECO with its release 1.2 database, both from their
@@ -159,10 +267,10 @@ RTL synthesizes to 52,551 cells against the frozen RTL's 52,804. That netlist se
 the equivalence check alone, and the difference comes from synthesis, not from the
 change.
 
-1.5 Open items
+2.5 Open items
 --------------
 
-The open items of release 1.2 (section 2.7) stand. The ECO adds these.
+The open items of release 1.2 (section 3.7) stand. The ECO adds these.
 
 - The directed case measures the register port's latency in the bench, because the
   specification gives no cycle count for it. It does not test a core reset in the cycle
@@ -177,10 +285,10 @@ The open items of release 1.2 (section 2.7) stand. The ECO adds these.
 - The ECO has no spare cells. A later functional change is again made by new cells on
   the database, with fill taken out and put back.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.2 is built from commit b27fb2d, whose VERSION file reads 1.2. Each grade was
@@ -218,7 +326,7 @@ final netlist equals run 18's, and the built abstract, Liberty, SDC, cloning tab
 chain file equal the committed views of the grade; the GDS and SPEF carry the time
 they were written, so only their checksums differ. The record check held every main
 figure to runs/signoff.csv (19 of 19 items in each run), and the lock check passed in
-all four sign-off runs. The figures of section 2.5 are run 18's and were repeated by
+all four sign-off runs. The figures of section 3.5 are run 18's and were repeated by
 runs 20 and 21.
 
 Run 19 (Run 19: release 1.2, the 1.0 GHz grade from a clean checkout) was a first
@@ -237,7 +345,7 @@ stage on six threads, at b27fb2d in 555 s, beside the 1.0 GHz grade's clean-chec
 make signoff on eight threads, and at 55cf2a4, which adds the records of runs 20 and
 21, in 653 s on an otherwise idle machine.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The RTL, the floorplan and every stage up to the routed database are release 1.1's,
@@ -279,7 +387,7 @@ Hold endpoints      make hold-endpoints counts the endpoints under a    to count
                     with their setup slack at SS
 ==================  ==================================================  ==================================
 
-2.3 Hold before the repair
+3.3 Hold before the repair
 --------------------------
 
 ``make hold-endpoints`` on release 1.1's final databases (runs 15 and 16) counted the
@@ -300,7 +408,7 @@ Grade    Mode   Corner  Total  SRAM  Port      Scan  Other     Worst setup
 Sign-off's own table of run 15 lists 93 shift endpoints under 6 ps; the other three are
 voxel_tdata input paths that the script reads 0.49 ps higher.
 
-2.4 The ECO stage's hold target
+3.4 The ECO stage's hold target
 -------------------------------
 
 The target is 7 ps (ECO_HOLD_TARGET_PS), the goal of 6 ps plus the gap between the
@@ -313,7 +421,7 @@ whether another round follows, so the estimate's gap is taken up by rounds, and 
 target keeps the port paths' gap. The stage leaves without repair only when the worst
 hold already reaches the target.
 
-2.5 Figures
+3.5 Figures
 -----------
 
 Run 18 (Run 18: the ECO stage's check of the whole die, and both grades' views) built
@@ -392,7 +500,7 @@ The 1.1 GHz grade's views were renewed from run 18's build at commit f1b7eea. It
 Liberty and SDC changed, because the hold buffers moved its timing, while its LEF,
 cloning table and chain file stay run 13's byte for byte.
 
-2.6 The reset check
+3.6 The reset check
 -------------------
 
 Specification section 8.1 now states the rule that the testbench holds. Up to edge 2
@@ -420,10 +528,10 @@ in every bench case. No port and no lane count is excused.
   configurations, as in release 1.1's 1.0 GHz grade, read in run 18's sign-off runs of both grades.
 - The four render_engine_1100 rows left signoff/pending, which holds no row.
 
-2.7 Open items
+3.7 Open items
 --------------
 
-The open items of release 1.1 (section 3.5) stand, less the first two, which this
+The open items of release 1.1 (section 4.5) stand, less the first two, which this
 release closes, and these are added:
 
 - No chip has timed either grade flat, so the 4 to 6 ps by which a top's flat timing
@@ -454,10 +562,10 @@ release closes, and these are added:
   port is so in one of its resets.
 
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.1 is built from commit 48fd6d2, whose VERSION file reads 1.1. Each grade was
@@ -521,7 +629,7 @@ The RTL checks run on 7 cores beside synthesis and placement, which take the flo
 threads of the machine's 15 cores, and the early sign-off run beside the floorplan
 checks. The RTL checks' log is printed when both branches have ended.
 
-3.2 Changes
+4.2 Changes
 -----------
 
 ==================  ==================================================  ==================================
@@ -546,7 +654,7 @@ pictures and every committed view are release 1.0.1's byte for byte, and its sig
 figures equal runs/signoff.csv (the record check passed 19 of 19 items). Only the GDS
 and SPEF checksums in handoff/render_engine.sha256 change, as their date stamps.
 
-3.3 The 1.1 GHz grade
+4.3 The 1.1 GHz grade
 ---------------------
 
 At 909 ps the 1.0 GHz flow reached global route with a worst setup slack of -0.2 ps and
@@ -577,7 +685,7 @@ measurement and not a change. SLVT on the critical cones, a faster mapping of th
 units, flop resizing and a lower cloning limit were weighed on the global route's paths
 and not needed (Run 13: the 1.1 GHz grade with its own repair margin, section 2).
 
-3.4 Figures
+4.4 Figures
 -----------
 
 ==================================  ==============  ==========================  ==========================
@@ -602,11 +710,11 @@ Both grades start from the frozen outline at 53.88% utilization. The 1.1 GHz gra
 views are in handoff/1100, and the integration notes (section 12) give its clocks and
 figures.
 
-3.5 Open items
+4.5 Open items
 --------------
 
 signoff/pending holds no row of render_engine, so no check of the 1.0 GHz grade is
-waived. The open items of releases 1.0.1 (section 4.4) and 1.0 (section 5.6) stand for
+waived. The open items of releases 1.0.1 (section 5.4) and 1.0 (section 6.6) stand for
 both grades, and these are added:
 
 - render_engine_1100 is not signed off. At 0.909 ns the locked testbench's
@@ -631,10 +739,10 @@ both grades, and these are added:
 - The scan shift and SLVT checks keep their scratch files in build/ownchecks for both
   grades, so the two grades' own checks must not run at the same time.
 
-4 Release 1.0.1
+5 Release 1.0.1
 ===============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0.1 is built from commit b70fe96, whose VERSION file reads 1.0.1. Its run,
@@ -655,7 +763,7 @@ and the release build's checksums changes nothing that a stage or a check reads.
 Continuous integration passed in 17.8 minutes at commit 3de659a and at b70fe96, each
 beside other flow runs.
 
-4.2 Changes
+5.2 Changes
 -----------
 
 Release 1.0 left three faults for chip integration and the block's next ECO. The
@@ -686,7 +794,7 @@ driver swap, the stage added 12 cells, routed 37 nets in one round with no viola
 left, and passed routing, DRC, LVS, electrical and slack. The release keeps the swap,
 which the stage still writes byte for byte as in release 1.0.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 No figure of the sign-off run moved. Run 14's routed database, ECO database and final
@@ -712,11 +820,11 @@ GDS, SPEF checksums                c688f70e..., 8631404f...    36434caa..., 0178
 The SRAM clock pins read at most 52.8 ps at SS and 31.2 ps at FF, lane 1's slice RAM
 being the slowest at every corner (integration notes, section 4).
 
-4.4 Open items
+5.4 Open items
 --------------
 
 signoff/pending holds no row of this configuration, so no check of the 1.0 GHz block
-is waived. The open items of release 1.0 (section 5.6) stand, less the three that this
+is waived. The open items of release 1.0 (section 6.6) stand, less the three that this
 release closes, and these are added:
 
 - The kit's technology LEF has no OVERLAP layer, so the abstract cannot state the
@@ -734,10 +842,10 @@ release closes, and these are added:
 - make check-sram-clock expects the pins of two lanes by name (slice and ray RAM of
   each lane), so a change of LANES must change it.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 of render_engine is the two-lane volume ray caster hardened flat on ASAP7
@@ -764,7 +872,7 @@ those of run 09, the closure run that the figures of the README were first taken
 (Run 10: release 1.0 from a clean checkout, section 5). The figures below are the
 release run's.
 
-5.2 Frozen values
+6.2 Frozen values
 -----------------
 
 The RTL of commit 30a19a8 is frozen with two lanes (the block specification, section
@@ -782,7 +890,7 @@ Die area               17,019.53 um2
 Starting utilization   53.88%
 =====================  =====================================================
 
-5.3 Verdict by check
+6.3 Verdict by check
 --------------------
 
 The table gives the verdict of every check in the release run (``--release``). Four
@@ -828,7 +936,7 @@ faults        n/a       0       no project fault is listed
 record        pass      19      main figures equal to runs/signoff.csv
 ============  ========  ======  ==========================================================
 
-5.4 Targets
+6.4 Targets
 -----------
 
 The table compares the targets with the release run's results. Figures that rest on
@@ -867,7 +975,7 @@ Power, 64-cube workload             none                    51.9 mW, SRAMs 30.1 
                                                             (estimate)
 ==================================  ======================  ==========================  ========
 
-5.5 Views delivered
+6.5 Views delivered
 -------------------
 
 The hand-off folder handoff/ holds the views of the release build. Sign-off's rebuilt
@@ -902,7 +1010,7 @@ they were written, so a rebuild changes their checksums; the netlist's is the sa
 run 09 and the release run. The integration notes give the pin map, budgets, clocks,
 resets, scan, power and keep-out.
 
-5.6 Open items
+6.6 Open items
 --------------
 
 signoff/pending is empty, so no check is waived. The list gives what stays open or

@@ -136,4 +136,4 @@ Nothing of the release's checks was left out: the ``--release`` run's list of ch
 not run is empty, and signoff/pending holds no row of render_engine. The ECO stage's
 buffering path was not exercised, because the block has no hold miss and its slew is
 mended by the driver swap. It was shown on run 10's database in run 12, with a partial
-sign-off run. What stays open is listed in the release notes (section 4.4).
+sign-off run. What stays open is listed in the release notes (section 5.4).

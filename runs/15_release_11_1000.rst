@@ -132,4 +132,4 @@ Nothing of the release's checks was left out: the ``--release`` run's list of ch
 not run is empty, and signoff/pending holds no row of render_engine. The ECO stage's
 buffering path was not exercised, since the block has no hold miss and its slew is
 mended by the driver swap. What stays open is listed in the release notes (section
-3.5).
+4.5).

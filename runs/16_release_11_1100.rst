@@ -159,4 +159,4 @@ result in the table: it had not run on the grade before.
 The grade is not signed off: bench, coverage, mutants and gatesim stand open on the
 reset_phases item, and the ``--release`` run fails on them. The testbench and RTL are
 locked for the grade. Hold in shift at FF is +3.8 ps. What stays open is listed in the
-release notes (section 3.5).
+release notes (section 4.5).

@@ -6,16 +6,16 @@ render_engine runs
 ===========
 
 The table lists every run of the flow that decided something. Runs 01 to 07 are of the
-four-lane block (eight SRAMs) and runs 08 to 25 of the two-lane block that the project
+four-lane block (eight SRAMs) and runs 08 to 26 of the two-lane block that the project
 builds now. Setup slack is at the slow corner and hold slack at the fast corner, both
 with 5% OCV. Before the clock tree the clocks are ideal. Area is standard cell area
 without the SRAMs for run 01, and OpenROAD's design area with the SRAMs (2,247 um2 for
 four lanes, 1,123.6 um2 for two) from run 03 on. Run 06's, run 08's and run 09's
 figures are those of the whole sign-off run, those of runs 10, 14, 15, 19, 20 and 21 come
 from their release sign-off run, and run 12's from its partial sign-off run (routing, DRC, LVS,
-electrical and slack). Runs 11, 13, 16, 21 and 24 and the second rows of runs 18, 22 and
-25 are of the 1.1 GHz grade, timed at 909 ps, and the figures of runs 13, 16, 17, 18, 22,
-23 and 24 are those of their whole sign-off run.
+electrical and slack). Runs 11, 13, 16, 21 and 24 and the second rows of runs 18, 22,
+25 and 26 are of the 1.1 GHz grade, timed at 909 ps, and the figures of runs 13, 16, 17, 18, 22,
+23, 24 and 26 are those of their whole sign-off run.
 
 ===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
 Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow  DRC       Cells      Area um2
@@ -93,6 +93,10 @@ Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow
 25   global route, release 1.4   e0f9770     +14.1     0      +4.9      0         n/a       55,923     9,238
      RTL and constraints,
      1.1 GHz
+26   GDS and whole sign-off,     e0f9770     +27.3     0      +7.0      0         0         55,532     9,125
+     release 1.4, 1.0 GHz
+26   GDS and whole sign-off,     e0f9770     +33.1     0      +6.6      0         0         56,201     9,199
+     release 1.4, 1.1 GHz
 ===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
 
 Several runs repeat an earlier one's databases byte for byte. Run 09 closed the frozen
@@ -139,3 +143,4 @@ views in both grades, and run 20 replaces run 19. Runs 23 and 24 repeated releas
 - 23_release_13_1000.rst: release 1.3's 1.0 GHz grade and its ECO, built and signed off from a clean checkout of e898053.
 - 24_release_13_1100.rst: release 1.3's 1.1 GHz grade and its ECO, built and signed off from a clean checkout of e898053.
 - 25_release_14_layout.rst: release 1.4's RTL and constraints in both grades to global route; scan_en's bound in shift and the full route after the repair.
+- 26_release_14_signoff.rst: release 1.4's layout of both grades to views and whole sign-off, and the delivered functional SDCs without the timer's preset and clear setting.
