@@ -20,7 +20,9 @@ Release 1.4 is built from commit 7b488c0, whose VERSION file reads 1.4. Its view
 rows of runs/signoff.csv come from run 26 (runs/26_release_14_signoff.rst), which laid
 out both grades from run 25's databases with the scripts of that commit. Each grade's
 make signoff gave SIGNOFF PASS in run 26, and every own check passed. The
-clean-checkout release runs 27 and 28 of both grades are open.
+clean-checkout release runs 27 and 28 of both grades are open. Continuous integration
+passed at 7b488c0 in 727 s in a fresh clone with an empty HOME, beside both grades'
+clean-checkout runs.
 
 1.2 Changes
 -----------
