@@ -54,9 +54,10 @@ render_engine.spef               extracted parasitics                      no
 Each SDC holds only commands of the SDC standard and stands alone. Its port budgets
 count from the clock pin of the register whose arrival is nearest the mean at that
 corner, so each mode has a file for each corner. With these files in place of the
-project's SDC, sign-off's slack check gave all 42 slack items of run 26's sign-off run
-unchanged, setup and hold in both modes at every corner (``make
-check-delivered-sdc``). The cloning table gives each of the 240 cloned registers with
+project's SDC, sign-off's slack check gave all 42 slack items of each grade's sign-off
+run unchanged, setup and hold in both modes at every corner (``make
+check-delivered-sdc``: the 1.0 GHz grade in runs 26 and 27, the 1.1 GHz grade in run
+28). The cloning table gives each of the 240 cloned registers with
 its clone count (493 clones in all), its data sinks before cloning and the most that it or a clone drives after, and its slow-corner setup
 slack on placement parasitics before and after cloning.
 
@@ -517,8 +518,10 @@ delivered SDCs in standard commands (30 of 30), the shift SDCs in plain OpenSTA 
 at 1.1 GHz against 250 ps), the register port bench, the scan shift of all 16 chains,
 the SLVT share (19.1%), the fanout after cloning (at most 24 sinks) and the SRAM clock
 pins (16 of 16). With the delivered SDCs, sign-off's slack check gave the 42 slack
-items of the 1.0 GHz grade's run unchanged (section 1). The clean-checkout release
-runs 27 and 28 are open. The runs of earlier releases are given in the release notes.
+items of each grade's run unchanged (section 1). The clean-checkout release runs 27
+and 28 of commit 7b488c0 repeated both grades' SIGNOFF PASS, in make signoff and in
+``signoff run --release``, and every own check. The runs of earlier releases are given
+in the release notes.
 
 The items below stand open, as far as known.
 

@@ -19,10 +19,15 @@ those of release 1.0.
 Release 1.4 is built from commit 7b488c0, whose VERSION file reads 1.4. Its views and
 rows of runs/signoff.csv come from run 26 (runs/26_release_14_signoff.rst), which laid
 out both grades from run 25's databases with the scripts of that commit. Each grade's
-make signoff gave SIGNOFF PASS in run 26, and every own check passed. The
-clean-checkout release runs 27 and 28 of both grades are open. Continuous integration
-passed at 7b488c0 in 727 s in a fresh clone with an empty HOME, beside both grades'
-clean-checkout runs.
+make signoff gave SIGNOFF PASS in run 26, and every own check passed. From clean
+checkouts of 7b488c0 with empty build folders, runs 27 (1.0 GHz) and 28 (1.1 GHz)
+repeated it: make signoff and ``signoff run --release`` gave SIGNOFF PASS with 31
+checks in each grade, every own check passed with each bad input failing, and make
+check-delivered-sdc found all 42 slack items equal in both grades. Run 28's databases
+and views equal run 26's byte for byte, and run 27's views passed sign-off's rebuilt
+check (runs/27_release_14_1000.rst, runs/28_release_14_1100.rst). Continuous
+integration passed at 7b488c0 in 727 s in a fresh clone with an empty HOME, beside
+both grades' clean-checkout runs.
 
 1.2 Changes
 -----------

@@ -80,7 +80,7 @@ check-reset-path, worst at SS      156.3 ps + 19.6 ps setup, +74.1 ps        160
 reset-port, 91 read and 41 write   0 offsets fail                            0 offsets fail
 offsets
 check-sdc                          30 of 30                                  30 of 30
-check-delivered-sdc                42 of 42 items equal                      run in run 28
+check-delivered-sdc                42 of 42 items equal                      42 of 42 items equal (run 28)
 =================================  ========================================  ========================================
 
 The other own checks gave floorplan 50 of 50, LEF 41 of 41, SRAM clock pins 16 of 16,

@@ -6,16 +6,16 @@ render_engine runs
 ===========
 
 The table lists every run of the flow that decided something. Runs 01 to 07 are of the
-four-lane block (eight SRAMs) and runs 08 to 26 of the two-lane block that the project
+four-lane block (eight SRAMs) and runs 08 to 28 of the two-lane block that the project
 builds now. Setup slack is at the slow corner and hold slack at the fast corner, both
 with 5% OCV. Before the clock tree the clocks are ideal. Area is standard cell area
 without the SRAMs for run 01, and OpenROAD's design area with the SRAMs (2,247 um2 for
 four lanes, 1,123.6 um2 for two) from run 03 on. Run 06's, run 08's and run 09's
 figures are those of the whole sign-off run, those of runs 10, 14, 15, 19, 20 and 21 come
 from their release sign-off run, and run 12's from its partial sign-off run (routing, DRC, LVS,
-electrical and slack). Runs 11, 13, 16, 21 and 24 and the second rows of runs 18, 22,
+electrical and slack). Runs 11, 13, 16, 21, 24 and 28 and the second rows of runs 18, 22,
 25 and 26 are of the 1.1 GHz grade, timed at 909 ps, and the figures of runs 13, 16, 17, 18, 22,
-23, 24 and 26 are those of their whole sign-off run.
+23, 24, 26, 27 and 28 are those of their whole sign-off run.
 
 ===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
 Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow  DRC       Cells      Area um2
@@ -97,6 +97,12 @@ Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow
      release 1.4, 1.0 GHz
 26   GDS and whole sign-off,     e0f9770     +33.1     0      +6.6      0         0         56,201     9,199
      release 1.4, 1.1 GHz
+27   GDS and whole sign-off,     e0f9770     +27.3     0      +7.0      0         0         55,532     9,125
+     release 1.4, 1.0 GHz, from
+     clean checkout of 7b488c0
+28   GDS and whole sign-off,     e0f9770     +33.1     0      +6.6      0         0         56,201     9,199
+     release 1.4, 1.1 GHz, from
+     clean checkout of 7b488c0
 ===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
 
 Several runs repeat an earlier one's databases byte for byte. Run 09 closed the frozen
@@ -113,7 +119,10 @@ ECO stage on release 1.1's routed databases, and run 18's 1.0 GHz figures, at co
 e2a293b, equal run 17's. Runs 20 and 21 repeated run 18's ECO databases, netlists and
 views in both grades, and run 20 replaces run 19. Runs 23 and 24 repeated release
 1.2's databases and run 22's ECO views and netlists from a clean checkout of release
-1.3's commit.
+1.3's commit. Run 28 repeated run 26's 1.1 GHz databases and views from a clean
+checkout of release 1.4's commit; run 27 repeated run 26's 1.0 GHz global route (55,276
+cells), ECO rounds (244 and 11 buffers), views and sign-off figures. Its databases
+were not compared and its final cells not counted, so its cell count is run 26's.
 
 2 Records
 =========
@@ -144,3 +153,5 @@ views in both grades, and run 20 replaces run 19. Runs 23 and 24 repeated releas
 - 24_release_13_1100.rst: release 1.3's 1.1 GHz grade and its ECO, built and signed off from a clean checkout of e898053.
 - 25_release_14_layout.rst: release 1.4's RTL and constraints in both grades to global route; scan_en's bound in shift and the full route after the repair.
 - 26_release_14_signoff.rst: release 1.4's layout of both grades to views and whole sign-off, and the delivered functional SDCs without the timer's preset and clear setting.
+- 27_release_14_1000.rst: release 1.4's 1.0 GHz grade, built and signed off from a clean checkout of 7b488c0.
+- 28_release_14_1100.rst: release 1.4's 1.1 GHz grade, built and signed off from a clean checkout of 7b488c0.
