@@ -234,13 +234,28 @@ set_io_pin_constraint -pin_names [port_names {acc_out_*}] -region right:[span $e
 set_io_pin_constraint -pin_names [port_names {acc_in_*}]  -region right:[span $east_mid $east_high]
 
 # Register port, clocks, resets and test on the north edge. The core clock
-# enters at the middle, above the register file.
+# enters at the middle, above the register file, on the M5 track nearest the
+# middle at or west of it.
 # place_pin takes the pin's centre, so the centre lies half the pin's length
 # inside the edge, and the pin ends on the die's boundary.
-set north_middle [expr {$die_width / 2}]
+# The pin is one track wide (the layer's minimum width): the kit's design rule
+# manual (section 3.14, rules M4.W.3 and M4.W.4, which apply to M5 across its
+# direction) allows an odd multiple of the minimum width, centred on a track,
+# and the technology LEF's width table lists 0.024 um first.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+if {[$m5_grid getNumGridPatternsX] != 1} {
+    error "floorplan: expected one M5 track pattern, found [$m5_grid getNumGridPatternsX]"
+}
+lassign [$m5_grid getGridPatternX 0] m5_x0 m5_count m5_pitch
+set north_middle_dbu [expr {round($die_width / 2 * $dbu)}]
+set clock_track_dbu  [expr {$m5_x0 + (($north_middle_dbu - $m5_x0) / $m5_pitch) * $m5_pitch}]
+set north_middle [expr {double($clock_track_dbu) / $dbu}]
+set clock_pin_width  [expr {double([[[ord::get_db_tech] findLayer M5] getWidth]) / $dbu}]
 set clock_pin_length 0.48
 place_pin -pin_name clk -layer M5 -location [list $north_middle [expr {$die_height - $clock_pin_length / 2}]] \
-    -pin_size [list 0.048 $clock_pin_length]
+    -pin_size [list $clock_pin_width $clock_pin_length]
+puts [format "floorplan: clk pin %.3f x %.3f um on M5, centred on the track at x = %.3f um (die middle %.3f um)" \
+    $clock_pin_width $clock_pin_length $north_middle [expr {$die_width / 2}]]
 set_io_pin_constraint -pin_names [port_names {cfg_* reg_clk rst_n reg_rst_n}] \
     -region top:[span [expr {0.30 * $die_width}] [expr {0.70 * $die_width}]]
 set_io_pin_constraint -pin_names [port_names {scan_in* scan_en test_mode}] \
