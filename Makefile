@@ -253,6 +253,44 @@ check-floorplan-final-bad: $(FLOW_DIR)/6_final.gds
 	grep -A1 "^FAIL  keepout/routed/special_vias" $(FLOW_DIR)/reports/check_floorplan_final_bad.log
 	test $$(grep -c "^FAIL" $(FLOW_DIR)/reports/check_floorplan_final_bad.log) -eq 4
 
+# ---------------------------------------------------------------------------
+# Layout rules over the whole die
+# ---------------------------------------------------------------------------
+# Width multiples on M4 to M7 and gaps at short edges on M1 to M3, M8 and M9,
+# by the design rule manual, over the whole die (scripts/die_rules.py). An item
+# that fails is open only where a row NAME:die-rules:ITEM of signoff/pending
+# lists it, NAME being the grade's sign-off name.
+.PHONY: check-die-rules check-die-rules-bad
+check-die-rules: $(FLOW_DIR)/6_final.gds
+	mkdir -p $(FLOW_DIR)/reports
+	python3 scripts/die_rules.py $(FLOW_DIR)/6_final.gds --markers $(FLOW_DIR)/reports/die_rules.txt \
+		--pending signoff/pending --name $(basename $(notdir $(SIGNOFF_CONFIG)))
+
+# The generated bad layout must fail on its three even widths and six gaps
+# below a rule, pass the odd widths and the gaps that sit on a rule, and count
+# the gap inside a kit-named cell unjudged. With the bad case's pending rows,
+# the listed gap must print OPEN and the row that covers nothing must fail.
+check-die-rules-bad:
+	mkdir -p $(FLOW_DIR)/reports
+	python3 tests/cases/die_rules_bad.py $(FLOW_DIR)/reports/die_rules_bad.gds
+	python3 scripts/die_rules.py $(FLOW_DIR)/reports/die_rules_bad.gds \
+		> $(FLOW_DIR)/reports/die_rules_bad.log 2>&1; test $$? -eq 1
+	for item in M4/M4.W.3 M5/M5.W.3 M6/M6.W.3; do \
+		grep "^FAIL  $$item  .*; 2 of an even multiple of " $(FLOW_DIR)/reports/die_rules_bad.log || exit 1; \
+	done
+	for item in M2/M2.S.2 M2/M2.S.4 M3/M3.S.1 M3/M3.S.3 M3/M3.S.5 M8/M8.S.3; do \
+		grep "^FAIL  $$item  gaps below [0-9]* nm: layout 1, " $(FLOW_DIR)/reports/die_rules_bad.log || exit 1; \
+	done
+	test $$(grep -c "^FAIL" $(FLOW_DIR)/reports/die_rules_bad.log) -eq 9
+	grep "^PASS  M1/M1.S.4  gaps below 31 nm: layout 0; cells 1, shortest 20.0 nm" \
+		$(FLOW_DIR)/reports/die_rules_bad.log
+	python3 scripts/die_rules.py $(FLOW_DIR)/reports/die_rules_bad.gds \
+		--pending tests/cases/die_rules_bad.pending --name die_rules_bad \
+		> $(FLOW_DIR)/reports/die_rules_bad_pending.log 2>&1; test $$? -eq 1
+	grep "^OPEN  M2/M2.S.4  .*; pending: a row of the bad case" $(FLOW_DIR)/reports/die_rules_bad_pending.log
+	grep "^FAIL  pending/M9/M9.S.\*  " $(FLOW_DIR)/reports/die_rules_bad_pending.log
+	grep "^die_rules: 25 items, 9 failed, 1 open; FAIL" $(FLOW_DIR)/reports/die_rules_bad_pending.log
+
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
@@ -456,6 +494,7 @@ ci-flow:
 	time $(MAKE) pdn
 	time $(MAKE) place
 	time $(MAKE) -j 3 -O early check-floorplan check-floorplan-bad
+	time $(MAKE) check-die-rules-bad
 
 ci:
 	@mkdir -p $(CI_LOGS)
@@ -538,4 +577,5 @@ signoff: views bench-sources
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS)
 	$(MAKE) check-floorplan-final check-floorplan-bad check-floorplan-final-bad lanes4 xcheck scan-shift check-vt \
 		check-fanout hold-buffers check-lef check-lef-bad check-sdc check-sdc-bad check-sram-clock check-sram-clock-bad \
-		check-shift-sdc check-reset-path check-reset-path-bad reset-port reset-port-bad
+		check-shift-sdc check-reset-path check-reset-path-bad reset-port reset-port-bad \
+		check-die-rules check-die-rules-bad
