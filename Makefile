@@ -120,7 +120,7 @@ INPUTS_stitch = flow/scan_stitch.tcl flow/padding.tcl flow/supplies.tcl constrai
 	$(FLOW_DIR)/4_1_clone.odb
 INPUTS_cts    = flow/cts.tcl flow/hold_margin.tcl flow/padding.tcl flow/supplies.tcl constraints/func.sdc \
 	$(FLOW_SETTINGS) $(FLOW_DIR)/4_2_scan.odb
-INPUTS_groute = flow/groute.tcl flow/hold_margin.tcl flow/padding.tcl flow/supplies.tcl constraints/func.sdc \
+INPUTS_groute = flow/groute.tcl flow/pad_keepouts.tcl flow/hold_margin.tcl flow/padding.tcl flow/supplies.tcl constraints/func.sdc \
 	$(FLOW_SETTINGS) $(FLOW_DIR)/4_3_cts.odb
 INPUTS_droute = flow/droute.tcl $(FLOW_DIR)/5_1_grt.odb
 INPUTS_eco    = flow/eco.tcl flow/eco_check.tcl flow/extract.tcl flow/padding.tcl flow/supplies.tcl constraints/func.sdc constraints/shift.sdc \

@@ -16,6 +16,20 @@ check_placement -verbose
 # ---------------------------------------------------------------------------
 # Database, netlist and DEF
 # ---------------------------------------------------------------------------
+# The router's keep-outs around the grid's M3 via pads (flow/pad_keepouts.tcl)
+# draw nothing and go before the final database is written. The keep-out's
+# obstructions are 20 um squares and stay.
+set dbu [$block getDbUnitsPerMicron]
+set pad_keepouts 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M3" && [$box getDX] < $dbu && [$box getDY] < $dbu} {
+        odb::dbObstruction_destroy $obstruction
+        incr pad_keepouts
+    }
+}
+puts "finish: $pad_keepouts keep-outs around the grid's M3 via pads removed"
+
 write_db $::env(FLOW_DIR)/6_final.odb
 
 # Fill and taps are physical only and stay out of the netlist.

@@ -25,6 +25,13 @@ unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------
+# Keep-outs around the supply grid's M3 via pads
+# ---------------------------------------------------------------------------
+# They hold the routes 25 nm from the pads' short edges (flow/pad_keepouts.tcl)
+# through global, detailed and ECO routing; the final stage removes them.
+source flow/pad_keepouts.tcl
+
+# ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
 # Signals use M2 to M7. The clock stays on M4 to M7, above the pin layers and
