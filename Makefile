@@ -258,7 +258,7 @@ check-floorplan-final-bad: $(FLOW_DIR)/6_final.gds
 # ---------------------------------------------------------------------------
 # Width multiples on M4 to M7 and gaps at short edges on M1 to M3, M8 and M9,
 # by the design rule manual, over the whole die (scripts/die_rules.py). An item
-# that fails is open only where a row NAME:die-rules:ITEM of signoff/pending
+# that fails is open only where a row die_rules:NAME:ITEM of signoff/pending
 # lists it, NAME being the grade's sign-off name.
 .PHONY: check-die-rules check-die-rules-bad
 check-die-rules: $(FLOW_DIR)/6_final.gds

@@ -44,9 +44,10 @@
 # A layer that the GDS lacks, or a GDS that cannot be read, fails.
 #
 # A failing item that a row of the pending file names (key
-# NAME:die-rules:ITEM, where ITEM may hold *) is printed as OPEN with the
-# row's reason, and does not fail the run; a row under which nothing fails
-# does. The run prints its verdict last: PASS, OPEN or FAIL.
+# die_rules:NAME:ITEM, where NAME is the design's sign-off name and ITEM may
+# hold *) is printed as OPEN with the row's reason, and does not fail the run;
+# a row under which nothing fails does. Sign-off takes rows whose first field
+# names none of its configurations as the project's own. The run prints its verdict last: PASS, OPEN or FAIL.
 import argparse
 import fnmatch
 import sys
@@ -204,7 +205,7 @@ def gaps(die, markers, results):
 def read_pending(path, name):
     """Rows of the pending file that belong to this check: {item pattern: reason}."""
     rows = {}
-    prefix = f"{name}:die-rules:"
+    prefix = f"die_rules:{name}:"
     with open(path) as text:
         for line in text:
             if not line.strip() or line.startswith("#"):
@@ -219,7 +220,7 @@ def main():
     parser = argparse.ArgumentParser(description="Width multiples and gaps at short edges, over the whole die")
     parser.add_argument("gds")
     parser.add_argument("--markers", help="write each width and gap below its rule here")
-    parser.add_argument("--pending", help="the pending file whose NAME:die-rules rows list open items")
+    parser.add_argument("--pending", help="the pending file whose die_rules:NAME rows list open items")
     parser.add_argument("--name", help="the design's name in the pending file")
     args = parser.parse_args()
     if bool(args.pending) != bool(args.name):
@@ -257,7 +258,7 @@ def main():
             print(f"FAIL  {item}  {detail}")
     for pattern in sorted(set(pending) - used):
         failed += 1
-        print(f"FAIL  pending/{pattern}  the pending row {args.name}:die-rules:{pattern} covers no failing item")
+        print(f"FAIL  pending/{pattern}  the pending row die_rules:{args.name}:{pattern} covers no failing item")
     verdict = "FAIL" if failed else "OPEN" if opened else "PASS"
     print(f"die_rules: {len(results)} items, {failed} failed, {opened} open; {verdict}")
     return 1 if failed else 0
