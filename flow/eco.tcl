@@ -655,13 +655,17 @@ proc count_violations {report} {
 # wire cannot move: in the first trial one M2 short stayed from the third
 # pass on. A round therefore ends after ten passes, and the nets named in
 # its violations are routed again in the next.
+# Vias onto M1 pins stay inside the pins' shapes, as in the first detailed
+# route (flow/groute.tcl).
 proc route_once {} {
     detailed_route \
-        -output_drc           $::env(FLOW_DIR)/reports/5_3_eco_drc.rpt \
-        -output_maze          $::env(FLOW_DIR)/reports/5_3_eco_maze.log \
-        -drc_report_iter_step 10 \
-        -droute_end_iter      10 \
-        -verbose              1
+        -output_drc              $::env(FLOW_DIR)/reports/5_3_eco_drc.rpt \
+        -output_maze             $::env(FLOW_DIR)/reports/5_3_eco_maze.log \
+        -via_in_pin_bottom_layer M1 \
+        -via_in_pin_top_layer    M1 \
+        -drc_report_iter_step    10 \
+        -droute_end_iter         10 \
+        -verbose                 1
 }
 
 # Nets named in a router report, as their database names

@@ -32,6 +32,18 @@ set block [ord::get_db_block]
 source flow/pad_keepouts.tcl
 
 # ---------------------------------------------------------------------------
+# Pin access
+# ---------------------------------------------------------------------------
+# A V1 via's M1 pad is 18 x 22 nm. Where the router sets it on a cell pin's
+# 18 nm bar, or at the end of a bar, the pad stands out of the pin and leaves
+# short edges within 18 to 24 nm of other M1, against the design rule manual's
+# 25 nm and 31 nm (section 3.12, M1.S.2, M1.S.4 and M1.S.5), which the
+# technology LEF does not give the router. Vias onto M1 pins are held inside
+# the pins' shapes, in pin access here and in every detailed route after
+# (flow/droute.tcl, flow/eco.tcl).
+pin_access -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1
+
+# ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
 # Signals use M2 to M7. The clock stays on M4 to M7, above the pin layers and
