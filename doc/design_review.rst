@@ -38,6 +38,12 @@ the flow, and lays the block out again (runs/25_release_14_layout.rst). Each tes
 check of the table passes on release 1.4's views in both grades, and its bad input
 fails (runs/26_release_14_signoff.rst).
 
+Findings D1 to D3 are faults of release 1.4's layout against the kit's design rule
+manual that sign-off's drc did not show: its deck runs on a sample of the die's 10 um
+windows and does not judge a short edge's gap. Release 1.5 mends them in the floorplan
+and the route, and make check-die-rules measures both groups of rules over the whole
+die and fails on its generated bad layout (runs/29_release_15_layout.rst).
+
 =====  ========  ===================================================  ===================================================  ===========================================
 ID     Severity  Failing case                                         Fix                                                  Covered by
 =====  ========  ===================================================  ===================================================  ===========================================
@@ -207,7 +213,7 @@ E6     minor     The own checks run on the frozen RTL and database    make eco-c
 K1     minor     The README is 32,000 characters, mostly run and CI   The README keeps what a user needs, and the history  README at about 11,000 characters
                  history, so a new user digs for the build commands   moves to the release notes and the run table.
                  and the status.
-K2     minor     Release 1.2's 1.1 GHz ECO stage reported 215 added   The 46 are release 1.1's own ECO cells (40 hold and  Release notes section 3.5, from a cell
+K2     minor     Release 1.2's 1.1 GHz ECO stage reported 215 added   The 46 are release 1.1's own ECO cells (40 hold and  Release notes section 4.5, from a cell
                  cells while the hold buffers rose by 169, and 46     6 slew buffers), which release 1.2's stage, started  by cell comparison of 5_2_route.odb and
                  cells were not traced.                               again from the same routed database, does not hold.  5_3_eco.odb
 P1     serious   A read acknowledged at reg_clk edge 1 of a core      read_data has no reset and is loaded by reads only,  make reset-port, read case, 91 offsets at
@@ -225,4 +231,15 @@ P3     serious   The delivered shift SDCs hold scan_en, the clock     The shift 
 P4     serious   The reset path that specification section 8.1        Every path from the reset pins is bounded to 250     make check-reset-path; release 1.3's
                  relies on is bounded to 1 ns, not 250 ps             ps in function, the clear arcs followed.             SDCs fail its bound, and run 23's layout
                  (release 1.3).                                                                                            takes 155.9 ps with 19.4 ps of setup
+D1     serious   The clk pin is 0.048 um wide, twice M5's minimum     The pin is one M5 track wide (0.024 um), on the      make check-die-rules, item M5/M5.W.3, over
+                 width, which rule M5.W.3 forbids; sign-off's         track nearest the die's middle, at x = 81.852 um.    the whole die; sign-off's drc with --seed 2
+                 windows missed it at (81.864, 103.950) um (release                                                        on the window that holds the pin
+                 1.4).
+D2     serious   The grid's M2-to-M5 via stacks leave M3 pads with    Before global route, an M3 obstruction 7 nm larger   make check-die-rules, item M3/M3.S.2: 8
+                 34 nm edges, which the router may pass at 18 nm,     than each pad holds the router off; the final stage  gaps on the flow's stock gcd, none with the
+                 where rule M1.S.2 for M3 asks 25 nm (release 1.4).   removes the obstructions.                            keep-outs there and in both grades (run 29)
+D3     serious   V1 pads of 18 x 22 nm stand out of the cells' M1     Pin access and every detailed route hold vias onto   make check-die-rules, items M1/M1.S.2,
+                 pins and leave short edges 18 to 24 nm from other    M1 pins inside the pins' shapes (via-in-pin on M1).  M1.S.4 and M1.S.5: 7,417, 5,145 and 2,413
+                 M1, against 25 and 31 nm in rules M1.S.2, M1.S.4                                                          gaps on a layout without it, none with it
+                 and M1.S.5 (release 1.4).                                                                                 (run 29)
 =====  ========  ===================================================  ===================================================  ===========================================

@@ -19,7 +19,10 @@ the block out again from RTL that holds release 1.3's drain interrupt (section 1
 the mends of section 14, and each grade leaves at least 6 ps of hold at every corner
 for the chip's flat timing (section 4). Sections 1 to 11 give the 1.0 GHz grade. Every
 figure in these notes is that of run 26, release 1.4's layout of both grades, unless it
-is a limit. Its whole sign-off run gave SIGNOFF PASS with 30 checks in each grade
+is a limit or names another run. Release 1.5's layout (run 29) has a clk pin one track
+wide (section 2) and a new route, and its other figures are given in
+runs/29_release_15_layout.rst and the release notes (section 1) until these notes
+take them over. Its whole sign-off run gave SIGNOFF PASS with 30 checks in each grade
 (Run 26: release 1.4's layout to sign-off). Section 11 gives the release runs. Figures
 that rest on the SRAMs' views are estimates, because those views are typical only
 (section 10).
@@ -89,7 +92,7 @@ voxel stream        67    west   M4       47.196   59.868
 scan inputs         16    north  M5       45.852   48.732
 scan controls       2     north  M5       48.924   49.116
 register port       76    north  M5       76.380   92.508
-core clock          1     north  M5       81.864   81.864
+core clock          1     north  M5       81.852   81.852
 register clock      1     north  M5       91.932   91.932
 resets              2     north  M5       92.124   92.316
 scan outputs        16    north  M5      114.780  117.660
@@ -99,10 +102,11 @@ accumulators in     131   east   M4       61.404   86.364
 
 The voxel pins lie in the gap between the two slice RAMs at the middle of the west
 edge. The accumulator pins lie above the keep-out, acc_out south of acc_in. clk enters
-at the middle of the north edge on a pin of 0.048 x 0.480 um that ends on the die's
-boundary (81.840 to 81.888 um by 103.470 to 103.950 um). A micron of the edge centred
-on clk takes no other pin, so its neighbours cfg_addr[2] and cfg_wdata[19] clear its
-edges by 0.648 and 0.624 um. The other pins are 0.084 x 0.024 um on M4,
+on the M5 track nearest the middle of the north edge, on a pin one track wide, 0.024 x
+0.480 um, that ends on the die's boundary (81.840 to 81.864 um by 103.470 to 103.950
+um); the kit's rule M5.W.3 forbids a width of an even multiple of M5's minimum. A
+micron of the edge centred on clk takes no other pin, so its neighbours cfg_addr[2]
+and cfg_wdata[19] clear its edges by 0.648 um each. The other pins are 0.084 x 0.024 um on M4,
 0.069 x 0.032 um on M6 and 0.024 x 0.084 um on M5. The pin order inside an interface
 is the pin placer's and follows the logic behind it, so the chip must take it from the
 abstract.

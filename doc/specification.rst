@@ -611,7 +611,9 @@ accumulator streams (263 pins) are on the east edge above the keep-out, acc_out 
 pins) in the south half and acc_in (131 pins) in the north half, on M4 and M6. The
 edge above the keep-out is about 81 um long, so each layer carries a pin about every
 0.61 um. The register port, clocks, resets and scan pins (114 pins) are on the north
-edge. clk enters at its middle on M5. The register port, reg_clk and the resets lie
+edge. clk enters on M5 at the track nearest its middle, on a pin one track wide
+(0.024 um, the layer's minimum width, since the kit's rule M5.W.3 forbids an even
+multiple of it) that ends on the die's boundary. The register port, reg_clk and the resets lie
 within 30% to 70% of the width, the scan inputs within 10% to 30% and the scan outputs
 within 70% to 90%.
 
@@ -620,7 +622,10 @@ within 70% to 90%.
 
 Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9
 straps that carry power only and are the block's supply pins. Each SRAM gets M5 straps
-over its M4 supply pins. The static drop limit is 3% of the supply per rail. Sign-off
+over its M4 supply pins. The grid joins the M2 rails to the M5 straps through via
+stacks whose M3 pads have short edges (34 nm), which the kit's rule M1.S.2 (for M3)
+keeps 25 nm from other metal, and the router is held off them by keep-outs that
+draw nothing. The static drop limit is 3% of the supply per rail. Sign-off
 adds 2 mW for each SRAM to its Liberty power, whose clock energy alone is about 5.4 mW
 at 1 GHz, so the grid is sized for about 7.5 mW a macro. SRAM-based figures are
 estimates, because the macro views are typical only.
