@@ -315,7 +315,9 @@ check-lef:
 	LEF_FILE=$(VIEWS)/render_engine.lef $(CHECK_LEF)
 
 # Release 1.0's abstract obstructs the whole die, the keep-out included, and
-# must fail on exactly the keep-out's open layers. The edited abstract has
+# must fail on exactly the keep-out's open layers and on the clk pin, which
+# release 1.5 draws one M5 track wide where release 1.0 drew two. The edited
+# abstract has
 # voxel_tvalid on M3, an acc_out pin on M4 in the keep-out and M7's
 # obstruction on V7.
 check-lef-bad:
@@ -325,7 +327,8 @@ check-lef-bad:
 	for item in M1 M2 M3 M4 cell_layers; do \
 		grep "^FAIL  keepout/open/$$item " $(FLOW_DIR)/reports/check_lef_whole_die.log || exit 1; \
 	done
-	test $$(grep -c "^FAIL" $(FLOW_DIR)/reports/check_lef_whole_die.log) -eq 5
+	grep "^FAIL  pins/shapes  1 pins differ from the database: clk$$" $(FLOW_DIR)/reports/check_lef_whole_die.log
+	test $$(grep -c "^FAIL" $(FLOW_DIR)/reports/check_lef_whole_die.log) -eq 6
 	sed -f tests/cases/lef_bad.sed $(VIEWS)/render_engine.lef > $(FLOW_DIR)/reports/lef_bad.lef
 	LEF_FILE=$(FLOW_DIR)/reports/lef_bad.lef $(CHECK_LEF) > $(FLOW_DIR)/reports/check_lef_bad.log 2>&1; \
 		test $$? -eq 1

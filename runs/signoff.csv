@@ -20,19 +20,19 @@ render_engine_1100,bench_composited_pct,51.41
 render_engine_1100,bench_cycles,383097
 render_engine_1100,bench_latency_cycles,23
 render_engine_1100,bench_throughput_pct,99.96
-render_engine_1100,cell_area_um2,8074.94
+render_engine_1100,cell_area_um2,8061.6
 render_engine_1100,core_area_um2,15881.8
 render_engine_1100,die_area_um2,17019.5
 render_engine_1100,excepted_endpoints,656
 render_engine_1100,exceptions,18
-render_engine_1100,hold_slack_ns,0.006608
+render_engine_1100,hold_slack_ns,0.007017
 render_engine_1100,max_delays_ns,1.25
 render_engine_1100,period_ns,0.909
-render_engine_1100,power_mw,56.4495
-render_engine_1100,setup_slack_ns,0.033124
+render_engine_1100,power_mw,56.2021
+render_engine_1100,setup_slack_ns,0.03409
 render_engine_1100,synth_cells,52557
 render_engine_1100,timed_endpoints,34467
-render_engine_1100,wire_length_um,272841
+render_engine_1100,wire_length_um,274487
 render_engine_1100_drain_irq,bench_composited_pct,51.41
 render_engine_1100_drain_irq,bench_cycles,383097
 render_engine_1100_drain_irq,bench_latency_cycles,23
