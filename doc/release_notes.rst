@@ -2,18 +2,110 @@
 render_engine: release notes
 =====================================
 
-Release 1.4 is the current release of render_engine, the two-lane volume ray caster
-hardened flat on ASAP7, in two speed grades of the same RTL: render_engine at 1.0 GHz
-and render_engine_1100 at 1.1 GHz. It mends findings P1 to P4 of the design review and
-lays both grades out again from RTL that holds release 1.3's drain interrupt. Section
-1 gives release 1.4, section 2 the notes of release 1.3, section 3 those of release
-1.2, section 4 those of release 1.1, section 5 those of release 1.0.1 and section 6
-those of release 1.0.
+These are the release notes of render_engine, the two-lane volume ray caster hardened
+flat on ASAP7, in two speed grades of the same RTL: render_engine at 1.0 GHz and
+render_engine_1100 at 1.1 GHz. Release 1.4 (commit 7b488c0) is the last signed-off
+release. Release 1.5, in preparation, mends findings D1 to D3 of the design review,
+faults of release 1.4's layout against the kit's design rule manual, and lays both
+grades out again from the floorplan on. Section 1 gives release 1.5, section 2 the
+notes of release 1.4, section 3 those of release 1.3, section 4 those of release 1.2,
+section 5 those of release 1.1, section 6 those of release 1.0.1 and section 7 those
+of release 1.0.
 
-1 Release 1.4
+1 Release 1.5
 =============
 
 1.1 Release
+-----------
+
+Release 1.5 is not yet released: VERSION reads 1.4 and no release commit is named.
+Run 29 (runs/29_release_15_layout.rst) laid out both grades from the floorplan on with
+the changes below and took them to views and whole sign-off. The 1.1 GHz grade gave
+SIGNOFF PASS with 30 checks, and every own check passed with each bad input failing.
+The 1.0 GHz grade gave SIGNOFF FAIL on one item, the project's goal of 6 ps of hold,
+read at 3.4 ps in shift at FF; its other 29 checks and every own check passed, and the
+item stands in signoff/pending. The hand-off folders hold run 29's views. The release
+needs the 1.0 GHz grade's hold mended, then make signoff and ``signoff run --release``
+from a clean checkout in both grades.
+
+1.2 Changes
+-----------
+
+The table lists what changed and why. Findings D1 to D3 of the design review give
+each fault with the check that covers it.
+
+====================  ==================================================  ==========================================
+Item                  Change                                              Reason
+====================  ==================================================  ==========================================
+clk pin (D1)          flow/floorplan.tcl draws clk one M5 track wide      The pin was 0.048 um, twice M5's minimum
+                      (0.024 um), centred on the M5 track nearest the     width, which rule M5.W.3 forbids; sign-off's
+                      die's middle (x = 81.852 um)                        sampled windows missed it
+Grid via pads (D2)    flow/pad_keepouts.tcl puts an M3 obstruction 7 nm   The pads' 34 nm edges are short edges,
+                      larger on every side over each of the grid's M3     which rule M1.S.2 (for M3) keeps 25 nm
+                      via pads before global route; flow/finish.tcl       from other metal; the router came to 18
+                      removes them before the final database              nm
+Vias onto M1 pins     flow/groute.tcl runs pin access with via-in-pin on  V1 pads stood out of the cells' M1 pins
+(D3)                  M1, and the detailed routes of flow/droute.tcl and  and left short edges 18 to 24 nm from
+                      flow/eco.tcl pass the same layers                   other M1 (rules M1.S.2, M1.S.4, M1.S.5)
+Own checks            make check-die-rules measures rule W.3 on M4 to M7  Sign-off's drc samples 38 of the die's
+                      and the edge-length spacing rules of M1 to M3, M8   187 windows, and the flow's deck does not
+                      and M9 over the whole die, with a generated bad     judge a short edge's gap
+                      layout (make check-die-rules-bad, also in
+                      continuous integration); scripts/deck_die.py runs
+                      the flow's deck over the whole die as a probe
+====================  ==================================================  ==========================================
+
+1.3 Figures
+-----------
+
+The table compares release 1.5's layout (run 29) with release 1.4's (run 26), both from
+their whole sign-off runs. Slacks are the worse of register and port items, in ps.
+
+===========================  ==================  ==================  ==================  ==================
+Figure                       1.0 GHz, 1.4        1.0 GHz, 1.5        1.1 GHz, 1.4        1.1 GHz, 1.5
+===========================  ==================  ==================  ==================  ==================
+Setup, func SS, TT, FF       +27.3, +127.8,      +20.8, +128.2,      +33.1, +123.3,      +34.1, +124.5,
+                             +155.3              +155.7              +152.3              +152.6
+Hold, func SS, TT, FF        +28.0, +15.5, +7.4  +21.2, +15.4, +5.4  +20.3, +15.4, +7.4  +25.7, +15.6, +9.0
+Setup, shift SS, TT, FF      +627.9, +730.8,     +687.1, +769.1,     +623.1, +726.3,     +697.7, +777.4,
+                             +789.3              +814.0              +780.9              +822.6
+Hold, shift SS, TT, FF       +26.0, +13.5, +7.0  +19.2, +13.4, +3.4  +18.3, +13.4, +6.6  +23.7, +13.6, +7.0
+Placed cells                 55,532              55,505              56,201              56,158
+Cell area                    8,001.8 um2         8,000.7 um2         8,074.9 um2         8,061.6 um2
+Utilization                  57.83%              57.83%              58.29%              58.21%
+Wire length                  272,174 um          272,808 um          272,841 um          274,487 um
+Power, workload at TT        51.90 mW            51.97 mW            56.45 mW            56.20 mW
+Static IR drop               1.01%               1.01%               1.09%               1.09%
+Whole-die rules, items       not run             25 of 25            not run             25 of 25
+===========================  ==================  ==================  ==================  ==================
+
+Power and IR drop are estimates, because the SRAM views are typical only. The
+1.0 GHz grade's functional setup at SS fell by 6.5 ps and its hold at FF by 2.0 ps
+(func) and 3.6 ps (shift); the 1.1 GHz grade's rose.
+
+1.4 Open items
+--------------
+
+The open items of release 1.4 (section 2.4) stand. Release 1.5 adds these.
+
+- The 1.0 GHz grade's hold reads 3.4 ps in shift at FF against the project's goal of
+  6 ps. The ECO stage's repair rates the worst endpoint,
+  g_lane[0].u_lane/u_gradient/g_wait[6].old[7], above its target of 7 ps while the
+  extracted wires give 3.0 ps, and adds nothing to it (runs/29_release_15_layout.rst,
+  section 4).
+- The clean-checkout release runs have not been made.
+- Sign-off's drc judges 38 of the die's 187 windows of 10 um. make check-die-rules
+  covers the whole die for rule W.3 on M4 to M7 and the edge-length spacing rules of
+  M1 to M3, M8 and M9 only, and the probe of the flow's whole deck over the whole die
+  (scripts/deck_die.py) has not run on release 1.5's layout.
+- The router's technology LEF still lacks the manual's edge-length rules. The pad
+  keep-outs and via-in-pin on M1 hold the router off the two places where it broke
+  them in run 29.
+
+2 Release 1.4
+=============
+
+2.1 Release
 -----------
 
 Release 1.4 is built from commit 7b488c0, whose VERSION file reads 1.4. Its views and
@@ -29,7 +121,7 @@ check (runs/27_release_14_1000.rst, runs/28_release_14_1100.rst). Continuous
 integration passed at 7b488c0 in 727 s in a fresh clone with an empty HOME, beside
 both grades' clean-checkout runs.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The table lists what changed and why. Findings P1 to P4 of the design review give
@@ -74,7 +166,7 @@ Delivered SDCs        flow/views_sdc.tcl clears the timer's preset and    write_
                       drops both clocks' hold uncertainty at SS           hold at SS is on reg_clk
 ====================  ==================================================  ==========================================
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The table compares release 1.4's layout (run 26) with release 1.3's ECO databases
@@ -110,10 +202,10 @@ in the tree of releases 1.0 to 1.3 (integration notes, section 4). The 1.1 GHz g
 worst hold, +6.6 ps in shift at FF on the input acc_in_tdata[71], lies 0.4 ps under
 the ECO stage's own reading of 7.01 ps and above the goal of 6 ps.
 
-1.4 Open items
+2.4 Open items
 --------------
 
-The open items of release 1.3 (section 2.5) stand, less the shift SDCs and the reset
+The open items of release 1.3 (section 3.5) stand, less the shift SDCs and the reset
 bound that this release mends. It adds these.
 
 - The access side's wait after a core reset relies on the front end leaving the reset
@@ -126,10 +218,10 @@ bound that this release mends. It adds these.
   the synchronizers' clear only with preset and clear arcs enabled, which no SDC
   command sets. The chip enables them (integration notes, section 3).
 
-2 Release 1.3
+3 Release 1.3
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.3 is marked by the commit that follows e9f1ab9, whose VERSION file reads
@@ -157,7 +249,7 @@ each in a fresh clone with an empty HOME, with both ECO configurations' lock, de
 and bench and the 1.0 GHz ECO's mutants and coverage. The release commit's make eco-synth was run once from an empty build folder
 in a fresh clone and wrote the ECO netlist.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The table lists what changed and why.
@@ -192,7 +284,7 @@ README                cut from 32,153 to about 11,000 characters, the     A user
                       history moved here and to runs/runs.rst             and the status
 ====================  ==================================================  ==========================================
 
-2.3 The ECO's cells
+3.3 The ECO's cells
 -------------------
 
 The change is the same list in both grades, 23 logic cells and 2 flops. It has four
@@ -243,7 +335,7 @@ resized, and 333 and 165 nets routed again. Fill is not among them. make eco-che
 counts 31 and 25 logic cells and flops (the slew buffers among them) against the
 target of 40, and 8 hold buffers in each grade against the target of 20.
 
-2.4 Figures
+3.4 Figures
 -----------
 
 The table compares each grade's ECO with its release 1.2 database, both from their
@@ -274,10 +366,10 @@ RTL synthesizes to 52,551 cells against the frozen RTL's 52,804. That netlist se
 the equivalence check alone, and the difference comes from synthesis, not from the
 change.
 
-2.5 Open items
+3.5 Open items
 --------------
 
-The open items of release 1.2 (section 3.7) stand. The ECO adds these.
+The open items of release 1.2 (section 4.7) stand. The ECO adds these.
 
 - The directed case measures the register port's latency in the bench, because the
   specification gives no cycle count for it. It does not test a core reset in the cycle
@@ -292,10 +384,10 @@ The open items of release 1.2 (section 3.7) stand. The ECO adds these.
 - The ECO has no spare cells. A later functional change is again made by new cells on
   the database, with fill taken out and put back.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.2 is built from commit b27fb2d, whose VERSION file reads 1.2. Each grade was
@@ -333,7 +425,7 @@ final netlist equals run 18's, and the built abstract, Liberty, SDC, cloning tab
 chain file equal the committed views of the grade; the GDS and SPEF carry the time
 they were written, so only their checksums differ. The record check held every main
 figure to runs/signoff.csv (19 of 19 items in each run), and the lock check passed in
-all four sign-off runs. The figures of section 3.5 are run 18's and were repeated by
+all four sign-off runs. The figures of section 4.5 are run 18's and were repeated by
 runs 20 and 21.
 
 Run 19 (Run 19: release 1.2, the 1.0 GHz grade from a clean checkout) was a first
@@ -352,7 +444,7 @@ stage on six threads, at b27fb2d in 555 s, beside the 1.0 GHz grade's clean-chec
 make signoff on eight threads, and at 55cf2a4, which adds the records of runs 20 and
 21, in 653 s on an otherwise idle machine.
 
-3.2 Changes
+4.2 Changes
 -----------
 
 The RTL, the floorplan and every stage up to the routed database are release 1.1's,
@@ -394,7 +486,7 @@ Hold endpoints      make hold-endpoints counts the endpoints under a    to count
                     with their setup slack at SS
 ==================  ==================================================  ==================================
 
-3.3 Hold before the repair
+4.3 Hold before the repair
 --------------------------
 
 ``make hold-endpoints`` on release 1.1's final databases (runs 15 and 16) counted the
@@ -415,7 +507,7 @@ Grade    Mode   Corner  Total  SRAM  Port      Scan  Other     Worst setup
 Sign-off's own table of run 15 lists 93 shift endpoints under 6 ps; the other three are
 voxel_tdata input paths that the script reads 0.49 ps higher.
 
-3.4 The ECO stage's hold target
+4.4 The ECO stage's hold target
 -------------------------------
 
 The target is 7 ps (ECO_HOLD_TARGET_PS), the goal of 6 ps plus the gap between the
@@ -428,7 +520,7 @@ whether another round follows, so the estimate's gap is taken up by rounds, and 
 target keeps the port paths' gap. The stage leaves without repair only when the worst
 hold already reaches the target.
 
-3.5 Figures
+4.5 Figures
 -----------
 
 Run 18 (Run 18: the ECO stage's check of the whole die, and both grades' views) built
@@ -507,7 +599,7 @@ The 1.1 GHz grade's views were renewed from run 18's build at commit f1b7eea. It
 Liberty and SDC changed, because the hold buffers moved its timing, while its LEF,
 cloning table and chain file stay run 13's byte for byte.
 
-3.6 The reset check
+4.6 The reset check
 -------------------
 
 Specification section 8.1 now states the rule that the testbench holds. Up to edge 2
@@ -535,10 +627,10 @@ in every bench case. No port and no lane count is excused.
   configurations, as in release 1.1's 1.0 GHz grade, read in run 18's sign-off runs of both grades.
 - The four render_engine_1100 rows left signoff/pending, which holds no row.
 
-3.7 Open items
+4.7 Open items
 --------------
 
-The open items of release 1.1 (section 4.5) stand, less the first two, which this
+The open items of release 1.1 (section 5.5) stand, less the first two, which this
 release closes, and these are added:
 
 - No chip has timed either grade flat, so the 4 to 6 ps by which a top's flat timing
@@ -569,10 +661,10 @@ release closes, and these are added:
   port is so in one of its resets.
 
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.1 is built from commit 48fd6d2, whose VERSION file reads 1.1. Each grade was
@@ -636,7 +728,7 @@ The RTL checks run on 7 cores beside synthesis and placement, which take the flo
 threads of the machine's 15 cores, and the early sign-off run beside the floorplan
 checks. The RTL checks' log is printed when both branches have ended.
 
-4.2 Changes
+5.2 Changes
 -----------
 
 ==================  ==================================================  ==================================
@@ -661,7 +753,7 @@ pictures and every committed view are release 1.0.1's byte for byte, and its sig
 figures equal runs/signoff.csv (the record check passed 19 of 19 items). Only the GDS
 and SPEF checksums in handoff/render_engine.sha256 change, as their date stamps.
 
-4.3 The 1.1 GHz grade
+5.3 The 1.1 GHz grade
 ---------------------
 
 At 909 ps the 1.0 GHz flow reached global route with a worst setup slack of -0.2 ps and
@@ -692,7 +784,7 @@ measurement and not a change. SLVT on the critical cones, a faster mapping of th
 units, flop resizing and a lower cloning limit were weighed on the global route's paths
 and not needed (Run 13: the 1.1 GHz grade with its own repair margin, section 2).
 
-4.4 Figures
+5.4 Figures
 -----------
 
 ==================================  ==============  ==========================  ==========================
@@ -717,11 +809,11 @@ Both grades start from the frozen outline at 53.88% utilization. The 1.1 GHz gra
 views are in handoff/1100, and the integration notes (section 12) give its clocks and
 figures.
 
-4.5 Open items
+5.5 Open items
 --------------
 
 signoff/pending holds no row of render_engine, so no check of the 1.0 GHz grade is
-waived. The open items of releases 1.0.1 (section 5.4) and 1.0 (section 6.6) stand for
+waived. The open items of releases 1.0.1 (section 6.4) and 1.0 (section 7.6) stand for
 both grades, and these are added:
 
 - render_engine_1100 is not signed off. At 0.909 ns the locked testbench's
@@ -746,10 +838,10 @@ both grades, and these are added:
 - The scan shift and SLVT checks keep their scratch files in build/ownchecks for both
   grades, so the two grades' own checks must not run at the same time.
 
-5 Release 1.0.1
+6 Release 1.0.1
 ===============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0.1 is built from commit b70fe96, whose VERSION file reads 1.0.1. Its run,
@@ -770,7 +862,7 @@ and the release build's checksums changes nothing that a stage or a check reads.
 Continuous integration passed in 17.8 minutes at commit 3de659a and at b70fe96, each
 beside other flow runs.
 
-5.2 Changes
+6.2 Changes
 -----------
 
 Release 1.0 left three faults for chip integration and the block's next ECO. The
@@ -801,7 +893,7 @@ driver swap, the stage added 12 cells, routed 37 nets in one round with no viola
 left, and passed routing, DRC, LVS, electrical and slack. The release keeps the swap,
 which the stage still writes byte for byte as in release 1.0.
 
-5.3 Figures
+6.3 Figures
 -----------
 
 No figure of the sign-off run moved. Run 14's routed database, ECO database and final
@@ -827,11 +919,11 @@ GDS, SPEF checksums                c688f70e..., 8631404f...    36434caa..., 0178
 The SRAM clock pins read at most 52.8 ps at SS and 31.2 ps at FF, lane 1's slice RAM
 being the slowest at every corner (integration notes, section 4).
 
-5.4 Open items
+6.4 Open items
 --------------
 
 signoff/pending holds no row of this configuration, so no check of the 1.0 GHz block
-is waived. The open items of release 1.0 (section 6.6) stand, less the three that this
+is waived. The open items of release 1.0 (section 7.6) stand, less the three that this
 release closes, and these are added:
 
 - The kit's technology LEF has no OVERLAP layer, so the abstract cannot state the
@@ -849,10 +941,10 @@ release closes, and these are added:
 - make check-sram-clock expects the pins of two lanes by name (slice and ray RAM of
   each lane), so a change of LANES must change it.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.0 of render_engine is the two-lane volume ray caster hardened flat on ASAP7
@@ -879,7 +971,7 @@ those of run 09, the closure run that the figures of the README were first taken
 (Run 10: release 1.0 from a clean checkout, section 5). The figures below are the
 release run's.
 
-6.2 Frozen values
+7.2 Frozen values
 -----------------
 
 The RTL of commit 30a19a8 is frozen with two lanes (the block specification, section
@@ -897,7 +989,7 @@ Die area               17,019.53 um2
 Starting utilization   53.88%
 =====================  =====================================================
 
-6.3 Verdict by check
+7.3 Verdict by check
 --------------------
 
 The table gives the verdict of every check in the release run (``--release``). Four
@@ -943,7 +1035,7 @@ faults        n/a       0       no project fault is listed
 record        pass      19      main figures equal to runs/signoff.csv
 ============  ========  ======  ==========================================================
 
-6.4 Targets
+7.4 Targets
 -----------
 
 The table compares the targets with the release run's results. Figures that rest on
@@ -982,7 +1074,7 @@ Power, 64-cube workload             none                    51.9 mW, SRAMs 30.1 
                                                             (estimate)
 ==================================  ======================  ==========================  ========
 
-6.5 Views delivered
+7.5 Views delivered
 -------------------
 
 The hand-off folder handoff/ holds the views of the release build. Sign-off's rebuilt
@@ -1017,7 +1109,7 @@ they were written, so a rebuild changes their checksums; the netlist's is the sa
 run 09 and the release run. The integration notes give the pin map, budgets, clocks,
 resets, scan, power and keep-out.
 
-6.6 Open items
+7.6 Open items
 --------------
 
 signoff/pending is empty, so no check is waived. The list gives what stays open or

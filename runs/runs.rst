@@ -14,8 +14,8 @@ four lanes, 1,123.6 um2 for two) from run 03 on. Run 06's, run 08's and run 09's
 figures are those of the whole sign-off run, those of runs 10, 14, 15, 19, 20 and 21 come
 from their release sign-off run, and run 12's from its partial sign-off run (routing, DRC, LVS,
 electrical and slack). Runs 11, 13, 16, 21, 24 and 28 and the second rows of runs 18, 22,
-25 and 26 are of the 1.1 GHz grade, timed at 909 ps, and the figures of runs 13, 16, 17, 18, 22,
-23, 24, 26, 27 and 28 are those of their whole sign-off run.
+25, 26 and 29 are of the 1.1 GHz grade, timed at 909 ps, and the figures of runs 13, 16, 17, 18, 22,
+23, 24, 26, 27, 28 and 29 are those of their whole sign-off run.
 
 ===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
 Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow  DRC       Cells      Area um2
@@ -103,6 +103,12 @@ Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow
 28   GDS and whole sign-off,     e0f9770     +33.1     0      +6.6      0         0         56,201     9,199
      release 1.4, 1.1 GHz, from
      clean checkout of 7b488c0
+29   GDS and whole sign-off,     e0f9770     +20.8     0      +3.4      0         0         55,505     9,124
+     release 1.5's layout,
+     1.0 GHz, hold goal open
+29   GDS and whole sign-off,     e0f9770     +34.1     0      +7.0      0         0         56,158     9,185
+     release 1.5's layout,
+     1.1 GHz
 ===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
 
 Several runs repeat an earlier one's databases byte for byte. Run 09 closed the frozen
@@ -155,3 +161,4 @@ were not compared and its final cells not counted, so its cell count is run 26's
 - 26_release_14_signoff.rst: release 1.4's layout of both grades to views and whole sign-off, and the delivered functional SDCs without the timer's preset and clear setting.
 - 27_release_14_1000.rst: release 1.4's 1.0 GHz grade, built and signed off from a clean checkout of 7b488c0.
 - 28_release_14_1100.rst: release 1.4's 1.1 GHz grade, built and signed off from a clean checkout of 7b488c0.
+- 29_release_15_layout.rst: release 1.5's layout of both grades (clk pin one track wide, pad keep-outs, via-in-pin on M1), the whole-die rules and sign-off; the 1.0 GHz grade's hold goal open.
