@@ -504,7 +504,14 @@ check-reset-path-bad.
 lef_whole_die_bad.lef is the abstract of release 1.0, unchanged, as its views stage
 wrote it (``git show 757d39c:handoff/render_engine.lef``). It obstructs every layer over
 the whole die, the keep-out included, and ``make check-lef-bad`` requires the
-abstract's check to reject it on the keep-out's open layers and on nothing else.
+abstract's check to reject it on the keep-out's open layers and on the clk pin, which
+release 1.0 drew two M5 tracks wide and release 1.5 draws one, and on nothing else.
+
+die_rules_bad.py generates, at test time, the small layout of ``make
+check-die-rules-bad``: wires whose widths are even and odd multiples of M4 to M7's
+minimum, and pairs of shapes at and below the short-edge spacing rules of M1 to M3 and
+M8. die_rules_bad.pending holds two pending rows for the same check, one over a failing
+item and one over nothing.
 
 Every file is read with $readmemh and holds one hex word of fixed width a line.
 
