@@ -114,11 +114,17 @@ reported it above the target without adding a buffer::
            0 |       0 |       0 |            0 |    +0.0% |   2.967 |   0.000 | g_lane[0].u_lane/u_gradient/g_wait[6].old[7]$_DFF_P_/D
        final |       0 |       0 |            0 |    +0.0% |   7.006 |   0.000 | g_lane[0].u_lane/u_gradient/g_wait[6].correction[3]$_DFF_P_/D
 
-The repair session warned before it that it had no estimated parasitics and used
-wire load models (EST-0027), so its own view of the endpoint is not the extracted
-one. The path is a one-inverter link between two flops of the gradient's wait line,
-with 36 ps of clock skew between them at FF. The stage's round structure cannot mend
-an endpoint that its repair rates above the target; this is open (section 6).
+The path is a one-inverter link between two flops of the gradient's wait line, behind
+the clock gates of stages 5 and 6. The capture branch passes two of the tree's branch
+delay buffers, so the capture clock arrives 36.1 ps after the launch clock at FF
+(192.47 against 156.39 ps). A session of its own on the final database, with the
+stage's extracted wires and repair constraints, repeated the stage's reading: worst
+hold 3.41 ps at FF, repair_design changing nothing, and repair_timing -hold with the
+7 ps margin finding the two endpoints, inserting no buffer, and leaving the timer at
+7.01 ps with the netlist unchanged. The repair therefore changes the timer's view of
+the endpoint (its parasitics) while it evaluates it, and the extracted wires no longer
+decide its result. The stage's round structure cannot mend an endpoint in that state;
+this is open (section 6).
 
 make check-die-rules on both grades' final GDS::
 
