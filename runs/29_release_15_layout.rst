@@ -181,4 +181,6 @@ make check-delivered-sdc was not run in run 29.
 - The clean-checkout release runs of both grades, and make check-delivered-sdc.
 - The probe of the flow's whole deck over the whole die (scripts/deck_die.py) started
   on the first layout's 1.0 GHz GDS beside an ECO stage, and the memory guard stopped
-  it at 2.7 GB free before it finished; it has not run on the final layout.
+  it at 2.7 GB free before it finished. On the final 1.0 GHz GDS, beside continuous
+  integration only, it had reached line 186 of the deck's 561 after 55 minutes, in
+  the front-end layers' rules, and was stopped; it has not finished on either layout.
