@@ -140,8 +140,12 @@ ECO_SLEW_REPAIR ?= swap
 ECO_HOLD_TARGET_PS := 7
 ECO_HOLD_ROUNDS    := 3
 
+# An endpoint that the repair passes over gets a BUFx2 of its own only with
+# this much setup at the slow corner, about twice the buffer's delay there.
+ECO_LOAD_SETUP_PS  := 50
+
 ECO_SETTINGS = ECO_SLEW_REPAIR=$(ECO_SLEW_REPAIR) ECO_HOLD_TARGET_PS=$(ECO_HOLD_TARGET_PS) \
-	ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS)
+	ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS) ECO_LOAD_SETUP_PS=$(ECO_LOAD_SETUP_PS)
 SETTINGS_eco = $(ECO_SETTINGS)
 
 $(FLOW_DIR)/clone.inputs:  $(FLOW_DIR)/3_place.odb

@@ -257,6 +257,23 @@ if {$worst_before >= $hold_target && $slew_after_swap == 0 && [dict size $carrie
 # ---------------------------------------------------------------------------
 # Hold repair
 # ---------------------------------------------------------------------------
+# The endpoints under the target on the extracted wires, with their worst
+# slack over both corners, read before anything re-estimates the wires.
+proc endpoints_under {target} {
+    set ends [dict create]
+    foreach corner {slow fast} {
+        foreach end [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
+                         -endpoint_path_count 1 -slack_max $target] {
+            set name  [get_full_name [$end pin]]
+            set slack [sta::time_sta_ui [$end slack]]
+            if {![dict exists $ends $name] || $slack < [dict get $ends $name]} { dict set ends $name $slack }
+        }
+    }
+    return $ends
+}
+set extracted_ends [endpoints_under $hold_target]
+puts "eco: [dict size $extracted_ends] endpoints under the hold target on the extracted wires"
+
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 
@@ -271,6 +288,69 @@ foreach inst [$block getInsts] {
 repair_design -slew_margin 3
 
 repair_timing -hold -hold_margin $hold_target
+
+# ---------------------------------------------------------------------------
+# Endpoints that the repair passes over
+# ---------------------------------------------------------------------------
+# Once it has run, repair_timing rates hold on wires that it estimates
+# itself, and those can read above the extracted ones: in run 29's third
+# 1.0 GHz round the extracted wires gave g_lane[0].u_lane/u_gradient/
+# g_wait[6].old[7]/D 2.97 ps, the repair read it at 7.01 ps against the 7 ps
+# target and added nothing, and the round ended where it began. Each
+# endpoint that was under the target on the extracted wires, and whose worst
+# hold path after the repair passes no cell that the repair added, therefore
+# gets a hold buffer of its own in front of the pin: the repair's BUFx2,
+# named hold_load<N>, placed at the pin's cell. An endpoint on a port, or
+# with less than ECO_LOAD_SETUP_PS of setup at the slow corner to give, keeps
+# its path and is listed. The extracted wires of the next round, or of the
+# stage's end, judge the result.
+proc repair_added {end_name} {
+    global placement
+    foreach corner {slow fast} {
+        foreach end [find_timing_paths -path_delay min -scenes $corner -to [get_pins $end_name] \
+                         -group_path_count 1 -endpoint_path_count 1] {
+            foreach pin [[$end path] pins] {
+                set iterm [sta::sta_to_db_pin $pin]
+                if {$iterm eq "NULL" || $iterm eq ""} continue
+                if {![dict exists $placement [[$iterm getInst] getName]]} { return 1 }
+            }
+        }
+    }
+    return 0
+}
+
+proc setup_slack {pin} {
+    set ends [find_timing_paths -path_delay max -scenes slow -to $pin -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends] == 0} { return 1e30 }
+    return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+set load_setup $::env(ECO_LOAD_SETUP_PS)
+set load_buffers 0
+set load_master BUFx2_ASAP7_75t_R
+set micron [$block getDbUnitsPerMicron]
+dict for {end_name slack} $extracted_ends {
+    if {[repair_added $end_name]} continue
+    set pin [get_pins -quiet $end_name]
+    if {[llength $pin] == 0} {
+        puts [format "eco: %s under the target at %.2f ps is a port, and keeps its path" $end_name $slack]
+        continue
+    }
+    set setup [setup_slack $pin]
+    if {$setup < $load_setup} {
+        puts [format "eco: %s under the target at %.2f ps keeps its path, with %.1f ps of setup" $end_name $slack $setup]
+        continue
+    }
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+    incr load_buffers
+    insert_buffer -buffer_cell $load_master -load_pins $pin -location [list $x $y] \
+        -buffer_name hold_load -net_name hold_load_net
+    puts [format "eco: %s under the target at %.2f ps, passed over by the repair, gets a hold buffer (%.1f ps of setup)" \
+        $end_name $slack $setup]
+}
+puts "eco: $load_buffers hold buffers in front of endpoints that the repair passed over"
 
 # Only the new cells are legalized: every other cell is locked meanwhile and
 # gets its own status back after.
