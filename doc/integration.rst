@@ -19,10 +19,10 @@ the block out again from RTL that holds release 1.3's drain interrupt (section 1
 the mends of section 14, and each grade leaves at least 6 ps of hold at every corner
 for the chip's flat timing (section 4). Sections 1 to 11 give the 1.0 GHz grade. Every
 figure in these notes is that of run 26, release 1.4's layout of both grades, unless it
-is a limit or names another run. Release 1.5's layout (run 29) has a clk pin one track
-wide (section 2) and a new route, and its other figures are given in
-runs/29_release_15_layout.rst and the release notes (section 1) until these notes
-take them over. Its whole sign-off run gave SIGNOFF PASS with 30 checks in each grade
+is a limit or names another run. Release 1.5's layout (runs 29 and 30) has a clk pin one
+track wide (section 2) and a new route, and its other figures are given in
+runs/29_release_15_layout.rst, runs/30_eco_hold_buffers.rst and the release notes
+(section 1) until these notes take them over. Its whole sign-off run gave SIGNOFF PASS with 30 checks in each grade
 (Run 26: release 1.4's layout to sign-off). Section 11 gives the release runs. Figures
 that rest on the SRAMs' views are estimates, because those views are typical only
 (section 10).

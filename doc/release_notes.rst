@@ -18,15 +18,16 @@ of release 1.0.
 1.1 Release
 -----------
 
-Release 1.5 is not yet released: VERSION reads 1.4 and no release commit is named.
-Run 29 (runs/29_release_15_layout.rst) laid out both grades from the floorplan on with
-the changes below and took them to views and whole sign-off. The 1.1 GHz grade gave
-SIGNOFF PASS with 30 checks, and every own check passed with each bad input failing.
-The 1.0 GHz grade gave SIGNOFF FAIL on one item, the project's goal of 6 ps of hold,
-read at 3.4 ps in shift at FF; its other 29 checks and every own check passed, and the
-item stands in signoff/pending. The hand-off folders hold run 29's views. The release
-needs the 1.0 GHz grade's hold mended, then make signoff and ``signoff run --release``
-from a clean checkout in both grades.
+VERSION reads 1.5: release 1.5 is built from the commit whose VERSION first reads
+1.5, and its clean-checkout runs are open. Run 29 (runs/29_release_15_layout.rst) laid
+out both grades from the floorplan on with the changes below and took them to views
+and whole sign-off; the 1.1 GHz grade gave SIGNOFF PASS with 30 checks, and every own
+check passed with each bad input failing. The 1.0 GHz grade missed the project's goal
+of 6 ps of hold there (3.4 ps in shift at FF). Run 30 (runs/30_eco_hold_buffers.rst)
+ran both grades' ECO stage again with its own hold buffers for endpoints that the
+repair passes over: the 1.0 GHz grade then gave SIGNOFF PASS with 30 checks in make
+signoff, every own check passing, and the 1.1 GHz grade's stage made run 29's
+database again byte for byte. The hand-off folders hold run 30's views.
 
 1.2 Changes
 -----------
@@ -47,6 +48,12 @@ Grid via pads (D2)    flow/pad_keepouts.tcl puts an M3 obstruction 7 nm   The pa
 Vias onto M1 pins     flow/groute.tcl runs pin access with via-in-pin on  V1 pads stood out of the cells' M1 pins
 (D3)                  M1, and the detailed routes of flow/droute.tcl and  and left short edges 18 to 24 nm from
                       flow/eco.tcl pass the same layers                   other M1 (rules M1.S.2, M1.S.4, M1.S.5)
+ECO stage hold        flow/eco.tcl puts a BUFx2 of its own, named         The repair rates hold on its own estimate
+                      hold_load<N>, in front of each endpoint that the    of the wires once it has run; it read
+                      extracted wires put under the 7 ps target and       g_wait[6].old[7] at 7.01 ps where the
+                      whose worst hold path after the repair passes no    extracted wires gave 2.97 ps, and left the
+                      cell that the repair added, given 50 ps of setup    1.0 GHz grade at 3.4 ps in run 29
+                      at SS (ECO_LOAD_SETUP_PS)
 Own checks            make check-die-rules measures rule W.3 on M4 to M7  Sign-off's drc samples 38 of the die's
                       and the edge-length spacing rules of M1 to M3, M8   187 windows, and the flow's deck does not
                       and M9 over the whole die, with a generated bad     judge a short edge's gap
@@ -58,41 +65,36 @@ Own checks            make check-die-rules measures rule W.3 on M4 to M7  Sign-o
 1.3 Figures
 -----------
 
-The table compares release 1.5's layout (run 29) with release 1.4's (run 26), both from
-their whole sign-off runs. Slacks are the worse of register and port items, in ps.
+The table compares release 1.5's layout (run 30 at 1.0 GHz, run 29 at 1.1 GHz) with
+release 1.4's (run 26), all from their whole sign-off runs. Slacks are the worse of register and port items, in ps.
 
 ===========================  ==================  ==================  ==================  ==================
 Figure                       1.0 GHz, 1.4        1.0 GHz, 1.5        1.1 GHz, 1.4        1.1 GHz, 1.5
 ===========================  ==================  ==================  ==================  ==================
-Setup, func SS, TT, FF       +27.3, +127.8,      +20.8, +128.2,      +33.1, +123.3,      +34.1, +124.5,
+Setup, func SS, TT, FF       +27.3, +127.8,      +20.7, +128.2,      +33.1, +123.3,      +34.1, +124.5,
                              +155.3              +155.7              +152.3              +152.6
-Hold, func SS, TT, FF        +28.0, +15.5, +7.4  +21.2, +15.4, +5.4  +20.3, +15.4, +7.4  +25.7, +15.6, +9.0
+Hold, func SS, TT, FF        +28.0, +15.5, +7.4  +20.5, +15.4, +8.6  +20.3, +15.4, +7.4  +25.7, +15.6, +9.0
 Setup, shift SS, TT, FF      +627.9, +730.8,     +687.1, +769.1,     +623.1, +726.3,     +697.7, +777.4,
                              +789.3              +814.0              +780.9              +822.6
-Hold, shift SS, TT, FF       +26.0, +13.5, +7.0  +19.2, +13.4, +3.4  +18.3, +13.4, +6.6  +23.7, +13.6, +7.0
-Placed cells                 55,532              55,505              56,201              56,158
-Cell area                    8,001.8 um2         8,000.7 um2         8,074.9 um2         8,061.6 um2
+Hold, shift SS, TT, FF       +26.0, +13.5, +7.0  +18.5, +13.4, +7.0  +18.3, +13.4, +6.6  +23.7, +13.6, +7.0
+Placed cells                 55,532              55,512              56,201              56,158
+Cell area                    8,001.8 um2         8,001.2 um2         8,074.9 um2         8,061.6 um2
 Utilization                  57.83%              57.83%              58.29%              58.21%
-Wire length                  272,174 um          272,808 um          272,841 um          274,487 um
+Wire length                  272,174 um          272,821 um          272,841 um          274,487 um
 Power, workload at TT        51.90 mW            51.97 mW            56.45 mW            56.20 mW
 Static IR drop               1.01%               1.01%               1.09%               1.09%
 Whole-die rules, items       not run             25 of 25            not run             25 of 25
 ===========================  ==================  ==================  ==================  ==================
 
 Power and IR drop are estimates, because the SRAM views are typical only. The
-1.0 GHz grade's functional setup at SS fell by 6.5 ps and its hold at FF by 2.0 ps
-(func) and 3.6 ps (shift); the 1.1 GHz grade's rose.
+1.0 GHz grade's functional setup at SS fell by 6.6 ps and its hold at FF rose by
+1.2 ps (func) and stayed at 7.0 ps (shift); the 1.1 GHz grade's rose.
 
 1.4 Open items
 --------------
 
 The open items of release 1.4 (section 2.4) stand. Release 1.5 adds these.
 
-- The 1.0 GHz grade's hold reads 3.4 ps in shift at FF against the project's goal of
-  6 ps. The ECO stage's repair rates the worst endpoint,
-  g_lane[0].u_lane/u_gradient/g_wait[6].old[7], above its target of 7 ps while the
-  extracted wires give 3.0 ps, and adds nothing to it (runs/29_release_15_layout.rst,
-  section 4).
 - The clean-checkout release runs have not been made.
 - Sign-off's drc judges 38 of the die's 187 windows of 10 um. make check-die-rules
   covers the whole die for rule W.3 on M4 to M7 and the edge-length spacing rules of

@@ -162,3 +162,4 @@ were not compared and its final cells not counted, so its cell count is run 26's
 - 27_release_14_1000.rst: release 1.4's 1.0 GHz grade, built and signed off from a clean checkout of 7b488c0.
 - 28_release_14_1100.rst: release 1.4's 1.1 GHz grade, built and signed off from a clean checkout of 7b488c0.
 - 29_release_15_layout.rst: release 1.5's layout of both grades (clk pin one track wide, pad keep-outs, via-in-pin on M1), the whole-die rules and sign-off; the 1.0 GHz grade's hold goal open.
+- 30_eco_hold_buffers.rst: the ECO stage's own hold buffers for endpoints that the repair passes over; the 1.0 GHz grade signed off with 7.0 ps of hold, the 1.1 GHz grade's database unchanged.

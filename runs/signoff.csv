@@ -3,19 +3,19 @@ render_engine,bench_composited_pct,51.41
 render_engine,bench_cycles,382495
 render_engine,bench_latency_cycles,23
 render_engine,bench_throughput_pct,99.96
-render_engine,cell_area_um2,8000.7
+render_engine,cell_area_um2,8001.21
 render_engine,core_area_um2,15881.8
 render_engine,die_area_um2,17019.5
 render_engine,excepted_endpoints,656
 render_engine,exceptions,18
-render_engine,hold_slack_ns,0.003408
+render_engine,hold_slack_ns,0.007006
 render_engine,max_delays_ns,1.25
 render_engine,period_ns,1
-render_engine,power_mw,51.9709
-render_engine,setup_slack_ns,0.020788
+render_engine,power_mw,51.9716
+render_engine,setup_slack_ns,0.020721
 render_engine,synth_cells,52557
 render_engine,timed_endpoints,34467
-render_engine,wire_length_um,272808
+render_engine,wire_length_um,272821
 render_engine_1100,bench_composited_pct,51.41
 render_engine_1100,bench_cycles,383097
 render_engine_1100,bench_latency_cycles,23
