@@ -13,25 +13,25 @@ on the east edge, and the register port, both clocks, both resets and the scan p
 are on the north edge. Its function and registers are given in the block
 specification, and what is seen at its ports in the interface description.
 
-The block is released as 1.4 in two speed grades of the same RTL and layout plan: the
-1.0 GHz grade and the 1.1 GHz grade, render_engine_1100 (section 12). Release 1.4 lays
-the block out again from RTL that holds release 1.3's drain interrupt (section 13) and
-the mends of section 14, and each grade leaves at least 6 ps of hold at every corner
-for the chip's flat timing (section 4). Sections 1 to 11 give the 1.0 GHz grade. Every
-figure in these notes is that of run 26, release 1.4's layout of both grades, unless it
-is a limit or names another run. Release 1.5's layout (runs 29 and 30) has a clk pin one
-track wide (section 2) and a new route, and its other figures are given in
-runs/29_release_15_layout.rst, runs/30_eco_hold_buffers.rst and the release notes
-(section 1) until these notes take them over. Its whole sign-off run gave SIGNOFF PASS with 30 checks in each grade
-(Run 26: release 1.4's layout to sign-off). Section 11 gives the release runs. Figures
-that rest on the SRAMs' views are estimates, because those views are typical only
-(section 10).
+The block is released as 1.5 in two speed grades of the same RTL and layout plan: the
+1.0 GHz grade and the 1.1 GHz grade, render_engine_1100 (section 12). Release 1.5 lays
+both grades out again, with a clk pin one M5 track wide and a new route (section 15),
+from release 1.4's RTL, which holds release 1.3's drain interrupt (section 13) and the
+mends of section 14. Each grade leaves at least 6 ps of hold at every corner for the
+chip's flat timing (section 4). Sections 1 to 11 give the 1.0 GHz grade, whose figures
+are those of run 30, the ECO stage and sign-off on run 29's routed database (Run 30: the
+ECO stage's own hold buffers, both grades to sign-off). The 1.1 GHz grade's figures are
+those of run 29's database (Run 29: release 1.5's layout of both grades, to views and
+sign-off), which run 30's ECO stage wrote again byte for byte. Other figures are limits
+or name their run. Each grade's whole sign-off run gave SIGNOFF PASS with 30 checks, and
+section 11 gives the release runs. Figures that rest on the SRAMs' views are estimates,
+because those views are typical only (section 10).
 
 ``make views`` writes the hand-off views into build/flow/views from the final database,
 and ``make handoff`` copies those that are committed into handoff/. The table lists
 them. The GDS, netlist and SPEF are not committed. Their checksums in
-render_engine.sha256 identify run 26's files, and ``make views`` writes them again from
-the final database.
+render_engine.sha256 identify run 30's files in handoff/ and run 29's in handoff/1100/,
+and ``make views`` writes them again from the final database.
 
 ===============================  ========================================  ========
 File                             Content                                   handoff/
@@ -56,13 +56,14 @@ render_engine.spef               extracted parasitics                      no
 
 Each SDC holds only commands of the SDC standard and stands alone. Its port budgets
 count from the clock pin of the register whose arrival is nearest the mean at that
-corner, so each mode has a file for each corner. With these files in place of the
-project's SDC, sign-off's slack check gave all 42 slack items of each grade's sign-off
-run unchanged, setup and hold in both modes at every corner (``make
+corner, so each mode has a file for each corner. With release 1.4's files in place of
+the project's SDC, sign-off's slack check gave all 42 slack items of each grade's
+sign-off run unchanged, setup and hold in both modes at every corner (``make
 check-delivered-sdc``: the 1.0 GHz grade in runs 26 and 27, the 1.1 GHz grade in run
-28). The cloning table gives each of the 240 cloned registers with
-its clone count (493 clones in all), its data sinks before cloning and the most that it or a clone drives after, and its slow-corner setup
-slack on placement parasitics before and after cloning.
+28). That check has not been run on release 1.5's files (section 11). The cloning table
+gives each of the 240 cloned registers with its clone count (493 clones in all), its
+data sinks before cloning and the most that it or a clone drives after, and its
+slow-corner setup slack on placement parasitics before and after cloning.
 
 2 Outline and pins
 ==================
@@ -82,7 +83,7 @@ Every signal pin is on the west, north or east edge, and the south edge has none
 on the west and east edges are on the horizontal layers M4 and M6, and pins on the
 north edge on the vertical layer M5. Pins on one layer stand at least 0.192 um apart,
 centre to centre. The table gives each interface's pins, with their centres in um along
-the edge from the die's southwest corner (scripts/pin_map.tcl on run 26's final
+the edge from the die's southwest corner (scripts/pin_map.tcl on run 30's final
 database).
 
 ==================  ====  =====  ======  =======  =======
@@ -154,9 +155,9 @@ budgets.
 
 The budgets assume a BUFx2_ASAP7_75t_L driving every input, 5 fF on every accumulator
 output and 10 fF on every other output. Every switching port has a buffer of its own
-next to its pin. At the port registers the clock arrives within 27.7 ps of the mean at
-SS, 19.6 ps at TT and 16.5 ps at FF on clk, and within 8.5 ps on reg_clk, against
-sign-off's 50 ps and 500 ps (the clocks check of run 26's sign-off run, 447 port
+next to its pin. At the port registers the clock arrives within 28.6 ps of the mean at
+SS, 24.2 ps at TT and 21.9 ps at FF on clk, and within 7.2 ps on reg_clk, against
+sign-off's 50 ps and 500 ps (the clocks check of run 30's sign-off run, 447 port
 registers on clk and 79 on reg_clk).
 
 4 Clocks
@@ -173,34 +174,37 @@ reg_clk    100 MHz     100 MHz     300 ps setup, 10 ps hold  300 ps setup, 10 ps
 =========  ==========  ==========  ========================  ========================
 
 Sign-off measures hold over the uncertainties of this table: 8 ps on clk in func, and 10
-ps on reg_clk and in shift. Over them, both grades' views of release 1.4 (run 26) leave
-at least +6.6 ps of worst hold slack at SS, TT and FF in both modes, port paths
-included: in the 1.0 GHz grade (handoff/) +7.02 ps in shift and +7.40 ps in func, and in
-the 1.1 GHz grade (handoff/1100/) +6.61 ps in shift and +7.38 ps in func, all at FF. The
-ECO stage repairs to 7 ps by its own reading, and the 1.1 GHz grade's worst path, from
-the input acc_in_tdata[71], reads 0.4 ps less in sign-off. On this kit a chip's flat
-timing has read a block's inner hold 4 to 6 ps worse than the block alone (the sign-off
-tool's notes on closing), which that margin covers if the chip times the block with at
-least the same hold uncertainty; a chip with less uncertainty gains the difference and
-one with more loses it.
+ps on reg_clk and in shift. Over them, both grades' views of release 1.5 leave a worst
+hold slack of at least 7.0 ps at SS, TT and FF in both modes, port paths included. In
+the 1.0 GHz grade (handoff/, run 30) it is +7.01 ps in shift and +8.58 ps in func, and
+in the 1.1 GHz grade (handoff/1100/, run 29's database) +7.02 ps in shift and +9.02 ps
+in func, all at FF. The ECO stage repairs to 7 ps by its own reading of the extracted
+wires, and puts a hold buffer of its own in front of each endpoint under that target
+that its repair passes over. In both grades sign-off's worst hold, in shift at FF,
+equals the stage's last reading, 7.01 ps at 1.0 GHz and 7.02 ps at 1.1 GHz. On this kit
+a chip's flat timing has read a block's inner hold 4 to 6 ps worse than the block alone
+(the sign-off tool's notes on closing), which that margin covers if the chip times the
+block with at least the same hold uncertainty. A chip with less uncertainty gains the
+difference, and one with more loses it.
 
 clk feeds a balanced tree of BUFx12 leaves, with clock gates (ICG) ahead of most
 register banks, and reg_clk a small tree of its own. Both are routed preferably on M4
-to M7, and the detailed router takes 11,034 um of the 26,494 um of clock wire down to
-M2 and M3 near the pins. The table gives each clock's latency, the mean arrival at its
-registers' clock pins, with the earliest and the latest register and the skew between
-them, in ps, at each corner of run 26's sign-off run (scripts/clock_figures.sh on its
-timing listings). The figures are the same in both modes.
+to M7, and the detailed router takes 11,279 um of the 26,662 um of clock wire down to
+M2 and M3 near the pins (the routed segments of the clock nets in run 30's final DEF).
+The table gives each clock's latency, the mean arrival at its registers' clock pins,
+with the earliest and the latest register and the skew between them, in ps, at each
+corner of run 30's sign-off run (scripts/clock_figures.sh on its timing listings). The
+figures are the same in both modes.
 
 =======  ======  =======  ========  =======  ======  =========
 Clock    Corner  Latency  Earliest  Latest   Skew    Registers
 =======  ======  =======  ========  =======  ======  =========
-clk      SS        309.5     278.8    352.4    73.6       8269
-clk      TT        226.0     202.2    258.0    55.8       8269
-clk      FF        178.9     158.5    205.1    46.5       8269
-reg_clk  SS        138.5     129.7    141.4    11.8         90
-reg_clk  TT        100.8      95.9    102.8     6.9         90
-reg_clk  FF         79.5      76.5     80.9     4.4         90
+clk      SS        307.9     284.0    337.4    53.4       8269
+clk      TT        225.2     208.3    249.4    41.2       8269
+clk      FF        178.3     165.1    200.2    35.1       8269
+reg_clk  SS        138.0     130.3    141.6    11.3         90
+reg_clk  TT        100.4      96.3    102.7     6.4         90
+reg_clk  FF         79.2      76.9     80.8     3.8         90
 =======  ======  =======  ========  =======  ======  =========
 
 The SRAMs are clocked early on purpose, so that their inputs gain margin against the
@@ -215,29 +219,29 @@ figures of the table above.
 ================  ========  ========  ========  ========
 SRAM              rclk, SS  wclk, SS  rclk, FF  wclk, FF
 ================  ========  ========  ========  ========
-lane 0 ray RAM        37.9      38.1      22.1      22.3
-lane 0 slice RAM      45.9      46.8      21.7      22.5
-lane 1 ray RAM        59.6      59.4      32.5      32.4
-lane 1 slice RAM      41.5      41.5      17.7      17.6
+lane 0 ray RAM        37.1      37.2      21.4      21.6
+lane 0 slice RAM      45.3      46.2      25.9      26.7
+lane 1 ray RAM        24.8      24.9      11.1      11.2
+lane 1 slice RAM      29.8      29.7      16.2      16.1
 ================  ========  ========  ========  ========
 
 The clock tree stage's own measure gives 17.9 to 46.5 ps at SS, because it compares a
 late arrival with the mean (Run 09: closure of the frozen two-lane block, section 4.3).
-In the sign-off run's TT timing listing, clock-pin slew is at most 32.0 ps at the 8,359
+In the sign-off run's clocks check, clock-pin slew at TT is at most 30.8 ps at the 8,359
 register clock pins, against sign-off's limit of 60 ps. Sign-off's check leaves out the
 eight SRAM clock pins, and ``make check-sram-clock`` holds them to the same 60 ps at TT
 (scripts/check_sram_clock.tcl, each corner in a session of its own on the sign-off
 run's final database, parasitics and functional constraints). The table gives their
-slew, the worse of rise and fall, in ps, on run 26's sign-off run. The slow and
+slew, the worse of rise and fall, in ps, on run 30's sign-off run. The slow and
 fast corners are figures without a limit.
 
 ================  ========  ========  ========  ========  ========  ========
 SRAM              rclk, TT  wclk, TT  rclk, SS  wclk, SS  rclk, FF  wclk, FF
 ================  ========  ========  ========  ========  ========  ========
-lane 0 ray RAM       34.05     33.99     48.38     48.34     26.65     26.57
-lane 0 slice RAM     35.83     35.18     50.00     49.54     28.62     27.81
-lane 1 ray RAM       34.12     34.19     48.50     48.55     26.73     26.82
-lane 1 slice RAM     35.89     35.92     50.29     50.31     28.46     28.49
+lane 0 ray RAM       34.05     33.99     48.36     48.32     26.65     26.57
+lane 0 slice RAM     35.61     34.98     49.82     49.37     28.38     27.59
+lane 1 ray RAM       34.45     34.39     48.81     48.77     27.07     26.99
+lane 1 slice RAM     34.94     34.97     49.31     49.34     27.61     27.66
 ================  ========  ========  ========  ========  ========  ========
 
 5 Resets
@@ -286,7 +290,7 @@ The block has full scan with 16 chains. scan_in[i] starts chain i and scan_out[i
 it. Chains 0 to 14 hold the flops of clk and chain 15 those of reg_clk, so no chain
 crosses a clock. Every scan flop is an SDFHx1, whose only output is QN, so every flop
 inverts the shifted bit, and a chain of odd length shows the complement of its input at
-scan_out. The table gives the chains of run 26, 8,345 flops in all, from its chain file
+scan_out. The table gives the chains of run 30, 8,345 flops in all, from its chain file
 (section 6.2).
 
 ==========================  =======  ======  ================================
@@ -310,7 +314,7 @@ resets are held steady while the chains shift, and released in the shift simulat
 scan_en and test_mode are 0 in function. ``make scan-shift`` simulates the netlist of the
 final database with both clocks in phase and checks every chain's length and inversion
 and every flop's position and parity against the chain file, and traces every flop's
-clock pin to its chain's clock port. On run 26's database all 16 chains passed from
+clock pin to its chain's clock port. On run 30's database all 16 chains passed from
 three random starts, and every flop was in its place.
 
 6.2 Chain file
@@ -392,7 +396,7 @@ inside the block was then at most 1.01% (7.1 mV, on VSS at lane 1's slice RAM), 
 estimate, since it rests on the SRAMs' assumed power. The figure holds when the chip
 connects every M9 strap, and the chip's own drop to those straps adds to the block's
 within the specification's limit of 3% per rail. On the 64-cube workload at TT the
-block draws 51.9 mW, of which 30.1 mW is the SRAMs' estimate.
+block draws 52.0 mW, of which 30.1 mW is the SRAMs' estimate.
 
 8 Keep-out
 ==========
@@ -401,10 +405,10 @@ The chip's thermal monitor takes a keep-out of 20 x 20 um at the southeast corne
 the die, from x = 143.728 to 163.728 um and y = 0 to 20.000 um. The block places no cell
 there and draws nothing there on M1 to M4 or on the cuts between them. Its rows and its
 M1 and M2 rails end at x = 143.694 um beside the keep-out and begin at y = 20.241 um
-above it. The block's grid straps on M5 to M9 cross the keep-out, and five signal nets
-cross its northwest corner, entering on M6 from the west by at most 3.60 um and leaving
-on M5 through the north side from at most 3.22 um deep (scripts/keepout_wires.py on the
-final DEF).
+above it. The block's grid straps on M5 to M9 cross the keep-out, and eight signal nets
+cross its west part, each entering on M6 from the west by at most 2.49 um and leaving
+on M5 through the north side from at most 9.74 um deep (scripts/keepout_wires.py and
+the wires' coordinates in run 30's final DEF).
 
 The abstract of release 1.0.1 leaves the keep-out open on M1 to M4 and on the cell and
 implant layers, and obstructs the layers that the block draws there. flow/views.tcl
@@ -419,8 +423,8 @@ Layer                      Abstract      What the block draws in the keep-out
 Vt implants (LVT, RVT,     open          nothing, no cell
 SLVT, N and P)
 M1 to M4                   open          nothing
-M5                         obstructed    3 VDD and 3 VSS straps, 5 signal wires
-M6                         obstructed    4 VDD and 4 VSS straps, 5 signal wires
+M5                         obstructed    3 VDD and 3 VSS straps, 8 signal wires
+M6                         obstructed    4 VDD and 4 VSS straps, 8 signal wires
 M7                         obstructed    2 VDD and 2 VSS straps
 M8                         obstructed    2 VDD and 2 VSS straps, supply pins
 M9                         obstructed    2 VDD and 2 VSS straps, supply pins
@@ -464,18 +468,18 @@ on M1 to M4 through the south or east edge.
 ================
 
 The block uses M1 for its cells and rails only, M2 to M7 for signals and M4 to M7 for
-clocks. M8 and M9 carry power only. The table gives run 26's signal wire on each layer,
-272,174 um in all, from the routing check of its sign-off run.
+clocks. M8 and M9 carry power only. The table gives run 30's signal wire on each layer,
+272,821 um in all, from the routing check of its sign-off run.
 
 =====  ===========  =====================================
 Layer  Wire (um)    Use
 =====  ===========  =====================================
-M2     58,753       signals, clock pins
-M3     96,415       signals, clock pins
-M4     77,705       signals, clocks
-M5     28,028       signals, clocks
-M6     10,607       signals, clocks
-M7     665          signals, clocks
+M2     59,751       signals, clock pins
+M3     96,108       signals, clock pins
+M4     78,423       signals, clocks
+M5     27,619       signals, clocks
+M6     10,189       signals, clocks
+M7     730          signals, clocks
 =====  ===========  =====================================
 
 The abstract obstructs M1 to M9 over the whole block apart from the keep-out, where M1
@@ -485,64 +489,75 @@ its pins from outside the edge.
 10 Figures and estimates
 ========================
 
-The table gives the main figures of run 26's sign-off run, from its report. The SRAMs'
+The table gives the main figures of run 30's sign-off run, from its report, and the hold
+buffers by what they feed (scripts/hold_buffers.tcl on its final database). The SRAMs'
 views are typical only, so their arcs are derated by 10% instead of 5%, and every
 figure that rests on the macros (power, IR drop and the paths through the macros) is
 an estimate. At TT and FF the worst functional setup slack is that of the reset bound
 of section 3 (rst_n to the core reset's retiming flop in the reg_clk domain).
 
 ==========================  ================================================
-Figure                      Run 26 (views of release 1.4)
+Figure                      Run 30 (views of release 1.5)
 ==========================  ================================================
 Verdict                     SIGNOFF PASS, 30 checks
-Setup slack, function       +27.3 ps at SS, +127.8 ps at TT, +155.3 ps at FF
-Setup slack, shift          +627.9 ps at SS, +730.8 ps at TT, +789.3 ps at FF
-Hold slack, function        +28.0 ps at SS, +15.5 ps at TT, +7.4 ps at FF
-Hold slack, shift           +26.0 ps at SS, +13.5 ps at TT, +7.0 ps at FF
-Cells placed                55,532
-Hold buffers                1,940: SRAM inputs 11, port registers 607, scan
-                            links 305, other registers 78, logic 939
+Setup slack, function       +20.7 ps at SS, +128.2 ps at TT, +155.7 ps at FF
+Setup slack, shift          +687.1 ps at SS, +769.1 ps at TT, +814.0 ps at FF
+Hold slack, function        +20.5 ps at SS, +15.4 ps at TT, +8.6 ps at FF
+Hold slack, shift           +18.5 ps at SS, +13.4 ps at TT, +7.0 ps at FF
+Cells placed                55,512
+Hold buffers                1,897: SRAM inputs 10, port registers 582, scan
+                            links 308, other registers 25, logic 972
 Utilization                 57.8%
 Static IR drop              1.01% (estimate)
-Power, 64-cube workload     51.9 mW at TT, of which 30.1 mW in the SRAMs
+Power, 64-cube workload     52.0 mW at TT, of which 30.1 mW in the SRAMs
                             (estimate)
-Wire                        272,174 um
+Wire                        272,821 um
 ==========================  ================================================
 
 11 Status and open items
 ========================
 
-Release 1.4 is built from commit 7b488c0. Run 26 laid out both grades, and each
-grade's ``make signoff`` gave SIGNOFF PASS, with 31 checks at 1.0 GHz and 30 at 1.1
-GHz, where the run that recorded the figures had no record to compare. The project's
-own checks then passed on each grade's final database, among them the floorplan and
-keep-out check (50 of 50 items), the abstract against the database (41 of 41), the
-delivered SDCs in standard commands (30 of 30), the shift SDCs in plain OpenSTA (all
-8,345 scan flops clocked), the reset path (at worst +74.1 ps at 1.0 GHz and +69.5 ps
-at 1.1 GHz against 250 ps), the register port bench, the scan shift of all 16 chains,
-the SLVT share (19.1%), the fanout after cloning (at most 24 sinks) and the SRAM clock
-pins (16 of 16). With the delivered SDCs, sign-off's slack check gave the 42 slack
-items of each grade's run unchanged (section 1). The clean-checkout release runs 27
-and 28 of commit 7b488c0 repeated both grades' SIGNOFF PASS, in make signoff and in
-``signoff run --release``, and every own check. The runs of earlier releases are given
-in the release notes.
+Release 1.5 is built from commit ccb81d8. Run 29 laid out both grades, and run 30 ran
+the ECO stage of commit 4b37167 on their routed databases. In the 1.0 GHz grade ``make
+signoff`` on run 30's database gave SIGNOFF PASS with 30 checks. In the 1.1 GHz grade
+the stage wrote run 29's database again byte for byte, and ``make signoff`` on that
+database gave SIGNOFF PASS with 30 checks. The project's own checks then passed on
+each grade's final database, among them the floorplan and keep-out check (50 of 50
+items), the abstract against the database (41 of 41), the delivered SDCs in standard
+commands (30 of 30), the shift SDCs in plain OpenSTA (all 8,345 scan flops clocked),
+the reset path (at worst +74.7 ps at 1.0 GHz and +70.1 ps at 1.1 GHz against 250
+ps), the register port bench, the scan shift of all 16 chains, the SLVT share (19.1% at
+1.0 GHz and 19.2% at 1.1 GHz), the fanout after cloning (at most 24 sinks), the SRAM
+clock pins (16 of 16) and the design rules over the whole die (25 of 25 items).
+Release 1.5's clean-checkout release runs of commit ccb81d8 are in progress and not
+yet recorded, so both grades' SIGNOFF PASS from a clean checkout, in make signoff and
+in ``signoff run --release``, stands open. Release 1.4 remains the last signed-off
+release. Its clean-checkout release runs 27 and 28 of commit 7b488c0 repeated both
+grades' SIGNOFF PASS, in make signoff and in ``signoff run --release``, and every own
+check. The runs of earlier releases are given in the release notes.
 
 The items below stand open, as far as known.
 
-- Hold at FF is at least +6.6 ps in both grades' views of release 1.4 (section 4). No
-  chip has timed the block flat with its own netlist and parasitics; the 4 to 6 ps by
+- The clean-checkout release runs of release 1.5, and ``make check-delivered-sdc`` on
+  its views (section 1).
+- Hold at FF is at least +7.0 ps in both grades' views of release 1.5 (section 4). No
+  chip has timed the block flat with its own netlist and parasitics. The 4 to 6 ps by
   which a top's flat timing has read a block's inner hold worse on this kit is the
   sign-off tool's figure (its notes on closing), not one measured on this block.
-
+- Sign-off's drc judges 38 of the die's 187 windows of 10 um. ``make check-die-rules``
+  covers the whole die only for rule W.3 on M4 to M7 and the edge-length spacing rules
+  of M1 to M3, M8 and M9, and the flow's whole deck has not been run over the whole die
+  on release 1.5's layout.
 - The port outputs are undefined at power-up until the second edge of their clock with
   the reset asserted (section 5).
 - Every figure that rests on the SRAMs (power, IR drop and the paths through the
   macros) is an estimate, because their views are typical only. Sign-off's 30.1 mW for
   the SRAMs is the macro Liberty's own power (22.1 mW for the four) plus the 2 mW that
   sign-off adds to each instance. On the specification's assumption of 2 mW for each
-  SRAM the block draws about 29.8 mW.
-- The ECO stage mends slew by a faster flavour of the driver, which changes no wire,
-  and neither grade of release 1.4 needed it. Its buffering path routed clean on run
+  SRAM the block draws about 29.9 mW.
+- The ECO stage mends slew by a faster flavour of the driver, which changes no wire. In
+  release 1.5 it swapped three drivers in the 1.0 GHz grade and none in the 1.1 GHz
+  grade (the ECO stage's log of run 30). Its buffering path routed clean on run
   10's database with 12 new cells and passed routing, DRC, LVS, electrical and slack
   (Run 12: the ECO stage's buffering path on run 10's database), but has had no whole
   sign-off run.
@@ -557,81 +572,83 @@ The items below stand open, as far as known.
 
 render_engine_1100 is a second speed grade of the block for the accelerator's faster
 bin: the same RTL, outline, pins, SRAM places, supply grid, modes, scan chains and
-exceptions, with clk at 909 ps (1.1 GHz) and every other limit of the 1.0 GHz grade.
-Its views are in handoff/1100/ under the same file names, and its cell is named
+exceptions, with clk at 909 ps (1.1 GHz) and every other limit of the 1.0 GHz grade. Its
+views are in handoff/1100/ under the same file names, and its cell is named
 render_engine as well, so a chip takes one grade or the other, never both. ``make
 GRADE=1100 views`` writes them into build/1100/flow/views. Its one flow setting of its
 own is a setup repair margin of 20 ps in the clock tree and global route stages, where
 the 1.0 GHz grade repairs to 5 ps, and its synthesized netlist is the 1.0 GHz grade's
-byte for byte. The figures in this section are those of run 26.
+byte for byte. The figures in this section are those of run 29's database, from the
+report of its ``make GRADE=1100 signoff`` (build/1100/signoff/report.json) and the
+scripts of sections 2 to 10 on that database and sign-off folder.
 
 The pin map (section 2), the abstract (sections 7 and 8), the scan chains' lengths and
 inversions (section 6.1) and the layers (section 9) are the same as the 1.0 GHz
 grade's, because the floorplan, pin placement and chain order read no timing. In this
-grade nine signal nets cross the keep-out's northwest corner on M5 and M6, entering
-on M6 from the west by at most 12.81 um and leaving on M5 through the north side from
-at most 9.74 um deep, where the abstract obstructs both layers. The port budgets of
+grade seven signal nets cross the keep-out's west part on M5 and M6, entering on M6
+from the west by at most 1.77 um and leaving on M5 through the north side from at most
+3.73 um deep, where the abstract obstructs both layers. The port budgets of
 section 3 are absolute times and stay as they are, so the block keeps 359 ps of the
 voxel stream's 909 ps period and 509 ps of the accumulators', less the clock
-uncertainty. At the port registers the clock arrives within 26.5 ps of the mean at SS,
-21.4 ps at TT and 18.8 ps at FF on clk, against sign-off's 45.45 ps at this period,
-and within 7.4 ps on reg_clk (447 and 78 port registers). The table gives the clock
+uncertainty. At the port registers the clock arrives within 23.5 ps of the mean at SS,
+15.8 ps at TT and 12.3 ps at FF on clk, against sign-off's 45.45 ps at this period,
+and within 7.6 ps on reg_clk (447 and 79 port registers). The table gives the clock
 latencies as section 4 does.
 
 =======  ======  =======  ========  =======  ======  =========
 Clock    Corner  Latency  Earliest  Latest   Skew    Registers
 =======  ======  =======  ========  =======  ======  =========
-clk      SS        309.7     281.8    344.0    62.1       8269
-clk      TT        226.5     202.8    252.6    49.8       8269
-clk      FF        179.4     158.1    201.4    43.4       8269
-reg_clk  SS        138.5     130.5    141.4    10.9         90
-reg_clk  TT        100.8      96.4    102.8     6.4         90
-reg_clk  FF         79.5      76.9     80.9     4.0         90
+clk      SS        301.1     268.7    331.1    62.4       8269
+clk      TT        220.0     195.7    242.7    47.0       8269
+clk      FF        174.1     154.6    194.7    40.1       8269
+reg_clk  SS        137.8     129.7    141.5    11.7         90
+reg_clk  TT        100.4      95.9    102.8     6.9         90
+reg_clk  FF         79.2      76.6     81.0     4.4         90
 =======  ======  =======  ========  =======  ======  =========
 
-The SRAMs' clock pins lie 19.9 to 38.2 ps before the mean of the clk registers at SS
-and 9.6 to 23.4 ps at FF, lane 0's slice RAM being the latest and lane 1's ray RAM the
-earliest. Their slew is at most 38.48 ps at TT against 60 ps (52.82 ps at SS, 31.08
-ps at FF), at lane 1's slice RAM (scripts/sram_clock.tcl and ``make
-check-sram-clock`` as in section 4). The table gives the grade's main figures from run
-26's sign-off run. At TT and FF the worst functional setup is the reset bound's path
-from rst_n to the core reset's first retiming flop.
+The SRAMs' clock pins lie 32.6 to 56.3 ps before the mean of the clk registers at SS and
+19.5 to 31.7 ps at FF, lane 1's slice RAM being the latest and lane 1's ray RAM the
+earliest. Their slew is at most 36.41 ps at TT against 60 ps (50.46 ps at SS, 29.15 ps
+at FF), at lane 0's slice RAM (scripts/sram_clock.tcl and ``make check-sram-clock`` as
+in section 4). The table gives the grade's main figures from the sign-off report, with
+the hold buffers as in section 10. At TT and FF the worst functional setup is the reset
+bound's path from rst_n to the core reset's first retiming flop.
 
 =========================  =======================================================
-Figure                     Run 26 (views of release 1.4)
+Figure                     Run 29's database (views of release 1.5)
 =========================  =======================================================
 Verdict                    SIGNOFF PASS, 30 checks
-Setup slack, function      +33.1 ps at SS, +123.3 ps at TT, +152.3 ps at FF
-Setup slack, shift         +623.1 ps at SS, +726.3 ps at TT, +780.9 ps at FF
-Hold slack, function       +20.3 ps at SS, +15.4 ps at TT, +7.4 ps at FF
-Hold slack, shift          +18.3 ps at SS, +13.4 ps at TT, +6.6 ps at FF
-Cells placed               56,201
-Utilization                58.3%
-Hold buffers               1,546: SRAM inputs 13, port registers 491, scan links
-                           299, other registers 4, logic 739
+Setup slack, function      +34.1 ps at SS, +124.5 ps at TT, +152.6 ps at FF
+Setup slack, shift         +697.7 ps at SS, +777.4 ps at TT, +822.6 ps at FF
+Hold slack, function       +25.7 ps at SS, +15.6 ps at TT, +9.0 ps at FF
+Hold slack, shift          +23.7 ps at SS, +13.6 ps at TT, +7.0 ps at FF
+Cells placed               56,158
+Utilization                58.2%
+Hold buffers               1,760: SRAM inputs 0, port registers 521, scan links
+                           315, other registers 163, logic 761
 Static IR drop             1.09% (estimate)
-Power, 64-cube workload    56.4 mW at TT, of which 32.2 mW in the SRAMs (estimate)
-Wire                       272,841 um
+Power, 64-cube workload    56.2 mW at TT, of which 32.2 mW in the SRAMs (estimate)
+Wire                       274,487 um
 =========================  =======================================================
 
 13 Drain interrupt
 ==================
 
-Release 1.3 added a drain interrupt, which release 1.4 keeps in its RTL. STATUS bit 10
-(drained, W1C) is set at every drain that is counted in BRICK_COUNT, and IRQ_ENABLE
-bit 3 makes it a cause of cfg_irq (the block specification, section 6.2). Before
-release 1.3 both bits read zero, and a write of 1 to IRQ_ENABLE bit 3 was ignored.
-Software that writes all ones to IRQ_ENABLE therefore gets the new source, and
-cfg_irq then stays high from the first counted drain until STATUS.drained is cleared
-or the enable is written to 0. Release 1.3 made the change as an ECO on each grade's
+Release 1.3 added a drain interrupt, which releases 1.4 and 1.5 keep in their RTL.
+STATUS bit 10 (drained, W1C) is set at every drain that is counted in BRICK_COUNT, and
+IRQ_ENABLE bit 3 makes it a cause of cfg_irq (the block specification, section 6.2).
+Before release 1.3 both bits read zero, and a write of 1 to IRQ_ENABLE bit 3 was
+ignored. Software that writes all ones to IRQ_ENABLE therefore gets the new source, and
+cfg_irq then stays high from the first counted drain until STATUS.drained is cleared or
+the enable is written to 0. Release 1.3 made the change as an ECO on each grade's
 release 1.2 database, and its views stay in handoff/drain_irq/ and
 handoff/1100/drain_irq/. The table gives the folder of each release and grade.
 
 =========================  =========  =======
 Folder                     Grade      Release
 =========================  =========  =======
-handoff/                   1.0 GHz    1.4
-handoff/1100/              1.1 GHz    1.4
+handoff/                   1.0 GHz    1.5
+handoff/1100/              1.1 GHz    1.5
 handoff/drain_irq/         1.0 GHz    1.3
 handoff/1100/drain_irq/    1.1 GHz    1.3
 =========================  =========  =======
@@ -642,8 +659,8 @@ handoff/1100/drain_irq/    1.1 GHz    1.3
 Release 1.4 mends four faults of release 1.3, findings P1 to P4 of the design review,
 and lays the block out again from RTL that holds the drain interrupt. Its ports,
 registers, pins, outline, abstract, budgets, latency and throughput are release 1.3's.
-Its clock tree, chains, cloning table and timing models are new, with the figures of
-sections 1 to 12. For the chip it changes three things.
+Its clock tree, chains, cloning table and timing models were new, and its figures are
+given in the release notes (section 2.3). For the chip it changes three things.
 
 - A read acknowledged at reg_clk edge 1 of a core reset carries the data read before
   the reset, where release 1.3 gave 0, and a request raised just before a short core
@@ -658,3 +675,24 @@ sections 1 to 12. For the chip it changes three things.
   ungated registers, 295 of 8,397 flops (section 6.1). With release 1.4's shift SDCs
   plain OpenSTA clocks all 8,345 scan flops and times every SI pin and scan_out port
   in both grades (``make check-shift-sdc``, run 26).
+
+15 Release 1.5
+==============
+
+Release 1.5 mends three faults of release 1.4's layout against the kit's design rule
+manual, findings D1 to D3 of the design review, and lays both grades out again from
+release 1.4's RTL. Its ports, registers, outline, budgets, latency and throughput are
+release 1.4's, as are its scan chains' number, lengths and inversions and the structure
+of its SDCs, so nothing changes at the ports or in the registers. Its layout, clock
+tree, flop order in the chains, cloning slacks and timing models are new, with the
+figures of sections 1 to 12. For the chip it changes the following.
+
+- The clk pin is one M5 track wide, 0.024 x 0.480 um on the track at x = 81.852 um,
+  where release 1.4's was 0.048 um wide (section 2.2). This rectangle is the only
+  change in the abstract.
+- The timing models, the SDCs' reference registers and the chain file are those of the
+  new layout, so the chip takes all three from this release's views.
+- Inside the block, the router keeps clear of the supply grid's M3 via pads and holds
+  its vias onto M1 pins inside the pins, and the ECO stage adds a hold buffer of its
+  own (hold_load<N>) in front of each endpoint that its repair passes over (section 4).
+  Neither is seen at the block's boundary.
