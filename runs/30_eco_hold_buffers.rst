@@ -100,8 +100,16 @@ SLVT 19.1%, fanout 24 sinks, check-floorplan 50 of 50, check-lef 41 of 41, check
 30 of 30, check-sram-clock 16 of 16, and scan-shift 16 chains of 8,345 flops; each bad
 input failed as its target demands.
 
-The 1.1 GHz grade's database, GDS and views are run 29's, whose sign-off gave SIGNOFF
-PASS with 30 checks and every own check passing.
+The 1.1 GHz grade's database, GDS and views are run 29's. Its make signoff, run again
+with ``SIGNOFF_ARGS=--record`` after the 1.0 GHz grade's, gave the same figures as run
+29, so runs/signoff.csv did not change, and every own check passed::
+
+   SIGNOFF PASS render_engine_1100: 30 passed; not applicable: frozen, antenna, levels, record
+   die_rules: 25 items, 0 failed, 0 open; PASS
+   PASS  path/core_retimed_n  from rst_n 161.2 ps, setup 18.7 ps, bound 250 ps, slack 70.1 ps
+
+Continuous integration passed at the release commit ccb81d8 in 818 s, in a fresh clone
+with an empty HOME.
 
 5 Open items
 ============
