@@ -60,7 +60,9 @@ corner, so each mode has a file for each corner. With release 1.4's files in pla
 the project's SDC, sign-off's slack check gave all 42 slack items of each grade's
 sign-off run unchanged, setup and hold in both modes at every corner (``make
 check-delivered-sdc``: the 1.0 GHz grade in runs 26 and 27, the 1.1 GHz grade in run
-28). That check has not been run on release 1.5's files (section 11). The cloning table
+28). With release 1.5's files it gave all 42 items unchanged in the 1.0 GHz grade (run
+31), and on the views of the 1.1 GHz grade's clean-checkout run 32, which are not
+those of handoff/1100/ (section 11). The cloning table
 gives each of the 240 cloned registers with its clone count (493 clones in all), its
 data sinks before cloning and the most that it or a clone drives after, and its
 slow-corner setup slack on placement parasitics before and after cloning.
@@ -529,17 +531,20 @@ the reset path (at worst +74.7 ps at 1.0 GHz and +70.1 ps at 1.1 GHz against 250
 ps), the register port bench, the scan shift of all 16 chains, the SLVT share (19.1% at
 1.0 GHz and 19.2% at 1.1 GHz), the fanout after cloning (at most 24 sinks), the SRAM
 clock pins (16 of 16) and the design rules over the whole die (25 of 25 items).
-Release 1.5's clean-checkout release runs of commit ccb81d8 are in progress and not
-yet recorded, so both grades' SIGNOFF PASS from a clean checkout, in make signoff and
-in ``signoff run --release``, stands open. Release 1.4 remains the last signed-off
-release. Its clean-checkout release runs 27 and 28 of commit 7b488c0 repeated both
-grades' SIGNOFF PASS, in make signoff and in ``signoff run --release``, and every own
-check. The runs of earlier releases are given in the release notes.
+From a clean checkout of commit ccb81d8, run 31 repeated the 1.0 GHz grade's databases
+and views and gave SIGNOFF PASS with 31 checks in make signoff and in ``signoff run
+--release``, with every own check passing. Run 32 routed the 1.1 GHz grade differently
+from run 29 on the same inputs, because the global router's result depends on the
+process environment, and gave SIGNOFF FAIL on that layout: its views differ from
+handoff/1100/, and its hold reads 5.998 ps in shift at FF against the goal of 6 ps. So
+release 1.5 is signed off for the 1.0 GHz grade, and the 1.1 GHz grade's last
+signed-off release stays 1.4 (commit 7b488c0), whose clean-checkout runs 27 and 28
+gave SIGNOFF PASS in both grades. The runs of earlier releases are given in the release notes.
 
 The items below stand open, as far as known.
 
-- The clean-checkout release runs of release 1.5, and ``make check-delivered-sdc`` on
-  its views (section 1).
+- The 1.1 GHz grade of release 1.5 is not signed off from a clean checkout (run 32),
+  and ``make check-delivered-sdc`` has not run on the views of handoff/1100/.
 - Hold at FF is at least +7.0 ps in both grades' views of release 1.5 (section 4). No
   chip has timed the block flat with its own netlist and parasitics. The 4 to 6 ps by
   which a top's flat timing has read a block's inner hold worse on this kit is the
@@ -648,10 +653,13 @@ handoff/1100/drain_irq/. The table gives the folder of each release and grade.
 Folder                     Grade      Release
 =========================  =========  =======
 handoff/                   1.0 GHz    1.5
-handoff/1100/              1.1 GHz    1.5
+handoff/1100/              1.1 GHz    1.5 (1)
 handoff/drain_irq/         1.0 GHz    1.3
 handoff/1100/drain_irq/    1.1 GHz    1.3
 =========================  =========  =======
+
+(1) Release 1.5's 1.1 GHz views are not signed off from a clean checkout (section 11),
+and that grade's release 1.4 views are at commit 7b488c0.
 
 14 Release 1.4
 ==============

@@ -4,10 +4,11 @@ render_engine: release notes
 
 These are the release notes of render_engine, the two-lane volume ray caster hardened
 flat on ASAP7, in two speed grades of the same RTL: render_engine at 1.0 GHz and
-render_engine_1100 at 1.1 GHz. Release 1.4 (commit 7b488c0) is the last signed-off
-release. Release 1.5, in preparation, mends findings D1 to D3 of the design review,
-faults of release 1.4's layout against the kit's design rule manual, and lays both
-grades out again from the floorplan on. Section 1 gives release 1.5, section 2 the
+render_engine_1100 at 1.1 GHz. Release 1.5 (commit ccb81d8) mends findings D1 to D3
+of the design review, faults of release 1.4's layout against the kit's design rule
+manual, and lays both grades out again from the floorplan on. It is signed off for the
+1.0 GHz grade. Its 1.1 GHz grade is not signed off from a clean checkout, and that
+grade's last signed-off release is 1.4 (commit 7b488c0). Section 1 gives release 1.5, section 2 the
 notes of release 1.4, section 3 those of release 1.3, section 4 those of release 1.2,
 section 5 those of release 1.1, section 6 those of release 1.0.1 and section 7 those
 of release 1.0.
@@ -18,16 +19,27 @@ of release 1.0.
 1.1 Release
 -----------
 
-VERSION reads 1.5: release 1.5 is built from the commit whose VERSION first reads
-1.5, and its clean-checkout runs are open. Run 29 (runs/29_release_15_layout.rst) laid
-out both grades from the floorplan on with the changes below and took them to views
-and whole sign-off; the 1.1 GHz grade gave SIGNOFF PASS with 30 checks, and every own
-check passed with each bad input failing. The 1.0 GHz grade missed the project's goal
-of 6 ps of hold there (3.4 ps in shift at FF). Run 30 (runs/30_eco_hold_buffers.rst)
-ran both grades' ECO stage again with its own hold buffers for endpoints that the
-repair passes over: the 1.0 GHz grade then gave SIGNOFF PASS with 30 checks in make
-signoff, every own check passing, and the 1.1 GHz grade's stage made run 29's
-database again byte for byte. The hand-off folders hold run 30's views.
+Release 1.5 is built from commit ccb81d8, whose VERSION file reads 1.5. Run 29
+(runs/29_release_15_layout.rst) laid out both grades from the floorplan on with the
+changes below, and run 30 (runs/30_eco_hold_buffers.rst) ran both grades' ECO stage
+again with its own hold buffers for endpoints that the repair passes over. In the
+project's build the 1.0 GHz grade then gave SIGNOFF PASS with 30 checks, its hold at
+FF up from run 29's 3.4 ps to 7.0 ps, and the 1.1 GHz grade's stage wrote run 29's
+database again, which gave SIGNOFF PASS with 30 checks in both runs. Every own check
+passed in both grades, each bad input failing. handoff/ holds run 30's views and
+handoff/1100/ run 29's.
+
+From a clean checkout of ccb81d8 with an empty build folder, run 31
+(runs/31_release_15_1000.rst) repeated the 1.0 GHz grade's databases and views: make
+signoff and ``signoff run --release`` gave SIGNOFF PASS with 31 checks, every own
+check passed, and make check-delivered-sdc found all 42 slack items equal. Run 32
+(runs/32_release_15_1100.rst) built the 1.1 GHz grade beside it. Its global route
+differed from run 29's on the same inputs, because the router's result depends on the
+size of the process environment, and on that layout make signoff gave SIGNOFF FAIL:
+the rebuilt check found the timing models and SDCs apart from handoff/1100/, and the
+hold goal read 5.998 ps against 6 ps on an input port path. Release 1.5 is therefore
+signed off for the 1.0 GHz grade alone. Continuous integration passed at ccb81d8 in
+818 s in a fresh clone with an empty HOME.
 
 1.2 Changes
 -----------
@@ -95,7 +107,12 @@ Power and IR drop are estimates, because the SRAM views are typical only. The
 
 The open items of release 1.4 (section 2.4) stand. Release 1.5 adds these.
 
-- The clean-checkout release runs have not been made.
+- The 1.1 GHz grade is not signed off from a clean checkout (run 32). Its global route
+  depends on the process environment, and the ECO stage read the input port path
+  acc_in_tdata[105] 1.02 ps above sign-off, which left 5.998 ps of hold in shift at FF
+  against the goal of 6 ps.
+- The GDS and SPEF carry time stamps, so their checksums in render_engine.sha256 are
+  not repeated by a rebuild that gives the same geometry and parasitics.
 - Sign-off's drc judges 38 of the die's 187 windows of 10 um. make check-die-rules
   covers the whole die for rule W.3 on M4 to M7 and the edge-length spacing rules of
   M1 to M3, M8 and M9 only, and the probe of the flow's whole deck over the whole die

@@ -6,16 +6,16 @@ render_engine runs
 ===========
 
 The table lists every run of the flow that decided something. Runs 01 to 07 are of the
-four-lane block (eight SRAMs) and runs 08 to 28 of the two-lane block that the project
+four-lane block (eight SRAMs) and runs 08 to 32 of the two-lane block that the project
 builds now. Setup slack is at the slow corner and hold slack at the fast corner, both
 with 5% OCV. Before the clock tree the clocks are ideal. Area is standard cell area
 without the SRAMs for run 01, and OpenROAD's design area with the SRAMs (2,247 um2 for
 four lanes, 1,123.6 um2 for two) from run 03 on. Run 06's, run 08's and run 09's
 figures are those of the whole sign-off run, those of runs 10, 14, 15, 19, 20 and 21 come
 from their release sign-off run, and run 12's from its partial sign-off run (routing, DRC, LVS,
-electrical and slack). Runs 11, 13, 16, 21, 24 and 28 and the second rows of runs 18, 22,
+electrical and slack). Runs 11, 13, 16, 21, 24, 28 and 32 and the second rows of runs 18, 22,
 25, 26 and 29 are of the 1.1 GHz grade, timed at 909 ps, and the figures of runs 13, 16, 17, 18, 22,
-23, 24, 26, 27, 28 and 29 are those of their whole sign-off run.
+23, 24, 26 to 32 are those of their whole sign-off run.
 
 ===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
 Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow  DRC       Cells      Area um2
@@ -109,6 +109,15 @@ Run  Stage reached               RTL commit  WNS (ps)  TNS    Hold      Overflow
 29   GDS and whole sign-off,     e0f9770     +34.1     0      +7.0      0         0         56,158     9,185
      release 1.5's layout,
      1.1 GHz
+30   ECO stage again, whole      e0f9770     +20.7     0      +7.0      0         0         55,512     9,125
+     sign-off, 1.0 GHz
+31   GDS and whole sign-off,     e0f9770     +20.7     0      +7.0      0         0         55,512     9,125
+     release 1.5, 1.0 GHz, from
+     clean checkout of ccb81d8
+32   GDS and whole sign-off,     e0f9770     +36.3     0      +6.0      0         0         56,165     9,186
+     release 1.5, 1.1 GHz, from
+     clean checkout of ccb81d8,
+     SIGNOFF FAIL
 ===  ==========================  ==========  ========  =====  ========  ========  ========  =========  =========
 
 Several runs repeat an earlier one's databases byte for byte. Run 09 closed the frozen
@@ -129,6 +138,10 @@ views in both grades, and run 20 replaces run 19. Runs 23 and 24 repeated releas
 checkout of release 1.4's commit; run 27 repeated run 26's 1.0 GHz global route (55,276
 cells), ECO rounds (244 and 11 buffers), views and sign-off figures. Its databases
 were not compared and its final cells not counted, so its cell count is run 26's.
+Run 30 ran the ECO stage again on run 29's routed databases. At 1.1 GHz it wrote run
+29's database again, so that grade has no row of its own. Run 31 repeated run 30's
+1.0 GHz databases and views from a clean checkout of release 1.5's commit; run 32's
+1.1 GHz global route differed from run 29's on the same inputs.
 
 2 Records
 =========
@@ -163,3 +176,5 @@ were not compared and its final cells not counted, so its cell count is run 26's
 - 28_release_14_1100.rst: release 1.4's 1.1 GHz grade, built and signed off from a clean checkout of 7b488c0.
 - 29_release_15_layout.rst: release 1.5's layout of both grades (clk pin one track wide, pad keep-outs, via-in-pin on M1), the whole-die rules and sign-off; the 1.0 GHz grade's hold goal open.
 - 30_eco_hold_buffers.rst: the ECO stage's own hold buffers for endpoints that the repair passes over; the 1.0 GHz grade signed off with 7.0 ps of hold, the 1.1 GHz grade's database unchanged.
+- 31_release_15_1000.rst: release 1.5's 1.0 GHz grade, built and signed off from a clean checkout of ccb81d8.
+- 32_release_15_1100.rst: release 1.5's 1.1 GHz grade from a clean checkout of ccb81d8: another global route, SIGNOFF FAIL on rebuilt and the hold goal.
