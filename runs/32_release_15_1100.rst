@@ -50,6 +50,11 @@ therefore depends on the size of the process's environment, which includes the
 checkout's path, and not only on its inputs and thread count. In the 1.0 GHz grade the
 same change of path left every database equal (run 31).
 
+Two more runs of the stage on one thread, from the project's folder with and without
+the extra variable, both gave run 32's route, with logs and reports equal to each
+other and to the six-thread run in the clone. On one thread the route did not move
+with the environment in these two samples; on six it did.
+
 4 ECO stage and sign-off
 ========================
 
